@@ -197,7 +197,9 @@ Every packet is a single beat of 256 bits.
 Replies
 -------
 
-Every packet gets exactly one reply, and replies leave in packet order.
+Every packet gets exactly one reply, and replies leave in packet order. A
+reset discards the replies that have not left, and the packets that they
+answer may or may not have taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +375,15 @@ Launch order
 Ready tasks wait in four queues, one per priority. Among queue heads, one
 whose age exceeds ``AGE_LIMIT`` cycles goes first (the oldest of them), and
 otherwise the highest priority goes first. Within one priority, tasks leave in
-the order in which they became ready, except that a task that found its queue
-full leaves after the tasks that were in the queue then, and takes a new age.
+the order in which they entered the queue. A task that became ready while its
+queue could not take it waits in the ready bitmap and enters the queue later,
+with a new age, so tasks that became ready after it may leave before it.
 No other order is promised, and the testbench must accept any order that
 keeps these rules.
 
 The block can launch one task per cycle while it has credits. A completion
-that makes a successor ready, with every queue empty and credits held, raises
+that makes a successor ready, with every queue empty, credits held and
+``launch_enable`` set, raises
 ``launch_valid`` for that successor at most 10 cycles after the completion is
 taken (the taking cycle is cycle 0). When two completions are taken in one
 cycle, on the two lanes, the first successor of each in walk order is

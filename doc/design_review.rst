@@ -1,0 +1,162 @@
+Kurnool-TGL design review
+=========================
+
+The plan was reviewed before any design work by reading it against the
+requirements of the block and working concrete cases through it step by step.
+The review recomputed the budgets and the floorplan sizes and kept only faults
+that could be shown with a failing case. Rows R1 to R13 come from the first
+review. Rows S1 to S4 come from a second review of the plan after its
+dependency and launch rules had changed. Every fault has been fixed in the
+specification or the plan as stated, and this table is the project's record of
+the results.
+
+Runs named ``+test=...`` are runs of the testbench. The message model and the
+pool pipeline model are the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Enqueue N names free slot P and gets slot X. The next enqueue N2 names
+       X and gets P. Each append then finds the other task waiting, and the
+       two tasks wait on each other for good.
+     - high
+     - At most one enqueue has appends outstanding. The next enqueue with
+       predecessors waits until they are all granted, and no enqueue gets a
+       slot that the outstanding one names.
+     - ``+test=hazards`` (reused-slot sequence), message model
+   * - R2
+     - The overflow free list is empty and an append to a full head stalls
+       inside the interlock. The predecessor completes, and its walk waits on
+       that interlock for good while every entry is held by its own waiters.
+     - high
+     - Overflow entries are reserved when the enqueue is taken, so an append
+       never waits for the free list (see S1).
+     - ``+test=limits`` (pool exhausted under a pending root), message model,
+       pool pipeline model
+   * - R3
+     - With no credits, a completion makes more priority-0 tasks ready than
+       queue 0 holds. The counter banks stop, enqueues back up, the parent
+       kernels never end and no credit comes back.
+     - high
+     - A counter bank never waits on a queue. A task that its queue cannot
+       take sets its bit in the ready bitmap, and the refill scanner moves it
+       later.
+     - ``+test=backpressure``
+   * - R4
+     - The dispatcher returns credits while the block is still in reset or
+       initialization. They are dropped and the count stays low for good.
+     - high
+     - The dispatcher's port resets with the block. The count resets to 16,
+       and returns are counted from the first cycle after the synchronized
+       reset.
+     - ``+test=reset`` (credit returns during initialization)
+   * - R5
+     - Both completion lanes carry one slot in one cycle. Two walks run, every
+       successor is decremented twice and the chain is freed twice.
+     - medium
+     - Lane 1 is dropped and counted as an error when it equals lane 0.
+     - ``+test=errors``
+   * - R6
+     - A new task's descriptor waits in a bank's write buffer while launches
+       from that bank take the port. The guard is removed, the task launches
+       and reads the slot's previous descriptor.
+     - high
+     - The guard is removed only once the descriptor is in the macro itself.
+     - ``+test=hazards`` (launches from one bank during an enqueue to it)
+   * - R7
+     - Appends for two tasks to one full head are granted in consecutive
+       cycles. Both read the stale head, the second overwrites the first, and
+       the first task is never launched.
+     - high
+     - The pool controller serializes read-modify-writes on one entry, and
+       every read waits for an earlier append's last write.
+     - pool pipeline model, ``+test=hazards`` (back-to-back appends to one
+       full head)
+   * - R8
+     - With ``stat_ready`` registered, the reply register cannot know in time
+       whether its beat was taken. Replies are lost or doubled, or leave at
+       half rate and slow enqueues and launches.
+     - high
+     - ``stat_ready`` drives the reply register's load enable from the pin.
+       ``enq_ready`` and ``comp_ready`` are registered with skid room.
+     - ``+test=limits`` (``stat_ready`` held high), ``+test=random +seed=2
+       +stall=1`` (random ``stat_ready``)
+   * - R9
+     - A completion that makes four successors ready launches them in cycles
+       9 to 12, so a limit of 10 cycles has no single meaning.
+     - medium
+     - The limit applies to the first successor in walk order, and further
+       successors follow at one per cycle.
+     - ``+test=latency``
+   * - R10
+     - M6 and M8 both run east to west, so an M8 strap meets the block's grid
+       only over an M6 strap, and M6 never crosses the macros' M4 supply pins.
+     - medium
+     - M5 straps cross the macro pins, and M7 straps join M6 to M8.
+     - sign-off IR-drop check
+   * - R11
+     - Two to five hold buffers on each of the 2,128 macro inputs, and more on
+       scan shift paths, are missing from synthesis. A ``LANES`` choice made
+       there overshoots 50,000 placed cells by 7,000 to 13,000.
+     - medium
+     - ``LANES`` is set from the cell count of a trial placement with hold
+       repair.
+     - trial placement run record
+   * - R12
+     - ``rst_n`` has no constraint, so the synchronizer's first stage is an
+       unconstrained endpoint. ``scan_out`` and the memory-test outputs carry
+       a 5 ns budget on a 1.25 ns clock outside shift.
+     - medium
+     - ``rst_n`` gets a set_max_delay of one period without a hold check.
+       ``scan_out`` is false outside shift, and the memory-test outputs carry
+       an 8-cycle multicycle path outside shift, justified by an assertion.
+     - early sign-off run in CI, ``+test=bist`` (assertion)
+   * - R13
+     - With all pins on the west side at R0, back-to-back pairs face away
+       from each other, and eight separate channels do not fit the width. The
+       descriptor bus was put on M5 to M7, but M5 and M7 run north to south.
+     - medium
+     - Pairs stand face to face, MY west of the channel. The bus runs on M6
+       over the macros.
+     - CI floorplan check
+   * - S1
+     - Enqueues are held while slots or pool entries run out. The kernels
+       blocked on them hold shader cores that the dispatcher needs, so no
+       task finishes and the GPU deadlocks.
+     - high
+     - An enqueue is always taken and answered ``NO_SLOT`` or ``NO_POOL``.
+       Pool entries are reserved at enqueue, so enqueue acceptance never
+       depends on launch progress.
+     - ``+test=limits``, ``+test=backpressure``, message model
+   * - S2
+     - A completion of a task launched before a reset arrives after it and
+       completes the new task in the same slot, which then releases its
+       successors early.
+     - high
+     - The dispatcher resets with the block and cancels its tasks. A stale
+       completion that still arrives cannot be told from the new task's own,
+       and the specification states this limit.
+     - ``+test=reset`` (dispatcher that cancels its tasks)
+   * - S3
+     - The refill scanner stops at a ready task whose low-priority queue is
+       full, and high-priority tasks behind it in the bitmap are not refilled.
+     - medium
+     - The scanner leaves a full queue's bit set and moves on. A refill wins
+       its queue's write port over a newly ready task.
+     - ``+test=backpressure`` (high-priority task behind a full low-priority
+       queue)
+   * - S4
+     - Two completions in one cycle make two tasks of one priority ready in
+       one cycle. The empty queue takes one, and the other reaches the port
+       after the 10-cycle limit.
+     - medium
+     - An empty queue takes two ready tasks in one cycle, into its two head
+       registers.
+     - ``+test=latency`` (paired completions)
