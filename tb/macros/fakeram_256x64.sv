@@ -1,0 +1,86 @@
+// Behavioural model of fakeram_256x64
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [63:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  localparam int WORDS = 256;
+  localparam int BITS = 64;
+  localparam int BAD_ADDRESS = 5;
+  localparam int BAD_BIT = 2;
+
+  logic [BITS-1:0] memory [WORDS];
+  logic [BITS-1:0] stuck_bits;
+  int bad_index;
+  string instance_path;
+
+  // Map a macro index to its instance path
+  function automatic string fragment(int index);
+    case (index)
+      4: return "u_tracker.u_pool.g_bank[0].u_head.g_macro.u_macro";
+      5: return "u_tracker.u_pool.g_bank[0].u_overflow.g_macro.u_macro";
+      6: return "u_tracker.u_pool.g_bank[1].u_head.g_macro.u_macro";
+      7: return "u_tracker.u_pool.g_bank[1].u_overflow.g_macro.u_macro";
+      8: return "u_tracker.u_pool.g_bank[2].u_head.g_macro.u_macro";
+      9: return "u_tracker.u_pool.g_bank[2].u_overflow.g_macro.u_macro";
+      10: return "u_tracker.u_pool.g_bank[3].u_head.g_macro.u_macro";
+      11: return "u_tracker.u_pool.g_bank[3].u_overflow.g_macro.u_macro";
+      default: return "";
+    endcase
+  endfunction
+
+  // Find a fragment anywhere in a path
+  function automatic bit contains(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Drop backslashes and spaces of escaped netlist names
+  function automatic string normalize(string path);
+    string result;
+    result = "";
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] != "\\" && path[position] != " ") begin
+        result = {result, path.substr(position, position)};
+      end
+    end
+    return result;
+  endfunction
+
+  // Plant the bad bit named by +bad_macro
+  initial begin
+    stuck_bits = '0;
+    instance_path = normalize($sformatf("%m"));
+    if ($value$plusargs("bad_macro=%d", bad_index)) begin
+      if (fragment(bad_index) != "" && contains(instance_path, fragment(bad_index))) begin
+        stuck_bits[BAD_BIT] = 1'b1;
+        $display("%s: macro %0d, bit %0d of word %0d stuck at 1", instance_path, bad_index, BAD_BIT, BAD_ADDRESS);
+      end
+    end
+  end
+
+  // Store a word, or read one a cycle later
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      else if (int'(addr_in) == BAD_ADDRESS) begin
+        rd_out <= memory[addr_in] | stuck_bits;
+      end
+      else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+// Behavioural model of fakeregfile_64x64
+
+module fakeregfile_64x64 (
+  input rclk,
+  input ren_in,
+  input [5:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input wclk,
+  input wen_in,
+  input [5:0] waddr_in,
+  input [63:0] wdata_in,
+  input [63:0] wmask_in
+);
+
+  localparam int WORDS = 64;
+  localparam int BITS = 64;
+  localparam int BAD_ADDRESS = 5;
+  localparam int BAD_BIT = 2;
+
+  logic [BITS-1:0] memory [WORDS];
+  logic [BITS-1:0] stuck_bits;
+  int bad_index;
+  string instance_path;
+
+  // Map a macro index to its instance path
+  function automatic string fragment(int index);
+    case (index)
+      12: return "u_tracker.g_counter[0].u_bank.u_ram.g_macro.u_macro";
+      13: return "u_tracker.g_counter[1].u_bank.u_ram.g_macro.u_macro";
+      14: return "u_tracker.g_counter[2].u_bank.u_ram.g_macro.u_macro";
+      15: return "u_tracker.g_counter[3].u_bank.u_ram.g_macro.u_macro";
+      default: return "";
+    endcase
+  endfunction
+
+  // Find a fragment anywhere in a path
+  function automatic bit contains(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Drop backslashes and spaces of escaped netlist names
+  function automatic string normalize(string path);
+    string result;
+    result = "";
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] != "\\" && path[position] != " ") begin
+        result = {result, path.substr(position, position)};
+      end
+    end
+    return result;
+  endfunction
+
+  // Plant the bad bit named by +bad_macro
+  initial begin
+    stuck_bits = '0;
+    instance_path = normalize($sformatf("%m"));
+    if ($value$plusargs("bad_macro=%d", bad_index)) begin
+      if (fragment(bad_index) != "" && contains(instance_path, fragment(bad_index))) begin
+        stuck_bits[BAD_BIT] = 1'b1;
+        $display("%s: macro %0d, bit %0d of word %0d stuck at 1", instance_path, bad_index, BAD_BIT, BAD_ADDRESS);
+      end
+    end
+  end
+
+  // Store the masked bits of a word
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read the old word, also when it is written in the same cycle
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (int'(raddr_in) == BAD_ADDRESS) begin
+        rdata_out <= memory[raddr_in] | stuck_bits;
+      end
+      else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule

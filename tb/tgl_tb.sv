@@ -1,0 +1,1297 @@
+// Kurnool-TGL testbench
+`timescale 1ns/1ps
+/* verilator lint_off ZERODLY */
+
+module tgl_tb;
+  import tgl_pkg::*;
+  import tgl_ref_model::*;
+
+  // Clock
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic enq_valid = 1'b0;
+  wire enq_ready;
+  logic [255:0] enq_data = '0;
+  wire stat_valid;
+  logic stat_ready = 1'b1;
+  wire [63:0] stat_data;
+  wire launch_valid;
+  wire [9:0] launch_task;
+  wire [9:0] launch_wgs;
+  wire [127:0] launch_desc;
+  logic credit_return = 1'b0;
+  logic [1:0] comp_valid = 2'b00;
+  logic [19:0] comp_task = '0;
+  wire comp_ready;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic bist_mode = 1'b0;
+  wire bist_done;
+  wire bist_fail;
+  wire [4:0] bist_fail_macro;
+
+  tgl dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_data(enq_data),
+    .stat_valid(stat_valid),
+    .stat_ready(stat_ready),
+    .stat_data(stat_data),
+    .launch_valid(launch_valid),
+    .launch_task(launch_task),
+    .launch_wgs(launch_wgs),
+    .launch_desc(launch_desc),
+    .credit_return(credit_return),
+    .comp_valid(comp_valid),
+    .comp_task(comp_task),
+    .comp_ready(comp_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .bist_fail_macro(bist_fail_macro)
+  );
+
+  tgl_model model = new();
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  int stall = 0;
+  longint cycle_limit = 60000;
+
+  // Traffic settings, changed by the runs
+  int stat_ready_pct = 100;
+  int enq_gap_pct = 0;
+  int comp_gap_pct = 0;
+  int pair_pct = 50;
+  int credit_delay_min = 2;
+  int credit_delay_max = 2;
+  int exec_delay_min = 20;
+  int exec_delay_max = 100;
+  bit hold_all = 0;
+  bit credit_hold = 0;
+  int credit_grant = 0;
+  int extra_returns = 0;
+  bit scramble_inputs = 0;
+
+  // Bench state
+  longint cycle = 0;
+  event engine_done;
+  tgl_packet send_queue[$];
+  logic [1:0] beat_valid[$];
+  logic [19:0] beat_task[$];
+  tgl_packet running[$];
+  longint running_due[$];
+  tgl_packet held[$];
+  longint credit_due[$];
+  tgl_packet launch_log[$];
+  tgl_packet recent[$];
+  longint last_activity = 0;
+
+  // Reset tracking (edges counted from the first posedge that samples the new rst_n)
+  bit rst_sampled = 1'b0;
+  longint reset_fall = 0;
+  longint reset_rise = -1;
+  bit block_active = 1'b0;
+  longint ready_cycle = -1;
+
+  // Memory test tracking
+  longint bist_start = -1;
+  longint bist_done_cycle = -1;
+  longint bist_fail_change = -1;
+  longint bist_macro_change = -1;
+  int bist_fail_changes = 0;
+  int bist_macro_changes = 0;
+  logic bist_fail_last = 1'b0;
+  logic [4:0] bist_macro_last = '0;
+  logic bist_done_last = 1'b0;
+
+  function automatic void fail(string text);
+    $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+    $error("bench check failed");
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  // Engine: every port transfer, the dispatcher and the port checks, once per cycle
+  always @(posedge clk) begin
+    logic [1:0] lanes;
+    logic [19:0] slots;
+    int due_index;
+    int lane;
+    tgl_packet packet;
+    cycle++;
+    model.cycle = cycle;
+
+    // Track the reset pin and the block's own reset
+    if (!rst_n && rst_sampled) reset_fall = cycle;
+    if (rst_n && !rst_sampled) reset_rise = cycle;
+    rst_sampled = rst_n;
+
+    // Require quiet ports in reset and initialization
+    if ((!rst_n && cycle >= reset_fall + 3) || (rst_n && reset_rise >= 0 && cycle <= reset_rise + 2 + INIT_CYCLES - 1)) begin
+      if (enq_ready !== 1'b0 || comp_ready !== 1'b0 || stat_valid !== 1'b0 || launch_valid !== 1'b0)
+        fail($sformatf("port active in reset or initialization (enq_ready %b comp_ready %b stat_valid %b launch_valid %b)",
+                       enq_ready, comp_ready, stat_valid, launch_valid));
+    end
+    if (bist_mode && cycle >= reset_fall + 3 && (enq_ready !== 1'b0 || comp_ready !== 1'b0 || launch_valid !== 1'b0))
+      fail("port active in memory test mode");
+    if (!rst_n) ready_cycle = -1;
+    if (rst_n && reset_rise >= 0 && ready_cycle < 0 && enq_ready === 1'b1) ready_cycle = cycle;
+
+    // Sample the transfers of this edge
+    if (block_active) begin
+      if (enq_valid && enq_ready === 1'b1 && send_queue.size() > 0) begin
+        packet = send_queue.pop_front();
+        model.take(packet, cycle);
+        last_activity = cycle;
+      end
+      if (stat_valid === 1'b1 && stat_ready) begin
+        model.reply(stat_data, cycle);
+        last_activity = cycle;
+      end
+      if (launch_valid === 1'b1) begin
+        packet = model.launch(launch_task, launch_wgs, launch_desc, cycle);
+        last_activity = cycle;
+        credit_due.push_back(cycle + random_range(credit_delay_min, credit_delay_max));
+        if (packet != null) begin
+          launch_log.push_back(packet);
+          if (hold_all || packet.hold) begin
+            held.push_back(packet);
+          end else begin
+            running.push_back(packet);
+            running_due.push_back(cycle + random_range(exec_delay_min, exec_delay_max));
+          end
+        end
+      end
+      if (comp_valid != 2'b00 && comp_ready === 1'b1) begin
+        model.completion(comp_valid, comp_task, cycle);
+        void'(beat_valid.pop_front());
+        void'(beat_task.pop_front());
+        last_activity = cycle;
+      end
+    end
+    if (credit_return && rst_n && reset_rise >= 0 && cycle >= reset_rise + 2) model.credit_return(cycle);
+    model.tick();
+
+    // Enter reset: the dispatcher cancels its tasks with the block
+    if (!rst_n && cycle == reset_fall + 2) begin
+      model.reset(cycle);
+      running.delete();
+      running_due.delete();
+      held.delete();
+      credit_due.delete();
+      beat_valid.delete();
+      beat_task.delete();
+      recent.delete();
+      block_active = 1'b0;
+    end
+    if (rst_n && reset_rise >= 0 && cycle == reset_rise + 1) block_active = 1'b1;
+
+    // Next enqueue beat, held until taken
+    if (send_queue.size() > 0 && ((enq_valid && !(enq_ready === 1'b1 && block_active)) || !chance(enq_gap_pct))) begin
+      enq_valid <= 1'b1;
+      enq_data <= send_queue[0].data;
+    end else begin
+      enq_valid <= 1'b0;
+    end
+    stat_ready <= chance(stat_ready_pct);
+
+    // Start due completions, one or two per beat
+    if (beat_valid.size() == 0 && !chance(comp_gap_pct)) begin
+      lanes = 2'b00;
+      slots = '0;
+      for (int i = 0; i < running.size() && lanes != 2'b11; i++) begin
+        if (running_due[i] <= cycle) begin
+          lane = (lanes == 2'b00 && stall != 0 && chance(15)) ? 1 : (lanes[0] ? 1 : 0);
+          lanes[lane] = 1'b1;
+          slots[10*lane +: 10] = running[i].launch_slot;
+          running.delete(i);
+          running_due.delete(i);
+          i--;
+          if (!chance(pair_pct)) break;
+        end
+      end
+      if (lanes != 2'b00) begin
+        beat_valid.push_back(lanes);
+        beat_task.push_back(slots);
+      end
+    end
+    if (beat_valid.size() > 0) begin
+      comp_valid <= beat_valid[0];
+      comp_task <= beat_task[0];
+    end else begin
+      comp_valid <= 2'b00;
+      comp_task <= $urandom;
+    end
+
+    // Random inputs ahead of the first reset
+    if (scramble_inputs) begin
+      enq_valid <= $urandom;
+      enq_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      comp_valid <= $urandom;
+      comp_task <= $urandom;
+      stat_ready <= $urandom;
+    end
+
+    // Return credits after the dispatcher's delay
+    due_index = -1;
+    foreach (credit_due[i]) if (due_index < 0 && credit_due[i] <= cycle) due_index = i;
+    if (extra_returns > 0) begin
+      credit_return <= 1'b1;
+      extra_returns--;
+    end else if (due_index >= 0 && (!credit_hold || credit_grant > 0)) begin
+      credit_return <= 1'b1;
+      credit_due.delete(due_index);
+      if (credit_hold) credit_grant--;
+    end else begin
+      credit_return <= scramble_inputs ? 1'($urandom) : 1'b0;
+    end
+
+    // Memory test outputs
+    if (!rst_n) begin
+      bist_start = -1;
+      bist_done_cycle = -1;
+      bist_fail_changes = 0;
+      bist_macro_changes = 0;
+      bist_done_last = 1'b0;
+    end else if (bist_mode && reset_rise >= 0 && cycle >= reset_rise + 2) begin
+      if (bist_start < 0) begin
+        bist_start = cycle;
+        bist_fail_last = bist_fail;
+        bist_macro_last = bist_fail_macro;
+      end
+      if (bist_fail !== bist_fail_last) begin
+        bist_fail_changes++;
+        bist_fail_change = cycle;
+      end
+      if (bist_fail_macro !== bist_macro_last) begin
+        bist_macro_changes++;
+        bist_macro_change = cycle;
+      end
+      if (bist_fail_changes > 1 || bist_macro_changes > 1)
+        fail($sformatf("bist_fail changed %0d times and bist_fail_macro %0d times in one session", bist_fail_changes, bist_macro_changes));
+      if (bist_done === 1'b1 && !bist_done_last) begin
+        bist_done_cycle = cycle;
+        if (bist_fail_changes > 0 && cycle - bist_fail_change < 8)
+          fail($sformatf("bist_fail changed %0d cycles before bist_done rose", cycle - bist_fail_change));
+        if (bist_macro_changes > 0 && cycle - bist_macro_change < 8)
+          fail($sformatf("bist_fail_macro changed %0d cycles before bist_done rose", cycle - bist_macro_change));
+      end
+      if (bist_done_last && bist_done !== 1'b1) fail("bist_done fell before reset");
+      bist_fail_last = bist_fail;
+      bist_macro_last = bist_fail_macro;
+      bist_done_last = bist_done;
+    end
+
+    // Watchdog
+    if (cycle > cycle_limit) fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+    if ((send_queue.size() > 0 || model.pending.size() > 0 || beat_valid.size() > 0) && block_active && !bist_mode
+        && cycle - last_activity > 4000)
+      fail("watchdog: no transfer for 4000 cycles with work outstanding");
+
+    -> engine_done;
+  end
+
+  // Steps of the runs
+  task automatic step(int count = 1);
+    repeat (count) @(engine_done);
+  endtask
+
+  task automatic apply_reset(int length, bit random_phase = 1);
+    if (random_phase) #(period_ns * ($urandom % 100) / 100.0);
+    rst_n = 1'b0;
+    step(length);
+    if (random_phase) #(period_ns * ($urandom % 100) / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited = 0;
+    while (ready_cycle < 0) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail("block not ready after reset");
+        return;
+      end
+    end
+    $display("[%0d] ready %0d cycles after rst_n rose", cycle, ready_cycle - reset_rise);
+  endtask
+
+  task automatic start_block();
+    bist_mode = 1'b0;
+    scan_in = $urandom;
+    rst_n = 1'b0;
+    step(6);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  function automatic tgl_packet enqueue(int names[$], int level = -1, int workgroups = -1, int count = -1);
+    tgl_packet p = new();
+    p.build_enqueue(count < 0 ? names.size() : count, names, level < 0 ? random_range(0, 3) : level,
+                    workgroups < 0 ? random_range(0, 1023) : workgroups);
+    send_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic tgl_packet enqueue_plain(int level = -1);
+    int none[$];
+    return enqueue(none, level);
+  endfunction
+
+  function automatic tgl_packet register_write(logic [7:0] address, logic [31:0] value);
+    tgl_packet p = new();
+    p.build_register(OP_WRITE, address, value);
+    send_queue.push_back(p);
+    return p;
+  endfunction
+
+  function automatic tgl_packet register_read(logic [7:0] address);
+    tgl_packet p = new();
+    p.build_register(OP_READ, address, $urandom);
+    send_queue.push_back(p);
+    return p;
+  endfunction
+
+  task automatic wait_replies(int limit = 20000);
+    int waited = 0;
+    while (send_queue.size() > 0 || model.pending.size() > 0) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d packets unsent and %0d unanswered after %0d cycles", send_queue.size(), model.pending.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_launched(tgl_packet p, int limit = 5000);
+    int waited = 0;
+    while (!p.launched) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("packet %0d (slot %0d) not launched after %0d cycles", p.seq, p.slot, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Read a register and return the reply value once the model has checked it
+  task automatic read_value(logic [7:0] address, output logic [31:0] value);
+    tgl_packet p = register_read(address);
+    wait_replies();
+    value = p.reply_data[63:32];
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    read_value(address, value);
+    if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  task automatic set_launch_enable(bit enable);
+    void'(register_write(REG_CONTROL, {31'($urandom), enable}));
+    wait_replies();
+  endtask
+
+  // Complete a held task on the next beat
+  task automatic complete(tgl_packet a, tgl_packet b = null);
+    logic [1:0] lanes = 2'b01;
+    logic [19:0] slots;
+    slots[9:0] = a.launch_slot;
+    slots[19:10] = $urandom;
+    if (b != null) begin
+      lanes = 2'b11;
+      slots[19:10] = b.launch_slot;
+    end
+    foreach (held[i]) if (held[i] == a || held[i] == b) begin
+      held.delete(i);
+      break;
+    end
+    foreach (held[i]) if (held[i] == a || held[i] == b) begin
+      held.delete(i);
+      break;
+    end
+    beat_valid.push_back(lanes);
+    beat_task.push_back(slots);
+  endtask
+
+  task automatic release_held();
+    foreach (held[i]) begin
+      running.push_back(held[i]);
+      running_due.push_back(cycle + random_range(1, 20));
+    end
+    held.delete();
+  endtask
+
+  // Let every task run to completion, then check the idle register values exactly
+  task automatic drain(int limit = 30000);
+    int waited = 0;
+    hold_all = 0;
+    credit_hold = 0;
+    exec_delay_min = 2;
+    exec_delay_max = 12;
+    release_held();
+    foreach (model.by_key[k]) model.by_key[k].hold = 0;
+    if (!model.launch_enable) set_launch_enable(1);
+    $display("[%0d] draining", cycle);
+    while (send_queue.size() > 0 || model.pending.size() > 0 || model.launches != model.enqueues
+           || model.accepted_completions != model.launches || running.size() > 0 || beat_valid.size() > 0
+           || held.size() > 0) begin
+      step();
+      waited++;
+      if (held.size() > 0) release_held();
+      if (waited % 2000 == 0)
+        $display("[%0d] draining: %0d enqueued, %0d launched, %0d completed, %0d unanswered, %0d running, %0d beats",
+                 cycle, model.enqueues, model.launches, model.accepted_completions, model.pending.size(), running.size(), beat_valid.size());
+      if (waited > limit) begin
+        model.check_drained();
+        fail($sformatf("drain incomplete: %0d enqueued, %0d launched, %0d completed",
+                       model.enqueues, model.launches, model.accepted_completions));
+        return;
+      end
+    end
+    step(400);
+    model.settle();
+    model.check_drained();
+    expect_register(REG_FREE_SLOTS, SLOTS, "FREE_SLOTS after drain");
+    expect_register(REG_FREE_POOL, 1024, "FREE_POOL after drain");
+    expect_register(REG_CREDITS, model.credits, "CREDITS after drain");
+    for (int a = 0; a <= REG_ENQUEUES; a++) void'(register_read(a));
+    wait_replies();
+    $display("[%0d] drained: %0d tasks launched, %0d completions taken, %0d dropped", cycle, model.launches,
+             model.accepted_completions, model.completion_errors);
+  endtask
+
+  // Random traffic with dependencies on recently answered tasks
+  task automatic random_traffic(int cycles, int rate_pct, int live_limit);
+    for (int c = 0; c < cycles; c++) begin
+      step();
+      while (recent.size() > 0 && recent[0].replied && (recent[0].completed || recent[0].status != ST_OK)) void'(recent.pop_front());
+      if (send_queue.size() >= 4 || !chance(rate_pct)) continue;
+      case (random_range(0, 99)) inside
+        [0:84]: begin
+          int names[$];
+          int count;
+          if (model.enqueues - model.accepted_completions > live_limit) continue;
+          case (random_range(0, 9))
+            0, 1, 2, 3: count = 0;
+            4, 5: count = 1;
+            6: count = 2;
+            7: count = random_range(3, 4);
+            default: count = random_range(5, 8);
+          endcase
+          for (int n = 0; n < count; n++) begin
+            int pick = random_range(0, 99);
+            if (pick < 70 && recent.size() > 0) begin
+              tgl_packet q = recent[random_range(0, recent.size() - 1)];
+              names.push_back(q.replied ? q.slot : random_range(0, SLOTS - 1));
+            end else if (pick < 85 || names.size() == 0) begin
+              names.push_back(random_range(0, SLOTS - 1));
+            end else begin
+              names.push_back(names[random_range(0, names.size() - 1)]);
+            end
+          end
+          recent.push_back(enqueue(names));
+          if (recent.size() > 64) void'(recent.pop_front());
+        end
+        [85:92]: void'(register_read(chance(90) ? random_range(0, 9) : random_range(10, 255)));
+        [93:96]: begin
+          case (random_range(0, 4))
+            0: void'(register_write(REG_AGE_LIMIT, chance(30) ? 0 : $urandom));
+            1: void'(register_write(REG_COMPLETION_ERRORS, $urandom));
+            2: void'(register_write(REG_PACKET_ERRORS, $urandom));
+            3: void'(register_write(REG_CONTROL, {31'($urandom), 1'b1}));
+            default: void'(register_write(chance(50) ? REG_ID : random_range(10, 255), $urandom));
+          endcase
+        end
+        default: begin
+          tgl_packet p = new();
+          int none[$];
+          if (chance(50)) p.build_raw(chance(50) ? 4'd0 : 4'(random_range(4, 15)));
+          else p.build_enqueue(random_range(9, 15), none, random_range(0, 3), random_range(0, 1023));
+          send_queue.push_back(p);
+        end
+      endcase
+    end
+  endtask
+
+  // Sustained workload: launch rate, decrement rate, and activity for power
+  task automatic run_workload();
+    tgl_packet preload[$];
+    tgl_packet root;
+    tgl_packet successors[$];
+    int bank_count[4];
+    longint first_launch;
+    longint target_launch;
+    int base;
+    int target;
+    longint first;
+    longint last;
+    int repeats;
+    start_block();
+    credit_delay_min = 4;
+    credit_delay_max = 4;
+    exec_delay_min = 30;
+    exec_delay_max = 150;
+
+    // Preload ready tasks with launches off, then stream more at full rate while launching
+    $display("[%0d] workload: launch rate", cycle);
+    set_launch_enable(0);
+    for (int i = 0; i < 96; i++) preload.push_back(enqueue_plain(i % 4));
+    wait_replies();
+    step(40);
+    base = model.launches;
+    void'(register_write(REG_CONTROL, 1));
+    for (int i = 0; i < 400; i++) begin
+      if (i % 8 == 7 && launch_log.size() > 0) begin
+        int names[$];
+        names.push_back(launch_log[launch_log.size() - 1].launch_slot);
+        void'(enqueue(names));
+      end else begin
+        void'(enqueue_plain(i % 4));
+      end
+    end
+    target = 96 + 350;
+    first_launch = -1;
+    target_launch = -1;
+    for (int waited = 0; waited < 5000 && target_launch < 0; waited++) begin
+      step();
+      if (first_launch < 0 && model.launches > base) first_launch = model.launch_cycles[base];
+      if (model.launches >= base + target) target_launch = model.launch_cycles[base + target - 1];
+    end
+    if (target_launch < 0) fail("workload launches did not reach the target");
+    else begin
+      $display("[%0d] %0d launches in %0d cycles", cycle, target, target_launch - first_launch + 1);
+      $display("FIGURE launch_rate_pct %0.1f", 100.0 * target / real'(target_launch - first_launch + 1));
+    end
+    wait_replies();
+    drain();
+
+    // One root with many successors, timed by the launch stream of its successors
+    $display("[%0d] workload: decrement rate", cycle);
+    root = enqueue_plain(0);
+    root.hold = 1;
+    wait_launched(root);
+    for (int i = 0; i < 64; i++) begin
+      int names[$];
+      names.push_back(root.slot);
+      successors.push_back(enqueue(names, 1));
+    end
+    wait_replies();
+    step(60);
+    foreach (successors[i]) bank_count[successors[i].slot % 4]++;
+    $display("[%0d] successors per counter bank: %0d %0d %0d %0d", cycle, bank_count[0], bank_count[1], bank_count[2], bank_count[3]);
+    complete(root);
+    foreach (successors[i]) wait_launched(successors[i]);
+    first = successors[0].launch_cycle;
+    last = first;
+    repeats = 0;
+    foreach (successors[i]) begin
+      if (successors[i].launch_cycle < first) first = successors[i].launch_cycle;
+      if (successors[i].launch_cycle > last) last = successors[i].launch_cycle;
+    end
+    for (int i = 1; i < launch_log.size(); i++)
+      if (launch_log[i].launch_cycle >= first && launch_log[i].slot % 4 == launch_log[i - 1].slot % 4) repeats++;
+    $display("[%0d] 64 successors launched from cycle %0d to %0d after completion in cycle %0d, %0d same-bank neighbours",
+             cycle, first, last, root.completion_cycle, repeats);
+    // Decrements per lane per cycle: one lane walks the list, and every decrement that zeroes a count leaves as one launch
+    $display("FIGURE decrement_rate_pct %0.1f", 100.0 * (successors.size() - 1) / real'(last - first));
+
+    // Mixed traffic for activity
+    $display("[%0d] workload: mixed traffic", cycle);
+    exec_delay_min = 10;
+    exec_delay_max = 300;
+    credit_delay_min = 1;
+    credit_delay_max = 8;
+    random_traffic(3000, 90, 700);
+    drain();
+  endtask
+
+  // Wake-up latency of the first successor, for one completion and for a pair in one cycle
+  task automatic run_latency();
+    int worst = 0;
+    start_block();
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    hold_all = 1;
+    for (int round = 0; round < 10; round++) begin
+      tgl_packet roots[2];
+      tgl_packet successors[2][$];
+      int pair = round >= 5;
+      int count = (round % 5 == 4) ? 4 : 1;
+      int latency;
+      for (int r = 0; r <= pair; r++) begin
+        roots[r] = enqueue_plain(0);
+        wait_launched(roots[r]);
+      end
+      for (int r = 0; r <= pair; r++)
+        for (int s = 0; s < count; s++) begin
+          int names[$];
+          names.push_back(roots[r].slot);
+          successors[r].push_back(enqueue(names, pair ? ((round % 2) ? r * 2 : 2) : round % 4));
+        end
+      wait_replies();
+      step(60);
+      if (pair) complete(roots[0], roots[1]);
+      else complete(roots[0]);
+      for (int r = 0; r <= pair; r++) foreach (successors[r][s]) wait_launched(successors[r][s], 200);
+      for (int r = 0; r <= pair; r++) begin
+        latency = 1 << 30;
+        foreach (successors[r][s])
+          if (successors[r][s].launch_cycle - roots[r].completion_cycle < latency)
+            latency = successors[r][s].launch_cycle - roots[r].completion_cycle;
+        $display("[%0d] %s completion, %0d successors: first launch %0d cycles after the completion", cycle,
+                 pair ? "paired" : "single", count, latency);
+        if (latency > 10) fail($sformatf("wake-up latency %0d cycles, above 10", latency));
+        if (latency > worst) worst = latency;
+      end
+      release_held();
+      step(100);
+    end
+    $display("FIGURE wake_latency_cycles %0d", worst);
+    drain();
+  endtask
+
+  task automatic run_random();
+    start_block();
+    if (stall != 0) begin
+      stat_ready_pct = 60;
+      enq_gap_pct = 20;
+      comp_gap_pct = 30;
+      credit_delay_min = 1;
+      credit_delay_max = 40;
+      exec_delay_min = 5;
+      exec_delay_max = 300;
+    end else begin
+      credit_delay_min = 1;
+      credit_delay_max = 8;
+      exec_delay_min = 5;
+      exec_delay_max = 200;
+    end
+    for (int phase = 0; phase < 10; phase++) begin
+      $display("[%0d] random traffic, phase %0d: %0d launched, %0d completions", cycle, phase, model.launches, model.accepted_completions);
+      random_traffic(1000, 60 + 4 * phase, 200 + 60 * phase);
+    end
+    drain();
+  endtask
+
+  // Fill every slot with launches off
+  task automatic fill_slots(int count, output tgl_packet filled[$]);
+    set_launch_enable(0);
+    for (int i = 0; i < count; i++) filled.push_back(enqueue_plain());
+    wait_replies();
+  endtask
+
+  task automatic run_limits();
+    tgl_packet filled[$];
+    tgl_packet extra[$];
+    tgl_packet root;
+    tgl_packet successors[$];
+    longint first_take;
+    longint last_take;
+    longint first_reply;
+    longint last_reply;
+    int rejected;
+    start_block();
+
+    // Every slot in use: NO_SLOT replies while the port keeps taking packets at full rate
+    $display("[%0d] limits: all slots in use", cycle);
+    fill_slots(SLOTS, filled);
+    first_take = filled[0].take_cycle;
+    last_take = filled[SLOTS - 1].take_cycle;
+    first_reply = filled[0].reply_cycle;
+    last_reply = filled[SLOTS - 1].reply_cycle;
+    $display("[%0d] %0d enqueues taken in %0d cycles, replies in %0d cycles", cycle, SLOTS, last_take - first_take + 1,
+             last_reply - first_reply + 1);
+    expect_register(REG_FREE_SLOTS, 0, "FREE_SLOTS with every slot waiting");
+    for (int i = 0; i < 64; i++) begin
+      int names[$];
+      if (i % 8 == 0) names.push_back(filled[i].slot);
+      extra.push_back(enqueue(names));
+    end
+    wait_replies();
+    rejected = 0;
+    foreach (extra[i]) if (extra[i].status == ST_NO_SLOT) rejected++;
+    if (rejected != extra.size()) fail($sformatf("%0d of %0d enqueues to a full block got NO_SLOT", rejected, extra.size()));
+    if (extra[63].take_cycle - extra[0].take_cycle > 63 + 16)
+      fail($sformatf("enqueues held back with every slot in use: 64 taken in %0d cycles", extra[63].take_cycle - extra[0].take_cycle + 1));
+    drain();
+
+    // Pool exhausted under a pending root: eight appends per successor
+    $display("[%0d] limits: successor pool exhausted", cycle);
+    root = enqueue_plain(0);
+    root.hold = 1;
+    wait_launched(root);
+    for (int i = 0; i < 520; i++) begin
+      int names[$];
+      for (int n = 0; n < 8; n++) names.push_back(root.slot);
+      successors.push_back(enqueue(names, 2));
+    end
+    void'(enqueue_plain(1));
+    wait_replies();
+    step(100);
+    model.settle();
+    rejected = 0;
+    foreach (successors[i]) if (successors[i].status == ST_NO_POOL) rejected++;
+    $display("[%0d] %0d of %0d successors got NO_POOL", cycle, rejected, successors.size());
+    if (rejected == 0) fail("no NO_POOL reply with the pool exhausted");
+    void'(register_read(REG_FREE_POOL));
+    wait_replies();
+
+    // The root's walk returns the entries
+    complete(root);
+    foreach (successors[i]) if (successors[i].status == ST_OK) wait_launched(successors[i], 20000);
+    step(50);
+    begin
+      int names[$];
+      for (int n = 0; n < 8; n++) names.push_back(successors[n].slot);
+      successors.push_back(enqueue(names));
+    end
+    wait_replies();
+    if (successors[successors.size() - 1].status != ST_OK) fail("enqueue after the walk refilled the pool was not accepted");
+    drain();
+  endtask
+
+  task automatic run_backpressure();
+    tgl_packet first[$];
+    tgl_packet urgent[$];
+    tgl_packet low[$];
+    tgl_packet more[$];
+    int names[$];
+    longint start;
+    start_block();
+    void'(register_write(REG_AGE_LIMIT, 0));
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    exec_delay_min = 10;
+    exec_delay_max = 40;
+
+    // Take every credit
+    $display("[%0d] backpressure: credits exhausted", cycle);
+    credit_hold = 1;
+    hold_all = 1;
+    for (int i = 0; i < CREDITS; i++) first.push_back(enqueue_plain(3));
+    foreach (first[i]) wait_launched(first[i]);
+    step(20);
+
+    // Fill queue 0 from one walk and queue 3 from enqueues, then keep enqueuing
+    names.push_back(first[0].slot);
+    for (int i = 0; i < 60; i++) urgent.push_back(enqueue(names, 0));
+    for (int i = 0; i < 300; i++) low.push_back(enqueue_plain(3));
+    wait_replies();
+    $display("[%0d] 60 enqueues with a predecessor taken in %0d cycles, 300 without in %0d cycles", cycle,
+             urgent[59].take_cycle - urgent[0].take_cycle + 1, low[299].take_cycle - low[0].take_cycle + 1);
+    if (low[299].take_cycle - low[0].take_cycle > 300 + 16)
+      fail($sformatf("300 enqueues took %0d cycles with no credit", low[299].take_cycle - low[0].take_cycle + 1));
+    complete(first[0]);
+    step(100);
+    for (int i = 1; i < CREDITS; i++) complete(first[i]);
+    for (int i = 0; i < 100; i++) more.push_back(enqueue_plain(i % 4));
+    wait_replies();
+    if (more[99].take_cycle - more[0].take_cycle > 100 + 16)
+      fail($sformatf("enqueues blocked by launch progress: 100 taken in %0d cycles", more[99].take_cycle - more[0].take_cycle + 1));
+    step(100);
+
+    // One credit at a time: the highest priority head goes first
+    $display("[%0d] backpressure: priority order with full queues", cycle);
+    launch_log.delete();
+    for (int i = 0; i < 5; i++) begin
+      credit_grant = 1;
+      step(30);
+      if (launch_log.size() != i + 1) fail($sformatf("%0d launches after %0d single credits", launch_log.size(), i + 1));
+      else if (launch_log[i].priority_level != 0)
+        fail($sformatf("launch %0d took priority %0d while priority 0 tasks were queued", i, launch_log[i].priority_level));
+    end
+    drain();
+  endtask
+
+  // Predecessor faults, bad packets and dropped completions
+  task automatic run_errors();
+    tgl_packet filled[$];
+    tgl_packet root;
+    tgl_packet twin;
+    tgl_packet self_named;
+    tgl_packet waiting;
+    tgl_packet p;
+    int names[$];
+    int free_slot;
+    int dropped;
+    start_block();
+    hold_all = 1;
+
+    // Bad packets
+    $display("[%0d] errors: bad packets", cycle);
+    for (int op = 0; op < 16; op++) begin
+      if (op inside {1, 2, 3}) continue;
+      p = new();
+      p.build_raw(op);
+      send_queue.push_back(p);
+    end
+    for (int n = 9; n < 16; n++) begin
+      p = new();
+      p.build_enqueue(n, names, 1, 5);
+      send_queue.push_back(p);
+    end
+    void'(register_read(8'h0a));
+    void'(register_read(8'h0f));
+    void'(register_read(8'h80));
+    void'(register_read(8'hff));
+    void'(register_write(REG_ID, 32'h0));
+    void'(register_write(REG_FREE_SLOTS, 32'h5));
+    void'(register_write(REG_FREE_POOL, 32'h5));
+    void'(register_write(REG_CREDITS, 32'h5));
+    void'(register_write(REG_LAUNCHES, 32'h5));
+    void'(register_write(REG_ENQUEUES, 32'h5));
+    void'(register_write(8'h0a, 32'h5));
+    void'(register_write(8'hff, 32'h5));
+    wait_replies();
+    expect_register(REG_PACKET_ERRORS, 13 + 7 + 4 + 8, "PACKET_ERRORS after bad packets");
+    expect_register(REG_ID, 32'h7467_6C01, "ID after a write");
+    expect_register(REG_FREE_SLOTS, SLOTS, "FREE_SLOTS after a write");
+    expect_register(REG_ENQUEUES, 0, "ENQUEUES after bad packets");
+    void'(register_write(REG_PACKET_ERRORS, 32'hffff_ffff));
+    expect_register(REG_PACKET_ERRORS, 0, "PACKET_ERRORS after a write");
+
+    // Completions for free, waiting, completing and paired slots
+    $display("[%0d] errors: dropped completions", cycle);
+    root = enqueue_plain(0);
+    wait_launched(root);
+    names.delete();
+    names.push_back(root.slot);
+    waiting = enqueue(names, 1);
+    names.push_back(root.slot);
+    twin = enqueue(names, 1);
+    wait_replies();
+    step(30);
+    free_slot = (root.slot + 512) % SLOTS;
+    if (model.slot_instance[free_slot] != null) free_slot = (free_slot + 1) % SLOTS;
+    beat_valid.push_back(2'b01);
+    beat_task.push_back({10'd0, 10'(free_slot)});
+    beat_valid.push_back(2'b10);
+    beat_task.push_back({10'(waiting.slot), 10'd0});
+    step(20);
+    complete(root, root);
+    beat_valid.push_back(2'b01);
+    beat_task.push_back({10'd0, 10'(root.slot)});
+    step(40);
+    if (model.completion_errors != 4) fail($sformatf("bench expected 4 dropped completions, model counts %0d", model.completion_errors));
+    expect_register(REG_COMPLETION_ERRORS, 4, "COMPLETION_ERRORS");
+    wait_launched(waiting);
+    wait_launched(twin);
+    void'(register_write(REG_COMPLETION_ERRORS, 32'h1));
+    expect_register(REG_COMPLETION_ERRORS, 0, "COMPLETION_ERRORS after a write");
+    drain();
+
+    // A task naming its own slot: only one slot is free
+    $display("[%0d] errors: a task naming its own slot", cycle);
+    hold_all = 1;
+    fill_slots(SLOTS - 1, filled);
+    free_slot = -1;
+    for (int s = 0; s < SLOTS; s++) if (model.slot_instance[s] == null) free_slot = s;
+    names.delete();
+    names.push_back(free_slot);
+    names.push_back(free_slot);
+    self_named = enqueue(names, 0);
+    wait_replies();
+    if (self_named.slot != free_slot) fail($sformatf("task got slot %0d, the only free slot was %0d", self_named.slot, free_slot));
+
+    // Completions for waiting slots while launches are off
+    dropped = model.completion_errors;
+    beat_valid.push_back(2'b11);
+    beat_task.push_back({10'(filled[5].slot), 10'(filled[6].slot)});
+    step(20);
+    if (model.completion_errors != dropped + 2) fail("bench expected both completions of waiting tasks to be dropped");
+    set_launch_enable(1);
+    wait_launched(self_named, 20000);
+    drain();
+  endtask
+
+  // Sequences where requests meet on one slot, list or bank
+  task automatic run_hazards();
+    tgl_packet filled[$];
+    tgl_packet first_pair[2];
+    tgl_packet root;
+    tgl_packet successors[$];
+    tgl_packet roots[$];
+    tgl_packet bank_tasks[$];
+    int free_list[$];
+    int names[$];
+    int allocated_bank0;
+    start_block();
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+    exec_delay_min = 20;
+    exec_delay_max = 60;
+
+    // Two enqueues naming each other's slots with two slots free
+    $display("[%0d] hazards: reused-slot sequence", cycle);
+    fill_slots(SLOTS - 2, filled);
+    for (int s = 0; s < SLOTS; s++) if (model.slot_instance[s] == null) free_list.push_back(s);
+    first_pair[0] = enqueue(free_list, 1);
+    first_pair[1] = enqueue(free_list, 1);
+    wait_replies();
+    $display("[%0d] free slots %0d %0d went to packets %0d and %0d", cycle, free_list[0], free_list[1],
+             first_pair[0].slot, first_pair[1].slot);
+    if (first_pair[1].waits_on.size() != 1) fail("second enqueue of the pair does not wait on the first");
+
+    // Launches from one bank while enqueues write to it: only bank 0 slots come free
+    $display("[%0d] hazards: launches and enqueues on one task-table bank", cycle);
+    foreach (filled[i]) if (filled[i].slot % 4 != 0) filled[i].hold = 1;
+    set_launch_enable(1);
+    for (int waited = 0; waited < 20000 && model.launches < SLOTS; waited++) step();
+    step(400);
+    set_launch_enable(0);
+    for (int i = 0; i < 48; i++) bank_tasks.push_back(enqueue_plain());
+    wait_replies();
+    void'(register_write(REG_CONTROL, 1));
+    for (int i = 0; i < 48; i++) bank_tasks.push_back(enqueue_plain());
+    wait_replies();
+    allocated_bank0 = 0;
+    foreach (bank_tasks[i]) if (bank_tasks[i].status == ST_OK && bank_tasks[i].slot % 4 == 0) allocated_bank0++;
+    $display("[%0d] %0d of %0d new tasks in bank 0", cycle, allocated_bank0, bank_tasks.size());
+    drain();
+
+    // Back-to-back appends to one full head
+    $display("[%0d] hazards: appends to a full head", cycle);
+    root = enqueue_plain(0);
+    root.hold = 1;
+    wait_launched(root);
+    names.delete();
+    names.push_back(root.slot);
+    for (int i = 0; i < 16; i++) successors.push_back(enqueue(names));
+    names.push_back(root.slot);
+    for (int i = 0; i < 8; i++) successors.push_back(enqueue(names));
+    wait_replies();
+    step(30);
+    complete(root);
+    foreach (successors[i]) wait_launched(successors[i]);
+    drain();
+
+    // An append racing a walk on one head
+    $display("[%0d] hazards: appends racing walks", cycle);
+    hold_all = 1;
+    for (int offset = -4; offset <= 8; offset++) begin
+      tgl_packet racer;
+      root = enqueue_plain(1);
+      wait_launched(root);
+      names.delete();
+      names.push_back(root.slot);
+      if (offset % 2 == 0) for (int i = 0; i < 4; i++) void'(enqueue(names));
+      wait_replies();
+      step(20);
+      if (offset < 0) begin
+        racer = enqueue(names);
+        step(-offset);
+        complete(root);
+      end else begin
+        complete(root);
+        step(offset);
+        racer = enqueue(names);
+      end
+      wait_replies();
+      step(40);
+      $display("[%0d] enqueue taken in cycle %0d, completion in cycle %0d, %s", cycle, racer.take_cycle,
+               root.completion_cycle, racer.waits_on.size() > 0 ? "a real predecessor" : "already satisfied");
+      release_held();
+    end
+    drain();
+
+    // Decrements to one counter in consecutive cycles, from both lanes and from one lane
+    $display("[%0d] hazards: consecutive decrements", cycle);
+    hold_all = 1;
+    roots.delete();
+    names.delete();
+    for (int i = 0; i < 8; i++) roots.push_back(enqueue_plain(0));
+    foreach (roots[i]) wait_launched(roots[i]);
+    foreach (roots[i]) names.push_back(roots[i].slot);
+    successors.delete();
+    successors.push_back(enqueue(names, 1));
+    names.delete();
+    for (int i = 0; i < 8; i++) names.push_back(roots[0].slot);
+    successors.push_back(enqueue(names, 1));
+    names.delete();
+    names.push_back(roots[1].slot);
+    for (int i = 0; i < 32; i++) successors.push_back(enqueue(names, 2));
+    wait_replies();
+    step(30);
+    for (int i = 0; i < 8; i += 2) complete(roots[i], roots[i + 1]);
+    foreach (successors[i]) wait_launched(successors[i]);
+    drain();
+  endtask
+
+  // Resets in mid-traffic, at the minimum length and at random points
+  task automatic run_reset();
+    // Random inputs before the first reset, which starts at a random phase
+    scramble_inputs = 1;
+    #(period_ns * ($urandom % 100) / 100.0);
+    rst_n = 1'b0;
+    step(8);
+    scramble_inputs = 0;
+    step(1);
+    #(period_ns * ($urandom % 100) / 100.0);
+    rst_n = 1'b1;
+    wait_ready();
+    credit_delay_min = 1;
+    credit_delay_max = 20;
+    exec_delay_min = 5;
+    exec_delay_max = 150;
+    stat_ready_pct = 85;
+    for (int round = 0; round < 5; round++) begin
+      tgl_packet held_packet;
+      int length = round == 0 ? 4 : random_range(4, 30);
+      $display("[%0d] reset round %0d: traffic", cycle, round);
+      random_traffic(random_range(300, 700), 80, 400);
+
+      // Reset in mid-traffic; the dispatcher cancels its tasks and still pulses credit_return in reset
+      $display("[%0d] reset for %0d cycles", cycle, length);
+      send_queue.delete();
+      fork
+        apply_reset(length);
+        begin
+          step(3);
+          extra_returns = 2;
+        end
+      join
+      step(1);
+
+      // Accesses waiting from the first cycle after reset ends
+      held_packet = enqueue_plain();
+      beat_valid.push_back(2'b01);
+      beat_task.push_back(10'($urandom));
+      if (round == 2) begin
+        step(100);
+        extra_returns = 2;
+      end
+      wait_ready();
+      wait_replies();
+      if (held_packet.take_cycle > ready_cycle + 1) fail("enqueue waiting through initialization not taken at once");
+      wait_launched(held_packet);
+      step(40);
+      if (round == 2) begin
+        expect_register(REG_CREDITS, CREDITS + 2, "CREDITS after two returns during initialization");
+        $display("[%0d] second reset after the returns during initialization", cycle);
+        apply_reset(4);
+        step(1);
+        wait_ready();
+      end
+      expect_register(REG_CREDITS, CREDITS, "CREDITS after reset");
+      void'(register_read(REG_FREE_SLOTS));
+      void'(register_read(REG_FREE_POOL));
+      void'(register_read(REG_LAUNCHES));
+      void'(register_read(REG_COMPLETION_ERRORS));
+      wait_replies();
+    end
+    drain();
+  endtask
+
+  task automatic run_status();
+    tgl_packet ordered[$];
+    tgl_packet old_task;
+    tgl_packet middle_task;
+    tgl_packet new_task;
+    tgl_packet p;
+    start_block();
+    credit_delay_min = 2;
+    credit_delay_max = 5;
+
+    // Reset values, typed in from the register table
+    $display("[%0d] status: reset values", cycle);
+    expect_register(8'h00, 32'h7467_6C01, "ID");
+    expect_register(8'h01, 32'h0000_0001, "CONTROL");
+    expect_register(8'h02, 32'h0000_1000, "AGE_LIMIT");
+    expect_register(8'h03, 1024, "FREE_SLOTS");
+    expect_register(8'h04, 1024, "FREE_POOL");
+    expect_register(8'h05, 16, "CREDITS");
+    for (int a = 6; a <= 9; a++) expect_register(a, 0, $sformatf("register %0d", a));
+
+    // Writes and reads back to back
+    $display("[%0d] status: writes", cycle);
+    void'(register_write(REG_CONTROL, 32'hffff_fffe));
+    void'(register_read(REG_CONTROL));
+    void'(register_write(REG_CONTROL, 32'hffff_ffff));
+    void'(register_read(REG_CONTROL));
+    void'(register_write(REG_AGE_LIMIT, 32'hffff_ffff));
+    void'(register_read(REG_AGE_LIMIT));
+    void'(register_write(REG_AGE_LIMIT, 32'h0123_4567));
+    void'(register_read(REG_AGE_LIMIT));
+    void'(register_write(REG_AGE_LIMIT, 32'h0));
+    void'(register_read(REG_AGE_LIMIT));
+    wait_replies();
+    expect_register(REG_CONTROL, 1, "CONTROL after writes");
+
+    // An enqueue and a FREE_SLOTS read right behind it
+    void'(enqueue_plain());
+    void'(register_read(REG_FREE_SLOTS));
+    void'(register_read(REG_ENQUEUES));
+    wait_replies();
+
+    // Within one priority, tasks leave in the order they became ready
+    $display("[%0d] status: order within a priority", cycle);
+    set_launch_enable(0);
+    for (int i = 0; i < 6; i++) begin
+      ordered.push_back(enqueue_plain(2));
+      wait_replies();
+      step(30);
+    end
+    launch_log.delete();
+    set_launch_enable(1);
+    foreach (ordered[i]) wait_launched(ordered[i]);
+    foreach (ordered[i]) if (launch_log[i] != ordered[i]) fail($sformatf("launch %0d out of order within priority 2", i));
+
+    // Ageing: heads older than AGE_LIMIT go first, the oldest of them first
+    $display("[%0d] status: ageing", cycle);
+    void'(register_write(REG_AGE_LIMIT, 150));
+    set_launch_enable(0);
+    old_task = enqueue_plain(3);
+    wait_replies();
+    step(50);
+    middle_task = enqueue_plain(2);
+    wait_replies();
+    step(300);
+    new_task = enqueue_plain(0);
+    wait_replies();
+    step(30);
+    launch_log.delete();
+    set_launch_enable(1);
+    wait_launched(new_task);
+    wait_launched(old_task);
+    wait_launched(middle_task);
+    if (launch_log[0] != old_task || launch_log[1] != middle_task || launch_log[2] != new_task)
+      fail("aged heads not launched oldest first ahead of priority 0");
+
+    // Ageing off: priority alone
+    void'(register_write(REG_AGE_LIMIT, 0));
+    set_launch_enable(0);
+    old_task = enqueue_plain(3);
+    wait_replies();
+    step(300);
+    new_task = enqueue_plain(0);
+    wait_replies();
+    step(30);
+    launch_log.delete();
+    set_launch_enable(1);
+    wait_launched(old_task);
+    if (launch_log[0] != new_task) fail("priority 0 task not launched first with ageing off");
+
+    // Counters during traffic, read often
+    $display("[%0d] status: counters under traffic", cycle);
+    void'(register_write(REG_AGE_LIMIT, 32'h1000));
+    exec_delay_min = 5;
+    exec_delay_max = 80;
+    for (int i = 0; i < 1500; i++) begin
+      step();
+      if (i % 3 == 0) void'(register_read(random_range(0, 9)));
+      else if (i % 7 == 0) void'(enqueue_plain());
+      else if (i % 11 == 0 && recent.size() > 0 && recent[recent.size() - 1].replied) begin
+        int names[$];
+        names.push_back(recent[recent.size() - 1].slot);
+        recent.push_back(enqueue(names));
+      end else if (i % 5 == 0) recent.push_back(enqueue_plain());
+      else if (i % 97 == 0) void'(register_write(REG_COMPLETION_ERRORS, 0));
+      else if (i % 89 == 0 && send_queue.size() == 0 && model.pending.size() == 0) begin
+        // Complete a slot that is free for sure: no enqueue is in flight to take it
+        int slot = random_range(0, SLOTS - 1);
+        if (model.slot_instance[slot] == null && model.launched_on[slot] == null) begin
+          beat_valid.push_back(2'b01);
+          beat_task.push_back(10'(slot));
+        end
+      end
+    end
+    drain();
+    for (int a = 0; a <= REG_ENQUEUES; a++) void'(register_read(a));
+    wait_replies();
+  endtask
+
+  // Memory test session
+  task automatic run_bist(bit bad);
+    int bad_macro = -1;
+    int expect_macro = -1;
+    void'($value$plusargs("bad_macro=%d", bad_macro));
+    expect_macro = bad_macro;
+    void'($value$plusargs("expect_macro=%d", expect_macro));
+    if (bad && bad_macro < 0) begin
+      fail("run bist_bad needs +bad_macro=N");
+      return;
+    end
+    bist_mode = 1'b1;
+    rst_n = 1'b0;
+    step(6);
+    void'(enqueue_plain());
+    beat_valid.push_back(2'b11);
+    beat_task.push_back($urandom);
+    rst_n = 1'b1;
+    $display("[%0d] memory test started%s", cycle, bad ? $sformatf(" with a bad bit in macro %0d", bad_macro) : "");
+    for (int waited = 0; waited < 20000 && bist_done !== 1'b1; waited++) step();
+    if (bist_done !== 1'b1) begin
+      fail("bist_done did not rise within 20000 cycles");
+      return;
+    end
+    $display("[%0d] bist_done after %0d cycles: fail %b, macro %0d", cycle, bist_done_cycle - reset_rise, bist_fail, bist_fail_macro);
+    $display("FIGURE bist_cycles %0d", bist_done_cycle - reset_rise);
+    if (bad) begin
+      if (bist_fail !== 1'b1 || bist_fail_macro !== expect_macro)
+        fail($sformatf("memory test reports fail %b macro %0d, expected fail 1 macro %0d", bist_fail, bist_fail_macro, expect_macro));
+    end else if (bist_fail !== 1'b0 || bist_fail_macro !== 5'd0) begin
+      fail($sformatf("memory test with good macros reports fail %b macro %0d", bist_fail, bist_fail_macro));
+    end
+    step(50);
+    if (bist_done !== 1'b1) fail("bist_done did not stay high");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("verbose=%d", model.verbose));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      "limits": run_limits();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "hazards": run_hazards();
+      "reset": run_reset();
+      "status": run_status();
+      "bist": run_bist(0);
+      "bist_bad": run_bist(1);
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    step(2);
+    $display("[%0d] run %s finished: %0d packets answered, %0d launches", cycle, test_name, model.packet_count, model.launches);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
