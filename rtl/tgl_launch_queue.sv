@@ -1,0 +1,201 @@
+// Launch queue for one priority
+
+module tgl_launch_queue
+  import tgl_pkg::*;
+#(
+  parameter int PRIORITY = 0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic bist_mode,
+  input  logic [AGE_BITS-1:0] age,
+
+  // ready tasks from the counter banks
+  input  logic [BANKS-1:0] ready_valid,
+  input  logic [BANKS-1:0][SLOT_BITS-1:0] ready_slot,
+  input  logic [BANKS-1:0][1:0] ready_priority,
+  input  logic [BANKS-1:0][9:0] ready_wgs,
+  output logic [BANKS-1:0] ready_taken,
+
+  // refilled task from the ready bitmap
+  input  logic refill_valid,
+  input  logic [SLOT_BITS-1:0] refill_slot,
+  input  logic [1:0] refill_priority,
+  input  logic [9:0] refill_wgs,
+  output logic refill_taken,
+
+  // head to the arbiter
+  output logic head_valid,
+  output queue_entry_t head,
+  input  logic pop,
+  output logic full,
+
+  // memory test
+  input  rf_test_t test,
+  output logic [QUEUE_BITS-1:0] test_read_data
+);
+
+  localparam int SOURCES = BANKS + 1;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+  logic [SOURCES-1:0] source_valid;
+  queue_entry_t [SOURCES-1:0] source_entry;
+  logic [SOURCES-1:0] first_hot;
+  logic [SOURCES-1:0] second_hot;
+  logic first_valid;
+  logic second_valid;
+  queue_entry_t first_entry;
+  queue_entry_t second_entry;
+  logic empty;
+  logic accept_first;
+  logic accept_second;
+  logic first_to_head;
+
+  logic head0_valid;
+  logic head1_valid;
+  queue_entry_t head0;
+  queue_entry_t head1;
+  logic read_pending;
+  queue_entry_t read_entry;
+  logic [POINTER_BITS:0] count;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [1:0] held;
+  logic hold_valid0;
+  logic hold_valid1;
+  logic hold_valid2;
+  queue_entry_t hold0;
+  queue_entry_t hold1;
+  logic next0_valid;
+  logic next1_valid;
+  queue_entry_t next0;
+  queue_entry_t next1;
+  logic macro_write;
+  logic macro_read;
+  logic head0_clock;
+  logic head1_clock;
+
+  // List the arrivals, the refill first
+  assign source_valid[0] = refill_valid && refill_priority == 2'(PRIORITY);
+  assign source_entry[0] = {refill_slot, refill_wgs, age};
+  for (genvar i = 0; i < BANKS; i++) begin : g_source
+    assign source_valid[i+1] = ready_valid[i] && ready_priority[i] == 2'(PRIORITY);
+    assign source_entry[i+1] = {ready_slot[i], ready_wgs[i], age};
+  end
+
+  // Pick the first two arrivals
+  always_comb begin
+    first_hot = '0;
+    second_hot = '0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (source_valid[i]) begin
+        second_hot = first_hot;
+        first_hot = '0;
+        first_hot[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    first_entry = '0;
+    second_entry = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      first_entry = first_entry | (first_hot[i] ? source_entry[i] : '0);
+      second_entry = second_entry | (second_hot[i] ? source_entry[i] : '0);
+    end
+  end
+
+  assign first_valid = |first_hot;
+  assign second_valid = |second_hot;
+
+  // Take two when empty, one otherwise, none when full
+  assign empty = !head0_valid && !read_pending && count == '0;
+  assign full = count == (POINTER_BITS+1)'(QUEUE_DEPTH);
+  assign accept_first = first_valid && !full;
+  assign accept_second = second_valid && empty;
+  assign first_to_head = accept_first && count == '0;
+
+  assign ready_taken = (accept_first ? first_hot[SOURCES-1:1] : '0) | (accept_second ? second_hot[SOURCES-1:1] : '0);
+  assign refill_taken = (accept_first && first_hot[0]) || (accept_second && second_hot[0]);
+
+  // Order the entries as if nothing were popped
+  assign held = 2'(head0_valid) + 2'(head1_valid) + 2'(read_pending);
+  assign hold_valid0 = head0_valid || read_pending || first_to_head;
+  assign hold0 = head0_valid ? head0 : (read_pending ? read_entry : first_entry);
+  assign hold_valid1 = held == 2'd2 || (held == 2'd1 && first_to_head) || (held == 2'd0 && accept_second);
+  assign hold1 = head1_valid ? head1 : ((head0_valid && read_pending) ? read_entry : ((held == 2'd1) ? first_entry : second_entry));
+  assign hold_valid2 = held == 2'd2 && first_to_head;
+
+  // Shift by the pop, which comes late from the arbiter
+  assign next0_valid = pop ? hold_valid1 : hold_valid0;
+  assign next0 = pop ? hold1 : hold0;
+  assign next1_valid = pop ? hold_valid2 : hold_valid1;
+  assign next1 = pop ? first_entry : hold1;
+
+  // Write behind the macro contents, read ahead of the heads
+  assign macro_write = accept_first && (count != '0 || (held == 2'd2 && !pop));
+  assign macro_read = count != '0 && (pop || held != 2'd2);
+
+  tgl_clock_gate u_cg_head0 (
+    .clk(clk),
+    .enable(pop || !head0_valid),
+    .test_enable(scan_en),
+    .gated_clock(head0_clock)
+  );
+
+  always_ff @(posedge head0_clock) begin
+    head0 <= next0;
+  end
+
+  tgl_clock_gate u_cg_head1 (
+    .clk(clk),
+    .enable(pop || !head1_valid),
+    .test_enable(scan_en),
+    .gated_clock(head1_clock)
+  );
+
+  always_ff @(posedge head1_clock) begin
+    head1 <= next1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head0_valid <= 1'b0;
+      head1_valid <= 1'b0;
+      read_pending <= 1'b0;
+      count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      head0_valid <= next0_valid;
+      head1_valid <= next1_valid;
+      read_pending <= macro_read;
+      count <= count + (POINTER_BITS+1)'(macro_write) - (POINTER_BITS+1)'(macro_read);
+      write_pointer <= write_pointer + POINTER_BITS'(macro_write);
+      read_pointer <= read_pointer + POINTER_BITS'(macro_read);
+    end
+  end
+
+  assign head_valid = head0_valid;
+  assign head = head0;
+
+  tgl_sram_2p #(.WORDS(QUEUE_DEPTH), .BITS(QUEUE_BITS)) u_ram (
+    .clk(clk),
+    .test_select(bist_mode),
+    .read(macro_read),
+    .read_address(read_pointer),
+    .read_data(read_entry),
+    .write(macro_write),
+    .write_address(write_pointer),
+    .write_data(first_entry),
+    .test_read(test.read),
+    .test_read_address(test.read_address[POINTER_BITS-1:0]),
+    .test_write(test.write),
+    .test_write_address(test.write_address[POINTER_BITS-1:0]),
+    .test_write_data(test.data[QUEUE_BITS-1:0])
+  );
+
+  assign test_read_data = read_entry;
+
+endmodule

@@ -1,0 +1,102 @@
+// Refill scanner
+
+module tgl_refill
+  import tgl_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  // ready bitmap
+  input  logic [SLOTS/16-1:0][15:0] word,
+  input  logic room,
+  output logic clear_valid,
+  output logic [SLOT_BITS-1:0] clear_slot,
+
+  // counter word read through the tracker
+  output logic refill_valid,
+  output logic [SLOT_BITS-1:0] refill_slot,
+  input  logic refill_ready
+);
+
+  localparam int WORDS = SLOTS / 16;
+  localparam int WORD_BITS = $clog2(WORDS);
+
+  function automatic logic [3:0] lowest16(input logic [15:0] bits);
+    logic [15:0] first;
+    first = bits & (~bits + 16'd1);
+    lowest16 = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      lowest16 = lowest16 | (first[i] ? 4'(i) : 4'd0);
+    end
+  endfunction
+
+  function automatic logic [WORD_BITS-1:0] lowest_word(input logic [WORDS-1:0] bits);
+    logic [WORDS-1:0] first;
+    first = bits & (~bits + WORDS'(1));
+    lowest_word = '0;
+    for (int i = 0; i < WORDS; i++) begin
+      lowest_word = lowest_word | (first[i] ? WORD_BITS'(i) : '0);
+    end
+  endfunction
+
+  logic [SLOT_BITS-1:0] pointer;
+  logic [WORDS-1:0] word_any;
+  logic [WORDS-1:0] word_ahead;
+  logic hold;
+  logic search_valid;
+  logic [WORD_BITS-1:0] search_word;
+  logic [3:0] search_bound;
+  logic [WORD_BITS-1:0] pick_word;
+  logic [15:0] search_bits;
+  logic found;
+  logic [SLOT_BITS-1:0] found_index;
+  logic [SLOT_BITS-1:0] found_slot;
+
+  // Find the next nonempty word at or after the pointer
+  // The bitmap is ordered bank first, so the scan takes one bank's rows at a time.
+  for (genvar w = 0; w < WORDS; w++) begin : g_any
+    assign word_any[w] = |word[w];
+  end
+
+  assign word_ahead = word_any & ({WORDS{1'b1}} << pointer[9:4]);
+
+  assign pick_word = (|word_ahead) ? lowest_word(word_ahead) : lowest_word(word_any);
+  assign hold = refill_valid && !refill_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_valid <= 1'b0;
+      search_word <= '0;
+      search_bound <= 4'd0;
+    end else if (!hold) begin
+      search_valid <= (|word_any) && room;
+      search_word <= pick_word;
+      search_bound <= ((|word_ahead) && pick_word == pointer[9:4]) ? pointer[3:0] : 4'd0;
+    end
+  end
+
+  // Take the next set bit of that word and clear it while in flight
+  assign search_bits = word[search_word] & (16'hFFFF << search_bound);
+  assign found = search_valid && (|search_bits) && !hold;
+  assign found_index = {search_word, lowest16(search_bits)};
+  assign found_slot = {found_index[7:0], found_index[9:8]};
+  assign clear_valid = found;
+  assign clear_slot = found_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_valid <= 1'b0;
+      refill_slot <= '0;
+      pointer <= '0;
+    end else if (!hold) begin
+      refill_valid <= found;
+      if (found) begin
+        refill_slot <= found_slot;
+        pointer <= found_index + SLOT_BITS'(1);
+      end else if (search_valid) begin
+        pointer <= {search_word + WORD_BITS'(1), 4'd0};
+      end
+    end
+  end
+
+endmodule
