@@ -67,4 +67,55 @@ package tgl_pkg;
     logic [63:0] data;
   } rf_test_t;
 
+  // front end and launch
+  localparam int REPLY_DEPTH = 4;
+  localparam int WRITE_BUFFER_DEPTH = 1;
+  localparam int FREE_QUEUE_DEPTH = 4;
+  localparam int QUEUE_BITS = 46;
+
+  // Enqueue packet as held by ingest (reserved bits dropped)
+  typedef struct packed {
+    logic [3:0] opcode;
+    logic [15:0] tag;
+    logic [9:0] wgs;
+    logic [1:0] task_priority;
+    logic [3:0] npred;
+    logic [MAX_PREDS-1:0][SLOT_BITS-1:0] pred;
+    logic [127:0] descriptor;
+  } enqueue_packet_t;
+
+  // Launch queue entry
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic [9:0] wgs;
+    logic [AGE_BITS-1:0] stamp;
+  } queue_entry_t;
+
+  // tracker
+  localparam int POOL_ENTRIES = 1024;
+  localparam int ENTRY_IDS = 4;
+  localparam int ENTRY_COUNT_LSB = 40;
+  localparam int ENTRY_LINK_VALID = 43;
+  localparam int ENTRY_LINK_LSB = 44;
+  localparam int FREE_PREFETCH_DEPTH = 4;
+  localparam int COMPLETION_QUEUE_DEPTH = 8;
+  localparam int SET_QUEUE_DEPTH = 2;
+  localparam int GUARD_QUEUE_DEPTH = 8;
+
+  // Counter bank operation
+  typedef enum logic [1:0] {
+    COUNTER_NONE = 2'd0,
+    COUNTER_SET = 2'd1,
+    COUNTER_SUBTRACT = 2'd2,
+    COUNTER_READ = 2'd3
+  } counter_kind_t;
+
+  typedef struct packed {
+    counter_kind_t kind;
+    logic [9:0] slot;
+    logic [3:0] amount;
+    logic [1:0] task_priority;
+    logic [9:0] wgs;
+  } counter_request_t;
+
 endpackage

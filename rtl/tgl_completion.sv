@@ -1,0 +1,160 @@
+// Completion intake
+
+module tgl_completion
+  import tgl_pkg::*;
+(
+  input clk,
+  input reset,
+  input scan_en,
+  input bist_mode,
+  input init_done,
+  input [1:0] comp_valid,
+  input [19:0] comp_task,
+  output logic comp_ready,
+  output [1:0][9:0] check_slot,
+  input [1:0] check_launched,
+  output [1:0] complete_valid,
+  output [1:0] accept_valid,
+  output [1:0][9:0] accept_slot,
+  output logic [1:0] comp_error,
+  input [LANES-1:0] lane_idle,
+  output logic [LANES-1:0] lane_start,
+  output logic [LANES-1:0][9:0] lane_slot
+);
+
+  localparam int DEPTH = COMPLETION_QUEUE_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [1:0] valid_q;
+  logic [1:0][9:0] task_q;
+  logic [DEPTH-1:0][9:0] queue;
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS:0] count;
+
+  // Register the completion port at the pins
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= 2'b00;
+    end else begin
+      valid_q <= comp_valid & {2{comp_ready}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    task_q <= comp_task;
+  end
+
+  // Check the slot state and drop lane 1 when it repeats lane 0
+  wire same = valid_q[0] && valid_q[1] && (task_q[0] == task_q[1]);
+  assign check_slot = task_q;
+  assign complete_valid = {valid_q[1] && !same, valid_q[0]};
+  assign accept_valid = complete_valid & check_launched;
+  assign accept_slot = task_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      comp_error <= 2'b00;
+    end else begin
+      comp_error <= valid_q & ~accept_valid;
+    end
+  end
+
+  // Line up queued completions ahead of new ones
+  // Lanes are assigned from the offered completions before the slot check is known, and the check result only gates
+  // the lane start and the queue write at the end, to keep the slot table read off the assignment path.
+  wire [1:0] queued = (count >= 2) ? 2'd2 : count[1:0];
+  wire [1:0] offered = {1'b0, complete_valid[0]} + {1'b0, complete_valid[1]};
+  wire [9:0] new_first = complete_valid[0] ? task_q[0] : task_q[1];
+  wire new_first_accepted = complete_valid[0] ? accept_valid[0] : accept_valid[1];
+  wire [9:0] queue_first = queue[head];
+  wire [9:0] queue_second = queue[POINTER_BITS'(head + 1'b1)];
+  wire [2:0] candidates = {1'b0, queued} + {1'b0, offered};
+
+  // Give at most two of them to idle lanes, lowest lane first
+  logic [2:0] idle_count;
+  logic [1:0] assigned;
+  always_comb begin
+    idle_count = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_count = idle_count + {2'd0, lane_idle[lane]};
+    end
+    assigned = 2'd2;
+    if (candidates < 3'd2) begin
+      assigned = candidates[1:0];
+    end
+    if (idle_count < {1'b0, assigned}) begin
+      assigned = idle_count[1:0];
+    end
+  end
+
+  wire [1:0] popped = (assigned < queued) ? assigned : queued;
+  wire [1:0] taken_new = assigned - popped;
+
+  // Candidate 0 and 1 with their start conditions
+  wire [9:0] candidate_first = (popped != 2'd0) ? queue_first : new_first;
+  wire start_first = (popped != 2'd0) || new_first_accepted;
+  wire [9:0] candidate_second = (popped == 2'd2) ? queue_second : ((popped == 2'd1) ? new_first : task_q[1]);
+  wire start_second = (popped == 2'd2) || ((popped == 2'd1) ? new_first_accepted : accept_valid[1]);
+
+  always_comb begin
+    logic [2:0] rank;
+    rank = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_start[lane] = 1'b0;
+      lane_slot[lane] = candidate_first;
+      if (lane_idle[lane] && (rank == 3'd0) && (assigned != 2'd0)) begin
+        lane_start[lane] = start_first;
+      end
+      if (lane_idle[lane] && (rank == 3'd1) && (assigned == 2'd2)) begin
+        lane_start[lane] = start_second;
+        lane_slot[lane] = candidate_second;
+      end
+      rank = rank + {2'd0, lane_idle[lane]};
+    end
+  end
+
+  // Queue the accepted completions that no lane took
+  wire push_first = (taken_new == 2'd0) ? ((offered != 2'd0) && new_first_accepted)
+                                        : ((taken_new == 2'd1) && (offered == 2'd2) && accept_valid[1]);
+  wire [9:0] push_first_slot = (taken_new == 2'd0) ? new_first : task_q[1];
+  wire push_second = (taken_new == 2'd0) && (offered == 2'd2) && accept_valid[1];
+  wire [1:0] pushed = {1'b0, push_first} + {1'b0, push_second};
+  wire [POINTER_BITS-1:0] tail = POINTER_BITS'(head + count);
+  wire [POINTER_BITS:0] count_kept = count - {{(POINTER_BITS - 1){1'b0}}, popped};
+  wire [POINTER_BITS:0] count_next = (pushed == 2'd2) ? count_kept + (POINTER_BITS + 1)'(2) : ((pushed == 2'd1) ? count_kept + (POINTER_BITS + 1)'(1) : count_kept);
+
+  // Keep room for every completion that can still arrive, counted from registers alone to keep the path short
+  wire [POINTER_BITS+1:0] room_needed = (POINTER_BITS + 2)'(count) + (POINTER_BITS + 2)'(valid_q[0]) + (POINTER_BITS + 2)'(valid_q[1])
+                                        + (comp_ready ? (POINTER_BITS + 2)'(2) : '0) + (POINTER_BITS + 2)'(2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      count <= '0;
+      comp_ready <= 1'b0;
+    end else begin
+      head <= POINTER_BITS'(head + popped);
+      count <= count_next;
+      comp_ready <= init_done && !bist_mode && (room_needed <= (POINTER_BITS + 2)'(DEPTH));
+    end
+  end
+
+  wire clk_queue;
+
+  tgl_clock_gate u_cg_queue (
+    .clk(clk),
+    .enable(pushed != 2'd0),
+    .test_enable(scan_en),
+    .gated_clock(clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
+    if (push_first) begin
+      queue[tail] <= push_first_slot;
+    end
+    if (push_second) begin
+      queue[POINTER_BITS'(tail + {{(POINTER_BITS - 1){1'b0}}, push_first})] <= task_q[1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+// Lane to counter bank crossbar
+
+module tgl_crossbar
+  import tgl_pkg::*;
+(
+  input clk,
+  input reset,
+  input scan_en,
+  input [LANES-1:0] issue_valid,
+  input [LANES-1:0][9:0] issue_slot,
+  input [LANES-1:0] issue_first,
+  output logic [LANES-1:0] issue_grant,
+  input [BANKS-1:0] dependency_valid,
+  input counter_request_t [BANKS-1:0] dependency_request,
+  output logic [BANKS-1:0] dependency_grant,
+  input refill_valid,
+  input [9:0] refill_slot,
+  output refill_ready,
+  output counter_request_t [BANKS-1:0] bank_request
+);
+
+  localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
+
+  logic [BANKS-1:0][LANE_BITS-1:0] pointer;
+  logic refill_pending;
+  logic [9:0] refill_held;
+  logic refill_grant;
+  logic [BANKS-1:0][LANES-1:0] bank_grant;
+  logic [BANKS-1:0] lane_granted;
+  logic [BANKS-1:0][LANE_BITS-1:0] lane_index;
+
+  // Pick one request, searching from the pointer
+  function automatic logic [LANES-1:0] pick(input logic [LANES-1:0] request, input logic [LANE_BITS-1:0] start);
+    logic [LANES-1:0] grant;
+    logic found;
+    logic [LANE_BITS-1:0] position;
+    grant = '0;
+    found = 1'b0;
+    for (int offset = 0; offset < LANES; offset++) begin
+      position = LANE_BITS'((int'(start) + offset) % LANES);
+      if (!found && request[position]) begin
+        grant[position] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  // Arbitrate each bank: first successors, dependency, other successors, refill
+  always_comb begin
+    refill_grant = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [LANES-1:0] first_request;
+      logic [LANES-1:0] other_request;
+      logic [LANES-1:0] grant;
+      for (int lane = 0; lane < LANES; lane++) begin
+        first_request[lane] = issue_valid[lane] && issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
+        other_request[lane] = issue_valid[lane] && !issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
+      end
+      grant = '0;
+      dependency_grant[bank] = 1'b0;
+      bank_request[bank] = '0;
+      if (first_request != '0) begin
+        grant = pick(first_request, pointer[bank]);
+      end else if (dependency_valid[bank]) begin
+        dependency_grant[bank] = 1'b1;
+        bank_request[bank] = dependency_request[bank];
+      end else if (other_request != '0) begin
+        grant = pick(other_request, pointer[bank]);
+      end else if (refill_pending && (refill_held[1:0] == 2'(bank))) begin
+        refill_grant = 1'b1;
+        bank_request[bank].kind = COUNTER_READ;
+        bank_request[bank].slot = refill_held;
+      end
+      bank_grant[bank] = grant;
+      lane_granted[bank] = grant != '0;
+      lane_index[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[lane]) begin
+          lane_index[bank] = LANE_BITS'(lane);
+          bank_request[bank].kind = COUNTER_SUBTRACT;
+          bank_request[bank].slot = issue_slot[lane];
+          bank_request[bank].amount = 4'd1;
+        end
+      end
+    end
+  end
+
+  // Collect lane grants
+  always_comb begin
+    issue_grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      issue_grant = issue_grant | bank_grant[bank];
+    end
+  end
+
+  // Move each bank pointer past the lane it served
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (lane_granted[bank]) begin
+          pointer[bank] <= LANE_BITS'((int'(lane_index[bank]) + 1) % LANES);
+        end
+      end
+    end
+  end
+
+  // Hold one refill read until a bank has a free cycle
+  assign refill_ready = !refill_pending || refill_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_pending <= 1'b0;
+    end else if (refill_ready) begin
+      refill_pending <= refill_valid;
+    end
+  end
+
+  wire refill_load = refill_ready && refill_valid;
+  wire clk_refill;
+
+  tgl_clock_gate u_cg_refill (
+    .clk(clk),
+    .enable(refill_load),
+    .test_enable(scan_en),
+    .gated_clock(clk_refill)
+  );
+
+  always_ff @(posedge clk_refill) begin
+    refill_held <= refill_slot;
+  end
+
+endmodule

@@ -1,0 +1,305 @@
+// Successor pool
+
+module tgl_pool
+  import tgl_pkg::*;
+(
+  input clk,
+  input reset,
+  input scan_en,
+  input bist_mode,
+  output logic init_done,
+  input append_valid,
+  input [9:0] append_slot,
+  input [9:0] append_task,
+  output append_grant,
+  output append_unused,
+  input [LANES-1:0] read_valid,
+  input [LANES-1:0] read_head,
+  input [LANES-1:0][9:0] read_address,
+  output logic [LANES-1:0] read_grant,
+  output logic [LANES-1:0] response_valid,
+  output logic [LANES-1:0][53:0] response_data,
+  input [LANES-1:0] clear_valid,
+  input [LANES-1:0][9:0] clear_slot,
+  output logic [LANES-1:0] clear_grant,
+  input [LANES-1:0] return_valid,
+  input [LANES-1:0][9:0] return_first,
+  input [LANES-1:0][9:0] return_last,
+  input [LANES-1:0][10:0] return_count,
+  output [LANES-1:0] return_grant,
+  output returned_valid,
+  output [10:0] returned_count,
+  input sp_test_t pool_test [2],
+  output [7:0][63:0] pool_test_rdata
+);
+
+  // Initialization
+  logic [8:0] init_count;
+  wire init_active = !init_done && !init_count[8];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_count <= 9'd0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_count <= init_count + 9'd1;
+      init_done <= init_count == 9'(INIT_CYCLES - 1);
+    end
+  end
+
+  // Append pipeline
+  logic data_valid;
+  logic [9:0] data_slot;
+  logic [9:0] data_task;
+  logic write_valid;
+  logic [9:0] write_slot;
+  logic [63:0] write_head;
+  logic write_overflow;
+  logic [9:0] write_entry;
+  logic [63:0] write_moved;
+
+  logic [BANKS-1:0][63:0] head_read_data;
+  logic [BANKS-1:0][63:0] overflow_read_data;
+  logic [BANKS-1:0] bank_append_grant;
+
+  logic [2:0] entry_count;
+  logic [9:0] entry;
+
+  // Hold reads of a head while an append to it is between its read and its write
+  function automatic logic interlocked(input logic [9:0] address, input logic first_valid, input logic [9:0] first_slot,
+                                       input logic second_valid, input logic [9:0] second_slot);
+    return (first_valid && (first_slot == address)) || (second_valid && (second_slot == address));
+  endfunction
+
+  // Grant an append only when an entry is at hand for a full head
+  wire append_request = append_valid && (entry_count > {2'd0, data_valid})
+                        && !interlocked(append_slot, data_valid, data_slot, write_valid, write_slot);
+  assign append_grant = bank_append_grant != '0;
+
+  always_ff @(posedge clk) begin
+    data_slot <= append_slot;
+    data_task <= append_task;
+  end
+
+  // Add the new task to the head, or move a full head out to a new entry
+  wire [63:0] head_entry = head_read_data[data_slot[1:0]];
+  wire [2:0] head_count = head_entry[ENTRY_COUNT_LSB +: 3];
+  wire head_full = head_count == 3'(ENTRY_IDS);
+  logic [63:0] head_updated;
+
+  always_comb begin
+    head_updated = head_entry;
+    if (head_full) begin
+      head_updated = '0;
+      head_updated[9:0] = data_task;
+      head_updated[ENTRY_COUNT_LSB +: 3] = 3'd1;
+      head_updated[ENTRY_LINK_VALID] = 1'b1;
+      head_updated[ENTRY_LINK_LSB +: 10] = entry;
+    end else begin
+      head_updated[head_count[1:0] * 10 +: 10] = data_task;
+      head_updated[ENTRY_COUNT_LSB +: 3] = head_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_valid <= 1'b0;
+      write_valid <= 1'b0;
+      write_overflow <= 1'b0;
+    end else begin
+      data_valid <= append_grant;
+      write_valid <= data_valid;
+      write_overflow <= data_valid && head_full;
+    end
+  end
+
+  assign append_unused = data_valid && !head_full;
+  wire entry_take = data_valid && head_full;
+
+  always_ff @(posedge clk) begin
+    write_slot <= data_slot;
+    write_head <= head_updated;
+    write_entry <= entry;
+    write_moved <= head_entry;
+  end
+
+  // Free list
+  logic free_access;
+  logic free_write;
+  logic [9:0] free_address;
+  logic [63:0] free_data;
+  logic [BANKS-1:0] bank_free_grant;
+  logic [1:0] prefetch_bank;
+
+  tgl_free_list u_free_list (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .init_done(init_done),
+    .entry_count(entry_count),
+    .entry(entry),
+    .entry_take(entry_take),
+    .access_valid(free_access),
+    .access_write(free_write),
+    .access_address(free_address),
+    .access_data(free_data),
+    .access_grant(bank_free_grant != '0),
+    .prefetch_link(overflow_read_data[prefetch_bank][ENTRY_LINK_LSB +: 10]),
+    .return_valid(return_valid),
+    .return_first(return_first),
+    .return_last(return_last),
+    .return_count(return_count),
+    .return_grant(return_grant),
+    .returned_valid(returned_valid),
+    .returned_count(returned_count)
+  );
+
+  always_ff @(posedge clk) begin
+    prefetch_bank <= free_address[1:0];
+  end
+
+  // Lane requests by bank
+  logic [LANES-1:0] head_blocked;
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_blocked[lane] = interlocked(read_address[lane], data_valid, data_slot, write_valid, write_slot);
+    end
+  end
+
+  logic [BANKS-1:0][LANES-1:0] bank_head_grant;
+  logic [BANKS-1:0][LANES-1:0] bank_overflow_grant;
+  logic [BANKS-1:0][LANES-1:0] bank_clear_grant;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [LANES-1:0] lane_head_read;
+    logic [LANES-1:0] lane_overflow_read;
+    logic [LANES-1:0][7:0] lane_row;
+    logic [LANES-1:0] lane_clear;
+    logic [LANES-1:0][7:0] clear_row;
+    logic head_enable;
+    logic head_write;
+    logic [7:0] head_address;
+    logic [63:0] head_data;
+    logic overflow_enable;
+    logic overflow_write;
+    logic [7:0] overflow_address;
+    logic [63:0] overflow_data;
+    wire [9:0] init_next = {init_count[7:0], 2'(bank)} + 10'd1;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_head_read[lane] = read_valid[lane] && read_head[lane] && !head_blocked[lane] && (read_address[lane][1:0] == 2'(bank));
+        lane_overflow_read[lane] = read_valid[lane] && !read_head[lane] && (read_address[lane][1:0] == 2'(bank));
+        lane_row[lane] = read_address[lane][9:2];
+        lane_clear[lane] = clear_valid[lane] && (clear_slot[lane][1:0] == 2'(bank));
+        clear_row[lane] = clear_slot[lane][9:2];
+      end
+    end
+
+    tgl_pool_bank u_control (
+      .init_active(init_active),
+      .init_row(init_count[7:0]),
+      .init_link({10'd0, init_next, 1'b1, 43'd0}),
+      .head_write_valid(write_valid && (write_slot[1:0] == 2'(bank))),
+      .head_write_row(write_slot[9:2]),
+      .head_write_data(write_head),
+      .overflow_write_valid(write_overflow && (write_entry[1:0] == 2'(bank))),
+      .overflow_write_row(write_entry[9:2]),
+      .overflow_write_data(write_moved),
+      .lane_head_read(lane_head_read),
+      .lane_overflow_read(lane_overflow_read),
+      .lane_row(lane_row),
+      .lane_clear(lane_clear),
+      .clear_row(clear_row),
+      .append_read(append_request && (append_slot[1:0] == 2'(bank))),
+      .append_row(append_slot[9:2]),
+      .free_access(free_access && (free_address[1:0] == 2'(bank))),
+      .free_write(free_write),
+      .free_row(free_address[9:2]),
+      .free_data(free_data),
+      .head_read_grant(bank_head_grant[bank]),
+      .overflow_read_grant(bank_overflow_grant[bank]),
+      .clear_grant(bank_clear_grant[bank]),
+      .append_grant(bank_append_grant[bank]),
+      .free_grant(bank_free_grant[bank]),
+      .head_enable(head_enable),
+      .head_write(head_write),
+      .head_address(head_address),
+      .head_data(head_data),
+      .overflow_enable(overflow_enable),
+      .overflow_write(overflow_write),
+      .overflow_address(overflow_address),
+      .overflow_data(overflow_data)
+    );
+
+    tgl_sram_sp #(.WORDS(256), .BITS(64)) u_head (
+      .clk(clk),
+      .test_select(bist_mode),
+      .enable(head_enable),
+      .write(head_write),
+      .address(head_address),
+      .write_data(head_data),
+      .read_data(head_read_data[bank]),
+      .test_enable(pool_test[bank / 2].enable),
+      .test_write(pool_test[bank / 2].write),
+      .test_address(pool_test[bank / 2].address),
+      .test_write_data(pool_test[bank / 2].data[63:0])
+    );
+
+    tgl_sram_sp #(.WORDS(256), .BITS(64)) u_overflow (
+      .clk(clk),
+      .test_select(bist_mode),
+      .enable(overflow_enable),
+      .write(overflow_write),
+      .address(overflow_address),
+      .write_data(overflow_data),
+      .read_data(overflow_read_data[bank]),
+      .test_enable(pool_test[bank / 2].enable),
+      .test_write(pool_test[bank / 2].write),
+      .test_address(pool_test[bank / 2].address),
+      .test_write_data(pool_test[bank / 2].data[63:0])
+    );
+
+    assign pool_test_rdata[2 * bank] = head_read_data[bank];
+    assign pool_test_rdata[2 * bank + 1] = overflow_read_data[bank];
+  end
+
+  // Route read data back to the lanes
+  logic [LANES-1:0] response_head;
+  logic [LANES-1:0][1:0] response_bank;
+
+  always_comb begin
+    read_grant = '0;
+    clear_grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_grant = read_grant | bank_head_grant[bank] | bank_overflow_grant[bank];
+      clear_grant = clear_grant | bank_clear_grant[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_valid <= '0;
+    end else begin
+      response_valid <= read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      response_head[lane] <= read_head[lane];
+      response_bank[lane] <= read_address[lane][1:0];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (response_head[lane]) begin
+        response_data[lane] = head_read_data[response_bank[lane]][53:0];
+      end else begin
+        response_data[lane] = overflow_read_data[response_bank[lane]][53:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,256 @@
+// Walker lane
+
+module tgl_walker (
+  input clk,
+  input reset,
+  input scan_en,
+  input start_valid,
+  input [9:0] start_slot,
+  output idle,
+  output read_valid,
+  output read_head,
+  output [9:0] read_address,
+  input read_grant,
+  input response_valid,
+  input [53:0] response_data,
+  output clear_valid,
+  output [9:0] clear_slot,
+  input clear_grant,
+  output return_valid,
+  output [9:0] return_first,
+  output [9:0] return_last,
+  output [10:0] return_count,
+  input return_grant,
+  output issue_valid,
+  output [9:0] issue_slot,
+  output issue_first,
+  input issue_grant,
+  output free_request,
+  input free_grant,
+  output logic free_valid,
+  output [9:0] free_slot
+);
+
+  // Walk control
+  logic busy;
+  logic head_done;
+  logic fetch_pending;
+  logic fetch_head;
+  logic outstanding;
+  logic outstanding_head;
+  logic [2:0] current_left;
+  logic next_valid;
+  logic [10:0] chain_count;
+  logic clear_pending;
+  logic return_done;
+  logic first_pending;
+  logic issue_valid_q;
+  logic issue_first_q;
+  logic skid_valid;
+  logic skid_first;
+
+  // Walk data
+  logic [9:0] slot;
+  logic [9:0] fetch_address;
+  logic [3:0][9:0] current_ids;
+  logic [3:0][9:0] next_ids;
+  logic [2:0] next_count;
+  logic [9:0] chain_first;
+  logic [9:0] chain_last;
+  logic [9:0] issue_slot_q;
+  logic [9:0] skid_slot;
+  logic [9:0] issue_next;
+
+  // Split the arriving entry
+  wire [3:0][9:0] response_ids = response_data[39:0];
+  wire [2:0] response_count = response_data[42:40];
+  wire response_link_valid = response_data[43];
+  wire [9:0] response_link = response_data[53:44];
+
+  // Choose the next successor for the crossbar register
+  // The register has a second place, so the choice depends on registers alone and not on the bank grant.
+  wire take = !(issue_valid_q && skid_valid);
+  wire pop = issue_valid_q && issue_grant;
+  wire from_current = take && (current_left != 3'd0);
+  wire from_next = take && (current_left == 3'd0) && next_valid;
+  wire from_response = take && (current_left == 3'd0) && !next_valid && response_valid && (response_count != 3'd0);
+  wire issue_load = from_current || from_next || from_response;
+  wire [2:0] left_after = from_current ? current_left - 3'd1 : (from_next ? next_count - 3'd1 : current_left);
+  wire response_to_current = response_valid && !from_response && (left_after == 3'd0) && !(next_valid && !from_next);
+  wire response_to_next = response_valid && !from_response && !response_to_current && (response_count != 3'd0);
+
+  wire walk_done = busy && head_done && !fetch_pending && !outstanding && (current_left == 3'd0) && !next_valid && !issue_valid_q && !skid_valid;
+  assign free_request = walk_done && !clear_pending && ((chain_count == 11'd0) || return_done);
+  wire finish = free_request && free_grant;
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      head_done <= 1'b0;
+      fetch_pending <= 1'b0;
+      fetch_head <= 1'b0;
+      outstanding <= 1'b0;
+      outstanding_head <= 1'b0;
+      current_left <= 3'd0;
+      next_valid <= 1'b0;
+      chain_count <= 11'd0;
+      clear_pending <= 1'b0;
+      return_done <= 1'b0;
+      first_pending <= 1'b0;
+      issue_valid_q <= 1'b0;
+      issue_first_q <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_first <= 1'b0;
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= finish;
+
+      // Start a walk at the head entry
+      if (start_valid) begin
+        busy <= 1'b1;
+        head_done <= 1'b0;
+        fetch_pending <= 1'b1;
+        fetch_head <= 1'b1;
+        chain_count <= 11'd0;
+        clear_pending <= 1'b0;
+        return_done <= 1'b0;
+        first_pending <= 1'b1;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end
+
+      // Track the entry read
+      if (read_valid && read_grant) begin
+        fetch_pending <= 1'b0;
+        outstanding <= 1'b1;
+        outstanding_head <= fetch_head;
+      end
+      if (response_valid) begin
+        outstanding <= 1'b0;
+        fetch_pending <= response_link_valid;
+        fetch_head <= 1'b0;
+        if (outstanding_head) begin
+          head_done <= 1'b1;
+          clear_pending <= (response_count != 3'd0) || response_link_valid;
+        end else begin
+          chain_count <= chain_count + 11'd1;
+        end
+      end
+
+      // Advance through the entries
+      if (response_to_current) begin
+        current_left <= response_count;
+      end else if (from_response) begin
+        current_left <= response_count - 3'd1;
+      end else begin
+        current_left <= left_after;
+      end
+      if (response_to_next) begin
+        next_valid <= 1'b1;
+      end else if (from_next) begin
+        next_valid <= 1'b0;
+      end
+
+      // Load the crossbar register and its second place
+      if (pop && skid_valid) begin
+        issue_valid_q <= 1'b1;
+        issue_first_q <= skid_first;
+        skid_valid <= issue_load;
+        skid_first <= issue_load && first_pending;
+      end else if (pop || !issue_valid_q) begin
+        issue_valid_q <= issue_load;
+        issue_first_q <= issue_load && first_pending;
+      end else if (!skid_valid) begin
+        skid_valid <= issue_load;
+        skid_first <= issue_load && first_pending;
+      end
+      if (issue_load) begin
+        first_pending <= 1'b0;
+      end
+
+      // Release the head and the chain
+      if (clear_valid && clear_grant) begin
+        clear_pending <= 1'b0;
+      end
+      if (return_valid && return_grant) begin
+        return_done <= 1'b1;
+      end
+    end
+  end
+
+  // Data registers are clocked only while the lane is in use
+  wire clk_walk;
+
+  tgl_clock_gate u_cg_walk (
+    .clk(clk),
+    .enable(busy | start_valid),
+    .test_enable(scan_en),
+    .gated_clock(clk_walk)
+  );
+
+  always_ff @(posedge clk_walk) begin
+    if (start_valid) begin
+      slot <= start_slot;
+      fetch_address <= start_slot;
+    end else if (response_valid && response_link_valid) begin
+      fetch_address <= response_link;
+    end
+    if (response_valid && outstanding_head) begin
+      chain_first <= response_link;
+    end
+    if (response_valid && !outstanding_head) begin
+      chain_last <= fetch_address;
+    end
+
+    // Shift the current entry as successors leave
+    if (response_to_current) begin
+      current_ids <= response_ids;
+    end else if (from_response) begin
+      current_ids <= {10'd0, response_ids[3:1]};
+    end else if (from_next) begin
+      current_ids <= {10'd0, next_ids[3:1]};
+    end else if (from_current) begin
+      current_ids <= {10'd0, current_ids[3:1]};
+    end
+    if (response_to_next) begin
+      next_ids <= response_ids;
+      next_count <= response_count;
+    end
+
+    if (pop && skid_valid) begin
+      issue_slot_q <= skid_slot;
+      skid_slot <= issue_next;
+    end else if (pop || !issue_valid_q) begin
+      issue_slot_q <= issue_next;
+    end else if (!skid_valid) begin
+      skid_slot <= issue_next;
+    end
+  end
+
+  always_comb begin
+    if (from_current) begin
+      issue_next = current_ids[0];
+    end else if (from_next) begin
+      issue_next = next_ids[0];
+    end else begin
+      issue_next = response_ids[0];
+    end
+  end
+
+  assign idle = !busy;
+  assign read_valid = fetch_pending && !next_valid && !outstanding;
+  assign read_head = fetch_head;
+  assign read_address = fetch_address;
+  assign clear_valid = clear_pending;
+  assign clear_slot = slot;
+  assign return_valid = walk_done && (chain_count != 11'd0) && !return_done;
+  assign return_first = chain_first;
+  assign return_last = chain_last;
+  assign return_count = chain_count;
+  assign issue_valid = issue_valid_q;
+  assign issue_slot = issue_slot_q;
+  assign issue_first = issue_first_q;
+  assign free_slot = slot;
+
+endmodule
