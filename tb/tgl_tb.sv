@@ -490,6 +490,27 @@ module tgl_tb;
              model.accepted_completions, model.completion_errors);
   endtask
 
+  // Let every task run to completion without the drain's register sweep
+  task automatic finish_tasks(int limit = 20000);
+    int waited = 0;
+    hold_all = 0;
+    release_held();
+    while (send_queue.size() > 0 || model.pending.size() > 0 || model.launches != model.enqueues
+           || model.accepted_completions != model.launches || running.size() > 0 || beat_valid.size() > 0
+           || held.size() > 0) begin
+      step();
+      waited++;
+      if (held.size() > 0) release_held();
+      if (waited > limit) begin
+        fail($sformatf("tasks not finished after %0d cycles: %0d enqueued, %0d launched, %0d completed", limit,
+                       model.enqueues, model.launches, model.accepted_completions));
+        return;
+      end
+    end
+    step(60);
+    model.settle();
+  endtask
+
   // Random traffic with dependencies on recently answered tasks
   task automatic random_traffic(int cycles, int rate_pct, int live_limit);
     for (int c = 0; c < cycles; c++) begin
@@ -945,6 +966,18 @@ module tgl_tb;
     int free_list[$];
     int names[$];
     int allocated_bank0;
+    tgl_packet probe;
+    tgl_packet pair[2];
+    tgl_packet urgent[$];
+    int appends;
+    logic [31:0] pool;
+    int base_launches;
+    int base_completions;
+    longint first_background;
+    longint last_background;
+    longint last_launch;
+    int overlapped;
+    int head_counts[4] = '{3, 4, 7, 8};
     start_block();
     credit_delay_min = 2;
     credit_delay_max = 6;
@@ -1044,6 +1077,274 @@ module tgl_tb;
     step(30);
     for (int i = 0; i < 8; i += 2) complete(roots[i], roots[i + 1]);
     foreach (successors[i]) wait_launched(successors[i]);
+    drain();
+
+    // Two enqueues that name each other's slots, with launches on
+    $display("[%0d] hazards: two enqueues naming each other's slots, launches on", cycle);
+    hold_all = 1;
+    filled.delete();
+    for (int i = 0; i < SLOTS - 2; i++) filled.push_back(enqueue_plain());
+    wait_replies();
+    foreach (filled[i]) wait_launched(filled[i], 20000);
+    free_list.delete();
+    for (int s = 0; s < SLOTS; s++) if (model.slot_instance[s] == null) free_list.push_back(s);
+    if (free_list.size() != 2) fail($sformatf("%0d slots free after filling all but two", free_list.size()));
+    first_pair[0] = enqueue(free_list, 0);
+    first_pair[1] = enqueue(free_list, 0);
+    wait_replies();
+    if (first_pair[0].status != ST_OK || first_pair[1].status != ST_OK)
+      fail($sformatf("pair answered with status %0d and %0d", first_pair[0].status, first_pair[1].status));
+    wait_launched(first_pair[0], 200);
+    step(200);
+    if (first_pair[1].launched) fail("second enqueue of the pair launched before the first completed");
+    complete(first_pair[0]);
+    wait_launched(first_pair[1], 200);
+    $display("[%0d] first of the pair launched in cycle %0d, completed in cycle %0d, second launched in cycle %0d", cycle,
+             first_pair[0].launch_cycle, first_pair[0].completion_cycle, first_pair[1].launch_cycle);
+    finish_tasks();
+
+    // Full pool under a pending predecessor
+    $display("[%0d] hazards: pool runs dry under a launched task", cycle);
+    hold_all = 1;
+    root = enqueue_plain(0);
+    wait_launched(root);
+    names.delete();
+    for (int n = 0; n < 8; n++) names.push_back(root.slot);
+    successors.delete();
+    for (int i = 0; i < 500; i++) successors.push_back(enqueue(names, 1));
+    wait_replies();
+    appends = 0;
+    foreach (successors[i]) if (successors[i].status == ST_OK) appends += 8;
+    step(50);
+    model.settle();
+    read_value(REG_FREE_POOL, pool);
+    $display("[%0d] %0d appends to one task, FREE_POOL %0d", cycle, appends, pool);
+    if (pool != 1024 - tgl_model::overflow_entries(appends))
+      fail($sformatf("FREE_POOL reads %0d after %0d appends, expected %0d", pool, appends, 1024 - tgl_model::overflow_entries(appends)));
+
+    // Add successors until FREE_POOL is below npred
+    for (int i = 0; i < 64 && pool >= 8; i++) begin
+      probe = enqueue(names, 1);
+      wait_replies();
+      if (probe.status != ST_OK) fail($sformatf("enqueue with npred 8 answered %0d while FREE_POOL read %0d", probe.status, pool));
+      else appends += 8;
+      successors.push_back(probe);
+      step(20);
+      model.settle();
+      read_value(REG_FREE_POOL, pool);
+      if (pool != 1024 - tgl_model::overflow_entries(appends))
+        fail($sformatf("FREE_POOL reads %0d after %0d appends, expected %0d", pool, appends, 1024 - tgl_model::overflow_entries(appends)));
+    end
+    $display("[%0d] FREE_POOL %0d with %0d appends waiting", cycle, pool, appends);
+    if (pool >= 8) fail("pool did not run dry");
+
+    // Refuse npred one above FREE_POOL, take npred equal to it and a task without predecessors
+    names.delete();
+    for (int n = 0; n <= pool; n++) names.push_back(root.slot);
+    probe = enqueue(names, 1);
+    wait_replies();
+    if (probe.status != ST_NO_POOL) fail($sformatf("npred %0d with FREE_POOL %0d answered %0d, expected NO_POOL", pool + 1, pool, probe.status));
+    if (pool > 0) begin
+      void'(names.pop_back());
+      probe = enqueue(names, 1);
+      wait_replies();
+      if (probe.status != ST_OK) fail($sformatf("npred %0d with FREE_POOL %0d answered %0d, expected OK", pool, pool, probe.status));
+      else appends += pool;
+      successors.push_back(probe);
+    end
+    probe = enqueue_plain(1);
+    wait_replies();
+    if (probe.status != ST_OK) fail($sformatf("enqueue without predecessors answered %0d with the pool dry", probe.status));
+    step(20);
+    model.settle();
+    expect_register(REG_FREE_POOL, 1024 - tgl_model::overflow_entries(appends), "FREE_POOL before the walk");
+
+    // Complete the predecessor and expect every successor launched
+    complete(root);
+    foreach (successors[i]) if (successors[i].status == ST_OK) wait_launched(successors[i], 20000);
+    last_launch = 0;
+    foreach (successors[i]) if (successors[i].launch_cycle > last_launch) last_launch = successors[i].launch_cycle;
+    $display("[%0d] %0d successors launched by cycle %0d, completion in cycle %0d", cycle, successors.size(), last_launch, root.completion_cycle);
+    finish_tasks();
+    expect_register(REG_FREE_POOL, 1024, "FREE_POOL after the walk");
+
+    // One slot on both completion lanes
+    $display("[%0d] hazards: one slot on both completion lanes", cycle);
+    hold_all = 1;
+    void'(register_write(REG_COMPLETION_ERRORS, 0));
+    root = enqueue_plain(0);
+    wait_launched(root);
+    names.delete();
+    names.push_back(root.slot);
+    successors.delete();
+    for (int i = 0; i < 9; i++) successors.push_back(enqueue(names, 1));
+    wait_replies();
+    step(50);
+    model.settle();
+    expect_register(REG_FREE_POOL, 1024 - tgl_model::overflow_entries(9), "FREE_POOL with nine successors");
+    complete(root, root);
+    foreach (successors[i]) wait_launched(successors[i], 500);
+    step(50);
+    model.settle();
+    expect_register(REG_COMPLETION_ERRORS, 1, "COMPLETION_ERRORS after one slot on both lanes");
+    expect_register(REG_FREE_POOL, 1024, "FREE_POOL after one slot on both lanes");
+    finish_tasks();
+    expect_register(REG_COMPLETION_ERRORS, 1, "COMPLETION_ERRORS after the successors completed");
+    expect_register(REG_FREE_POOL, 1024, "FREE_POOL after the successors completed");
+
+    // Guard removed before the descriptor is written
+    $display("[%0d] hazards: new tasks launched while launches keep their bank busy", cycle);
+    hold_all = 0;
+    filled.delete();
+    fill_slots(SLOTS, filled);
+    foreach (filled[i]) filled[i].hold = filled[i].slot % 4 != 0;
+    base_completions = model.accepted_completions;
+    set_launch_enable(1);
+    foreach (filled[i]) wait_launched(filled[i], 20000);
+    for (int waited = 0; waited < 5000 && model.accepted_completions - base_completions < SLOTS / 4; waited++) step();
+    step(100);
+    model.settle();
+
+    // Queue tasks in bank 0, the only bank with free slots, then stream urgent tasks into it while they launch
+    hold_all = 1;
+    set_launch_enable(0);
+    bank_tasks.delete();
+    for (int i = 0; i < 160; i++) bank_tasks.push_back(enqueue_plain(3));
+    wait_replies();
+    foreach (bank_tasks[i])
+      if (bank_tasks[i].status != ST_OK || bank_tasks[i].slot % 4 != 0)
+        fail($sformatf("background task %0d got status %0d slot %0d, expected a bank 0 slot", i, bank_tasks[i].status, bank_tasks[i].slot));
+    base_launches = model.launches;
+    void'(register_write(REG_CONTROL, 1));
+    for (int waited = 0; waited < 200 && model.launches == base_launches; waited++) step();
+    urgent.delete();
+    for (int i = 0; i < 40; i++) begin
+      urgent.push_back(enqueue_plain(0));
+      step(3);
+    end
+    wait_replies();
+    foreach (bank_tasks[i]) wait_launched(bank_tasks[i]);
+    foreach (urgent[i]) wait_launched(urgent[i]);
+    first_background = bank_tasks[0].launch_cycle;
+    last_background = 0;
+    foreach (bank_tasks[i]) begin
+      if (bank_tasks[i].launch_cycle < first_background) first_background = bank_tasks[i].launch_cycle;
+      if (bank_tasks[i].launch_cycle > last_background) last_background = bank_tasks[i].launch_cycle;
+    end
+    overlapped = 0;
+    foreach (urgent[i]) if (urgent[i].slot % 4 == 0 && urgent[i].take_cycle > first_background && urgent[i].take_cycle < last_background) overlapped++;
+    $display("[%0d] bank 0 launched from cycle %0d to %0d, %0d urgent tasks taken meanwhile, launched from cycle %0d to %0d", cycle,
+             first_background, last_background, overlapped, urgent[0].launch_cycle, urgent[urgent.size() - 1].launch_cycle);
+    if (overlapped == 0) fail("no urgent task enqueued into bank 0 while its launch stream ran");
+    foreach (model.by_key[k]) model.by_key[k].hold = 0;
+    finish_tasks();
+
+    // Two appends to one head within three cycles
+    foreach (head_counts[h]) begin
+      $display("[%0d] hazards: two appends in consecutive cycles to a head with %0d successors", cycle, head_counts[h]);
+      hold_all = 1;
+      root = enqueue_plain(0);
+      wait_launched(root);
+      names.delete();
+      names.push_back(root.slot);
+      successors.delete();
+      for (int i = 0; i < head_counts[h]; i++) successors.push_back(enqueue(names, 1));
+      wait_replies();
+      step(30);
+      pair[0] = enqueue(names, 2);
+      pair[1] = enqueue(names, 2);
+      wait_replies();
+      if (pair[1].take_cycle != pair[0].take_cycle + 1)
+        $display("[%0d] note: the two appending enqueues were taken %0d cycles apart", cycle, pair[1].take_cycle - pair[0].take_cycle);
+      successors.push_back(pair[0]);
+      successors.push_back(pair[1]);
+      step(50);
+      model.settle();
+      expect_register(REG_FREE_POOL, 1024 - tgl_model::overflow_entries(head_counts[h] + 2), "FREE_POOL after two racing appends");
+      complete(root);
+      foreach (successors[i]) wait_launched(successors[i], 500);
+      finish_tasks();
+      expect_register(REG_FREE_POOL, 1024, "FREE_POOL after two racing appends were walked");
+    end
+
+    // Completion meeting an append to its own head
+    for (int extra = 0; extra <= 4; extra += 4)
+      for (int offset = -2; offset <= 8; offset++) begin
+        tgl_packet racer;
+        $display("[%0d] hazards: completion %0d cycles after an enqueue naming it, %0d other successors", cycle, offset, extra);
+        hold_all = 1;
+        root = enqueue_plain(1);
+        wait_launched(root);
+        names.delete();
+        names.push_back(root.slot);
+        successors.delete();
+        for (int i = 0; i < extra; i++) successors.push_back(enqueue(names, 2));
+        wait_replies();
+        step(20);
+        if (offset >= 0) begin
+          racer = enqueue(names, 0);
+          step(offset);
+          complete(root);
+        end else begin
+          complete(root);
+          step(-offset);
+          racer = enqueue(names, 0);
+        end
+        wait_replies();
+        for (int waited = 0; waited < 200 && !root.completed; waited++) step();
+        if (root.completion_cycle - racer.take_cycle != offset)
+          fail($sformatf("completion taken in cycle %0d and enqueue in cycle %0d, intended offset %0d", root.completion_cycle,
+                         racer.take_cycle, offset));
+        wait_launched(racer, 500);
+        foreach (successors[i]) wait_launched(successors[i], 500);
+        finish_tasks();
+      end
+    expect_register(REG_FREE_POOL, 1024, "FREE_POOL after completions racing appends");
+
+    // Chain return meeting a full-head append
+    for (int offset = 0; offset <= 8; offset++) begin
+      tgl_packet head_root;
+      tgl_packet chain_root;
+      tgl_packet racer;
+      tgl_packet chain_successors[$];
+      $display("[%0d] hazards: chain return and a full-head append %0d cycles apart", cycle, offset);
+      hold_all = 1;
+      head_root = enqueue_plain(0);
+      chain_root = enqueue_plain(0);
+      wait_launched(head_root);
+      wait_launched(chain_root);
+      names.delete();
+      names.push_back(head_root.slot);
+      successors.delete();
+      for (int i = 0; i < 4; i++) successors.push_back(enqueue(names, 1));
+      names.delete();
+      names.push_back(chain_root.slot);
+      for (int i = 0; i < 5; i++) chain_successors.push_back(enqueue(names, 1));
+      wait_replies();
+      step(50);
+      model.settle();
+      expect_register(REG_FREE_POOL, 1023, "FREE_POOL with one chain entry");
+      complete(chain_root);
+      step(offset);
+      names.delete();
+      names.push_back(head_root.slot);
+      racer = enqueue(names, 1);
+      successors.push_back(racer);
+      wait_replies();
+      for (int waited = 0; waited < 200 && !chain_root.completed; waited++) step();
+      if (racer.take_cycle - chain_root.completion_cycle != offset)
+        fail($sformatf("completion taken in cycle %0d and enqueue in cycle %0d, intended offset %0d", chain_root.completion_cycle,
+                       racer.take_cycle, offset));
+      foreach (chain_successors[i]) wait_launched(chain_successors[i], 500);
+      step(50);
+      model.settle();
+      expect_register(REG_FREE_POOL, 1023, "FREE_POOL after the chain return and a full-head append");
+      complete(head_root);
+      foreach (successors[i]) wait_launched(successors[i], 500);
+      finish_tasks();
+      expect_register(REG_FREE_POOL, 1024, "FREE_POOL after both walks");
+      expect_register(REG_FREE_SLOTS, SLOTS, "FREE_SLOTS after both walks");
+    end
     drain();
   endtask
 
