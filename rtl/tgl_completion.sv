@@ -11,7 +11,8 @@ module tgl_completion
   input [1:0] comp_valid,
   input [19:0] comp_task,
   output logic comp_ready,
-  output [1:0][9:0] check_slot,
+  output [1:0][31:0] check_group,
+  output [1:0][31:0] check_entry,
   input [1:0] check_launched,
   output [1:0] complete_valid,
   output [1:0] accept_valid,
@@ -44,9 +45,23 @@ module tgl_completion
     task_q <= comp_task;
   end
 
+  // Decode each slot at the pins into group and entry lines
+  // The slot-table read in the next cycle is then an AND-OR of one-hot lines, which keeps the
+  // 1,024-way select and its fanout off the lane-assignment path.
+  logic [1:0][31:0] group_q;
+  logic [1:0][31:0] entry_q;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      group_q[lane] <= 32'd1 << comp_task[lane * 10 + 5 +: 5];
+      entry_q[lane] <= 32'd1 << comp_task[lane * 10 +: 5];
+    end
+  end
+
   // Check the slot state and drop lane 1 when it repeats lane 0
   wire same = valid_q[0] && valid_q[1] && (task_q[0] == task_q[1]);
-  assign check_slot = task_q;
+  assign check_group = group_q;
+  assign check_entry = entry_q;
   assign complete_valid = {valid_q[1] && !same, valid_q[0]};
   assign accept_valid = complete_valid & check_launched;
   assign accept_slot = task_q;

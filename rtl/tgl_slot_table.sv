@@ -11,10 +11,10 @@ module tgl_slot_table
   input launch_valid,
   input [9:0] launch_slot,
   input [1:0] complete_valid,
-  input [1:0][9:0] complete_slot,
   input free_valid,
   input [9:0] free_slot,
-  input [1:0][9:0] check_slot,
+  input [1:0][31:0] check_group,
+  input [1:0][31:0] check_entry,
   output logic [1:0] check_launched,
   input [1:0][9:0] probe_slot,
   output logic [1:0] probe_active
@@ -31,10 +31,21 @@ module tgl_slot_table
   logic [SLOTS-1:0] launched;
   logic [SLOTS-1:0] active;
 
-  // Reads
+  // Read the completion checks from one-hot group and entry lines
+  logic [1:0][GROUPS-1:0] group_launched;
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      check_launched[port] = launched[check_slot[port]];
+      for (int group = 0; group < GROUPS; group++) begin
+        group_launched[port][group] = check_group[port][group] && ((launched[group * GROUP_SIZE +: GROUP_SIZE] & check_entry[port]) != '0);
+      end
+      check_launched[port] = group_launched[port] != '0;
+    end
+  end
+
+  // Read the predecessor probes
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
       probe_active[port] = active[probe_slot[port]];
     end
   end
@@ -46,14 +57,19 @@ module tgl_slot_table
   logic [PORTS-1:0][GROUP_SIZE-1:0] entry_line;
 
   assign write_valid = {free_valid, complete_valid, launch_valid, allocate_valid};
-  assign write_slot = {free_slot, complete_slot, launch_slot, allocate_slot};
+  assign write_slot = {free_slot, 20'd0, launch_slot, allocate_slot};
 
+  // Completions arrive already decoded
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int index = 0; index < GROUPS; index++) begin
         group_line[port][index] = write_valid[port] && (write_slot[port][9:5] == 5'(index));
         entry_line[port][index] = write_slot[port][4:0] == 5'(index);
       end
+    end
+    for (int port = 0; port < 2; port++) begin
+      group_line[COMPLETE + port] = {GROUPS{complete_valid[port]}} & check_group[port];
+      entry_line[COMPLETE + port] = check_entry[port];
     end
   end
 

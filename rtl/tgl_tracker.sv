@@ -45,7 +45,8 @@ module tgl_tracker
 );
 
   // Slot table
-  logic [1:0][9:0] check_slot;
+  logic [1:0][31:0] check_group;
+  logic [1:0][31:0] check_entry;
   logic [1:0] check_launched;
   logic [1:0] complete_valid;
   logic [1:0] accept_valid;
@@ -70,10 +71,10 @@ module tgl_tracker
     .launch_valid(launch_fire),
     .launch_slot(launch_slot),
     .complete_valid(complete_valid),
-    .complete_slot(check_slot),
     .free_valid(free_any),
     .free_slot(free_chosen),
-    .check_slot(check_slot),
+    .check_group(check_group),
+    .check_entry(check_entry),
     .check_launched(check_launched),
     .probe_slot(probe_slot),
     .probe_active(probe_active)
@@ -93,7 +94,8 @@ module tgl_tracker
     .comp_valid(comp_valid),
     .comp_task(comp_task),
     .comp_ready(comp_ready),
-    .check_slot(check_slot),
+    .check_group(check_group),
+    .check_entry(check_entry),
     .check_launched(check_launched),
     .complete_valid(complete_valid),
     .accept_valid(accept_valid),
