@@ -96,7 +96,13 @@ module tgl_pool
       head_updated[ENTRY_LINK_VALID] = 1'b1;
       head_updated[ENTRY_LINK_LSB +: 10] = entry;
     end else begin
-      head_updated[head_count[1:0] * 10 +: 10] = data_task;
+      // Pick the free field by comparison, because a variable part-select here becomes a shift by a negative
+      // offset in the netlist, which Verilator reads as zero.
+      for (int field = 0; field < ENTRY_IDS; field++) begin
+        if (head_count[1:0] == 2'(field)) begin
+          head_updated[field * 10 +: 10] = data_task;
+        end
+      end
       head_updated[ENTRY_COUNT_LSB +: 3] = head_count + 3'd1;
     end
   end
