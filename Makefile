@@ -1,0 +1,168 @@
+# Kurnool-TGL implementation flow
+
+TOP := tgl
+BUILD := build/$(TOP)
+THREADS ?= 8
+PERIOD_PS ?= 1250
+SDC ?= constraints/flow.sdc
+VIEW_SDC ?= constraints/func.sdc
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/common.sdc))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STAGE := scripts/stage
+PYTHON ?= python3
+
+# Sources, from the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Cells: LVT gives the flops and the clock tree, RVT and SLVT serve the logic
+VT_TAGS := L R SL
+vt_libs = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+LIB_SLOW := $(call vt_libs,SS)
+LIB_FAST := $(call vt_libs,FF)
+DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Macros: only typical views exist, so slow and fast read the same Liberty
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin. The platform's own list bars the xp cells and the scan
+# flops, and is repeated here because the platform file would overwrite it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+ABC_DRIVER := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF := 3.898
+TIEHI := TIEHIx1_ASAP7_75t_L H
+TIELO := TIELOx1_ASAP7_75t_L L
+MIN_BUF := BUFx2_ASAP7_75t_L A Y
+
+export TOP BUILD THREADS PERIOD_PS SDC VIEW_SDC PLATFORM_DIR RTL_FILES LIB_SLOW LIB_FAST DFF_LIB CELL_LEFS CELL_GDS
+export TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO MIN_BUF
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tgl/setup.tcl
+SETTINGS := -v THREADS -v PERIOD_PS -v DONT_USE -v VT_TAGS
+
+# Draw a stage's layout as a small picture
+picture = klayout -zz -rd rectangles=$(BUILD)/$(1).rects -rd dbu=1000 -rd png=$(BUILD)/$(1).png -rd width=1000 \
+  -r flow/picture.py
+
+.PHONY: all synth floorplan place cts route final gds views eco timing ci-flow ci check-floorplan check-floorplan-fault bench bist-sweep signoff clean
+
+all: views
+
+synth:
+	@mkdir -p $(BUILD)/logs
+	@$(STAGE) synth $(BUILD)/logs/synth.log $(foreach f,$(RTL_FILES),-i $(f)) -i flow/synth.tcl \
+	  -o $(BUILD)/synth.v $(SETTINGS) -v RTL_FILES -- yosys -c flow/synth.tcl
+	@cat $(BUILD)/synth_cells.txt
+
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD)/logs/floorplan.log -i $(BUILD)/synth.v $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/floorplan.tcl \
+	  -i flow/tgl/pdn.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/floorplan.odb $(SETTINGS) \
+	  -- $(OPENROAD) flow/tgl/floorplan.tcl
+	@$(call picture,floorplan)
+
+place: floorplan
+	@$(STAGE) place $(BUILD)/logs/place.log -i $(BUILD)/floorplan.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/place.tcl \
+	  -i flow/tgl/scan.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/place.odb $(SETTINGS) \
+	  -- $(OPENROAD) flow/tgl/place.tcl
+	@$(call picture,place)
+
+cts: place
+	@$(STAGE) cts $(BUILD)/logs/cts.log -i $(BUILD)/place.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/clock.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/cts.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/clock.tcl
+
+route: cts
+	@$(STAGE) route $(BUILD)/logs/route.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/route.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/route.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/route.tcl
+
+final: route
+	@$(STAGE) final $(BUILD)/logs/final.log -i $(BUILD)/route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/finish.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/final.odb -o $(BUILD)/final.def -o $(BUILD)/final.v \
+	  $(SETTINGS) -- $(OPENROAD) flow/tgl/finish.tcl
+
+# Stream the layout with the platform's layer map, cells kept as instances
+gds: final
+	@$(STAGE) gds $(BUILD)/logs/gds.log -i $(BUILD)/final.def -i flow/pin_metal.py -o $(BUILD)/final.gds \
+	  -- sh -c '$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	    --reference-dir $(BUILD) && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$(BUILD)/final.gds \
+	    -rd config_file= -r $(FLOW_HOME)/util/def2stream.py && \
+	  klayout -zz -rd gds=$(BUILD)/final.gds -r flow/pin_metal.py'
+
+# Views: one session a corner, so that neither timing model takes the other's delays
+views: gds
+	@$(STAGE) views_lef $(BUILD)/logs/views_lef.log -i $(BUILD)/final.odb -i $(VIEW_SDC) -i flow/tgl/views.tcl \
+	  -o $(BUILD)/views/tgl.lef -o $(BUILD)/views/tgl.sdc -o $(BUILD)/views/tgl.v $(SETTINGS) \
+	  -- env VIEW=abstract $(OPENROAD) flow/tgl/views.tcl
+	@$(STAGE) views_slow $(BUILD)/logs/views_slow.log -i $(BUILD)/final.odb -i $(VIEW_SDC) -i flow/tgl/views.tcl \
+	  -o $(BUILD)/views/tgl_slow.lib $(SETTINGS) -- env VIEW=slow $(OPENROAD) flow/tgl/views.tcl
+	@$(STAGE) views_fast $(BUILD)/logs/views_fast.log -i $(BUILD)/final.odb -i $(VIEW_SDC) -i flow/tgl/views.tcl \
+	  -o $(BUILD)/views/tgl_fast.lib $(SETTINGS) -- env VIEW=fast $(OPENROAD) flow/tgl/views.tcl
+
+# ECO round on the final database, timed on the sign-off parasitics
+ECO_SPEF_DIR ?= build/signoff/tgl/parasitics
+ECO_EDITS ?=
+export ECO_SPEF_DIR ECO_EDITS
+eco: final
+	@$(STAGE) eco $(BUILD)/logs/eco.log -i $(BUILD)/final.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/eco.tcl \
+	  $(foreach f,$(FLOW_LIB) $(ECO_EDITS),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ECO_SPEF_DIR \
+	  -- $(OPENROAD) flow/tgl/eco.tcl
+
+# Timing of a stage's database in one mode, e.g. make timing TIMING_STAGE=place TIMING_MODE=func
+TIMING_STAGE ?= place
+TIMING_MODE ?= func
+export TIMING_STAGE TIMING_MODE
+timing:
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/tgl/timing.tcl > $(BUILD)/logs/timing_$(TIMING_STAGE)_$(TIMING_MODE).log 2>&1
+	@cat $(BUILD)/$(TIMING_STAGE)_$(TIMING_MODE).rpt
+
+# Flow checks for every landing: through global placement with scan
+ci-flow: place
+	@$(STAGE) ci_checks $(BUILD)/logs/ci_checks.log -i $(BUILD)/place.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/checks.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) $(SETTINGS) -- $(OPENROAD) flow/tgl/checks.tcl
+	@grep -E '^(check|CHECK)' $(BUILD)/logs/ci_checks.log
+
+# Checks of every landing: sources and bench, then the flow through placement
+ci:
+	signoff run signoff/tgl.toml --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+	signoff run signoff/tgl.toml --early $(BUILD)/place.odb
+	$(MAKE) check-floorplan check-floorplan-fault
+
+# Floorplan and scan targets on the placed database
+check-floorplan:
+	scripts/check_floorplan $(BUILD)/place.odb
+
+# The same check must fail on a rotated macro
+check-floorplan-fault:
+	FLOORPLAN_IN=$(BUILD)/place.odb FLOORPLAN_OUT=$(BUILD)/floorplan_fault.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_rotated_macro.tcl
+	@if scripts/check_floorplan $(BUILD)/floorplan_fault.odb > $(BUILD)/floorplan_fault.log; then \
+	  echo "check_floorplan passed a rotated macro"; exit 1; fi
+	@grep "^FAIL macro orientation" $(BUILD)/floorplan_fault.log
+
+# Planted bad bit in each of the 20 macros
+bist-sweep:
+	scripts/bist_sweep
+
+signoff: views
+	signoff run signoff/tgl.toml
+
+include model/model.mk
+
+clean:
+	rm -rf $(BUILD)

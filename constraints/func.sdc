@@ -1,0 +1,4 @@
+# Functional mode
+
+set constraint_mode func
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,31 @@
+# Kurnool-TGL finishing
+
+source flow/tgl/setup.tcl
+load_stage route
+set_propagated_clock [all_clocks]
+
+# Fill every row, decaps first
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extract parasitics
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $::env(BUILD)/views
+write_spef $::env(BUILD)/views/tgl.spef
+read_spef -corner slow $::env(BUILD)/views/tgl.spef
+read_spef -corner fast $::env(BUILD)/views/tgl.spef
+report_stage final
+
+# Write the database, the netlist and the DEF for streaming
+save_stage final
+write_verilog -remove_cells $fill_cells $::env(BUILD)/final.v
+write_def $::env(BUILD)/final.def
