@@ -45,23 +45,24 @@ module tgl_completion
     task_q <= comp_task;
   end
 
-  // Decode each slot at the pins into group and entry lines
-  // The slot-table read in the next cycle is then an AND-OR of one-hot lines, which keeps the
-  // 1,024-way select and its fanout off the lane-assignment path.
-  logic [1:0][31:0] group_q;
-  logic [1:0][31:0] entry_q;
+  // Decode each slot into group and entry lines
+  // The slot-table read is then an AND-OR of one-hot lines, which keeps the 1,024-way select
+  // and its fanout off the lane-assignment path. The decode follows the pin register, because
+  // the 812 ps input budget leaves no room for it ahead of the register.
+  logic [1:0][31:0] group_lines;
+  logic [1:0][31:0] entry_lines;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      group_q[lane] <= 32'd1 << comp_task[lane * 10 + 5 +: 5];
-      entry_q[lane] <= 32'd1 << comp_task[lane * 10 +: 5];
+      group_lines[lane] = 32'd1 << task_q[lane][9:5];
+      entry_lines[lane] = 32'd1 << task_q[lane][4:0];
     end
   end
 
   // Check the slot state and drop lane 1 when it repeats lane 0
   wire same = valid_q[0] && valid_q[1] && (task_q[0] == task_q[1]);
-  assign check_group = group_q;
-  assign check_entry = entry_q;
+  assign check_group = group_lines;
+  assign check_entry = entry_lines;
   assign complete_valid = {valid_q[1] && !same, valid_q[0]};
   assign accept_valid = complete_valid & check_launched;
   assign accept_slot = task_q;

@@ -42,3 +42,15 @@ table reads the launched bit as an AND-OR of those lines. The same lines
 drive the completion write into the slot table. The latency is unchanged,
 and the bench's twelve runs pass. The second trial placement measures the
 result.
+
+Clock tree on this placement
+----------------------------
+
+``make cts`` was also run on this placement. After the tree and repair the
+stage reported 89,595 instances, utilization 51.1%, setup WNS -89.0 ps
+(TNS -2,724 ps) and hold -33.8 ps at the fast corner. The tree builder put
+the 218 clock gates on an early branch (184 to 250 ps of insertion) and
+their registers on a late one (up to 566 ps). The worst setup paths are the
+gates' enable checks, and the same skew causes the hold misses. Hold repair
+stopped after 91 buffers with RSZ-0064. The clock stage has to build the
+gated branches itself before routing can start.

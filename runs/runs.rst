@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the SS corner
+in func mode with placement parasitics and an ideal clock unless the stage
+says otherwise. Overflow and DRC counts need global and detailed routing,
+which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, four lanes
+     - before 48cd1b6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,459
+     - synthesis-lanes.rst
+   * - trial placement 1, two lanes
+     - 48cd1b6
+     - placement, then clock tree
+     - -132.8
+     - -7,925
+     - 10.0
+     -
+     -
+     - 23,001
+     - trial-placement-1.rst
+   * - trial placement 2
+     - 33c6b1d
+     - placement
+     - -21.5
+     - -92.2
+     - 10.0
+     -
+     -
+     - 22,889
+     - trial-placement-2.rst
