@@ -6,9 +6,14 @@ requirements of the block and working concrete cases through it step by step.
 The review recomputed the budgets and the floorplan sizes and kept only faults
 that could be shown with a failing case. Rows R1 to R13 come from the first
 review. Rows S1 to S4 come from a second review of the plan after its
-dependency and launch rules had changed. Every fault has been fixed in the
-specification or the plan as stated, and this table is the project's record of
-the results.
+dependency and launch rules had changed. Every one of these faults has been
+fixed in the specification or the plan as stated.
+
+Rows D1 to D4 come from the design work. D1 was seen in the testbench, D2 was
+found by reasoning over the pool controller, and D3 and D4 come from the flow
+runs, whose run records are named by title. D1 is accepted and stated in the
+interface, and D2 to D4 are open. This table is the project's record of the
+results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
 pool pipeline model are the Murphi models run by ``make model``.
@@ -160,3 +165,40 @@ pool pipeline model are the Murphi models run by ``make model``.
      - An empty queue takes two ready tasks in one cycle, into its two head
        registers.
      - ``+test=latency`` (paired completions)
+   * - D1
+     - A new task's descriptor waits in its bank's one-entry write buffer
+       while launches keep the bank's port busy. The next enqueue to that
+       bank waits behind the full buffer, so launch activity holds the
+       enqueue port, for about 145 cycles in the testbench.
+     - low
+     - None. Every launch takes a credit, so the wait ends at the latest
+       when the dispatcher stops returning credits and cannot deadlock the
+       GPU. The interface states the hold.
+     - ``+test=hazards`` (new tasks launched while launches keep their bank
+       busy), which measures the wait
+   * - D2
+     - An append to a task's head is in its read-modify-write when the task's
+       completion is taken. The interlock holds the lane's head read for up
+       to 3 cycles, so the first successor can launch after cycle 10.
+     - medium
+     - None yet. The interface states the condition under the latency limit.
+       Open.
+     - no run
+   * - D3
+     - Synthesis gives 74,791 cells with two lanes and 82,328 with four, and
+       the trial placement 81,938 instances, against about 50,000 planned.
+       Most of the excess lies in the slot table, the free and ready bitmaps
+       and the memory test's compare registers.
+     - medium
+     - ``LANES`` is 2, the nearest count. A smaller slot table would halve
+       the rate of appends to different heads. Open.
+     - run record "Synthesis cell count and the choice of LANES"
+   * - D4
+     - The clock tree puts the 218 clock gates on an early branch (184 to
+       250 ps of insertion) and their registers on a late one (up to 566 ps).
+       The gates' enable checks fail setup (-89.0 ps) and hold (-33.8 ps at
+       the fast corner), and hold repair stops.
+     - high
+     - The clock stage must build the gated branches itself and balance each
+       gate with its registers before routing. Open.
+     - run record "First trial placement of the two-lane design"

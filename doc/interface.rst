@@ -197,9 +197,11 @@ Every packet is a single beat of 256 bits.
 Replies
 -------
 
-Every packet gets exactly one reply, and replies leave in packet order. A
-reset discards the replies that have not left, and the packets that they
-answer may or may not have taken effect.
+Every packet gets exactly one reply, and replies leave in packet order. With
+no reply waiting and ``stat_ready`` high, a reply is on the status port 4
+cycles after its packet's beat (the beat's cycle is cycle 0). A reset
+discards the replies that have not left, and the packets that they answer
+may or may not have taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -243,20 +245,34 @@ the zero field and the slot: bits 63:32 hold it, and bits 31:24 are zero.
      - enqueue with ``npred`` above 8
    * - 3
      - ``NO_SLOT``
-     - enqueue while no slot is free
+     - enqueue while ``FREE_SLOTS`` is 0
    * - 4
      - ``NO_POOL``
-     - enqueue while fewer than ``npred`` overflow entries can be reserved
+     - enqueue while ``FREE_POOL`` is below ``npred``
    * - 5
      - ``BAD_ADDRESS``
      - register address not in the table, or a write to a read-only register
 
+When more than one status applies to a packet, the lowest number is given,
+so ``BAD_OPCODE`` comes first, then ``BAD_NPRED``, ``NO_SLOT`` and ``NO_POOL``.
 A packet with a status other than 0 changes nothing but the error count
-``PACKET_ERRORS``. An enqueue is never held back for lack of a slot or of pool
-entries: it is taken and answered with ``NO_SLOT`` or ``NO_POOL``, and the sender
-tries again later. This keeps enqueue acceptance independent of launch
-progress, because a kernel that blocks on an enqueue can hold a shader core
-that the dispatcher needs. When both are short, ``NO_SLOT`` is given.
+``PACKET_ERRORS``.
+
+An enqueue is never held back for lack of a slot or of pool entries. It is
+taken and answered with ``NO_SLOT`` or ``NO_POOL``, and the sender tries again
+later, because a kernel that blocks on an enqueue can hold a shader core that
+the dispatcher needs. ``NO_SLOT`` is given only while ``FREE_SLOTS`` is 0.
+While slots are free but the block has not yet found one, it holds the
+enqueue for a few cycles instead. An enqueue with predecessors is judged
+against ``FREE_POOL`` after any wait behind an earlier enqueue with
+predecessors.
+
+Launch activity can hold the enqueue port in one case. A descriptor waits in
+a write buffer of one entry per task-table bank while launches from that bank
+take the bank's port. While the buffer is full, the next enqueue to that bank
+is held, and ``enq_ready`` can stay low for as long as launches keep the bank
+busy. Every launch takes a credit, so the
+hold ends at the latest when the dispatcher stops returning credits.
 
 Registers
 ---------
@@ -306,7 +322,8 @@ Registers are 32 bits wide. Counters wrap.
      - ``COMPLETION_ERRORS``
      - RW
      - 0
-     - completions dropped; a write clears it
+     - completions dropped; a write clears it, and errors in the write's own
+       cycle are still counted
    * - 0x07
      - ``PACKET_ERRORS``
      - RW
@@ -327,6 +344,15 @@ A read returns the value after every earlier packet has taken effect on the
 register. ``FREE_SLOTS``, ``FREE_POOL``, ``CREDITS``, ``COMPLETION_ERRORS`` and
 ``LAUNCHES`` also move with completions and launches, so their value is exact
 only while those ports are idle.
+
+``FREE_POOL`` counts the overflow entries that are neither in a successor list
+nor reserved. A list of k successors holds floor((k-1)/4) overflow entries,
+and none when it is empty. An enqueue taken with status 0 reserves ``npred``
+entries at once. An append to a full head uses one of them. An append to a head
+with room returns its entry once it has read the head, and an append whose
+predecessor is already done returns it when it is checked. A list's entries return when the walk of its task ends. While no
+enqueue has appends outstanding and no walk is in progress, ``FREE_POOL`` is
+therefore 1024 less floor((k-1)/4) summed over every list not yet walked.
 
 Task life
 ---------
@@ -373,8 +399,9 @@ Launch order
 ------------
 
 Ready tasks wait in four queues, one per priority. Among queue heads, one
-whose age exceeds ``AGE_LIMIT`` cycles goes first (the oldest of them), and
-otherwise the highest priority goes first. Within one priority, tasks leave in
+whose age exceeds ``AGE_LIMIT`` cycles goes first (the oldest of them, and
+of equally old heads the one of higher priority), and otherwise the highest
+priority goes first. Within one priority, tasks leave in
 the order in which they entered the queue. A task that became ready while its
 queue could not take it waits in the ready bitmap and enters the queue later,
 with a new age, so tasks that became ready after it may leave before it.
@@ -388,6 +415,11 @@ that makes a successor ready, with every queue empty, credits held and
 taken (the taking cycle is cycle 0). When two completions are taken in one
 cycle, on the two lanes, the first successor of each in walk order is
 launched by cycle 10. Further successors follow at one per cycle.
+
+The limit assumes that no append is in its read-modify-write on the completed
+task's head when the completion is taken. Such an append holds the walk's
+first read for up to 3 cycles, and the first launch can then come after
+cycle 10.
 
 Completions
 -----------
@@ -423,7 +455,8 @@ Where requests meet
      - Every decrement counts. The task becomes ready exactly once.
    * - A descriptor write and a launch read in one task-table bank
      - The read goes first. A new task is never launched before its own
-       descriptor is in the table.
+       descriptor is in the table. While the bank's write buffer is full,
+       the next enqueue to that bank is held, as described under Replies.
    * - A ready task meeting a full queue
      - The task waits in the ready bitmap and enters its queue when there is
        room, with a new age. It does not hold back tasks of other priorities.

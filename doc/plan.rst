@@ -9,7 +9,8 @@ workgroup dispatcher once its last predecessor has completed. The GPU carries
 two of them, one per front end.
 
 You build it flat as one level, ``tgl``, in ASAP7 at 800 MHz (SS corner,
-0.63 V, 100 C), with about 50,000 standard cells and 20 SRAM macros as placed.
+0.63 V, 100 C), with 20 SRAM macros. The target is about 50,000 placed
+standard cells, and the built design has about 80,000 (section Floorplan).
 What is seen at the ports and in the registers is given in the document
 "Kurnool-TGL interface", and this specification does not repeat it.
 
@@ -65,8 +66,8 @@ Units
        reads the descriptor and drives the launch port.
    * - task table
      - ``tgl_task_table``
-     - Contains the four descriptor macros, a write buffer per bank and the
-       read path to the launch registers.
+     - Contains the four descriptor macros, a one-descriptor write buffer per bank
+       and the read path to the launch registers.
    * - memory test
      - ``tgl_bist``, ``tgl_bist_result``
      - Four March C- controllers, each placed with its macro group, and the
@@ -76,9 +77,22 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 ``tgl_sram_sp``, ``tgl_sram_2p``, ``tgl_clock_gate`` and ``tgl_sync``. The
 macro wrapper holds the one test select that is allowed on each macro input.
 
-``LANES`` is set between 2 and 4 in the package. It is planned at 4 and is
-fixed once a trial placement with hold repair gives the placed cell count, to
-come nearest 50,000 placed cells.
+``tgl_tracker`` contains the slot table, the dependency unit, the pool, the
+completion intake, the walker lanes and the counter banks. ``tgl_launch``
+contains the launch queues, the ready bitmap, the refill scanner and the
+arbiter.
+
+``LANES`` can be set between 2 and 4 in the package and is set to 2. The
+choice was to come nearest 50,000 placed cells, and both counts lie far above
+it. Synthesis gives 74,791 cells with two lanes and 82,328 with four, and the
+first trial placement of the two-lane netlist has 81,938 instances after hold
+repair (run records "Synthesis cell count and the choice of LANES" and "First
+trial placement of the two-lane design"). With two lanes the testbench still
+measures one launch per cycle, one decrement per lane per cycle and a wake-up
+latency of 10 cycles. Most of the excess lies in the slot table with its read
+ports, in the free and ready bitmaps with their searches, and in the memory
+test's compare registers. A smaller slot table would need fewer read ports and
+would halve the rate of appends to different heads. It is left open.
 
 Memories
 --------
@@ -112,7 +126,11 @@ Memories
 
 The kit's fakeram models OR their writes, and its fakeregfile models have the
 wrong ports. The testbench therefore uses the project's own behavioural models
-of all four macro types, which can also plant one bad bit for the memory test.
+of all four macro types. A write stores the word. Read data is registered and
+held in every cycle without a read. A read and a write to one address of a
+two-port macro in the same cycle return the old word. For the memory test a
+model can plant one bad bit (``+bad_macro=N`` holds bit 2 of address 5 of
+macro N at 1).
 
 Counter word
 ~~~~~~~~~~~~
@@ -160,7 +178,12 @@ A new successor goes into the head while the head has room. When the head is
 full, its four successors and its link move to a newly allocated overflow
 entry, and the head keeps the new successor with a link to that entry. Only
 the head can be partly filled, so a lane reads four successors from every
-overflow entry.
+overflow entry, and a list of k successors (k of at least 1) uses
+floor((k-1)/4) overflow entries.
+
+Overflow entries are allocated from the front of one free list. Since
+initialization links entry o to entry o+1, consecutive allocations rotate over
+the four pool banks.
 
 Dependency tracking
 -------------------
@@ -172,95 +195,190 @@ dependency unit and the completion intake.
 Enqueue and the guard
 ~~~~~~~~~~~~~~~~~~~~~
 
-An enqueue is taken in every cycle in which the port is ready, and it is
-answered ``NO_SLOT`` when no slot is free or ``NO_POOL`` when fewer than
-``npred`` overflow entries can be reserved. ``NO_SLOT`` is given when both are
-short. Neither case holds the port, because a kernel that blocks on an
-enqueue can hold a shader core that the dispatcher needs, and a launch path
-that backs up into the enqueue port could then deadlock the GPU. Enqueue
-acceptance therefore depends on free slots and free pool entries alone, never
-on launch progress.
+The enqueue port has a skid of two registers behind a registered
+``enq_ready``. An enqueue is taken in every cycle in which the port is ready
+and is answered as given in "Kurnool-TGL interface", section Replies, with
+``NO_SLOT`` only while ``FREE_SLOTS`` is 0 and ``NO_POOL`` when fewer than
+``npred`` overflow entries can be reserved. While slots are free but the
+allocator has not yet found one, ingest waits a few cycles instead. Neither
+shortage holds the port, because a kernel that blocks on an enqueue can hold
+a shader core that the dispatcher needs, and a launch path that backs up into
+the enqueue port could then deadlock the GPU. Replies leave through a reply
+queue of four entries, which never stalls while ``stat_ready`` is high.
 
-The allocator searches the free bitmap ahead of demand in bank-interleaved
-order, so consecutive descriptors go to different task-table banks. An
-enqueue without predecessors can be taken every cycle.
+Launch activity can delay enqueue acceptance in one way only. The task table
+has a write buffer of one descriptor per bank, and a launch read wins the
+bank's port over the buffered write. While launches keep a bank busy and its
+buffer is full, the next enqueue to that bank waits in ingest. Every launch
+takes a credit, so the wait ends at the latest when the dispatcher stops
+returning credits, and it cannot deadlock the GPU (row D1 of "Kurnool-TGL
+design review"). The task table reports a descriptor as written
+(``desc_done``) one cycle after the macro write.
+
+The allocator keeps four searchers, one per task-table bank, each over the
+bank's 256-bit part of the free bitmap. A search takes two pipelined stages,
+the first to find the first 16-bit word with a free bit and the second to find
+its lowest free bit, so the lowest free row of a bank is found first. Each bank
+keeps a queue of four found slots. Allocation rotates over the banks, starting
+from the bank after the last one allocated and skipping a bank whose queue is
+empty or blocked, so consecutive descriptors go to different task-table banks.
+An enqueue without predecessors can be taken every cycle.
 
 At allocation the dependency unit writes the counter with 1 + ``npred``. The
 extra 1 is the enqueue guard, which keeps the count above zero until every
-predecessor has been checked.
+predecessor has been checked. A task without predecessors gets a count of 1
+through a set queue of depth 2 in its counter bank. A task with predecessors
+gets its count of 1 + ``npred`` before its first append.
 
 Each predecessor is checked at the moment its append is granted by the pool
 controller of the predecessor's head. A predecessor that is waiting or
 launched gets the append, and its walk will later decrement the new task. A
 predecessor that is free or completing, or that is the new task's own slot,
-counts as satisfied. The dependency unit collects the satisfied ones, adds the
-guard and removes them all in one subtract. It does so only when every append
-is written and the task table reports that the descriptor is in the macro
-itself, not merely in its write buffer. A count therefore reaches zero exactly
-once, after every decrement that it waits for, and the launch reads the new
-descriptor. A task without predecessors becomes ready when its descriptor is
-in the macro.
+counts as satisfied. It is passed without a pool access, and its reservation
+is returned at once. A predecessor named twice gets two appends and two
+reservations. The dependency unit collects the satisfied ones, adds the guard
+and removes them all in one subtract. The subtract is issued 2 cycles after
+the last append grant, which is after the last head write, and only once the
+task table reports that the descriptor is in the macro itself, not merely in
+its write buffer. A count therefore reaches zero exactly once, after every
+decrement that it waits for, and the launch reads the new descriptor. A task
+without predecessors becomes ready when its descriptor is in the macro.
 
 One outstanding enqueue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At most one enqueue has appends outstanding. The ingest unit holds the next
-enqueue with predecessors until every append of the previous one has been
-granted, and the allocator gives no enqueue a slot that the outstanding one
-names. This wait depends on the pool controllers alone. When an append finds a
-predecessor's slot held by a new task, that task was allocated before the
-enqueue that names it and had finished its own checks by then. It cannot wait
-on the naming task, so a stale name costs a spurious wait and never forms a
-cycle.
+At most one enqueue has appends outstanding. An enqueue with predecessors
+waits in decode while another enqueue with predecessors is in the handoff
+register to the dependency unit or still has appends outstanding
+(``appends_busy``). This wait depends on the pool controllers alone. When an
+append finds a predecessor's slot held by a new task, that task was allocated
+before the enqueue that names it and had finished its own checks by then. It
+cannot wait on the naming task, so a stale name costs a spurious wait and
+never forms a cycle.
+
+The allocator also skips a bank's next found slot while it equals one of the
+outstanding enqueue's names. The message model shows that freedom from
+deadlock does not need this rule, and it is kept as a margin.
 
 Pool entries are reserved when the enqueue is taken, and the pool controllers
 keep their read-modify-writes in order. Both rules are given in section
 Decisions from the protocol models.
 
+Pool controllers
+~~~~~~~~~~~~~~~~
+
+Each pool bank has one controller for its head macro and its overflow macro.
+A read of a head waits while an append to that head is in its data cycle or
+its write cycle, 2 cycles in all. Appends to one head therefore go at one per
+3 cycles, and appends to different heads at one per cycle. An append to a full
+head writes the overflow entry in its first write cycle and the head in its
+second.
+
+An append is granted when its predecessor is active (waiting or launched) and
+is not the new task's own slot, when it wins the head macro's port, when no
+interlock applies and when a prefetched free entry is available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Macro
+     - Port priority, highest first
+   * - head
+     - append write, initialization, lane head reads (lane 0 first), lane head
+       clears, append reads
+   * - overflow
+     - write of a moved head, initialization, free list, lane entry reads
+       (lane 0 first)
+
+The free list is a head register and a length counter. A prefetch queue holds
+the next four free entries and is refilled by one link read every two cycles.
+A walk end returns its chain to the front of the list by writing the list
+head into the chain's last entry. Prefetch reads and chain-return writes
+alternate and never overlap, because both move the list head.
+
 Completion and walk
 ~~~~~~~~~~~~~~~~~~~
 
-The completion intake checks each completion against the slot table, moves an
-accepted slot to completing and assigns it to a free lane. A lane reads the
-head entry and then each overflow entry in link order. It asks for the next
-entry as soon as the current one arrives, so the four successors of an entry
-cover the read latency and the lane decrements once a cycle.
+The completion intake registers each completion slot at the pins and then
+decodes it into 32 one-hot group lines and 32 entry lines. The slot table
+reads the launched bit as an AND-OR of those lines, which keeps the 1,024-way
+select and its fanout off the lane-assignment path, and the same lines drive
+the completion's write into the slot table. The decode stands behind the pin
+register because the 812 ps input delay at the east edge leaves no room for
+it ahead of the register (run record "Second trial placement, with the
+completion slot decoded at the pins"). An accepted slot moves to
+completing and waits in a completion queue of 8 entries for a free lane.
+``comp_ready`` is asserted while the queue's count, the registered inputs and
+4 more entries fit in the queue.
+
+A lane reads the head entry and then each overflow entry in link order. It
+asks for the next entry as soon as the current one arrives, so the four
+successors of an entry cover the read latency and the lane decrements once a
+cycle. The lane clears the head as soon as it has read it. At the end of the
+walk it returns the chain of overflow entries to the free list with one write
+to its last entry, and the slot is freed only after both. Slots are freed at
+one per cycle, the lowest lane first.
 
 Each counter bank is a read-modify-write pipeline. The counter loop runs in
 one cycle from the macro's read data to its write inputs and contains the
-field select, the bypass from the two writes that a read can overlap, the
-decrement or subtract, the zero test and the test select. Its ready output
-always drains, into a queue or into the ready bitmap, so the loop never stalls
-between read and write.
+field select, the bypass, the decrement or subtract, the zero test and the
+test select. The write-back happens in the read-data cycle, so the macro can
+miss only the write made in the read's own address cycle. One bypass register
+holds the word written in the last cycle and covers that case. A task becomes
+ready when its waiter count equals the subtrahend, and an underflow never
+signals ready. The ready output always drains, into a queue or into the ready
+bitmap, so the loop never stalls between read and write.
 
-At the end of a walk the lane clears the head entry, returns the chain of
-overflow entries to the free list with one write to its last entry, and only
-then frees the slot.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-Ready bitmap and refill
+   * - Port
+     - Priority, highest first
+   * - counter bank
+     - first successor of a walk (round robin over the lanes), dependency
+       operations, other successors (round robin), refill read
+
+Launch queues and refill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter bank never waits on a launch queue. Each queue is two head
+registers in front of its 32-entry macro, so it holds 34 tasks. An empty
+queue takes up to two newly ready tasks in one cycle, into its head
+registers, a queue that is neither empty nor full takes one, and a full queue
+takes none. A refill response arrives first, then the counter banks' ready
+outputs in bank order. A ready task that its queue cannot take in that cycle
+sets its bit in the 1,024-bit ready bitmap.
+
+The refill scanner takes two pipelined stages. The first finds the first
+bitmap word with a set bit at or after its pointer, wrapping at the end, and
+the second finds the next set bit in that word. The scanner clears the bit
+when it issues the counter read, which gets the priority and the workgroup
+count in a free cycle of the bank's read port. If the queue is full when the
+response arrives, the bit is set again and the scanner moves on, so a full
+low-priority queue never holds back a high-priority task. Refills are issued
+while any queue is not full.
+
+A task enters its queue with a new age stamp, taken from the free-running
+26-bit age counter in the cycle in which it is offered to its queue (cycle 6
+of a wake-up, or the cycle of the refill response). A task that enters from
+the bitmap is therefore ordered by the cycle in which it entered, and tasks
+that became ready later but entered the queue earlier can leave before it.
+
+Arbitration and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A counter bank never waits on a launch queue. A queue takes one newly ready
-task per cycle, into its macro or a head register. An empty queue takes up to
-two in one cycle, into its two head registers. A ready task that its queue
-cannot take in that cycle sets its bit in the 1,024-bit ready bitmap.
+A head's wait is the age counter minus its stamp, modulo 2^26. A head has
+aged when its wait exceeds ``AGE_LIMIT``, and a limit of 0 turns ageing off.
+Among aged heads the longest wait goes first, and a tie goes to the lower
+priority number. Without an aged head, priority 0 goes first.
 
-The refill scanner visits the set bits in round-robin order. For each one it
-reads the task's counter word in a free cycle of the bank's read port to get
-the priority and the workgroup count. If the queue has room, the task is
-written with a new age stamp and its bit is cleared. If the queue is full, the
-bit stays set and the scanner moves on to the next set bit, so a full
-low-priority queue never holds back a high-priority task. A refill wins its
-queue's write port over a newly ready task in the same cycle, and the new task
-sets its bit instead.
-
-A task that enters its queue from the bitmap is ordered by the cycle in which
-it entered, which its new age stamp records. Tasks that became ready later but
-entered the queue earlier can therefore leave before it.
-
-The arbiter picks among the queue heads as given in "Kurnool-TGL interface",
-section Launch order, and launches only while it holds a credit. Task-table
-reads win over writes, and a write waits in its bank's buffer.
+The arbiter launches only while it holds a credit. The count resets to 16,
+gains one for each registered ``credit_return`` from the first cycle after
+the synchronized reset, and loses one at the grant in cycle 7. ``LAUNCHES``
+counts in cycle 8. Task-table reads win over writes, and a
+write waits in its bank's buffer.
 
 Pipelines and wake-up latency
 -----------------------------
@@ -302,14 +420,17 @@ walk order, and further successors of the same completion follow at one per
 cycle. When two completions are taken in one cycle, the first successor of
 each is launched by cycle 10. If both are of one priority, their empty queue
 takes both in one cycle. If the two heads lie in one pool bank, or the two
-first successors in one counter bank, the second is one cycle behind, which
-still launches in cycle 10.
+first successors in one counter bank, the second is ready in cycle 7 instead
+of 6 and launches in cycle 10. The paired case of ``+test=latency`` measures 9
+and 10 cycles at the pin.
 
-To keep that margin while other walks are in progress, a walk's head read wins
-pool arbitration and a walk's first decrement wins bank arbitration. The limit
-assumes every queue empty, a credit held, ``launch_enable`` set, a free lane
-and no append to the completed task's head between its read and its last
-write. Such an append delays the lane's head read by the interlock.
+To keep that margin while other walks are in progress, a walk's head read
+loses only to an append's write and to initialization, and a walk's first
+decrement wins bank arbitration. The limit assumes every queue empty, a credit
+held, ``launch_enable`` set and a free lane. It also assumes that no append is
+in its read-modify-write on the completed task's head. Such an append holds the
+lane's head read for up to 3 cycles through the interlock, which can take the
+wake-up past 10 cycles. No testbench run covers this case.
 
 The block sustains one launch per cycle, and one decrement per lane per cycle
 when successors spread over the counter banks.
@@ -332,10 +453,11 @@ pipeline, because every flip-flop is reset synchronously.
 Reset clears every flip-flop. Every slot returns to free, the credit count to
 16 (``CREDITS``), and the queues, the ready bitmap, the reply queue and the
 registers to their reset values. The macros are not cleared by reset. After
-reset the pool controllers clear the 1,024 head entries and link the 1,024
-overflow entries into the free list, one row of every pool macro per cycle.
-This takes 256 cycles and a few of pipeline, 260 cycles in all
-(``INIT_CYCLES``). The task table, the counter words and the queue macros need
+reset the pool controllers write rows 0 to 255 of every pool macro in the
+first 256 cycles, one row per cycle. Every head entry is cleared, and each
+overflow entry o is linked to entry o+1, so the free list holds all 1,024
+entries in index order. ``init_done`` rises 260 cycles after the synchronized
+reset ends (``INIT_CYCLES``). The task table, the counter words and the queue macros need
 no clearing, because every word is written before it is read. No port takes a
 transfer during reset or initialization. The run ``+test=reset`` applies a
 reset of the minimum length in mid-traffic and from a random start state, and
@@ -422,18 +544,22 @@ together, each placed with its group.
      - 64
 
 Each controller runs March C- on all of its macros at once, with a solid and
-a checkerboard background, and compares every macro separately. March C-
-makes 10 operations per word (one write, four read-and-write elements and one
-read). The longest controller therefore takes 256 words x 10 operations x 2
-backgrounds = 5,120 cycles, and with its pipeline and result cycles a session
-takes about 5,200 cycles against the specification's limit of 20,000. The
-counters and queues controller finishes after 1,280 cycles.
+a checkerboard background, one operation per cycle. Read data is registered
+once more before the compare, and every macro is compared separately. The
+32-word queue macros have their own bus, which drops the controller's
+addresses 32 to 63, and are compared on their 46 bits. March C- makes 10
+operations per word (one write, four read-and-write elements and one read).
+The longest controllers therefore take 256 words x 10 operations x 2
+backgrounds = 5,120 cycles, and 5,125 with their pipeline. The counters and
+queues controller takes 1,285 cycles. ``bist_done`` rises 5,141 cycles after
+``rst_n`` rises, as the run ``+test=bist`` measures, against the
+specification's limit of 20,000.
 
 ``bist_fail`` is sticky, and ``bist_fail_macro`` holds the lowest failing
 index. The tester reads the BIST outputs at the shift rate. In every mode but
 shift they carry a multicycle path of 8 cycles for setup and 7 for hold,
-because each changes at most once in a session and fail and index are stable
-8 cycles before ``bist_done`` rises. A testbench assertion in the run
+because each changes at most once in a session and fail and index settle 12
+cycles before ``bist_done`` rises. A testbench assertion in the run
 ``+test=bist`` checks both.
 
 Floorplan
@@ -442,12 +568,17 @@ Floorplan
 Cell area
 ~~~~~~~~~
 
-The 50,000 placed cells are estimated as 7,000 scan flops at 0.36 um2 and
-43,000 other cells at 0.09 um2, which gives 2,520 + 3,870 = 6,390 um2. The other
-cells include two to five hold buffers on each of the 2,128 macro data and
-control inputs, since fakeram needs 50 ps of hold at every corner. The
-floorplan allows 7,000 um2, about 10% more, for the clock gates and the
-larger drive strengths that repair chooses.
+The first estimate was 50,000 placed cells, 7,000 scan flops at 0.36 um2 and
+43,000 other cells at 0.09 um2, which gives 2,520 + 3,870 = 6,390 um2. The
+other cells include two to five hold buffers on each of the 2,128 macro data
+and control inputs, because the kit's typical-only fakeram model asks for
+50 ps of hold, so the buffer count is an estimate.
+
+The built design is larger. The first synthesis, with four lanes, gave
+82,328 cells with 11,213 flip-flops and about 9,880 um2 of standard-cell area
+(run record "Synthesis cell count and the choice of LANES"). Scan adds about
+0.07 um2 per flip-flop and repair about a tenth, so about 11,800 um2 of cells
+are placed. The outline below is sized from this figure.
 
 Macro area
 ~~~~~~~~~~
@@ -483,11 +614,13 @@ Macro area
 Outline
 ~~~~~~~
 
-At 52% utilization the core needs (7,000 + 12,581) / 0.52 = 37,656 um2. A
-1.6:1 rectangle of that area is 245.6 x 153.5 um. The die is rounded up to
-250 x 156 um with the long side east to west, which leaves 1 to 2 um between
-the core and each die edge. Trial synthesis and the trial
-placement set the real cell area, and the outline is fixed at RTL freeze.
+At 52% utilization the core needs (11,800 + 12,581) / 0.52 = 46,900 um2,
+about 47,000 um2. The die is 280 x 175 um with the long side east to west.
+A margin of 2.16 um, one row height, on every side leaves a core of
+275.7 x 170.7 um (47,050 um2), close to 1.6:1. The first trial placement of
+the two-lane design fills it to 48.9% (run record "First trial placement of
+the two-lane design"). This outline is used until RTL freeze, where it is
+fixed. RTL freeze has not been declared.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -498,18 +631,21 @@ of it, so each pair shares one pin channel of 15 um. The channel holds the
 pair's test selects and hold buffers. Each memory-test controller sits in or
 beside the channels of its macros, and the counters and queues controller
 sits among its macros in the south band. A pair
-is 2 x 16.72 + 15 = 48.4 um wide, and four pairs take 193.8 um of the 250 um.
-The remaining 56 um lie west of the macros and hold the ingest and status
-units at their pins.
+is 2 x 16.72 + 15 = 48.4 um wide. Neighbouring pairs stand back to back
+3.5 um apart, closer than their two 2 um halos, so no sliver of rows is left
+between them. The four pairs span about 205 um, from x = 54 um to x = 260 um.
+The 52 um west of them hold the ingest and status units at their pins, and
+about 18 um remain east of them.
 
 The north band holds the pool and the task table in eight columns, west to
 east: pool banks 0 and 1, pool banks 2 and 3, task table 0 and 1, task table
-2 and 3. Each pool column stacks the head macro over the overflow macro, so
-every column is 84 um tall, and the band runs from about y = 70 um to the top
-of the core, with 2 um for the halo. The task table is nearest the east edge, as the launch
+2 and 3. Each pool column stacks the head macro over the overflow macro with
+2.16 um between them, so a pool column is 86.2 um tall and a task-table
+column 84 um. The band runs from about y = 84 um to 2 um below the top of the
+core. The task table is nearest the east edge, as the launch
 path needs.
 
-The south band (70 um) holds the logic along the data flow. The dependency
+The south band (about 82 um) holds the logic along the data flow. The dependency
 unit and the slot table sit in the centre under the pool, and the walker
 lanes under the pool channels. East of the lanes come the counter banks with
 their four macros, then the launch queues with theirs, then the arbiter. The
@@ -600,6 +736,12 @@ are taken off the net before the tree is built and are hung on the register
 tree afterwards, so that the tree is balanced over the registers and each
 macro takes its clock from a nearby branch.
 
+The clock stage must balance every clock gate with the registers it drives.
+The first tree, built on the first trial placement, put the 218 clock gates on
+an early branch and their registers on a late one, about 420 ps apart, and
+the gates' enable checks then failed setup and hold (run record "First trial
+placement of the two-lane design"). This is open.
+
 ``rst_n`` reaches the synchronizer's first stage under a set_max_delay of one
 period, with the hold check removed.
 
@@ -628,11 +770,11 @@ Budgets that rest on them are estimates.
        load enable and the reply-queue pop from the pin so that a reply can
        leave every cycle.
    * - counter loop
-     - 917 ps
+     - 917 ps (estimate)
      - 1,250 - 240 - 55 - 38, for the field select, the bypass, the
        subtract, the zero test and the test select.
    * - descriptor read
-     - 972 ps
+     - 972 ps (estimate)
      - 1,250 - 240 - 38, less the launch register's setup, for a 4:1 select
        and up to 160 um of wire from the western task-table channel to the
        launch registers.
@@ -674,6 +816,28 @@ models were written with these rules:
   before the completion is therefore seen by the walk, and one granted after
   it finds the predecessor completing and counts it as satisfied.
 
+Writing the models settled these further rules, which the RTL keeps:
+
+* A reservation is counted against the free list from which the append takes
+  its overflow entry.
+* An append request that is still waiting for its grant when its head's walk
+  ends is checked against the slot's next task.
+* The completion intake changes a slot to completing one cycle before a lane
+  requests its head.
+* A walk's decrements may still be on their way to the counter banks when its
+  slot is freed and allocated again. They target the successors, not the slot.
+* A read of a pool macro is not started in a cycle in which that macro is
+  written, so no operation stalls between its read and its writes.
+
+The models leave out part of the design. The message model has no credits,
+launch queues, ready bitmap or replies, and it launches a ready task in a
+single step. It runs a walk for every completing slot, which covers any
+number of lanes. The pool pipeline model has one controller with its own
+heads and overflow entries, a lane for each head, and no crossbar or counter
+banks. In both models an entry holds one task ID instead of four, so a head
+fills at its first append. Neither model covers reset, initialization or the
+memory test, and these rest on the testbench alone.
+
 Figures and where they are measured
 -----------------------------------
 
@@ -697,7 +861,8 @@ Figures and where they are measured
      - ``+test=bist`` (``FIGURE bist_cycles``)
    * - cell count and SLVT share
      - about 50,000 placed, SLVT 25% at most
-     - synthesis report, then the trial placement run record
+     - run records "Synthesis cell count and the choice of LANES" and "Second
+       trial placement, with the completion slot decoded at the pins"
    * - setup and hold in four modes, SS and FF
      - no violation
      - ``make signoff``
