@@ -175,7 +175,7 @@ pool pipeline model are the Murphi models run by ``make model``.
        when the dispatcher stops returning credits and cannot deadlock the
        GPU. The interface states the hold.
      - ``+test=hazards`` (new tasks launched while launches keep their bank
-       busy), which measures the wait
+       busy), which checks every descriptor but does not print the wait
    * - D2
      - An append to a task's head is in its read-modify-write when the task's
        completion is taken. The interlock holds the lane's head read for up
