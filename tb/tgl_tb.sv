@@ -697,6 +697,51 @@ module tgl_tb;
       release_held();
       step(100);
     end
+
+    // Single completions while an enqueue appends to another head of the same pool bank
+    for (int offset = -4; offset <= 8; offset++) begin
+      tgl_packet root;
+      tgl_packet successor;
+      tgl_packet neighbour;
+      tgl_packet racer;
+      tgl_packet spare[$];
+      int names[$];
+      int latency;
+      root = enqueue_plain(0);
+      wait_launched(root);
+      for (int i = 0; i < 4; i++) spare.push_back(enqueue_plain(0));
+      foreach (spare[i]) wait_launched(spare[i]);
+      neighbour = null;
+      foreach (spare[i]) if (neighbour == null && spare[i].slot % 4 == root.slot % 4) neighbour = spare[i];
+      if (neighbour == null) begin
+        fail($sformatf("none of four new tasks shares a pool bank with slot %0d", root.slot));
+        break;
+      end
+      names.push_back(root.slot);
+      successor = enqueue(names, offset & 3);
+      wait_replies();
+      step(40);
+      names.delete();
+      names.push_back(neighbour.slot);
+      if (offset < 0) begin
+        complete(root);
+        step(-offset);
+        racer = enqueue(names, 3);
+      end else begin
+        racer = enqueue(names, 3);
+        step(offset);
+        complete(root);
+      end
+      wait_launched(successor, 200);
+      latency = successor.launch_cycle - root.completion_cycle;
+      wait_replies();
+      $display("[%0d] enqueue naming slot %0d of the same pool bank taken in cycle %0d, completion in cycle %0d: first launch %0d cycles after the completion",
+               cycle, neighbour.slot, racer.take_cycle, root.completion_cycle, latency);
+      if (latency > 10) fail($sformatf("wake-up latency %0d cycles with an append in the same pool bank, above 10", latency));
+      if (latency > worst) worst = latency;
+      release_held();
+      step(100);
+    end
     $display("FIGURE wake_latency_cycles %0d", worst);
     drain();
   endtask
@@ -729,6 +774,118 @@ module tgl_tb;
     set_launch_enable(0);
     for (int i = 0; i < count; i++) filled.push_back(enqueue_plain());
     wait_replies();
+  endtask
+
+  // Free one slot at a time into a steady stream of enqueues, so every found-slot queue runs empty and refills
+  task automatic refill_one_at_a_time(tgl_packet filled[$]);
+    tgl_packet stream[$];
+    tgl_packet victim;
+    tgl_packet refill;
+    int checked = 0;
+    $display("[%0d] limits: slots freed one at a time into a stream of enqueues", cycle);
+    hold_all = 1;
+    set_launch_enable(1);
+    foreach (filled[i]) wait_launched(filled[i], 20000);
+    step(20);
+    for (int round = 0; round < 16; round++) begin
+      int bank = round % 4;
+
+      // Complete one held task of this bank
+      victim = null;
+      foreach (held[i]) if (victim == null && held[i].launch_slot % 4 == bank) victim = held[i];
+      if (victim == null) begin
+        fail($sformatf("no held task in bank %0d", bank));
+        return;
+      end
+      complete(victim);
+
+      // Keep enqueues at the port until one of them is given the freed slot
+      refill = null;
+      for (int waited = 0; waited < 400 && refill == null; waited++) begin
+        while (send_queue.size() < 2) stream.push_back(enqueue_plain());
+        step();
+        foreach (stream[i]) if (refill == null && stream[i].replied && stream[i].status == ST_OK) refill = stream[i];
+        while (stream.size() > 0 && stream[0].replied) void'(stream.pop_front());
+      end
+      if (refill == null) begin
+        fail($sformatf("slot %0d, freed in a full table, not given to any of the enqueues behind it", victim.launch_slot));
+        return;
+      end
+      if (refill.slot != victim.launch_slot)
+        fail($sformatf("enqueue given slot %0d while slot %0d was the only free one", refill.slot, victim.launch_slot));
+      wait_launched(refill, 200);
+      checked++;
+    end
+    wait_replies();
+    $display("[%0d] %0d slots freed into a full table and taken again by the enqueue stream", cycle, checked);
+  endtask
+
+  // A task that must wait: one of its real predecessors has not completed
+  function automatic bit must_wait(tgl_packet p);
+    if (p.launched) return 0;
+    foreach (p.waits_on[i]) if (!p.waits_on[i].completed) return 1;
+    return 0;
+  endfunction
+
+  // Name every slot while its task waits, and expect no task launched before the task it names
+  task automatic name_every_waiting_slot();
+    bit covered[SLOTS];
+    int covered_count = 0;
+    tgl_packet root;
+    tgl_packet nodes[$];
+    int targets[$];
+    int free_count;
+    int round = 0;
+    $display("[%0d] limits: every slot named while its task waits", cycle);
+    // Start 64 chains under one held root
+    hold_all = 1;
+    root = enqueue_plain(0);
+    wait_launched(root);
+    for (int i = 0; i < 64; i++) begin
+      int names[$];
+      names.push_back(root.slot);
+      nodes.push_back(enqueue(names));
+    end
+    wait_replies();
+    while (covered_count < SLOTS && round < 40) begin
+      tgl_packet wave[$];
+      round++;
+
+      // Name the waiting tasks in slots not yet named, one name per new task
+      targets.delete();
+      for (int s = 0; s < SLOTS; s++)
+        if (!covered[s] && model.slot_instance[s] != null && must_wait(model.slot_instance[s])) targets.push_back(s);
+      free_count = model.free_slots_low();
+      foreach (targets[i]) begin
+        int names[$];
+        if (i >= free_count) break;
+        names.push_back(targets[i]);
+        wave.push_back(enqueue(names));
+      end
+      wait_replies();
+      foreach (wave[i]) begin
+        if (wave[i].status == ST_OK && !covered[targets[i]]) begin
+          covered[targets[i]] = 1;
+          covered_count++;
+        end
+        nodes.push_back(wave[i]);
+      end
+
+      // Complete the launched tasks to free their slots and start the next task of each chain
+      if (wave.size() == 0 || free_count <= targets.size()) begin
+        step(30);
+        while (held.size() > 0) complete(held[0]);
+        for (int waited = 0; waited < 2000 && beat_valid.size() > 0; waited++) step();
+        // Walk ends are not seen at the ports, so wait until the launches they cause have stopped before taking the slots as free
+        step(30);
+        for (int waited = 0; waited < 2000 && cycle - model.launch_cycles[model.launch_cycles.size() - 1] < 60; waited++) step();
+        model.settle();
+      end
+    end
+    foreach (nodes[i]) if (nodes[i].status != ST_OK) fail($sformatf("task naming a waiting slot answered %0d", nodes[i].status));
+    $display("[%0d] %0d of %0d slots named while their task waited, in %0d rounds", cycle, covered_count, SLOTS, round);
+    if (covered_count < SLOTS) fail($sformatf("only %0d slots were named while their task waited", covered_count));
+    finish_tasks();
   endtask
 
   task automatic run_limits();
@@ -764,7 +921,9 @@ module tgl_tb;
     if (rejected != extra.size()) fail($sformatf("%0d of %0d enqueues to a full block got NO_SLOT", rejected, extra.size()));
     if (extra[63].take_cycle - extra[0].take_cycle > 63 + 16)
       fail($sformatf("enqueues held back with every slot in use: 64 taken in %0d cycles", extra[63].take_cycle - extra[0].take_cycle + 1));
+    refill_one_at_a_time(filled);
     drain();
+    name_every_waiting_slot();
 
     // Pool exhausted under a pending root: eight appends per successor
     $display("[%0d] limits: successor pool exhausted", cycle);
