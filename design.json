@@ -71,7 +71,7 @@
       "+test=hazards",
       "+test=reset",
       "+test=bist",
-      "+test=bist_bad +bad_macro=13",
+      "+test=bist_bad +bad_macro=5 +bad_kind=neighbour +also_bad_macro=13",
       "+test=status"
     ]
   },

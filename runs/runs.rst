@@ -49,3 +49,13 @@ which no run has reached yet.
      -
      - 22,889
      - trial-placement-2.rst
+   * - trial placement 3 (CI, clean clone)
+     - 61a78eb
+     - placement
+     - -53.1
+     - -1,402
+     - 9.9
+     -
+     -
+     - 22,862
+     - trial-placement-3.rst

@@ -20,7 +20,18 @@ module fakeregfile_64x64 (
   logic [BITS-1:0] memory [WORDS];
   logic [BITS-1:0] stuck_bits;
   int bad_index;
+  int also_bad_index;
+  string bad_kind;
+  bit neighbour_fault;
   string instance_path;
+
+  // Return the bits that the planted fault sets in a stored word
+  function automatic logic [BITS-1:0] faulty_bits(logic [BITS-1:0] word);
+    if (neighbour_fault && (word[BAD_BIT+1 -: 3] != 3'b000)) begin
+      return '0;
+    end
+    return stuck_bits;
+  endfunction
 
   // Map a macro index to its instance path
   function automatic string fragment(int index);
@@ -55,14 +66,29 @@ module fakeregfile_64x64 (
     return result;
   endfunction
 
-  // Plant the bad bit named by +bad_macro
+  // Plant the bad bits named by +bad_macro and +also_bad_macro
+  // With +bad_kind=neighbour the bit reads 1 only while it and both neighbours hold 0, a fault that a
+  // checkerboard background never shows, so that only the solid background finds it.
   initial begin
     stuck_bits = '0;
+    neighbour_fault = 1'b0;
     instance_path = normalize($sformatf("%m"));
+    if ($value$plusargs("bad_kind=%s", bad_kind)) begin
+      neighbour_fault = bad_kind == "neighbour";
+    end
+    if (!$value$plusargs("bad_macro=%d", bad_index) || fragment(bad_index) == "" || !contains(instance_path, fragment(bad_index))) begin
+      neighbour_fault = 1'b0;
+    end
+    if ($value$plusargs("also_bad_macro=%d", also_bad_index)) begin
+      if (fragment(also_bad_index) != "" && contains(instance_path, fragment(also_bad_index))) begin
+        stuck_bits[BAD_BIT] = 1'b1;
+        $display("%s: macro %0d, bit %0d of word %0d stuck at 1", instance_path, also_bad_index, BAD_BIT, BAD_ADDRESS);
+      end
+    end
     if ($value$plusargs("bad_macro=%d", bad_index)) begin
       if (fragment(bad_index) != "" && contains(instance_path, fragment(bad_index))) begin
         stuck_bits[BAD_BIT] = 1'b1;
-        $display("%s: macro %0d, bit %0d of word %0d stuck at 1", instance_path, bad_index, BAD_BIT, BAD_ADDRESS);
+        $display("%s: macro %0d, bit %0d of word %0d stuck at 1%s", instance_path, bad_index, BAD_BIT, BAD_ADDRESS, neighbour_fault ? " while its neighbours hold 0" : "");
       end
     end
   end
@@ -78,7 +104,7 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       if (int'(raddr_in) == BAD_ADDRESS) begin
-        rdata_out <= memory[raddr_in] | stuck_bits;
+        rdata_out <= memory[raddr_in] | faulty_bits(memory[raddr_in]);
       end
       else begin
         rdata_out <= memory[raddr_in];

@@ -18,35 +18,55 @@ open (see the status below and `signoff/pending`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 800 MHz, SS 0.63 V 100 C | placed WNS -132.8 ps (flow SDC, ideal clock) | trial placement 1 |
+| Clock | 800 MHz, SS 0.63 V 100 C | placed WNS -53.1 ps, TNS -1,402 ps (ideal clock) | trial placement 3 |
 | Launch rate | one per cycle | 100% | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | bench `+test=workload` |
-| Wake-up latency | 10 cycles | 10 (9 for one completion, 10 for two in one cycle) | bench `+test=latency` |
+| Wake-up latency | 10 cycles | 10 (one completion and two in one cycle) | bench `+test=latency` |
 | Memory test session | under 20,000 cycles | 5,141 | bench `+test=bist` |
-| Bad bit reported with its macro | every macro | macro 13 in the bench run | bench `+test=bist_bad` |
-| Cells | about 50,000 placed | 74,791 synthesized, 81,938 placed instances | runs/synthesis-lanes.rst |
-| Scan | 16 chains within 2% | 647 to 648 flops | trial placement 1 |
-| SLVT share | at most 25% | 7.7% | trial placement 1 |
-| Utilization | 52% at the start | 48.9% | trial placement 1 |
+| Bad bit reported with its macro | every macro | 20 of 20 | `make bist-sweep` |
+| Mutants caught | 85% of all, 70% in control | 96.7% and 90% | `signoff run --only mutants` |
+| Cells | about 50,000 placed | 74,161 synthesized, 80,883 placed instances | trial placement 3 |
+| Scan | 16 chains within 2% | 647 to 648 flip-flops | trial placement 3 |
+| SLVT share | at most 25% | 7.7% | trial placement 3 |
+| Utilization | 52% at the start | 48.6% placed | trial placement 3 |
 | Outline | 1.6:1, long side east-west | 280 x 175 um | flow/tgl/setup.tcl |
 | Static IR drop | at most 3% per rail | not measured | |
 | Four modes at SS and FF | closed | not measured | |
 
-The bench figures come from commit 88af3c2, the placement figures from the
-run recorded in `runs/trial-placement-1.rst`.
+The placement figures come from the run recorded in
+`runs/trial-placement-3.rst` (commit 61a78eb, a clean clone through `make
+ci`). The bench, sweep and mutant figures come from the commit that adds
+this table. Timing at placement uses the ideal clock and placement
+parasitics, and the memory macros have only typical views, so every slack
+here is an estimate.
 
 ## Status
 
 Closed: the full-size RTL with all 20 macros, the testbench and reference
 model (twelve runs, all passing), the two protocol models, the constraints
-for the four modes, the flow through placement with scan, and the mutant
-check (29 of 30 caught, 15 of 20 in control logic).
+for the four modes, the flow through placement with scan, placed timing
+within 5% of the period, and the mutant check.
 
-Open: placed timing is not yet within 5% of the period, the clock tree leaves
-420 ps of skew between the clock gates and their registers, and routing, GDS,
-the hand-off views and the sign-off run have not been run. Coverage is
-measured from RTL freeze, which has not been declared. Each open sign-off item
-stands in `signoff/pending` with its reason.
+Open: the clock tree leaves about 420 ps of skew between the clock gates and
+their registers (see `runs/trial-placement-1.rst`), and routing, GDS, the
+hand-off views and the sign-off run have not been run. The cell count is far
+above the planned 50,000. Coverage is measured from RTL freeze, which has not
+been declared. Each open sign-off item stands in `signoff/pending` with its
+reason, and `doc/design_review.rst` lists the open weaknesses.
+
+Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic,
+with one more proved equivalent (`signoff run --only mutants` on the commit
+that adds this table). Three survivors stand. Two are slot-table mutants (a
+slot that never returns from completing to free, and one group decode of the
+free port) that change no port, since a completing slot and a free slot read
+the same at every port that the slot table drives. The third gives index 0
+for a failing counter or queue macro when only that controller fails; the
+bench's memory test run plants a pool fault as well, which masks it, and
+`make bist-sweep` catches it with a single bad bit in macros 12 to 19.
+
+CI runs `make ci` and takes about 45 minutes (bench and mutants 8, synthesis
+8, placement 23, early sign-off and checks 5), over the 20 minutes aimed at,
+mostly in timing-driven global placement.
 
 ## Tools
 
