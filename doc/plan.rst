@@ -130,7 +130,11 @@ of all four macro types. A write stores the word. Read data is registered and
 held in every cycle without a read. A read and a write to one address of a
 two-port macro in the same cycle return the old word. For the memory test a
 model can plant one bad bit (``+bad_macro=N`` holds bit 2 of address 5 of
-macro N at 1).
+macro N at 1). With ``+bad_kind=neighbour`` that bit reads 1 only while it
+and both its neighbours hold 0, which only the solid background shows, and
+``+also_bad_macro=M`` plants a plain bad bit in a second macro. The bench's
+``+test=bist_bad`` run uses both, with macros 5 and 13, and expects index 5.
+``make bist-sweep`` plants a single plain bad bit in each of the 20 macros.
 
 Counter word
 ~~~~~~~~~~~~
