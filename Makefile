@@ -159,10 +159,27 @@ check-floorplan-fault:
 bist-sweep:
 	scripts/bist_sweep
 
+# Full sign-off from a clean checkout: every stage to GDS and the views, the sign-off
+# command in every mode at both corners, then the project's own checks of the same build.
+# Every check runs even after a failure, and the target fails if any of them failed.
+OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist
 signoff: views
-	signoff run signoff/tgl.toml
+	@failed=""; \
+	signoff run signoff/tgl.toml || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
+
+# Floorplan and scan targets on the final database
+check-floorplan-final:
+	scripts/check_floorplan $(BUILD)/final.odb
 
 include model/model.mk
+
+# Own checks of the final layout and netlist
+include $(wildcard mk/*.mk)
 
 clean:
 	rm -rf $(BUILD)

@@ -106,7 +106,12 @@ module tgl_tb;
   longint last_activity = 0;
 
   // Reset tracking (edges counted from the first posedge that samples the new rst_n)
-  bit rst_sampled = 1'b0;
+  // Reset passes the two synchronizer stages and then the port registers, so the ports are judged from the third edge after the fall
+  localparam int SYNC_STAGES = 2;
+  localparam int PORT_RESET_DELAY = SYNC_STAGES + 1;
+
+  // Start as if the pin were high, so the power-up reset is counted from the first edge like every later one
+  bit rst_sampled = 1'b1;
   longint reset_fall = 0;
   longint reset_rise = -1;
   bit block_active = 1'b0;
@@ -153,12 +158,12 @@ module tgl_tb;
     rst_sampled = rst_n;
 
     // Require quiet ports in reset and initialization
-    if ((!rst_n && cycle >= reset_fall + 3) || (rst_n && reset_rise >= 0 && cycle <= reset_rise + 2 + INIT_CYCLES - 1)) begin
+    if ((!rst_n && cycle >= reset_fall + PORT_RESET_DELAY) || (rst_n && reset_rise >= 0 && cycle <= reset_rise + SYNC_STAGES + INIT_CYCLES - 1)) begin
       if (enq_ready !== 1'b0 || comp_ready !== 1'b0 || stat_valid !== 1'b0 || launch_valid !== 1'b0)
         fail($sformatf("port active in reset or initialization (enq_ready %b comp_ready %b stat_valid %b launch_valid %b)",
                        enq_ready, comp_ready, stat_valid, launch_valid));
     end
-    if (bist_mode && cycle >= reset_fall + 3 && (enq_ready !== 1'b0 || comp_ready !== 1'b0 || launch_valid !== 1'b0))
+    if (bist_mode && cycle >= reset_fall + PORT_RESET_DELAY && (enq_ready !== 1'b0 || comp_ready !== 1'b0 || launch_valid !== 1'b0))
       fail("port active in memory test mode");
     if (!rst_n) ready_cycle = -1;
     if (rst_n && reset_rise >= 0 && ready_cycle < 0 && enq_ready === 1'b1) ready_cycle = cycle;
@@ -195,11 +200,11 @@ module tgl_tb;
         last_activity = cycle;
       end
     end
-    if (credit_return && rst_n && reset_rise >= 0 && cycle >= reset_rise + 2) model.credit_return(cycle);
+    if (credit_return && rst_n && reset_rise >= 0 && cycle >= reset_rise + SYNC_STAGES) model.credit_return(cycle);
     model.tick();
 
     // Enter reset: the dispatcher cancels its tasks with the block
-    if (!rst_n && cycle == reset_fall + 2) begin
+    if (!rst_n && cycle == reset_fall + SYNC_STAGES) begin
       model.reset(cycle);
       running.delete();
       running_due.delete();
@@ -279,7 +284,7 @@ module tgl_tb;
       bist_fail_changes = 0;
       bist_macro_changes = 0;
       bist_done_last = 1'b0;
-    end else if (bist_mode && reset_rise >= 0 && cycle >= reset_rise + 2) begin
+    end else if (bist_mode && reset_rise >= 0 && cycle >= reset_rise + SYNC_STAGES) begin
       if (bist_start < 0) begin
         bist_start = cycle;
         bist_fail_last = bist_fail;
@@ -1021,6 +1026,8 @@ module tgl_tb;
     tgl_packet self_named;
     tgl_packet waiting;
     tgl_packet p;
+    tgl_packet roots[$];
+    tgl_packet successors[$];
     int names[$];
     int free_slot;
     int dropped;
@@ -1088,6 +1095,35 @@ module tgl_tb;
     wait_launched(twin);
     void'(register_write(REG_COMPLETION_ERRORS, 32'h1));
     expect_register(REG_COMPLETION_ERRORS, 0, "COMPLETION_ERRORS after a write");
+    drain();
+
+    // A dropped lane 0 beside a taken lane 1 while both walker lanes are busy
+    $display("[%0d] errors: dropped lane 0 and taken lane 1 with every walker lane busy", cycle);
+    hold_all = 1;
+    roots.delete();
+    for (int i = 0; i < 3; i++) roots.push_back(enqueue_plain(0));
+    foreach (roots[i]) wait_launched(roots[i]);
+    successors.delete();
+    for (int r = 0; r < 2; r++) begin
+      names.delete();
+      names.push_back(roots[r].slot);
+      for (int i = 0; i < 24; i++) successors.push_back(enqueue(names, 2));
+    end
+    wait_replies();
+    step(30);
+    free_slot = (roots[2].slot + 512) % SLOTS;
+    while (model.slot_instance[free_slot] != null || model.launched_on[free_slot] != null) free_slot = (free_slot + 1) % SLOTS;
+    dropped = model.completion_errors;
+    complete(roots[0], roots[1]);
+    for (int i = 0; i < held.size(); i++) if (held[i] == roots[2]) held.delete(i--);
+    beat_valid.push_back(2'b11);
+    beat_task.push_back({10'(roots[2].launch_slot), 10'(free_slot)});
+    for (int waited = 0; waited < 200 && beat_valid.size() > 0; waited++) step();
+    if (roots[2].completion_cycle != roots[0].completion_cycle + 1)
+      fail($sformatf("completion pairs taken in cycles %0d and %0d, expected back to back", roots[0].completion_cycle, roots[2].completion_cycle));
+    if (model.completion_errors != dropped + 1) fail("bench expected only lane 0 of the second pair to be dropped");
+    foreach (successors[i]) wait_launched(successors[i], 500);
+    expect_register(REG_COMPLETION_ERRORS, 1, "COMPLETION_ERRORS after a dropped lane 0");
     drain();
 
     // A task naming its own slot: only one slot is free

@@ -45,6 +45,11 @@ proc load_stage {name} {
   read_db $::env(BUILD)/$name.odb
   set_parasitics
   set_cell_rules
+
+  # Take port budgets from the built tree in every stage after it
+  if {$name ni {floorplan global_place place}} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC)
 }
 

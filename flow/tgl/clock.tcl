@@ -23,34 +23,29 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $macro_clocks] macro clock pins set aside"
 
-# Build the register tree, gated branches balanced
+# Upsize the clock gates
+# Each gate drives a branch of 10 to 500 registers, and the x1 gate adds up to 100 ps there.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr upsized
+  }
+}
+puts "clock: $upsized clock gates upsized to [$gate_master getName]"
+detailed_placement
+
+# Build the trees
+# The builder takes the clock gates as macro sinks. Small clusters keep each gate near its
+# own leaf, where the default clusters of 168 um left 240 ps between the gates.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30
 repair_clock_nets
 
-# Collect the nets of a clock tree, from its root net down through the tree buffers
-proc tree_nets {root} {
-  set nets [list $root]
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-
 # Hang each macro clock pin on the nearest leaf buffer of its own tree
+set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
   set pin [$iterm getBBox]
@@ -74,17 +69,44 @@ foreach entry $macro_clocks {
     }
   }
   $iterm connect $best
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+
+  # Drive the pin through its own buffer beside it
+  # A macro's clock pin and its wire on the leaf net slowed that leaf's registers by up to 90 ps.
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$best getName]] -load_pins [get_pins $pin_name] \
+    -location $location -buffer_name macro_clock_[llength $macro_buffers] -net_name macro_clock_net_[llength $macro_buffers]
+  lappend macro_buffers $pin_name
+  puts "clock: $pin_name on [$best getName] through its own buffer"
 }
 
-# Time the built tree with the port budgets that follow it
+# Balance the gated branches against the registers on the main tree
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set main_registers [registers_below [[$block findBTerm clk] getNet]]
+set target [mean_arrival $main_registers]
+puts [format "clock: %d registers on the main tree, mean arrival %.1f ps" [llength $main_registers] $target]
+set advanced [advance_clock_gates [[$block findBTerm clk] getNet] $target 8 40]
+puts "clock: $advanced late gates moved up the tree"
+estimate_parasitics -placement
+set delays [balance_clock_gates $target 8 8 BUFx4_ASAP7_75t_L]
+puts "clock: $delays delay buffers at clock gates"
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrival
+
+# Time the built tree with the port budgets that follow it
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_stage cts_tree
+if {[info exists ::env(CLOCK_TREE_ONLY)]} {
+  write_db $::env(BUILD)/cts_tree.odb
+  exit
+}
 
 # Repair setup at the slow corner and hold at the fast corner, with margin
 repair_timing -setup -setup_margin $setup_margin
@@ -94,5 +116,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
+report_clock_arrival
 report_stage cts
 save_stage cts

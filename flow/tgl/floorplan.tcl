@@ -134,14 +134,16 @@ proc place_edge {edge layer start pitch names} {
   global die_width die_height
   set track 0.048
   set offset 0.012
+  # Centre each pin half its length inside the die edge, so that the pin lies within the die
+  set inset 0.096
   set position $start
   foreach name $names {
     set snapped [expr {$offset + round(($position - $offset) / $track) * $track}]
     switch $edge {
-      west {place_pin -pin_name $name -layer $layer -location [list 0 $snapped] -pin_size {0.192 0.024}}
-      east {place_pin -pin_name $name -layer $layer -location [list $die_width $snapped] -pin_size {0.192 0.024}}
-      south {place_pin -pin_name $name -layer $layer -location [list $snapped 0] -pin_size {0.024 0.192}}
-      north {place_pin -pin_name $name -layer $layer -location [list $snapped $die_height] -pin_size {0.024 0.192}}
+      west {place_pin -pin_name $name -layer $layer -location [list $inset $snapped] -pin_size {0.192 0.024}}
+      east {place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - $inset}] $snapped] -pin_size {0.192 0.024}}
+      south {place_pin -pin_name $name -layer $layer -location [list $snapped $inset] -pin_size {0.024 0.192}}
+      north {place_pin -pin_name $name -layer $layer -location [list $snapped [expr {$die_height - $inset}]] -pin_size {0.024 0.192}}
     }
     if {$edge eq "west" || $edge eq "east"} {
       set position [expr {$position - $pitch}]

@@ -16,7 +16,6 @@ repair_antennas
 check_antennas
 
 # Detailed route on M2 to M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(BUILD)/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(BUILD)/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 save_stage route

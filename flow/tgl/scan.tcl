@@ -167,16 +167,32 @@ proc stitch_scan_chains {count report} {
   }
   close $out
 
-  # Remove the tie cells that held the scan outputs low
-  foreach net [lsort -unique $old_nets] {
-    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-      set tie [[lindex [$net getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
+  # Remove the cells that held the scan outputs low
+  # Synthesis drives the outputs from a tie cell through buffers. Each driver whose net has
+  # lost every load goes, and then its own input net is checked in turn.
+  set pending [lsort -unique [lmap net $old_nets {$net getName}]]
+  set removed 0
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [[$iterm getNet] getName]
       }
     }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
   }
+  puts "scan: $removed cells that held the scan outputs low removed"
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   puts [format "scan: %d chains, %d to %d flops (spread %.2f%%), map in %s" $count $shortest $longest \

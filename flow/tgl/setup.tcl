@@ -6,6 +6,7 @@ source flow/lib/vt.tcl
 source flow/lib/checks.tcl
 source flow/lib/picture.tcl
 source flow/lib/fanout.tcl
+source flow/lib/clock.tcl
 
 # Die outline
 # Synthesis gives 9,880 um2 of cells (11,212 flops, 71,500 other cells), scan adds
