@@ -138,7 +138,7 @@ ci-flow: place
 
 # Checks of every landing: sources and bench, then the flow through placement
 ci:
-	signoff run signoff/tgl.toml --only lock,design,bench,mutants
+	signoff run signoff/tgl.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-flow
 	signoff run signoff/tgl.toml --early $(BUILD)/place.odb
 	$(MAKE) check-floorplan check-floorplan-fault

@@ -11,10 +11,11 @@ module tgl_arbiter
   // queue heads
   input  logic [PRIORITIES-1:0] head_valid,
   input  queue_entry_t [PRIORITIES-1:0] head,
+  input  logic [PRIORITIES-1:0][AGE_BITS-1:0] waited,
   output logic [PRIORITIES-1:0] pop,
+  output logic pop_allowed,
 
   // launch conditions
-  input  logic [AGE_BITS-1:0] age,
   input  logic [AGE_BITS-1:0] age_limit,
   input  logic launch_enable,
   input  logic has_credit,
@@ -36,7 +37,6 @@ module tgl_arbiter
   output logic [127:0] launch_desc
 );
 
-  logic [PRIORITIES-1:0][AGE_BITS-1:0] waited;
   logic [PRIORITIES-1:0] aged;
   logic [PRIORITIES-1:0] age_win;
   logic [PRIORITIES-1:0] priority_win;
@@ -52,7 +52,6 @@ module tgl_arbiter
 
   // Mark heads that waited past the limit
   for (genvar q = 0; q < PRIORITIES; q++) begin : g_age
-    assign waited[q] = age - head[q].stamp;
     assign aged[q] = head_valid[q] && age_limit != '0 && waited[q] > age_limit;
   end
 
@@ -81,6 +80,7 @@ module tgl_arbiter
   assign allowed = !bist_mode && launch_enable && has_credit;
   assign grant = !allowed ? '0 : ((|aged) ? age_win : priority_win);
   assign pop = grant;
+  assign pop_allowed = allowed;
   assign launch = |grant;
 
   always_comb begin
@@ -95,16 +95,19 @@ module tgl_arbiter
   assign table_slot = chosen.slot;
 
   // Hold the grant while the descriptor is read
+  // The clock opens whenever a launch is allowed, because the grant comes too late for the gate enable.
   tgl_clock_gate u_cg_issue (
     .clk(clk),
-    .enable(launch),
+    .enable(allowed),
     .test_enable(scan_en),
     .gated_clock(issue_clock)
   );
 
   always_ff @(posedge issue_clock) begin
-    issue_slot <= chosen.slot;
-    issue_wgs <= chosen.wgs;
+    if (launch) begin
+      issue_slot <= chosen.slot;
+      issue_wgs <= chosen.wgs;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module tgl_completion
   output logic [1:0] comp_error,
   input [LANES-1:0] lane_idle,
   output logic [LANES-1:0] lane_start,
+  output logic lane_start_possible,
   output logic [LANES-1:0][9:0] lane_slot
 );
 
@@ -27,6 +28,7 @@ module tgl_completion
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [1:0] valid_q;
+  logic any_valid_q;
   logic [1:0][9:0] task_q;
   logic [DEPTH-1:0][9:0] queue;
   logic [POINTER_BITS-1:0] head;
@@ -52,11 +54,9 @@ module tgl_completion
   logic [1:0][31:0] group_lines;
   logic [1:0][31:0] entry_lines;
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      group_lines[lane] = 32'd1 << task_q[lane][9:5];
-      entry_lines[lane] = 32'd1 << task_q[lane][4:0];
-    end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lines
+    assign group_lines[lane] = 32'd1 << task_q[lane][9:5];
+    assign entry_lines[lane] = 32'd1 << task_q[lane][4:0];
   end
 
   // Check the slot state and drop lane 1 when it repeats lane 0
@@ -155,11 +155,24 @@ module tgl_completion
     end
   end
 
+  // Flag a possible lane start or queue write a cycle ahead
+  // The clock-gate enables use these flags, because the start and the push come late through the slot-table check.
+  // Each flag is high whenever its late condition can be, and the gated registers keep their own load conditions.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      any_valid_q <= 1'b0;
+      lane_start_possible <= 1'b0;
+    end else begin
+      any_valid_q <= (comp_valid & {2{comp_ready}}) != 2'b00;
+      lane_start_possible <= ((comp_valid & {2{comp_ready}}) != 2'b00) || (valid_q != 2'b00) || (count != '0);
+    end
+  end
+
   wire clk_queue;
 
   tgl_clock_gate u_cg_queue (
     .clk(clk),
-    .enable(pushed != 2'd0),
+    .enable(any_valid_q),
     .test_enable(scan_en),
     .gated_clock(clk_queue)
   );

@@ -47,44 +47,59 @@ module tgl_crossbar
   endfunction
 
   // Arbitrate each bank: first successors, dependency, other successors, refill
-  always_comb begin
-    refill_grant = 1'b0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [LANES-1:0] first_request;
-      logic [LANES-1:0] other_request;
-      logic [LANES-1:0] grant;
-      for (int lane = 0; lane < LANES; lane++) begin
-        first_request[lane] = issue_valid[lane] && issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
-        other_request[lane] = issue_valid[lane] && !issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
-      end
+  logic [BANKS-1:0] refill_hit;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [LANES-1:0] first_request;
+    logic [LANES-1:0] other_request;
+    logic [LANES-1:0] grant;
+    logic [LANE_BITS-1:0] index;
+    logic dependency_taken;
+    logic refill_taken;
+    counter_request_t request;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign first_request[lane] = issue_valid[lane] && issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
+      assign other_request[lane] = issue_valid[lane] && !issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
+    end
+
+    always_comb begin
       grant = '0;
-      dependency_grant[bank] = 1'b0;
-      bank_request[bank] = '0;
+      dependency_taken = 1'b0;
+      refill_taken = 1'b0;
+      request = '0;
       if (first_request != '0) begin
         grant = pick(first_request, pointer[bank]);
       end else if (dependency_valid[bank]) begin
-        dependency_grant[bank] = 1'b1;
-        bank_request[bank] = dependency_request[bank];
+        dependency_taken = 1'b1;
+        request = dependency_request[bank];
       end else if (other_request != '0) begin
         grant = pick(other_request, pointer[bank]);
       end else if (refill_pending && (refill_held[1:0] == 2'(bank))) begin
-        refill_grant = 1'b1;
-        bank_request[bank].kind = COUNTER_READ;
-        bank_request[bank].slot = refill_held;
+        refill_taken = 1'b1;
+        request.kind = COUNTER_READ;
+        request.slot = refill_held;
       end
-      bank_grant[bank] = grant;
-      lane_granted[bank] = grant != '0;
-      lane_index[bank] = '0;
+      index = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (grant[lane]) begin
-          lane_index[bank] = LANE_BITS'(lane);
-          bank_request[bank].kind = COUNTER_SUBTRACT;
-          bank_request[bank].slot = issue_slot[lane];
-          bank_request[bank].amount = 4'd1;
+          index = LANE_BITS'(lane);
+          request.kind = COUNTER_SUBTRACT;
+          request.slot = issue_slot[lane];
+          request.amount = 4'd1;
         end
       end
     end
+
+    assign bank_grant[bank] = grant;
+    assign lane_granted[bank] = grant != '0;
+    assign lane_index[bank] = index;
+    assign dependency_grant[bank] = dependency_taken;
+    assign bank_request[bank] = request;
+    assign refill_hit[bank] = refill_taken;
   end
+
+  assign refill_grant = refill_hit != '0;
 
   // Collect lane grants
   always_comb begin

@@ -52,7 +52,9 @@ module tgl_launch
   logic [AGE_BITS-1:0] age;
   logic [PRIORITIES-1:0] head_valid;
   queue_entry_t [PRIORITIES-1:0] head;
+  logic [PRIORITIES-1:0][AGE_BITS-1:0] waited;
   logic [PRIORITIES-1:0] pop;
+  logic pop_allowed;
   logic [PRIORITIES-1:0] full;
   logic [PRIORITIES-1:0][BANKS-1:0] ready_taken;
   logic [PRIORITIES-1:0] refill_taken;
@@ -94,7 +96,9 @@ module tgl_launch
       .refill_taken(refill_taken[q]),
       .head_valid(head_valid[q]),
       .head(head[q]),
+      .head_waited(waited[q]),
       .pop(pop[q]),
+      .pop_allowed(pop_allowed),
       .full(full[q]),
       .test(queue_test),
       .test_read_data(queue_test_read_data[q])
@@ -148,8 +152,9 @@ module tgl_launch
     .bist_mode(bist_mode),
     .head_valid(head_valid),
     .head(head),
+    .waited(waited),
     .pop(pop),
-    .age(age),
+    .pop_allowed(pop_allowed),
     .age_limit(age_limit),
     .launch_enable(launch_enable),
     .has_credit(has_credit),

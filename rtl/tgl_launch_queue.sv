@@ -28,7 +28,9 @@ module tgl_launch_queue
   // head to the arbiter
   output logic head_valid,
   output queue_entry_t head,
+  output logic [AGE_BITS-1:0] head_waited,
   input  logic pop,
+  input  logic pop_allowed,
   output logic full,
 
   // memory test
@@ -75,6 +77,13 @@ module tgl_launch_queue
   logic macro_read;
   logic head0_clock;
   logic head1_clock;
+  logic [AGE_BITS-1:0] head0_waited;
+  logic [AGE_BITS-1:0] head1_waited;
+  logic [AGE_BITS-1:0] read_waited;
+  logic [AGE_BITS-1:0] hold0_waited;
+  logic [AGE_BITS-1:0] hold1_waited;
+  logic [AGE_BITS-1:0] next0_waited;
+  logic [AGE_BITS-1:0] next1_waited;
 
   // List the arrivals, the refill first
   assign source_valid[0] = refill_valid && refill_priority == 2'(PRIORITY);
@@ -137,9 +146,11 @@ module tgl_launch_queue
   assign macro_write = accept_first && (count != '0 || (held == 2'd2 && !pop));
   assign macro_read = count != '0 && (pop || held != 2'd2);
 
+  // Clock the heads whenever a pop is allowed, because the pop comes too late for the gate enable
+  // A valid head that is not popped selects itself as its next value, so the extra edges change nothing.
   tgl_clock_gate u_cg_head0 (
     .clk(clk),
-    .enable(pop || !head0_valid),
+    .enable(pop_allowed || !head0_valid),
     .test_enable(scan_en),
     .gated_clock(head0_clock)
   );
@@ -150,7 +161,7 @@ module tgl_launch_queue
 
   tgl_clock_gate u_cg_head1 (
     .clk(clk),
-    .enable(pop || !head1_valid),
+    .enable(pop_allowed || !head1_valid),
     .test_enable(scan_en),
     .gated_clock(head1_clock)
   );
@@ -177,8 +188,23 @@ module tgl_launch_queue
     end
   end
 
+  // Count the wait of each head beside it
+  // The count equals age - stamp of the held entry, so the arbiter needs no subtract. An arriving entry is stamped
+  // with the current age and so has waited one cycle when it first reaches the arbiter.
+  assign read_waited = age + AGE_BITS'(1) - read_entry.stamp;
+  assign hold0_waited = head0_valid ? head0_waited + AGE_BITS'(1) : (read_pending ? read_waited : AGE_BITS'(1));
+  assign hold1_waited = head1_valid ? head1_waited + AGE_BITS'(1) : ((head0_valid && read_pending) ? read_waited : AGE_BITS'(1));
+  assign next0_waited = pop ? hold1_waited : hold0_waited;
+  assign next1_waited = pop ? AGE_BITS'(1) : hold1_waited;
+
+  always_ff @(posedge clk) begin
+    head0_waited <= next0_waited;
+    head1_waited <= next1_waited;
+  end
+
   assign head_valid = head0_valid;
   assign head = head0;
+  assign head_waited = head0_waited;
 
   tgl_sram_2p #(.WORDS(QUEUE_DEPTH), .BITS(QUEUE_BITS)) u_ram (
     .clk(clk),

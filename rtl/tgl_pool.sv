@@ -136,6 +136,9 @@ module tgl_pool
   logic [63:0] free_data;
   logic [BANKS-1:0] bank_free_grant;
   logic [1:0] prefetch_bank;
+  logic [63:0] prefetch_word;
+
+  assign prefetch_word = overflow_read_data[prefetch_bank];
 
   tgl_free_list u_free_list (
     .clk(clk),
@@ -150,7 +153,7 @@ module tgl_pool
     .access_address(free_address),
     .access_data(free_data),
     .access_grant(bank_free_grant != '0),
-    .prefetch_link(overflow_read_data[prefetch_bank][ENTRY_LINK_LSB +: 10]),
+    .prefetch_link(prefetch_word[ENTRY_LINK_LSB +: 10]),
     .return_valid(return_valid),
     .return_first(return_first),
     .return_last(return_last),
@@ -190,16 +193,15 @@ module tgl_pool
     logic overflow_write;
     logic [7:0] overflow_address;
     logic [63:0] overflow_data;
+    sp_test_t bank_test;
     wire [9:0] init_next = {init_count[7:0], 2'(bank)} + 10'd1;
 
-    always_comb begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_head_read[lane] = read_valid[lane] && read_head[lane] && !head_blocked[lane] && (read_address[lane][1:0] == 2'(bank));
-        lane_overflow_read[lane] = read_valid[lane] && !read_head[lane] && (read_address[lane][1:0] == 2'(bank));
-        lane_row[lane] = read_address[lane][9:2];
-        lane_clear[lane] = clear_valid[lane] && (clear_slot[lane][1:0] == 2'(bank));
-        clear_row[lane] = clear_slot[lane][9:2];
-      end
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign lane_head_read[lane] = read_valid[lane] && read_head[lane] && !head_blocked[lane] && (read_address[lane][1:0] == 2'(bank));
+      assign lane_overflow_read[lane] = read_valid[lane] && !read_head[lane] && (read_address[lane][1:0] == 2'(bank));
+      assign lane_row[lane] = read_address[lane][9:2];
+      assign lane_clear[lane] = clear_valid[lane] && (clear_slot[lane][1:0] == 2'(bank));
+      assign clear_row[lane] = clear_slot[lane][9:2];
     end
 
     tgl_pool_bank u_control (
@@ -238,6 +240,9 @@ module tgl_pool
       .overflow_data(overflow_data)
     );
 
+    // Banks 0 and 1 share the low test port, banks 2 and 3 the high one
+    assign bank_test = pool_test[bank / 2];
+
     tgl_sram_sp #(.WORDS(256), .BITS(64)) u_head (
       .clk(clk),
       .test_select(bist_mode),
@@ -246,10 +251,10 @@ module tgl_pool
       .address(head_address),
       .write_data(head_data),
       .read_data(head_read_data[bank]),
-      .test_enable(pool_test[bank / 2].enable),
-      .test_write(pool_test[bank / 2].write),
-      .test_address(pool_test[bank / 2].address),
-      .test_write_data(pool_test[bank / 2].data[63:0])
+      .test_enable(bank_test.enable),
+      .test_write(bank_test.write),
+      .test_address(bank_test.address),
+      .test_write_data(bank_test.data[63:0])
     );
 
     tgl_sram_sp #(.WORDS(256), .BITS(64)) u_overflow (
@@ -260,10 +265,10 @@ module tgl_pool
       .address(overflow_address),
       .write_data(overflow_data),
       .read_data(overflow_read_data[bank]),
-      .test_enable(pool_test[bank / 2].enable),
-      .test_write(pool_test[bank / 2].write),
-      .test_address(pool_test[bank / 2].address),
-      .test_write_data(pool_test[bank / 2].data[63:0])
+      .test_enable(bank_test.enable),
+      .test_write(bank_test.write),
+      .test_address(bank_test.address),
+      .test_write_data(bank_test.data[63:0])
     );
 
     assign pool_test_rdata[2 * bank] = head_read_data[bank];
@@ -271,9 +276,6 @@ module tgl_pool
   end
 
   // Route read data back to the lanes
-  logic [LANES-1:0] response_head;
-  logic [LANES-1:0][1:0] response_bank;
-
   always_comb begin
     read_grant = '0;
     clear_grant = '0;
@@ -291,21 +293,20 @@ module tgl_pool
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      response_head[lane] <= read_head[lane];
-      response_bank[lane] <= read_address[lane][1:0];
-    end
-  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_response
+    logic response_head;
+    logic [1:0] response_bank;
+    logic [63:0] head_word;
+    logic [63:0] overflow_word;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (response_head[lane]) begin
-        response_data[lane] = head_read_data[response_bank[lane]][53:0];
-      end else begin
-        response_data[lane] = overflow_read_data[response_bank[lane]][53:0];
-      end
+    always_ff @(posedge clk) begin
+      response_head <= read_head[lane];
+      response_bank <= read_address[lane][1:0];
     end
+
+    assign head_word = head_read_data[response_bank];
+    assign overflow_word = overflow_read_data[response_bank];
+    assign response_data[lane] = response_head ? head_word[53:0] : overflow_word[53:0];
   end
 
 endmodule

@@ -34,13 +34,11 @@ module tgl_slot_table
   // Read the completion checks from one-hot group and entry lines
   logic [1:0][GROUPS-1:0] group_launched;
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        group_launched[port][group] = check_group[port][group] && ((launched[group * GROUP_SIZE +: GROUP_SIZE] & check_entry[port]) != '0);
-      end
-      check_launched[port] = group_launched[port] != '0;
+  for (genvar port = 0; port < 2; port++) begin : g_check
+    for (genvar group = 0; group < GROUPS; group++) begin : g_launched
+      assign group_launched[port][group] = check_group[port][group] && ((launched[group * GROUP_SIZE +: GROUP_SIZE] & check_entry[port]) != '0);
     end
+    assign check_launched[port] = group_launched[port] != '0;
   end
 
   // Read the predecessor probes
@@ -60,30 +58,23 @@ module tgl_slot_table
   assign write_slot = {free_slot, 20'd0, launch_slot, allocate_slot};
 
   // Completions arrive already decoded
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      for (int index = 0; index < GROUPS; index++) begin
-        group_line[port][index] = write_valid[port] && (write_slot[port][9:5] == 5'(index));
-        entry_line[port][index] = write_slot[port][4:0] == 5'(index);
+  for (genvar port = 0; port < PORTS; port++) begin : g_line
+    if (port == COMPLETE || port == COMPLETE + 1) begin : g_decoded
+      assign group_line[port] = {GROUPS{complete_valid[port - COMPLETE]}} & check_group[port - COMPLETE];
+      assign entry_line[port] = check_entry[port - COMPLETE];
+    end else begin : g_decode
+      for (genvar index = 0; index < GROUPS; index++) begin : g_index
+        assign group_line[port][index] = write_valid[port] && (write_slot[port][9:5] == 5'(index));
+        assign entry_line[port][index] = write_slot[port][4:0] == 5'(index);
       end
-    end
-    for (int port = 0; port < 2; port++) begin
-      group_line[COMPLETE + port] = {GROUPS{complete_valid[port]}} & check_group[port];
-      entry_line[COMPLETE + port] = check_entry[port];
     end
   end
 
   // One clock gate per group of 32 slots
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic touched;
+    wire touched = reset || group_line[ALLOCATE][group] || group_line[LAUNCH][group] || group_line[COMPLETE][group]
+                   || group_line[COMPLETE + 1][group] || group_line[FREE][group];
     wire clk_group;
-
-    always_comb begin
-      touched = reset;
-      for (int port = 0; port < PORTS; port++) begin
-        touched = touched || group_line[port][group];
-      end
-    end
 
     tgl_clock_gate u_cg_group (
       .clk(clk),

@@ -83,6 +83,7 @@ module tgl_tracker
   // Completion intake
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] lane_start;
+  logic lane_start_possible;
   logic [LANES-1:0][9:0] lane_slot;
 
   tgl_completion u_completion (
@@ -103,6 +104,7 @@ module tgl_tracker
     .comp_error(comp_error),
     .lane_idle(lane_idle),
     .lane_start(lane_start),
+    .lane_start_possible(lane_start_possible),
     .lane_slot(lane_slot)
   );
 
@@ -212,6 +214,7 @@ module tgl_tracker
       .reset(reset),
       .scan_en(scan_en),
       .start_valid(lane_start[lane]),
+      .start_possible(lane_start_possible),
       .start_slot(lane_slot[lane]),
       .idle(lane_idle[lane]),
       .read_valid(read_valid[lane]),

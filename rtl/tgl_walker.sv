@@ -5,6 +5,7 @@ module tgl_walker (
   input reset,
   input scan_en,
   input start_valid,
+  input start_possible,
   input [9:0] start_slot,
   output idle,
   output read_valid,
@@ -180,11 +181,14 @@ module tgl_walker (
   end
 
   // Data registers are clocked only while the lane is in use
+  // The gate opens whenever a start is possible, because the start itself comes late through the slot-table check.
+  // An idle lane's registers hold under their own conditions, except the crossbar register, which is not read while
+  // issue_valid is low.
   wire clk_walk;
 
   tgl_clock_gate u_cg_walk (
     .clk(clk),
-    .enable(busy | start_valid),
+    .enable(busy | start_possible),
     .test_enable(scan_en),
     .gated_clock(clk_walk)
   );
