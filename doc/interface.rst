@@ -480,6 +480,11 @@ takes 260 cycles. During reset and initialization ``enq_ready`` and
 block accepts nothing. ``credit_return`` is counted from the first cycle after
 the synchronized reset ends, initialization included.
 
+The port registers take their reset values at the third rising edge of
+``clk`` that samples ``rst_n`` low (two synchronizer stages, then the
+registers' own synchronous reset). Before that edge, at power-up, every output
+is undefined, so you must not judge the ports until then.
+
 A reset returns every slot to free and the credit count to 16. The
 dispatcher's port must be reset with the block: the dispatcher cancels every
 task that it received before the reset, or discards their completions. A

@@ -61,8 +61,11 @@ proc mean_arrival {registers} {
 # The tree builder treats each clock gate as a sink of its own and balances the gates,
 # not the registers below them, so a gate with a short branch clocks its registers early.
 # A buffer at the gate's clock pin moves its whole branch later by about one buffer delay.
+# A buffer that leaves the branch further from the target than before is taken out again,
+# since a gate with a large branch can move by twice the buffer's own delay.
 proc balance_clock_gates {target tolerance max_rounds buffer} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -72,27 +75,57 @@ proc balance_clock_gates {target tolerance max_rounds buffer} {
       }
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
   set added 0
+  set serial 0
+  set done {}
   for {set round 0} {$round < $max_rounds} {incr round} {
-    set early 0
+    set delayed {}
     dict for {gate registers} $gates {
-      if {[mean_arrival $registers] >= $target - $tolerance} {
+      if {$gate in $done} {
+        continue
+      }
+      set arrival [mean_arrival $registers]
+      if {$arrival >= $target - $tolerance} {
         continue
       }
       set pin [get_pins $gate/CLK]
       set box [[$block findInst $gate] getBBox]
       set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
       insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
-        -buffer_name clock_delay_$added -net_name clock_delay_net_$added
+        -buffer_name clock_delay_$serial -net_name clock_delay_net_$serial
+      set inserted [[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst]
+      lappend delayed [list $gate $inserted $arrival]
+      incr serial
       incr added
-      incr early
     }
-    puts "clock: round $round delayed $early of [dict size $gates] gates"
-    if {$early == 0} {
+    if {![llength $delayed]} {
       break
     }
     estimate_parasitics -placement
+
+    # Take out the buffers that overshot
+    set undone 0
+    foreach entry $delayed {
+      lassign $entry gate inst before
+      set after [mean_arrival [dict get $gates $gate]]
+      if {abs($after - $target) <= abs($before - $target)} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      $clock_pin disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      $clock_pin connect $input
+      lappend done $gate
+      incr undone
+      incr added -1
+    }
+    puts "clock: round $round delayed [expr {[llength $delayed] - $undone}] of [dict size $gates] gates, $undone taken back"
+    if {$undone} {
+      estimate_parasitics -placement
+    }
   }
   return $added
 }

@@ -103,10 +103,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow
 report_stage cts_tree
-if {[info exists ::env(CLOCK_TREE_ONLY)]} {
-  write_db $::env(BUILD)/cts_tree.odb
-  exit
-}
 
 # Repair setup at the slow corner and hold at the fast corner, with margin
 repair_timing -setup -setup_margin $setup_margin
