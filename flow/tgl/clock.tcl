@@ -44,7 +44,7 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
   -macro_clustering_size 4 -macro_clustering_max_diameter 30
 repair_clock_nets
 
-# Hang each macro clock pin on the nearest leaf buffer of its own tree
+# Hang each macro clock pin beside the nearest leaf buffer of its own tree
 set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -64,14 +64,15 @@ foreach entry $macro_clocks {
     set box [[$driver getInst] getBBox]
     set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
     if {$best_distance eq {} || $distance < $best_distance} {
-      set best $net
+      set best [[[$driver getInst] findITerm A] getNet]
       set best_distance $distance
     }
   }
   $iterm connect $best
 
-  # Drive the pin through its own buffer beside it
-  # A macro's clock pin and its wire on the leaf net slowed that leaf's registers by up to 90 ps.
+  # Drive the pin through its own buffer beside it, from the net that feeds the leaf
+  # A macro's clock pin and its wire on the leaf net slowed that leaf's registers by up to
+  # 90 ps. The buffer takes the place of the leaf buffer, so the macro stays level with the leaf.
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin]) / $dbu}]]
