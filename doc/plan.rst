@@ -623,8 +623,37 @@ about 47,000 um2. The die is 280 x 175 um with the long side east to west.
 A margin of 2.16 um, one row height, on every side leaves a core of
 275.7 x 170.7 um (47,050 um2), close to 1.6:1. The first trial placement of
 the two-lane design fills it to 48.9% (run record "First trial placement of
-the two-lane design"). This outline is used until RTL freeze, where it is
-fixed. RTL freeze has not been declared.
+the two-lane design").
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d0258fa. Its synthesis gives 72,700 cells
+(10,363 flip-flops, 218 clock gates) and 8,766 um2 of standard-cell area.
+Scan adds about 760 um2 and repair with the clock tree about a fifth, so
+about 11,500 um2 of cells are placed, and 52% utilization asks for a core of
+(11,500 + 12,581) / 0.52 = 46,300 um2. The outline of the trial placements
+is within 2% of that and is fixed at the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 280.0
+     - 175.0
+     - 49,000
+   * - core
+     - 275.7
+     - 170.7
+     - 47,050
+
+The die is 1.6:1 with the long side east to west. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit message names that reason.
 
 Macro placement
 ~~~~~~~~~~~~~~~
