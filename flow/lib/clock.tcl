@@ -1,4 +1,4 @@
-# Clock tree procedures
+# Clock tree helpers
 
 # Collect the nets of a clock tree, from its root net down through the tree buffers
 proc tree_nets {root} {
