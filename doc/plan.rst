@@ -729,8 +729,31 @@ has these layers:
 * M8 and M9 straps for the GPU's grid.
 
 The specification's limit for static IR drop is 3% per rail, 18.9 mV at
-0.63 V. The block is one flat level, so the whole limit is its own. The
-analysis feeds M9 at the bump sites given in the sign-off configuration and
+0.63 V. The block is one flat level, so the whole limit is its own.
+
+The GPU feeds the block from a bump array of 50 um pitch over the block, VDD
+and VSS in a checkerboard. Bump (i, j) stands at x = 25 + 50 i and
+y = 28 + 50 j, and carries VDD where i + j is even and VSS where it is odd.
+Each bump feeds the nearest M9 strap of its own net, whose centre replaces x.
+The static IR analysis takes these points as its only sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - VDD on M9 at x (um)
+     - VSS on M9 at x (um)
+   * - 28
+     - 30.96, 117.36, 225.36
+     - 70.96, 178.96, 265.36
+   * - 78
+     - 74.16, 182.16, 268.56
+     - 27.76, 135.76, 222.16
+   * - 128
+     - 30.96, 117.36, 225.36
+     - 70.96, 178.96, 265.36
+
+The floorplan step prints the same points as its "bump" lines. The analysis
 uses the specification's macro powers.
 
 .. list-table::
