@@ -3,8 +3,8 @@ Runs
 
 Each row is one flow run that decided something. Timing is at the SS corner
 in func mode with placement parasitics and an ideal clock unless the stage
-says otherwise. Overflow and DRC counts need global and detailed routing,
-which no run has reached yet.
+says otherwise. Hold is at the FF corner. Overflow is the global router's
+total, and DRC is the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +59,23 @@ which no run has reached yet.
      -
      - 22,862
      - trial-placement-3.rst
+   * - clock tree trials on placement 3
+     - 61a78eb
+     - clock tree and repair
+     - -29.8
+     - -789
+     - 8.9
+     -
+     -
+     - 23,949
+     - clock-tree-balance.rst
+   * - trial route of placement 3
+     - 61a78eb
+     - first detailed-routing iteration
+     - -114.9 (global route)
+     - -9,434
+     - -33.2
+     - 0
+     - 36,192 (iteration 0)
+     - 24,017
+     - route-trial-1.rst
