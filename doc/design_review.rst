@@ -9,10 +9,10 @@ review. Rows S1 to S4 come from a second review of the plan after its
 dependency and launch rules had changed. Every one of these faults has been
 fixed in the specification or the plan as stated.
 
-Rows D1 to D4 come from the design work. D1 was seen in the testbench, D2 was
-found by reasoning over the pool controller, and D3 and D4 come from the flow
+Rows D1 to D6 come from the design work. D1 was seen in the testbench, D2 was
+found by reasoning over the pool controller, and D3 to D6 come from the flow
 runs, whose run records are named by title. D1 is accepted and stated in the
-interface, and D2 to D4 are open. This table is the project's record of the
+interface, D4 is fixed, and D2, D3, D5 and D6 are open. This table is the project's record of the
 results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
@@ -199,6 +199,27 @@ pool pipeline model are the Murphi models run by ``make model``.
        The gates' enable checks fail setup (-89.0 ps) and hold (-33.8 ps at
        the fast corner), and hold repair stops.
      - high
-     - The clock stage must build the gated branches itself and balance each
-       gate with its registers before routing. Open.
-     - run record "First trial placement of the two-lane design"
+     - Fixed in the clock stage. The gates are upsized and clustered closely,
+       a late gate moves up the tree, an early one gets delay buffers until
+       its registers meet the main tree's mean, and the RTL drives no gate
+       enable from a late grant. The full pass met setup after the tree,
+       with hold at -7.5 ps on one scan input, which the route stage mends.
+     - run records "Clock tree with balanced gated branches" and "First
+       full pass to GDS"
+   * - D5
+     - Deep clock-gate enables are left in the ingest unit, the dependency
+       engine, the ready bitmap and the status registers (10 to 37 generic
+       gate levels). Each gate's clock arrives 30 to 200 ps before its
+       registers.
+     - low
+     - None. They met setup after the tree in the full pass. A shallow
+       superset enable, as in the walker, is the fix if one fails.
+     - run record "First full pass to GDS"
+   * - D6
+     - The macros' clock pins arrive up to 122 ps after the earliest
+       register at the slow corner, over the project's own bound of 100 ps,
+       although each pin is fed through its own buffer from the net above
+       its leaf.
+     - medium
+     - None yet. Open.
+     - ``make check-clock``

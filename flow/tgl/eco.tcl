@@ -17,7 +17,9 @@ global_route -start_incremental
 
 # Apply the change: a script of edits, else a timing repair round
 # Unchanged cells are locked so that only new and resized cells move.
-set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+foreach inst [[ord::get_db_block] getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -43,7 +45,9 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] ni $before || [[$iterm getInst] isPlaced] == 0} {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
       odb::dbWire_destroy [$net getWire]
       incr touched
       break
@@ -52,7 +56,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $touched nets to reroute"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(BUILD)/eco_drc.rpt
+detailed_route -output_drc $::env(BUILD)/eco_drc.rpt
 
 # Fill and reconnect supplies
 set fill_cells {}
