@@ -101,6 +101,7 @@ gds: final
 	    -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$(BUILD)/final.gds \
 	    -rd config_file= -r $(FLOW_HOME)/util/def2stream.py && \
 	  klayout -zz -rd gds=$(BUILD)/final.gds -r flow/pin_metal.py'
+	@klayout -zz -rd gds=$(BUILD)/final.gds -rd png=$(BUILD)/final.png -rd width=1000 -r flow/gds_picture.py
 
 # Views: one session a corner, so that neither timing model takes the other's delays
 views: gds
