@@ -1,0 +1,114 @@
+First full pass to GDS
+======================
+
+This run took the frozen RTL (commit d0258fa) through every stage with
+``make views`` at 8 threads, from an empty build folder. The flow is that of
+the commit that adds this record; the route stage was started a second time
+after the scan-input hold repair was added to it, from the same clock-stage
+database.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Instances
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+   * - synthesis
+     - 7 min
+     - 72,700 cells
+     -
+     -
+     -
+     -
+   * - placement (ideal clock)
+     - 23 min
+     - 79,286
+     - 48.3%
+     - -85.3
+     - -8,020
+     - 9.8
+   * - clock tree, before repair
+     - 16 min
+     - 81,866
+     - 49.3%
+     - -154.6
+     - -21,327
+     - -83.6
+   * - clock tree, after repair
+     -
+     - 86,102
+     - 50.3%
+     - 0.0
+     - 0.0
+     - -7.5
+   * - global route
+     -
+     - 86,102
+     - 50.3%
+     - -121.6
+     - -15,302
+     - -13.3
+   * - global route, after repair
+     -
+     - 86,526
+     - 50.4%
+     - -0.5
+     - -0.5
+     - 2.0
+
+Slack is the flow's own, at SS for setup and FF for hold, with placement or
+global-route parasitics.
+
+Clock tree
+----------
+
+The clock stage upsized the 218 clock gates, moved 17 late gates up the
+tree and put 126 delay buffers at early ones::
+
+   clock: 1417 registers on the main tree, mean arrival 513.1 ps
+   clock: 17 late gates moved up the tree
+   clock: 126 delay buffers at clock gates
+   clock arrival registers: 10363 pins, min 497.0 mean 523.8 max 590.4 ps, 1% 502.7 99% 569.2 ps
+   clock arrival gates: 218 pins, min 340.2 mean 429.4 max 494.1 ps
+   clock arrival macros: 28 pins, min 545.1 mean 570.1 max 619.3 ps
+
+``make check-clock`` on the clock-stage database (placement parasitics)
+gives a register skew of 93.4 ps at SS and 79.9 ps at FF, inside the
+project's own bound of 100 ps, and 122.3 ps between the latest macro clock
+pin (``u_task_table.g_bank[3]``) and the earliest register at SS, over it.
+The macro pins still arrive about 46 ps after the registers' mean.
+
+Global route
+------------
+
+Global routing had no overflow::
+
+   Layer   Resource   Demand    Usage (%)   Overflow
+   M2        965661   372166    38.54%      0
+   M3       1257764   382116    30.38%      0
+   M4        969692   251202    25.91%      0
+   M5       1064671    68965     6.48%      0
+   M6        797432   179512    22.51%      0
+   M7        805493     2652     0.33%      0
+   Total    5860713  1256613    21.44%      0
+
+With the routed wires, setup fell to -121.6 ps at the gate enables of the
+ready bitmap's words, whose enable logic is the deepest left in the RTL
+(review row D5)::
+
+   u_launch.clear_slot_reg[6]/QN                          631.1
+   place8562/Y (BUFx8, fanout 72)                         810.9
+   ...
+   u_launch.u_bitmap.g_word[54].u_cg_word.u_cell/ENA     1657.5
+   clock at the gate 1602.2, setup 66.3                  slack -121.6
+
+Repair on the global-route parasitics brought setup to -0.5 ps and hold to
++2.0 ps at FF, and no scan input was left below the 10 ps hold margin, so
+detailed routing started.

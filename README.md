@@ -10,63 +10,67 @@ ports, packets and registers are in `doc/interface.rst`.
 
 ![Placed layout](runs/pictures/place.png)
 
-The design is not signed off. The layout has been taken through placement
-with scan and a first clock tree; routing, GDS and the sign-off run are still
-open (see the status below and `signoff/pending`).
+The design is not signed off. RTL freeze is declared at commit d0258fa
+(see "RTL freeze" in `doc/plan.rst`). The first full pass from that RTL is
+recorded in `runs/full-pass-1.rst`; the open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 800 MHz, SS 0.63 V 100 C | placed WNS -53.1 ps, TNS -1,402 ps (ideal clock) | trial placement 3 |
+| Clock | 800 MHz, SS 0.63 V 100 C | WNS -0.5 ps, hold +2.0 ps at FF, after repair at global route (flow estimate) | full pass 1 |
 | Launch rate | one per cycle | 100% | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | bench `+test=workload` |
 | Wake-up latency | 10 cycles | 10 (one completion and two in one cycle) | bench `+test=latency` |
 | Memory test session | under 20,000 cycles | 5,141 | bench `+test=bist` |
-| Bad bit reported with its macro | every macro | 20 of 20 | `make bist-sweep` |
+| Bad bit reported with its macro | every macro | 20 of 20 on RTL | `make bist-sweep` |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 90% | `signoff run --only mutants` |
-| Cells | about 50,000 placed | 74,161 synthesized, 80,883 placed instances | trial placement 3 |
-| Scan | 16 chains within 2% | 647 to 648 flip-flops | trial placement 3 |
-| SLVT share | at most 25% | 7.7% | trial placement 3 |
-| Utilization | 52% at the start | 48.6% placed | trial placement 3 |
-| Outline | 1.6:1, long side east-west | 280 x 175 um | flow/tgl/setup.tcl |
-| Static IR drop | at most 3% per rail | not measured | |
-| Four modes at SS and FF | closed | not measured | |
+| Coverage | 90% of lines and branches | 100% and 100% (three exclusions) | `signoff run --only coverage` |
+| Cells | about 50,000 placed | 72,700 synthesized, 86,526 instances at global route | full pass 1 |
+| Scan | 16 chains within 2% | 647 to 648 flip-flops | full pass 1, `make check-chains` |
+| SLVT share | at most 25% | 6.7% | full pass 1, `make check-cells` |
+| Utilization | 52% at the start | 48.3% placed, 50.4% at global route | full pass 1 |
+| Outline | 1.6:1, long side east-west | 280 x 175 um, fixed at RTL freeze | `doc/plan.rst` |
+| Clock skew (own bound 100 ps) | | registers 93.4 ps, macros to registers 122.3 ps at SS | full pass 1 clock stage, `make check-clock` |
+| Static IR drop | at most 3% per rail | not measured yet | |
+| Four modes at SS and FF | closed | not measured yet | |
 
-The placement figures come from the run recorded in
-`runs/trial-placement-3.rst` (commit 61a78eb, a clean clone through `make
-ci`). The bench, sweep and mutant figures come from the commit that adds
-this table. Timing at placement uses the ideal clock and placement
-parasitics, and the memory macros have only typical views, so every slack
-here is an estimate.
+Figures named "full pass 1" come from the run recorded in
+`runs/full-pass-1.rst` (commit d0258fa for the RTL, with the flow of the
+commit that adds the record). The bench, sweep, coverage and mutant figures
+come from the frozen RTL. Flow timing uses the flow's own parasitic
+estimates, and the memory macros have only typical views, so every slack
+here is an estimate until the sign-off run has read the extracted layout.
 
 ## Status
 
-Closed: the full-size RTL with all 20 macros, the testbench and reference
-model (twelve runs, all passing), the two protocol models, the constraints
-for the four modes, the flow through placement with scan, placed timing
-within 5% of the period, and the mutant check.
+Closed: the full-size RTL with all 20 macros, frozen; the testbench and
+reference model (twelve runs, all passing from zeros, ones and random
+starts); the two protocol models; the constraints for the four modes; the
+flow through placement with scan, the clock tree with balanced gated
+branches, and global routing without overflow; coverage and mutants, both in
+CI; the project's own checks (four-state Icarus run, scan shift simulation,
+SLVT share and utilization, clock insertion and skew, chain balance, memory
+test on a netlist), each seen to fail on a planted fault.
 
-Open: the clock tree leaves about 420 ps of skew between the clock gates and
-their registers (see `runs/trial-placement-1.rst`), and routing, GDS, the
-hand-off views and the sign-off run have not been run. The cell count is far
-above the planned 50,000. Coverage is measured from RTL freeze, which has not
-been declared. Each open sign-off item stands in `signoff/pending` with its
-reason, and `doc/design_review.rst` lists the open weaknesses.
+Open: each open sign-off item stands in `signoff/pending` with its figure,
+and `doc/design_review.rst` lists the open weaknesses. The cell count is far
+above the planned 50,000. The macros' clock pins arrive up to 122 ps after
+the earliest register, over the project's own bound.
 
-Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic,
-with one more proved equivalent (`signoff run --only mutants` on the commit
-that adds this table). Three survivors stand. Two are slot-table mutants (a
-slot that never returns from completing to free, and one group decode of the
-free port) that change no port, since a completing slot and a free slot read
-the same at every port that the slot table drives. The third gives index 0
-for a failing counter or queue macro when only that controller fails; the
-bench's memory test run plants a pool fault as well, which masks it, and
-`make bist-sweep` catches it with a single bad bit in macros 12 to 19.
+Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic. Three
+survivors stand. Two are slot-table mutants (a slot that never returns from
+completing to free, and one group decode of the free port) that change no
+port, since a completing slot and a free slot read the same at every port
+that the slot table drives. The third gives index 0 for a failing counter or
+queue macro when only that controller fails; the bench's memory test run
+plants a pool fault as well, which masks it, and `make bist-sweep` catches it
+with a single bad bit in macros 12 to 19.
 
-CI runs `make ci` and takes about 45 minutes (bench and mutants 8, synthesis
-8, placement 23, early sign-off and checks 5), over the 20 minutes aimed at,
-mostly in timing-driven global placement.
+CI runs `make ci` and takes about 45 minutes (bench, coverage and mutants
+10, synthesis 7, placement 23, early sign-off and checks 5), over the 20
+minutes aimed at, mostly in timing-driven global placement.
 
 ## Tools
 
@@ -84,7 +88,11 @@ The project needs these installed tools:
     make ci                 # the test command: source checks, bench, mutants, flow through placement, floorplan check
     make place              # synthesis, floorplan, power grid, placement with scan
     make cts                # clock tree and repair
-    make signoff            # every stage to the hand-off views, then the sign-off run
+    make signoff            # every stage to the hand-off views, the sign-off run, then the own checks
+    make xcheck             # short four-state Icarus run of the RTL
+    make check-clock        # clock insertion delay and skew at both corners (also check-cells, check-chains)
+    make scan-shift         # a pattern through every scan chain of the final netlist
+    make bist-sweep-netlist # the memory test and 20 bad bits on the final netlist
     make model              # the protocol models (outside CI)
     make bist-sweep         # a planted bad bit in each of the 20 macros
 
@@ -98,11 +106,13 @@ repeats exactly at a fixed count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, package `tgl_pkg` |
-| `tb/` | testbench, reference model, behavioural macro models, clock-gate model |
+| `tb/` | testbench, reference model, behavioural macro models, clock-gate models |
+| `tests/cases/` | the four-state Icarus testbench and the floorplan check's fault case |
+| `mk/` | make targets of the own checks |
 | `model/` | Murphi models of the dependency protocol and the pool pipeline |
 | `constraints/` | SDC for each mode, and the flow's SDC |
 | `flow/` | Yosys and OpenROAD scripts, a library and one folder for the block |
-| `scripts/` | stage runner, floorplan check, memory test sweep |
+| `scripts/` | stage runner and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
