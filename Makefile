@@ -56,7 +56,7 @@ SETTINGS := -v THREADS -v PERIOD_PS -v DONT_USE -v VT_TAGS
 picture = klayout -zz -rd rectangles=$(BUILD)/$(1).rects -rd dbu=1000 -rd png=$(BUILD)/$(1).png -rd width=1000 \
   -r flow/picture.py
 
-.PHONY: all synth floorplan place cts route final gds views eco timing ci-flow ci check-floorplan check-floorplan-fault bench bist-sweep signoff clean
+.PHONY: all synth floorplan place cts groute route final gds views eco timing ci-flow ci check-floorplan check-floorplan-fault bench bist-sweep signoff clean
 
 all: views
 
@@ -82,9 +82,19 @@ cts: place
 	@$(STAGE) cts $(BUILD)/logs/cts.log -i $(BUILD)/place.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/clock.tcl \
 	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/cts.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/clock.tcl
 
-route: cts
-	@$(STAGE) route $(BUILD)/logs/route.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/route.tcl \
-	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/route.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/route.tcl
+groute: cts
+	@$(STAGE) groute $(BUILD)/logs/groute.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/global_route.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/global_route.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/global_route.tcl
+
+# Detailed routing, with its own thread count and iteration limit
+# The router's memory peaks near 32 GB, so it runs alone with most of the cores.
+ROUTE_THREADS ?= 14
+ROUTE_ITERATIONS ?= 1
+export ROUTE_ITERATIONS
+route: groute
+	@$(STAGE) route $(BUILD)/logs/route.log -i $(BUILD)/global_route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/route.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/route.odb $(SETTINGS) -v ROUTE_THREADS -v ROUTE_ITERATIONS \
+	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/route.tcl
 
 final: route
 	@$(STAGE) final $(BUILD)/logs/final.log -i $(BUILD)/route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/finish.tcl \

@@ -1,82 +1,17 @@
-# Kurnool-TGL routing
+# Kurnool-TGL detailed routing
 
 source flow/tgl/setup.tcl
-load_stage cts
+load_stage global_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Give scan inputs that miss hold a delay cell of their own
-# A scan flop's QN drives its functional loads and the next flop's SI. The resizer's hold
-# repair buffers the whole net, which the functional paths' setup forbids (RSZ-0064), so
-# each failing SI pin gets a delay cell that drives it alone.
-proc repair_scan_hold {margin cell max_rounds} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set total 0
-  for {set round 0} {$round < $max_rounds} {incr round} {
-    set failing {}
-    foreach inst [$block getInsts] {
-      if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/SI]
-      if {[get_property $pin slack_min] < $margin} {
-        lappend failing $inst
-      }
-    }
-    foreach inst $failing {
-      set pin [get_pins [$inst getName]/SI]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name scan_hold_$total -net_name scan_hold_net_$total
-      incr total
-    }
-    puts "scan hold: round $round, [llength $failing] scan inputs below $margin ps"
-    if {![llength $failing]} {
-      break
-    }
-    estimate_parasitics -global_routing
-  }
-  return $total
-}
-
-# Global route, with a quarter of each layer held back for detailed routing
-set_global_routing_layer_adjustment $signal_layers 0.25
-pin_access
-global_route -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route
-
-# Repair slew and capacitance on the routed wires, then timing, rerouting what moved
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3]
-puts "route: $scan_delays delay cells on scan inputs"
-limit_slvt $slvt_max_pct
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_timing.rpt
-estimate_parasitics -global_routing
-report_stage global_route_repaired
-write_db $::env(BUILD)/global_route.odb
-
-# Stop before detailed routing when setup misses by more than a tenth of the period
-set worst [sta::worst_slack -max -corner slow]
-if {$worst < -0.1 * $::env(PERIOD_PS)} {
-  error "route: setup misses by [format %.1f [expr {-$worst}]] ps after global routing, so detailed routing would not pay"
-}
 
 # Repair antennas, though the kit's LEF states no antenna rules
 repair_antennas
 check_antennas
 
-# Detailed route on M2 to M7
-detailed_route -output_drc $::env(BUILD)/route_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route on M2 to M7, on the guides saved with the global route
+# The first iteration took 55 minutes at 8 threads in the first full pass, so the
+# number of iterations is a setting of the stage.
+detailed_route -output_drc $::env(BUILD)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas
 save_stage route
