@@ -86,7 +86,7 @@ groute: cts
 	@$(STAGE) groute $(BUILD)/logs/groute.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/global_route.tcl \
 	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/global_route.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/global_route.tcl
 
-# Detailed routing, with its own thread count and iteration limit
+# Detailed routing, with its own thread count and last iteration (-droute_end_iter, so 1 runs two)
 # The router's memory peaks near 32 GB, so it runs alone with most of the cores.
 ROUTE_THREADS ?= 14
 ROUTE_ITERATIONS ?= 1

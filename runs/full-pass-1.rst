@@ -112,3 +112,22 @@ ready bitmap's words, whose enable logic is the deepest left in the RTL
 Repair on the global-route parasitics brought setup to -0.5 ps and hold to
 +2.0 ps at FF, and no scan input was left below the 10 ps hold margin, so
 detailed routing started.
+
+Detailed route
+--------------
+
+The first detailed-routing iteration took 55 minutes at 8 threads and ended
+with 32,903 violations::
+
+   [INFO DRT-0199]   Number of violations = 32903.
+   [INFO DRT-0267] cpu time = 07:05:15, elapsed time = 00:55:27, memory = 30532.01 (MB), peak = 31756.50 (MB)
+
+The second iteration had covered a fifth of the die after 14 minutes, so the
+run could not reach the GDS within the session at that pace, and it was
+stopped. Routing was then split into a global stage, which saves its
+database with the guides, and a detailed stage that starts from it at 14
+threads with a bound on its iterations. This pass sets the router's last
+iteration to 1, which runs two iterations, so it leaves the router's
+remaining violations in the layout, and the sign-off run judges that layout.
+The first iteration of the new stage took 38 minutes at 14 threads and left
+33,204 violations, within 1% of the run at 8 threads.
