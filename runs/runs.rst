@@ -79,3 +79,13 @@ total, and DRC is the detailed router's violation count.
      - 36,192 (iteration 0)
      - 24,017
      - route-trial-1.rst
+   * - full pass 1, frozen RTL
+     - d0258fa
+     - detailed route, two iterations
+     - -0.5 (global route, repaired)
+     - -0.5
+     - 2.0
+     - 0
+     - 33,204 (iteration 0)
+     - 23,689
+     - full-pass-1.rst
