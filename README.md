@@ -8,7 +8,7 @@ dispatcher once its last predecessor has completed. It is built flat in ASAP7
 at 800 MHz with 20 SRAM macros. The specification is `doc/plan.rst`, and the
 ports, packets and registers are in `doc/interface.rst`.
 
-![Placed layout](runs/pictures/place.png)
+![Routed layout of the first full pass](runs/pictures/final.png)
 
 The design is not signed off. RTL freeze is declared at commit d0258fa
 (see "RTL freeze" in `doc/plan.rst`). The first full pass from that RTL is
