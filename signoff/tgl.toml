@@ -81,12 +81,6 @@ from = ["rst_n"]
 modes = ["func", "capture", "bist"]
 reason = "rst_n is asynchronous at the pin and reaches only the first stage of its two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan flops whose scan multiplexer selects the chain, so rst_n is held off them by scan_en"
-
 # Power
 # The GPU feeds the block from a 50 um bump array in a checkerboard. For a die of W x H um, bump (i, j) stands at
 # x = 25 + 50 i below W and y = 28 + 50 j below H, and carries VDD where i + j is even and VSS where it is odd. Each bump
@@ -120,3 +114,15 @@ reason = "two queued completions never meet two idle lanes, because a lane turns
 module = "tgl_launch_queue"
 text = ["assign hold0 = head0_valid ? head0 : (read_pending ? read_entry : first_entry)", "assign hold0_waited = head0_valid ? head0_waited"]
 reason = "while the macro holds entries, the two heads and a pending read always number two, so a read starts only on a pop that moves head 1 into head 0 and read_pending is never high with head0_valid low"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["enq_data[244]", "enq_data[245]", "enq_data[246]", "enq_data[247]", "enq_data[248]", "enq_data[249]",
+         "enq_data[250]", "enq_data[251]", "enq_data[252]", "enq_data[253]", "enq_data[254]", "enq_data[255]"]
+reason = "bits 255:244 of an enqueue beat are reserved in the packet format, and the block ignores them"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_data[23]"]
+reason = "the top bit of the 4-bit reply status, whose codes all lie below 8, so it is always 0"
