@@ -131,3 +131,94 @@ iteration to 1, which runs two iterations, so it leaves the router's
 remaining violations in the layout, and the sign-off run judges that layout.
 The first iteration of the new stage took 38 minutes at 14 threads and left
 33,204 violations, within 1% of the run at 8 threads.
+
+Final stage and GDS
+-------------------
+
+The final stage filled the rows, extracted the layout and timed it with the
+extracted parasitics::
+
+   final instances 222490
+   final design area 23688.5 um2, utilization 50.4%
+   final setup slow WNS -28.0 ps TNS -1908.5 ps
+   final worst hold slack fast -1.1 ps slow 6.3 ps
+
+The GDS was streamed in 25 seconds and drawn as the README picture. The
+sign-off run first read a final netlist in which 546 nets of the test input
+trees had their buffer's name, which Yosys rejects, so the final stage now
+renames those nets; the layout itself did not change.
+
+Sign-off
+--------
+
+The sign-off command ran on this layout in groups side by side, each with
+its own output folder, instead of as one whole run, to fit the session:
+timing, decks, function, and logic with layout and project, and after the
+rename again for gate simulation, the logic checks and timing. ``make
+signoff`` runs the whole command in one go and has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, bench, coverage, mutants
+     - pass (coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20)
+   * - gatesim
+     - pass, synthesized and final netlists, 12 runs from three random starts and from all ones
+   * - equiv, structure, crossings, size
+     - pass (structure with the reserved enqueue bits and the constant status bit allowed)
+   * - placement, macros, grid, antenna, corners
+     - pass
+   * - slack
+     - setup -28.0 ps at SS in func, capture and bist (133 endpoints, 1.908 ns in all), hold -1.1 ps at FF in func, capture and shift (2 endpoints)
+   * - electrical
+     - 43 pins over the 320 ps slew limit at SS, worst 364.5 ps at ``_125807_/C``
+   * - drc
+     - 23,138 V1.M2.EN.2, 3,050 M3.S.6, 538 M2.S.6 and 117 more markers in seven rules, in 101 of the 504 windows that the deck ran on
+   * - lvs
+     - 276 shorts and 7 wires missing from the GDS, at the router's leftover violations
+
+The worst setup path runs from the completion intake's slot register
+through the lane start to a walker's fetch address::
+
+   u_tracker.accept_slot_reg[14]/CLK                        516.2
+   u_tracker.accept_slot_reg[14]/QN                         584.5
+   ... 44 cells ...
+   u_tracker.g_lane[1].u_lane.fetch_address_reg[9]/D       1662.1   slack -28.0
+
+The DRC markers cluster under the pool, around x = 90 to 120 um and
+y = 40 to 70 um, where the dependency unit and the slot table meet the pool's
+pin channels.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-cells``
+     - pass: SLVT 6.7% of cells, cells 37% of the row area
+   * - ``make check-chains``
+     - pass: 16 chains of 647 to 648 flops, no chain ends on a synchronizer's first stage
+   * - ``make check-floorplan-final``
+     - pass: 15 checks
+   * - ``make check-clock`` (extracted)
+     - register skew 80.6 ps at SS and 65.2 ps at FF (pass), macro pin to register 117.0 ps at SS (fail, bound 100 ps) and 86.5 ps at FF
+   * - ``make xcheck``
+     - pass: no control output unknown in 700 cycles after reset
+   * - ``make scan-shift``
+     - pass: all 16 chains flush at their length, on the final netlist before the rename
+   * - ``make bist-sweep-netlist``
+     - pass: the memory test and the 20 bad-bit runs, on the final netlist before the rename
+
+Next run
+--------
+
+The next pass needs more detailed-routing iterations, which means about two
+hours of routing at 14 threads, and an RTL change (with this report as its
+reason) that registers the walker's lane start so that the completion intake
+no longer reaches the fetch address in one cycle. The slew misses and the
+two hold misses are for the ECO stage on the routed database.
