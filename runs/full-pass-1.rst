@@ -187,9 +187,9 @@ through the lane start to a walker's fetch address::
    ... 44 cells ...
    u_tracker.g_lane[1].u_lane.fetch_address_reg[9]/D       1662.1   slack -28.0
 
-The DRC markers cluster under the pool, around x = 90 to 120 um and
-y = 40 to 70 um, where the dependency unit and the slot table meet the pool's
-pin channels.
+The markers that the deck names first lie around x = 90 to 120 um and
+y = 40 to 70 um, under the pool, where the dependency unit and the slot table
+sit. The others were not read.
 
 Own checks
 ----------
