@@ -11,53 +11,59 @@ ports, packets and registers are in `doc/interface.rst`.
 ![Routed layout of the first full pass](runs/pictures/final.png)
 
 The design is not signed off. RTL freeze is declared at commit d0258fa
-(see "RTL freeze" in `doc/plan.rst`). The first full pass from that RTL is
-recorded in `runs/full-pass-1.rst`; the open items stand in
-`signoff/pending`.
+(see "RTL freeze" in `doc/plan.rst`). The first full pass from that RTL
+reached the GDS and was judged by the sign-off command in all four modes at
+the slow and fast corners; its misses stand in `signoff/pending`, and the
+run is recorded in `runs/full-pass-1.rst`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 800 MHz, SS 0.63 V 100 C | WNS -0.5 ps, hold +2.0 ps at FF, after repair at global route (flow estimate) | full pass 1 |
+| Clock, setup | 800 MHz, SS 0.63 V 100 C | -28.0 ps in func, capture and bist (133 endpoints) | sign-off, full pass 1 |
+| Clock, hold | every mode at FF | -1.1 ps in func, capture and shift (2 endpoints) | sign-off, full pass 1 |
 | Launch rate | one per cycle | 100% | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | bench `+test=workload` |
 | Wake-up latency | 10 cycles | 10 (one completion and two in one cycle) | bench `+test=latency` |
 | Memory test session | under 20,000 cycles | 5,141 | bench `+test=bist` |
-| Bad bit reported with its macro | every macro | 20 of 20 on RTL | `make bist-sweep` |
-| Mutants caught | 85% of all, 70% in control | 96.7% and 90% | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% (three exclusions) | `signoff run --only coverage` |
-| Cells | about 50,000 placed | 72,700 synthesized, 86,526 instances at global route | full pass 1 |
-| Scan | 16 chains within 2% | 647 to 648 flip-flops | full pass 1, `make check-chains` |
-| SLVT share | at most 25% | 6.7% | full pass 1, `make check-cells` |
-| Utilization | 52% at the start | 48.3% placed, 50.4% at global route | full pass 1 |
+| March session on the final netlist | passes | passes, and 20 of 20 bad bits reported with their macro | sign-off gatesim, `make bist-sweep-netlist` |
+| Mutants caught | 85% of all, 70% in control | 96.7% and 90% | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% (three exclusions) | sign-off coverage |
+| Cells | about 50,000 placed | 72,700 synthesized, 78,851 placed standard cells | sign-off, full pass 1 |
+| Scan | 16 chains within 2% | 647 to 648 flip-flops, each flushed on the final netlist | `make check-chains`, `make scan-shift` |
+| SLVT share | at most 25% | 6.7% | `make check-cells` |
+| Utilization | 52% at the start | 48.3% placed, 50.4% routed | full pass 1 |
 | Outline | 1.6:1, long side east-west | 280 x 175 um, fixed at RTL freeze | `doc/plan.rst` |
-| Clock skew (own bound 100 ps) | | registers 93.4 ps, macros to registers 122.3 ps at SS | full pass 1 clock stage, `make check-clock` |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Four modes at SS and FF | closed | not measured yet | |
+| Clock skew (own bound 100 ps) | | registers 80.6 ps, macro pins to registers 117.0 ps at SS | `make check-clock`, extracted |
+| Slew | Liberty's 320 ps | 43 pins over at SS, worst 364.5 ps | sign-off electrical |
+| Routing and DRC | clean | 6,140 router violations after two iterations, DRC and LVS fail there | sign-off, full pass 1 |
+| Static IR drop | at most 3% per rail | not judged yet | sign-off ir |
 
 Figures named "full pass 1" come from the run recorded in
-`runs/full-pass-1.rst` (commit d0258fa for the RTL, with the flow of the
-commit that adds the record). The bench, sweep, coverage and mutant figures
-come from the frozen RTL. Flow timing uses the flow's own parasitic
-estimates, and the memory macros have only typical views, so every slack
-here is an estimate until the sign-off run has read the extracted layout.
+`runs/full-pass-1.rst`, with the RTL of commit d0258fa. The sign-off command
+ran on that layout in groups side by side rather than as one whole run (the
+record says which). The bench, sweep, coverage and mutant figures come from
+the frozen RTL. The memory macros have only typical views, so every slack and
+the power figures are estimates.
 
 ## Status
 
 Closed: the full-size RTL with all 20 macros, frozen; the testbench and
-reference model (twelve runs, all passing from zeros, ones and random
-starts); the two protocol models; the constraints for the four modes; the
-flow through placement with scan, the clock tree with balanced gated
-branches, and global routing without overflow; coverage and mutants, both in
-CI; the project's own checks (four-state Icarus run, scan shift simulation,
-SLVT share and utilization, clock insertion and skew, chain balance, memory
-test on a netlist), each seen to fail on a planted fault.
+reference model (twelve runs, all passing on the RTL and on the synthesized
+and final netlists from zeros, ones and random starts); the two protocol
+models; the constraints for the four modes; the flow from synthesis to GDS
+with scan, a clock tree with balanced gated branches, global routing without
+overflow and a power grid fed at the stated bump sites; coverage and mutants,
+both in CI; the project's own checks (four-state Icarus run, scan shift
+simulation, SLVT share and utilization, clock insertion and skew, chain
+balance, memory test on a netlist), each seen to fail on a planted fault.
 
-Open: each open sign-off item stands in `signoff/pending` with its figure,
-and `doc/design_review.rst` lists the open weaknesses. The cell count is far
-above the planned 50,000. The macros' clock pins arrive up to 122 ps after
-the earliest register, over the project's own bound.
+Open: detailed routing ran only two iterations in the first full pass, so
+its violations fail routing, DRC and LVS; setup misses by 28.0 ps and hold
+by 1.1 ps; 43 pins break the slew limit; the macros' clock pins arrive up to
+117 ps after the earliest register, over the project's own bound. Each open
+item stands in `signoff/pending` with its figure, and `doc/design_review.rst`
+lists the open weaknesses. The cell count is far above the planned 50,000.
 
 Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic. Three
 survivors stand. Two are slot-table mutants (a slot that never returns from
