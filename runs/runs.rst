@@ -81,11 +81,11 @@ total, and DRC is the detailed router's violation count.
      - route-trial-1.rst
    * - full pass 1, frozen RTL
      - d0258fa
-     - detailed route, two iterations
-     - -0.5 (global route, repaired)
-     - -0.5
-     - 2.0
+     - GDS and sign-off (two routing iterations)
+     - -28.0 (extracted)
+     - -1,908
+     - -1.1
      - 0
-     - 33,204 (iteration 0)
+     - 6,140
      - 23,689
      - full-pass-1.rst
