@@ -178,6 +178,10 @@ signoff`` runs the whole command in one go and has not been run.
      - 23,138 V1.M2.EN.2, 3,050 M3.S.6, 538 M2.S.6 and 117 more markers in seven rules, in 101 of the 504 windows that the deck ran on
    * - lvs
      - 276 shorts and 7 wires missing from the GDS, at the router's leftover violations
+   * - power
+     - pass, with the activity of ``+test=workload`` and the specification's macro powers
+   * - ir
+     - VDD 11.04% (77.3 mV at ``u_launch.g_queue[1]``'s macro, 238.9, 53.9 um), VSS 9.60% (at ``u_launch.g_queue[0]``'s macro), against 3%
 
 The worst setup path runs from the completion intake's slot register
 through the lane start to a walker's fetch address::
@@ -221,4 +225,7 @@ The next pass needs more detailed-routing iterations, which means about two
 hours of routing at 14 threads, and an RTL change (with this report as its
 reason) that registers the walker's lane start so that the completion intake
 no longer reaches the fetch address in one cycle. The slew misses and the
-two hold misses are for the ECO stage on the routed database.
+two hold misses are for the ECO stage on the routed database. The drop is
+worst at the launch queue macros in the south band, far from the bump rows
+at y = 28 and 78 um in x, so the grid around those macros and its straps to
+M9 come first in the next floorplan run; the cause has not been traced yet.

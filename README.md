@@ -37,7 +37,7 @@ run is recorded in `runs/full-pass-1.rst`.
 | Clock skew (own bound 100 ps) | | registers 80.6 ps, macro pins to registers 117.0 ps at SS | `make check-clock`, extracted |
 | Slew | Liberty's 320 ps | 43 pins over at SS, worst 364.5 ps | sign-off electrical |
 | Routing and DRC | clean | 6,140 router violations after two iterations, DRC and LVS fail there | sign-off, full pass 1 |
-| Static IR drop | at most 3% per rail | not judged yet | sign-off ir |
+| Static IR drop | at most 3% per rail | VDD 11.04%, VSS 9.60%, worst at the launch queue macros | sign-off ir |
 
 Figures named "full pass 1" come from the run recorded in
 `runs/full-pass-1.rst`, with the RTL of commit d0258fa. The sign-off command
