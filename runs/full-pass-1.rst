@@ -226,6 +226,6 @@ hours of routing at 14 threads, and an RTL change (with this report as its
 reason) that registers the walker's lane start so that the completion intake
 no longer reaches the fetch address in one cycle. The slew misses and the
 two hold misses are for the ECO stage on the routed database. The drop is
-worst at the launch queue macros in the south band, far from the bump rows
-at y = 28 and 78 um in x, so the grid around those macros and its straps to
-M9 come first in the next floorplan run; the cause has not been traced yet.
+worst at the launch queue macros in the south band. Its cause has not been
+traced yet; the grid's straps over those macros and their vias up to M9 are
+the first thing to read in the drop map.
