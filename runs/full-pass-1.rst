@@ -168,8 +168,10 @@ signoff`` runs the whole command in one go and has not been run.
      - pass, synthesized and final netlists, 12 runs from three random starts and from all ones
    * - equiv, structure, crossings, size
      - pass (structure with the reserved enqueue bits and the constant status bit allowed)
-   * - placement, macros, grid, antenna, corners
+   * - placement, macros, grid, antenna, corners, parasitics, sdc, constrained, exceptions
      - pass
+   * - clocks
+     - clock slew up to 221.8 ps at TT against 60 ps, at 122 of 10,363 register clock pins (worst ``u_tracker.u_dependency.engine_wgs_reg[3]/CLK``)
    * - slack
      - setup -28.0 ps at SS in func, capture and bist (133 endpoints, 1.908 ns in all), hold -1.1 ps at FF in func, capture and shift (2 endpoints)
    * - electrical

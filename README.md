@@ -36,6 +36,7 @@ run is recorded in `runs/full-pass-1.rst`.
 | Outline | 1.6:1, long side east-west | 280 x 175 um, fixed at RTL freeze | `doc/plan.rst` |
 | Clock skew (own bound 100 ps) | | registers 80.6 ps, macro pins to registers 117.0 ps at SS | `make check-clock`, extracted |
 | Slew | Liberty's 320 ps | 43 pins over at SS, worst 364.5 ps | sign-off electrical |
+| Clock edges | sharp (sign-off's 60 ps) | 122 register clock pins over, worst 221.8 ps at TT | sign-off clocks |
 | Routing and DRC | clean | 6,140 router violations after two iterations, DRC and LVS fail there | sign-off, full pass 1 |
 | Static IR drop | at most 3% per rail | VDD 11.04%, VSS 9.60%, worst at the launch queue macros | sign-off ir |
 
