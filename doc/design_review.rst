@@ -9,10 +9,10 @@ review. Rows S1 to S4 come from a second review of the plan after its
 dependency and launch rules had changed. Every one of these faults has been
 fixed in the specification or the plan as stated.
 
-Rows D1 to D6 come from the design work. D1 was seen in the testbench, D2 was
-found by reasoning over the pool controller, and D3 to D6 come from the flow
+Rows D1 to D9 come from the design work. D1 was seen in the testbench, D2 was
+found by reasoning over the pool controller, and D3 to D9 come from the flow
 runs, whose run records are named by title. D1 is accepted and stated in the
-interface, D4 is fixed, and D2, D3, D5 and D6 are open. This table is the project's record of the
+interface, D4 is fixed, and the others are open. This table is the project's record of the
 results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
@@ -223,3 +223,23 @@ pool pipeline model are the Murphi models run by ``make model``.
      - medium
      - None yet. Open.
      - ``make check-clock``
+   * - D7
+     - A completion accepted by the intake starts a walker lane and sets
+       its fetch address in the same cycle, through about 44 cells. On the
+       extracted layout this misses setup by 28.0 ps at SS.
+     - medium
+     - Register the lane start, an RTL change with the sign-off report as
+       its reason. Open.
+     - run record "First full pass to GDS"
+   * - D8
+     - Static IR drop reaches 11.04% on VDD and 9.60% on VSS at the launch
+       queue macros, against 3%.
+     - high
+     - None yet. The cause has not been traced. Open.
+     - sign-off ir check
+   * - D9
+     - Some register clock pins see a clock slew of up to 221.8 ps at TT,
+       worst in the dependency engine's gated branch.
+     - medium
+     - None yet. Open.
+     - sign-off clocks check

@@ -179,7 +179,7 @@ signoff`` runs the whole command in one go and has not been run.
    * - drc
      - 23,138 V1.M2.EN.2, 3,050 M3.S.6, 538 M2.S.6 and 117 more markers in seven rules, in 101 of the 504 windows that the deck ran on
    * - lvs
-     - 276 shorts and 7 wires missing from the GDS, at the router's leftover violations
+     - 276 shorts and 7 wires missing from the GDS, beside the router's leftover violations (not traced one by one)
    * - power
      - pass, with the activity of ``+test=workload`` and the specification's macro powers
    * - ir
