@@ -148,6 +148,10 @@ sign-off run first read a final netlist in which 546 nets of the test input
 trees had their buffer's name, which Yosys rejects, so the final stage now
 renames those nets; the layout itself did not change.
 
+``make views`` then wrote the hand-off views from the renamed database, one
+session each: the abstract LEF, the SDC, the netlist, the SPEF and the slow
+and fast Liberty models. No check compares them with anything yet.
+
 Sign-off
 --------
 
