@@ -35,9 +35,9 @@ run is recorded in `runs/full-pass-1.rst`.
 | Utilization | 52% at the start | 48.3% placed, 50.4% routed | full pass 1 |
 | Outline | 1.6:1, long side east-west | 280 x 175 um, fixed at RTL freeze | `doc/plan.rst` |
 | Clock skew (own bound 100 ps) | | registers 80.6 ps, macro pins to registers 117.0 ps at SS | `make check-clock`, extracted |
-| Slew | Liberty's 320 ps | 43 pins over at SS, worst 364.5 ps | sign-off electrical |
+| Slew | 320 ps at every pin | 43 pins over at SS, worst 364.5 ps | sign-off electrical |
 | Clock edges | sharp (sign-off's 60 ps) | 122 register clock pins over, worst 221.8 ps at TT | sign-off clocks |
-| Routing and DRC | clean | 6,140 router violations after two iterations, DRC and LVS fail there | sign-off, full pass 1 |
+| Routing and DRC | clean | 6,140 router violations after two iterations, so DRC and LVS fail | sign-off, full pass 1 |
 | Static IR drop | at most 3% per rail | VDD 11.04%, VSS 9.60%, worst at the launch queue macros | sign-off ir |
 
 Figures named "full pass 1" come from the run recorded in
@@ -61,8 +61,10 @@ balance, memory test on a netlist), each seen to fail on a planted fault.
 
 Open: detailed routing ran only two iterations in the first full pass, so
 its violations fail routing, DRC and LVS; setup misses by 28.0 ps and hold
-by 1.1 ps; 43 pins break the slew limit; the macros' clock pins arrive up to
-117 ps after the earliest register, over the project's own bound. Each open
+by 1.1 ps; 43 pins break the slew limit and 122 register clock pins have a
+slow clock edge; the static IR drop is 11.04% on VDD, against 3%; the macros'
+clock pins arrive up to 117 ps after the earliest register, over the
+project's own bound. Each open
 item stands in `signoff/pending` with its figure, and `doc/design_review.rst`
 lists the open weaknesses. The cell count is far above the planned 50,000.
 
