@@ -235,7 +235,9 @@ pool pipeline model are the Murphi models run by ``make model``.
      - Static IR drop reaches 11.04% on VDD and 9.60% on VSS at the launch
        queue macros, against 3%.
      - high
-     - None yet. The cause has not been traced. Open.
+     - None yet. The drop is spread over the die (the median cell is 6.1%
+       below the supply), so the grid's straps and vias must carry more.
+       Open.
      - sign-off ir check
    * - D9
      - Some register clock pins see a clock slew of up to 221.8 ps at TT,

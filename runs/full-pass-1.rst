@@ -232,6 +232,9 @@ hours of routing at 14 threads, and an RTL change (with this report as its
 reason) that registers the walker's lane start so that the completion intake
 no longer reaches the fetch address in one cycle. The slew misses and the
 two hold misses are for the ECO stage on the routed database. The drop is
-worst at the launch queue macros in the south band. Its cause has not been
-traced yet; the grid's straps over those macros and their vias up to M9 are
-the first thing to read in the drop map.
+worst at the launch queue macros in the south band, but it is not local:
+the sign-off voltage map (``ir/VDD.voltage.csv``, 0.7 V supply) gives the
+median standard cell 0.657 V, 6.1% below the supply, and even the cells
+beside a bump lose 1.6%. The grid as a whole is too resistive for the
+specification's 3%, so the next floorplan run widens the M5 to M7 straps
+and adds vias between them before anything local is tried.
