@@ -170,6 +170,8 @@ signoff`` runs the whole command in one go and has not been run.
      - pass (coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20)
    * - gatesim
      - pass, synthesized and final netlists, 12 runs from three random starts and from all ones
+   * - rtl
+     - 705 of 2,924 registers' next states and 1,688 of 2,156 macro inputs differ from the RTL (``comp_ready``, ``enq_ready``, the pool macros' addresses and more); not traced, although gate simulation and equivalence pass
    * - equiv, structure, crossings, size
      - pass (structure with the reserved enqueue bits and the constant status bit allowed)
    * - placement, macros, grid, antenna, corners, parasitics, sdc, constrained, exceptions

@@ -64,7 +64,9 @@ its violations fail routing, DRC and LVS; setup misses by 28.0 ps and hold
 by 1.1 ps; 43 pins break the slew limit and 122 register clock pins have a
 slow clock edge; the static IR drop is 11.04% on VDD, against 3%; the macros'
 clock pins arrive up to 117 ps after the earliest register, over the
-project's own bound. Each open
+project's own bound; and the sign-off comparison of the final netlist with the
+RTL reports 705 registers whose next state differs, which is not traced yet,
+although gate simulation and equivalence pass. Each open
 item stands in `signoff/pending` with its figure, and `doc/design_review.rst`
 lists the open weaknesses. The cell count is far above the planned 50,000.
 
