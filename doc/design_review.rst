@@ -9,8 +9,8 @@ review. Rows S1 to S4 come from a second review of the plan after its
 dependency and launch rules had changed. Every one of these faults has been
 fixed in the specification or the plan as stated.
 
-Rows D1 to D9 come from the design work. D1 was seen in the testbench, D2 was
-found by reasoning over the pool controller, and D3 to D9 come from the flow
+Rows D1 to D10 come from the design work. D1 was seen in the testbench, D2 was
+found by reasoning over the pool controller, and D3 to D10 come from the flow
 runs, whose run records are named by title. D1 is accepted and stated in the
 interface, D4 is fixed, and the others are open. This table is the project's record of the
 results.
@@ -245,3 +245,11 @@ pool pipeline model are the Murphi models run by ``make model``.
      - medium
      - None yet. Open.
      - sign-off clocks check
+   * - D10
+     - The sign-off comparison of the final netlist with the RTL finds 705
+       of 2,924 registers whose next state differs, while gate simulation
+       of the same netlist and its equivalence with the synthesized one
+       pass.
+     - high
+     - None yet. The cause has not been traced. Open.
+     - sign-off rtl check
