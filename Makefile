@@ -49,7 +49,8 @@ export TOP BUILD THREADS PERIOD_PS SDC VIEW_SDC PLATFORM_DIR RTL_FILES LIB_SLOW 
 export TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO MIN_BUF
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tgl/setup.tcl
+# The clock tree's procedures are read only by the clock stage
+FLOW_LIB := $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl)) flow/tgl/setup.tcl
 SETTINGS := -v THREADS -v PERIOD_PS -v DONT_USE -v VT_TAGS
 
 # Draw a stage's layout as a small picture
@@ -80,7 +81,7 @@ place: floorplan
 
 cts: place
 	@$(STAGE) cts $(BUILD)/logs/cts.log -i $(BUILD)/place.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/clock.tcl \
-	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/cts.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/clock.tcl
+	  -i flow/lib/clock.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/cts.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/clock.tcl
 
 groute: cts
 	@$(STAGE) groute $(BUILD)/logs/groute.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/global_route.tcl \

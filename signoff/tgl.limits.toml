@@ -95,3 +95,16 @@ max = 10
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# Outline at 52% starting utilization: (scan-inserted netlist 9,526 um2 + macros 12,581 um2) / 0.52
+# = 42,513 um2 of core, 1.6:1 with a 2.16 um margin, so a die of about 266.4 x 166.5 um
+[[goal]]
+figure = "die_area_um2"
+min = 43900
+max = 44800
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

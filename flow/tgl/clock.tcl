@@ -1,6 +1,7 @@
 # Kurnool-TGL clock tree
 
 source flow/tgl/setup.tcl
+source flow/lib/clock.tcl
 load_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -46,7 +46,7 @@ proc put {inst x y orient} {
 # rows is left between them.
 set pin_channel 15.0
 set back_gap 3.456
-set west_strip 52.0
+set west_strip 40.0
 set stack_gap 2.16
 set pool_height [ord::dbu_to_microns [[[macro {u_tracker.u_pool.g_bank[0].u_head.}] getMaster] getHeight]]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
@@ -169,11 +169,10 @@ set south_pins [concat scan_en [bits scan_in 0 15] [bits scan_out 0 15] bist_mod
   [bits bist_fail_macro 0 4]]
 place_edge south M5 40.0 0.96 $south_pins
 
-# North edge: clock and reset over the gap between the pool and the task table
-# The clock then runs south between macros, toward the middle of the register area.
-set gap_x [expr {([[[macro {u_tracker.u_pool.g_bank[3].u_head.}] getBBox] xMax] \
-  + [[[macro {u_task_table.g_bank[0].}] getBBox] xMin]) / 2}]
-place_edge north M5 [expr {[ord::dbu_to_microns $gap_x] - 0.48}] 0.96 {clk rst_n}
+# South edge: clock and reset at the middle of the register band
+# Nearly every register lies in the south band, so the tree's root sits there and the
+# clock needs no trunk down from the north edge.
+place_edge south M5 [expr {$die_width / 2 - 0.48}] 0.96 {clk rst_n}
 
 # Power grid
 source flow/tgl/pdn.tcl

@@ -6,15 +6,13 @@ source flow/lib/vt.tcl
 source flow/lib/checks.tcl
 source flow/lib/picture.tcl
 source flow/lib/fanout.tcl
-source flow/lib/clock.tcl
 
 # Die outline
-# Synthesis gives 9,880 um2 of cells (11,212 flops, 71,500 other cells), scan adds
-# 0.07 um2 a flop and repair about a tenth, so about 11,800 um2 are placed beside
-# 12,581 um2 of macros. At 52% utilization the core is about 47,000 um2, which at
-# 1.6:1 is 276 x 171 um, and a 2.16 um margin gives a die of 280 x 175 um.
-set die_width 280.0
-set die_height 175.0
+# The scan-inserted netlist holds 9,526 um2 of cells beside 12,581 um2 of macros, so 52%
+# starting utilization gives a core of 42,513 um2. At 1.6:1 with a 2.16 um margin the die
+# is 266.4 x 166.5 um, a core of 262.08 x 162.18 um (42,505 um2).
+set die_width 266.4
+set die_height 166.5
 set core_margin 2.16
 
 # Signal layers, with M8 and M9 left to the power grid
