@@ -22,12 +22,12 @@ Ports
    * - ``clk``
      - in
      - 1
-     - north
+     - south
      - clock, 800 MHz (100 MHz in scan shift)
    * - ``rst_n``
      - in
      - 1
-     - north
+     - south
      - reset, active low, asynchronous at the pin
    * - ``enq_valid``
      - in

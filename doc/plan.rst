@@ -618,22 +618,12 @@ Macro area
 Outline
 ~~~~~~~
 
-At 52% utilization the core needs (11,800 + 12,581) / 0.52 = 46,900 um2,
-about 47,000 um2. The die is 280 x 175 um with the long side east to west.
-A margin of 2.16 um, one row height, on every side leaves a core of
-275.7 x 170.7 um (47,050 um2), close to 1.6:1. The first trial placement of
-the two-lane design fills it to 48.9% (run record "First trial placement of
-the two-lane design").
-
-RTL freeze
-~~~~~~~~~~
-
-The RTL is frozen at commit d0258fa. Its synthesis gives 72,700 cells
-(10,363 flip-flops, 218 clock gates) and 8,766 um2 of standard-cell area.
-Scan adds about 760 um2 and repair with the clock tree about a fifth, so
-about 11,500 um2 of cells are placed, and 52% utilization asks for a core of
-(11,500 + 12,581) / 0.52 = 46,300 um2. The outline of the trial placements
-is within 2% of that and is fixed at the freeze:
+The outline is taken from the scan-inserted netlist at the freeze, 9,526 um2
+of cells beside 12,581 um2 of macros. At the specification's starting
+utilization of 52% the core needs (9,526 + 12,581) / 0.52 = 42,513 um2. At
+1.6:1 with a margin of 2.16 um, one row height, on every side, the die is
+266.4 x 166.5 um and the core 262.08 x 162.18 um (42,505 um2), with the long
+side east to west.
 
 .. list-table::
    :header-rows: 1
@@ -643,17 +633,26 @@ is within 2% of that and is fixed at the freeze:
      - Height (um)
      - Area (um2)
    * - die
-     - 280.0
-     - 175.0
-     - 49,000
+     - 266.4
+     - 166.5
+     - 44,356
    * - core
-     - 275.7
-     - 170.7
-     - 47,050
+     - 262.08
+     - 162.18
+     - 42,505
 
-The die is 1.6:1 with the long side east to west. After the freeze, an RTL
-change needs a reason from a report, a review or a failing test, and its
-commit message names that reason.
+The first full pass used a larger die of 280 x 175 um, derived from the
+placed area after repair instead of the netlist that placement starts from,
+and placed at 48.3% (run record "First full pass to GDS").
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d0258fa. Its synthesis gives 72,700 cells
+(10,363 flip-flops, 218 clock gates) and 8,766 um2 of standard-cell area, and
+scan brings the netlist to 9,526 um2. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test, and its commit message
+names that reason.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -666,19 +665,19 @@ beside the channels of its macros, and the counters and queues controller
 sits among its macros in the south band. A pair
 is 2 x 16.72 + 15 = 48.4 um wide. Neighbouring pairs stand back to back
 3.5 um apart, closer than their two 2 um halos, so no sliver of rows is left
-between them. The four pairs span about 205 um, from x = 54 um to x = 260 um.
-The 52 um west of them hold the ingest and status units at their pins, and
-about 18 um remain east of them.
+between them. The four pairs span about 205 um, from x = 42 um to x = 248 um.
+The 40 um west of them hold the ingest and status units at their pins, and
+about 16 um remain east of them.
 
 The north band holds the pool and the task table in eight columns, west to
 east: pool banks 0 and 1, pool banks 2 and 3, task table 0 and 1, task table
 2 and 3. Each pool column stacks the head macro over the overflow macro with
 2.16 um between them, so a pool column is 86.2 um tall and a task-table
-column 84 um. The band runs from about y = 84 um to 2 um below the top of the
+column 84 um. The band runs from y = 75.6 um to 2 um below the top of the
 core. The task table is nearest the east edge, as the launch
 path needs.
 
-The south band (about 82 um) holds the logic along the data flow. The dependency
+The south band (about 73 um) holds the logic along the data flow. The dependency
 unit and the slot table sit in the centre under the pool, and the walker
 lanes under the pool channels. East of the lanes come the counter banks with
 their four macros, then the launch queues with theirs, then the arbiter. The
@@ -703,11 +702,8 @@ M7 run north to south. At the 64 nm M6 pitch the bus takes 8.2 um of the
      - launch, credit, completion
      - 173
    * - south
-     - scan, memory test
-     - 41
-   * - north
-     - ``clk``, ``rst_n``
-     - 2
+     - scan, memory test, ``clk``, ``rst_n``
+     - 43
 
 The floorplan script writes the pin order of the west and east edges. The CI
 floorplan check holds the placed design to these sides, the macro
@@ -785,12 +781,17 @@ The cell power comes from the activity of the run ``+test=workload``.
 Clocking
 --------
 
-The clock enters on the one pin ``clk`` at the north edge, at 800 MHz in
+The clock enters on the one pin ``clk`` at the middle of the south edge, at 800 MHz in
 func, capture and bist and at 100 MHz in shift. There is no other clock. The
 tree is built over the flip-flops and the clock gates. The macros' clock pins
 are taken off the net before the tree is built and are hung on the register
 tree afterwards, so that the tree is balanced over the registers and each
 macro takes its clock from a nearby branch.
+
+The architecture first put ``clk`` and ``rst_n`` on the north edge. Nearly
+every register lies in the south band, so both pins stand at the middle of the
+south edge, next to the scan and memory-test pins. The tree's root then sits
+among its registers, and no trunk has to run past the macros from the north.
 
 The clock stage must balance every clock gate with the registers it drives.
 The first tree, built on the first trial placement, put the 218 clock gates on
