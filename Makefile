@@ -5,7 +5,6 @@ BUILD := build/$(TOP)
 THREADS ?= 8
 PERIOD_PS ?= 1250
 SDC ?= constraints/flow.sdc
-VIEW_SDC ?= constraints/func.sdc
 SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/common.sdc))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -45,7 +44,7 @@ TIEHI := TIEHIx1_ASAP7_75t_L H
 TIELO := TIELOx1_ASAP7_75t_L L
 MIN_BUF := BUFx2_ASAP7_75t_L A Y
 
-export TOP BUILD THREADS PERIOD_PS SDC VIEW_SDC PLATFORM_DIR RTL_FILES LIB_SLOW LIB_FAST DFF_LIB CELL_LEFS CELL_GDS
+export TOP BUILD THREADS PERIOD_PS SDC PLATFORM_DIR RTL_FILES LIB_SLOW LIB_FAST DFF_LIB CELL_LEFS CELL_GDS
 export TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO MIN_BUF
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -57,7 +56,7 @@ SETTINGS := -v THREADS -v PERIOD_PS -v DONT_USE -v VT_TAGS
 picture = klayout -zz -rd rectangles=$(BUILD)/$(1).rects -rd dbu=1000 -rd png=$(BUILD)/$(1).png -rd width=1000 \
   -r flow/picture.py
 
-.PHONY: all synth floorplan place cts groute route final gds views eco timing ci-flow ci check-floorplan check-floorplan-fault bench bist-sweep signoff clean
+.PHONY: all synth floorplan place cts groute route final gds views eco timing ci-flow ci ci-sources check-floorplan check-floorplan-fault bench bist-sweep signoff clean
 
 all: views
 
@@ -97,8 +96,14 @@ route: groute
 	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/route.odb $(SETTINGS) -v ROUTE_THREADS -v ROUTE_ITERATIONS \
 	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/route.tcl
 
-final: route
-	@$(STAGE) final $(BUILD)/logs/final.log -i $(BUILD)/route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/finish.tcl \
+# ECO round on the routed database: slew, setup and hold on extracted wires
+eco: route
+	@$(STAGE) eco $(BUILD)/logs/eco.log -i $(BUILD)/route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/eco.tcl \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ROUTE_THREADS \
+	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/eco.tcl
+
+final: eco
+	@$(STAGE) final $(BUILD)/logs/final.log -i $(BUILD)/eco.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/finish.tcl \
 	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/final.odb -o $(BUILD)/final.def -o $(BUILD)/final.v \
 	  $(SETTINGS) -- $(OPENROAD) flow/tgl/finish.tcl
 
@@ -114,24 +119,30 @@ gds: final
 	  klayout -zz -rd gds=$(BUILD)/final.gds -r flow/pin_metal.py'
 	@klayout -zz -rd gds=$(BUILD)/final.gds -rd png=$(BUILD)/final.png -rd width=1000 -r flow/gds_picture.py
 
-# Views: one session a corner, so that neither timing model takes the other's delays
-views: gds
-	@$(STAGE) views_lef $(BUILD)/logs/views_lef.log -i $(BUILD)/final.odb -i $(VIEW_SDC) -i flow/tgl/views.tcl \
-	  -o $(BUILD)/views/tgl.lef -o $(BUILD)/views/tgl.sdc -o $(BUILD)/views/tgl.v $(SETTINGS) \
-	  -- env VIEW=abstract $(OPENROAD) flow/tgl/views.tcl
-	@$(STAGE) views_slow $(BUILD)/logs/views_slow.log -i $(BUILD)/final.odb -i $(VIEW_SDC) -i flow/tgl/views.tcl \
-	  -o $(BUILD)/views/tgl_slow.lib $(SETTINGS) -- env VIEW=slow $(OPENROAD) flow/tgl/views.tcl
-	@$(STAGE) views_fast $(BUILD)/logs/views_fast.log -i $(BUILD)/final.odb -i $(VIEW_SDC) -i flow/tgl/views.tcl \
-	  -o $(BUILD)/views/tgl_fast.lib $(SETTINGS) -- env VIEW=fast $(OPENROAD) flow/tgl/views.tcl
+# Views: the abstract, netlist, parasitics and layout, then one timing model a mode and corner
+# A model alone in its session takes only its own corner's delays. Each header names VIEW_RUN
+# (set it to the run record's title) and the commit.
+VIEW_RUN ?= $(BUILD)
+VIEW_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+VIEW_MODES := func capture shift bist
+VIEW_CORNERS := slow fast
+export VIEW_RUN VIEW_COMMIT
 
-# ECO round on the final database, timed on the sign-off parasitics
-ECO_SPEF_DIR ?= build/signoff/tgl/parasitics
-ECO_EDITS ?=
-export ECO_SPEF_DIR ECO_EDITS
-eco: final
-	@$(STAGE) eco $(BUILD)/logs/eco.log -i $(BUILD)/final.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/eco.tcl \
-	  $(foreach f,$(FLOW_LIB) $(ECO_EDITS),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ECO_SPEF_DIR \
-	  -- $(OPENROAD) flow/tgl/eco.tcl
+define view_model
+	@$(STAGE) views_$(1)_$(2) $(BUILD)/logs/views_$(1)_$(2).log -i $(BUILD)/final.odb -i $(BUILD)/views/tgl_$(2).spef \
+	  -i constraints/$(1).sdc -i constraints/common.sdc -i flow/tgl/views.tcl $(foreach f,$(FLOW_LIB),-i $(f)) \
+	  -o $(BUILD)/views/tgl_$(1)_$(2).lib $(if $(filter slow,$(2)),-o $(BUILD)/views/tgl_$(1).sdc) \
+	  $(SETTINGS) -v VIEW_RUN -v VIEW_COMMIT -- env VIEW=model MODE=$(1) CORNER=$(2) $(OPENROAD) flow/tgl/views.tcl
+
+endef
+
+views: gds
+	@$(STAGE) views_abstract $(BUILD)/logs/views_abstract.log -i $(BUILD)/final.odb -i $(BUILD)/final.v \
+	  -i $(BUILD)/final.gds -i $(BUILD)/views/tgl.spef -i flow/tgl/views.tcl $(foreach f,$(FLOW_LIB),-i $(f)) \
+	  -o $(BUILD)/views/tgl.lef -o $(BUILD)/views/tgl.v -o $(BUILD)/views/tgl.gds \
+	  -o $(BUILD)/views/tgl_slow.spef -o $(BUILD)/views/tgl_fast.spef $(SETTINGS) -v VIEW_RUN -v VIEW_COMMIT \
+	  -- env VIEW=abstract $(OPENROAD) flow/tgl/views.tcl
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
 
 # Timing of a stage's database in one mode, e.g. make timing TIMING_STAGE=place TIMING_MODE=func
 TIMING_STAGE ?= place
@@ -148,12 +159,15 @@ ci-flow: place
 	  $(foreach f,$(FLOW_LIB),-i $(f)) $(SETTINGS) -- $(OPENROAD) flow/tgl/checks.tcl
 	@grep -E '^(check|CHECK)' $(BUILD)/logs/ci_checks.log
 
-# Checks of every landing: sources and bench, then the flow through placement
+# Checks of every landing: sources and bench beside the flow through placement, then
+# the early sign-off and the floorplan check of the placed database
 ci:
-	signoff run signoff/tgl.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) ci-flow
+	$(MAKE) -j2 --output-sync=recurse ci-sources ci-flow
 	signoff run signoff/tgl.toml --early $(BUILD)/place.odb
 	$(MAKE) check-floorplan check-floorplan-fault
+
+ci-sources:
+	signoff run signoff/tgl.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/sources
 
 # Floorplan and scan targets on the placed database
 check-floorplan:
@@ -177,7 +191,7 @@ bist-sweep:
 OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist
 signoff: views
 	@failed=""; \
-	signoff run signoff/tgl.toml || failed="$$failed sign-off"; \
+	signoff run signoff/tgl.toml --record || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -1,46 +1,48 @@
-# Kurnool-TGL ECO round on the final database
+# Kurnool-TGL ECO round on the routed database
 
 source flow/tgl/setup.tcl
-load_stage final
+load_stage route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Time on the sign-off parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+# Extract the routed wires and time on them at both corners
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/$name.spef
+  }
 }
+define_process_corner -ext_model_index 0 X
+extract_routed eco_start
 report_stage eco_start
 
-# Free the rows, then open an incremental route
-remove_fillers
+# Open an incremental route, with every placed cell locked
+# Only new and resized cells may then move in legalization.
 global_route -start_incremental
-
-# Apply the change: a script of edits, else a timing repair round
-# Unchanged cells are locked so that only new and resized cells move.
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
-} else {
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-}
+
+# Repair slew and capacitance, then setup, then hold
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+limit_slvt $slvt_max_pct
 detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
-# Reroute the nets whose pins changed or moved
+# Unroute the nets whose cells changed or moved
 set touched 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
@@ -55,19 +57,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco: $touched nets to reroute"
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/eco_drc.rpt
 
-# Fill and reconnect supplies
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-estimate_parasitics -global_routing
+# Route them again
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
+check_antennas
+
+# Time the result on its own extraction
+extract_routed eco
 report_stage eco
 save_stage eco

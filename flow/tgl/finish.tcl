@@ -1,7 +1,7 @@
 # Kurnool-TGL finishing
 
 source flow/tgl/setup.tcl
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # Fill every row, decaps first

@@ -20,6 +20,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Repair margins in ps
+# The first pass repaired setup to 0 ps after the tree and lost 121.6 ps to the globally
+# routed wires, then 27.5 ps more to the extracted layout, so each stage repairs with
+# a margin for the wires still ahead of it.
+set setup_margin 50
+set route_setup_margin 30
+set eco_setup_margin 5
 set hold_margin 10
-set setup_margin 0
+set eco_hold_margin 5
 set slvt_max_pct 25
