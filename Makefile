@@ -117,7 +117,8 @@ gds: final
 	    -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$(BUILD)/final.gds \
 	    -rd config_file= -r $(FLOW_HOME)/util/def2stream.py && \
 	  klayout -zz -rd gds=$(BUILD)/final.gds -r flow/pin_metal.py'
-	@klayout -zz -rd gds=$(BUILD)/final.gds -rd png=$(BUILD)/final.png -rd width=1000 -r flow/gds_picture.py
+	@klayout -zz -rd gds=$(BUILD)/final.gds -rd rectangles=$(BUILD)/final.rects -rd png=$(BUILD)/routed.png -rd width=1200 \
+	  -r flow/route_picture.py
 
 # Views: the abstract, netlist, parasitics and layout, then one timing model a mode and corner
 # A model alone in its session takes only its own corner's delays. Each header names VIEW_RUN

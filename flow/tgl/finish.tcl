@@ -44,6 +44,7 @@ read_spef -corner fast $::env(BUILD)/views/tgl.spef
 report_stage final
 
 # Write the database, the netlist and the DEF for streaming
+dump_layout $::env(BUILD)/final.rects
 save_stage final
 write_verilog -remove_cells $fill_cells $::env(BUILD)/final.v
 write_def $::env(BUILD)/final.def

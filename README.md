@@ -8,7 +8,7 @@ dispatcher once its last predecessor has completed. It is built flat in ASAP7
 at 800 MHz with 20 SRAM macros. The specification is `doc/plan.rst`, and the
 ports, packets and registers are in `doc/interface.rst`.
 
-![Routed layout of the first full pass](runs/pictures/final.png)
+![Routed layout of the first full pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/full-pass-1-routed.png)
 
 The design is not signed off. RTL freeze is declared at commit d0258fa
 (see "RTL freeze" in `doc/plan.rst`). The first full pass from that RTL
