@@ -70,7 +70,7 @@
       "+test=errors",
       "+test=hazards",
       "+test=reset",
-      "+test=bist",
+      "+test=bist +session_ns=8000 +bad_sessions=14,17",
       "+test=bist_bad +bad_macro=5 +bad_kind=neighbour +also_bad_macro=13",
       "+test=status"
     ]

@@ -664,6 +664,7 @@ module tgl_tb;
   // Wake-up latency of the first successor, for one completion and for a pair in one cycle
   task automatic run_latency();
     int worst = 0;
+    string misses[$];
     start_block();
     credit_delay_min = 2;
     credit_delay_max = 2;
@@ -696,7 +697,7 @@ module tgl_tb;
             latency = successors[r][s].launch_cycle - roots[r].completion_cycle;
         $display("[%0d] %s completion, %0d successors: first launch %0d cycles after the completion", cycle,
                  pair ? "paired" : "single", count, latency);
-        if (latency > 10) fail($sformatf("wake-up latency %0d cycles, above 10", latency));
+        if (latency > 10) misses.push_back($sformatf("wake-up latency %0d cycles, above 10", latency));
         if (latency > worst) worst = latency;
       end
       release_held();
@@ -742,12 +743,66 @@ module tgl_tb;
       wait_replies();
       $display("[%0d] enqueue naming slot %0d of the same pool bank taken in cycle %0d, completion in cycle %0d: first launch %0d cycles after the completion",
                cycle, neighbour.slot, racer.take_cycle, root.completion_cycle, latency);
-      if (latency > 10) fail($sformatf("wake-up latency %0d cycles with an append in the same pool bank, above 10", latency));
+      if (latency > 10) misses.push_back($sformatf("wake-up latency %0d cycles with an append in the same pool bank, above 10", latency));
       if (latency > worst) worst = latency;
       release_held();
       step(100);
     end
+
+    // Single completions while an enqueue naming the completed task appends to its head
+    // The walk of a full head meets the new entry first and the moved successors one entry later, so the
+    // case takes the first launch among all of the task's successors, not the named successor alone.
+    for (int full = 0; full <= 1; full++) begin
+      int case_worst = 0;
+      string head = full ? "full" : "part-filled";
+      for (int offset = -2; offset <= 8; offset++) begin
+        tgl_packet root;
+        tgl_packet successor;
+        tgl_packet racer;
+        tgl_packet family[$];
+        int names[$];
+        int latency;
+        root = enqueue_plain(0);
+        wait_launched(root);
+        names.push_back(root.slot);
+        successor = enqueue(names, 0);
+        family.push_back(successor);
+        if (full) for (int i = 0; i < 3; i++) family.push_back(enqueue(names, 0));
+        wait_replies();
+        step(40);
+        if (offset < 0) begin
+          complete(root);
+          step(-offset);
+          racer = enqueue(names, 0);
+        end else begin
+          racer = enqueue(names, 0);
+          step(offset);
+          complete(root);
+        end
+        family.push_back(racer);
+        foreach (family[i]) wait_launched(family[i], 200);
+        wait_replies();
+        if (root.completion_cycle - racer.take_cycle != offset)
+          misses.push_back($sformatf("completion taken in cycle %0d and enqueue in cycle %0d, intended offset %0d",
+                                     root.completion_cycle, racer.take_cycle, offset));
+        latency = 1 << 30;
+        foreach (family[i])
+          if (family[i].launch_cycle > root.completion_cycle && family[i].launch_cycle - root.completion_cycle < latency)
+            latency = family[i].launch_cycle - root.completion_cycle;
+        $display("[%0d] %s head, completion %0d cycles after an enqueue naming it: first launch %0d cycles after the completion, named successor %0d, new task %0d",
+                 cycle, head, offset, latency, successor.launch_cycle - root.completion_cycle, racer.launch_cycle - root.completion_cycle);
+        if (latency > 10)
+          misses.push_back($sformatf("wake-up latency %0d cycles with an append to the %s head %0d cycles before the completion, above 10",
+                                     latency, head, offset));
+        if (latency > case_worst) case_worst = latency;
+        if (latency > worst) worst = latency;
+        release_held();
+        step(100);
+      end
+      $display("[%0d] worst wake-up latency with an append to a %s head: %0d cycles", cycle, head, case_worst);
+    end
     $display("FIGURE wake_latency_cycles %0d", worst);
+    foreach (misses[i]) fail(misses[i]);
     drain();
   endtask
 
@@ -1726,10 +1781,61 @@ module tgl_tb;
     wait_replies();
   endtask
 
-  // Memory test session
+  // Read a comma-separated list of macro indices
+  function automatic void read_list(string text, ref int values[$]);
+    int value = 0;
+    bit digits = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position < text.len() && text[position] >= "0" && text[position] <= "9") begin
+        value = value * 10 + int'(text[position] - "0");
+        digits = 1;
+      end else begin
+        if (digits) values.push_back(value);
+        value = 0;
+        digits = 0;
+      end
+    end
+  endfunction
+
+  // One memory test session from reset, expecting a fail in one macro or none (-1)
+  // A session with a window must start and end inside it, because the macro models plant that session's bad bit by time.
+  task automatic bist_session(int number, int expect_macro, int session_ns);
+    bist_mode = 1'b1;
+    rst_n = 1'b0;
+    step(6);
+    while (session_ns > 0 && $realtime / 1ns < real'(number) * real'(session_ns)) step();
+    if (send_queue.size() == 0) void'(enqueue_plain());
+    beat_valid.push_back(2'b11);
+    beat_task.push_back($urandom);
+    rst_n = 1'b1;
+    $display("[%0d] memory test session %0d started%s", cycle, number,
+             expect_macro >= 0 ? $sformatf(", expecting a fail in macro %0d", expect_macro) : " with good macros");
+    for (int waited = 0; waited < 20000 && bist_done !== 1'b1; waited++) step();
+    if (bist_done !== 1'b1) begin
+      fail("bist_done did not rise within 20000 cycles");
+      return;
+    end
+    $display("[%0d] bist_done after %0d cycles: fail %b, macro %0d", cycle, bist_done_cycle - reset_rise, bist_fail, bist_fail_macro);
+    if (number == 0) $display("FIGURE bist_cycles %0d", bist_done_cycle - reset_rise);
+    if (expect_macro >= 0) begin
+      if (bist_fail !== 1'b1 || bist_fail_macro !== 5'(expect_macro))
+        fail($sformatf("memory test reports fail %b macro %0d, expected fail 1 macro %0d", bist_fail, bist_fail_macro, expect_macro));
+    end else if (bist_fail !== 1'b0 || bist_fail_macro !== 5'd0) begin
+      fail($sformatf("memory test with good macros reports fail %b macro %0d", bist_fail, bist_fail_macro));
+    end
+    step(50);
+    if (bist_done !== 1'b1) fail("bist_done did not stay high");
+    if (session_ns > 0 && $realtime / 1ns >= real'(number + 1) * real'(session_ns))
+      fail($sformatf("session %0d ran past the end of its %0d ns window", number, session_ns));
+  endtask
+
+  // Memory test sessions: the first with +bad_macro planted or none, then one for each macro of +bad_sessions
   task automatic run_bist(bit bad);
     int bad_macro = -1;
     int expect_macro = -1;
+    int session_ns = 0;
+    string session_list;
+    int session_macros[$];
     void'($value$plusargs("bad_macro=%d", bad_macro));
     expect_macro = bad_macro;
     void'($value$plusargs("expect_macro=%d", expect_macro));
@@ -1737,29 +1843,19 @@ module tgl_tb;
       fail("run bist_bad needs +bad_macro=N");
       return;
     end
-    bist_mode = 1'b1;
-    rst_n = 1'b0;
-    step(6);
-    void'(enqueue_plain());
-    beat_valid.push_back(2'b11);
-    beat_task.push_back($urandom);
-    rst_n = 1'b1;
-    $display("[%0d] memory test started%s", cycle, bad ? $sformatf(" with a bad bit in macro %0d", bad_macro) : "");
-    for (int waited = 0; waited < 20000 && bist_done !== 1'b1; waited++) step();
-    if (bist_done !== 1'b1) begin
-      fail("bist_done did not rise within 20000 cycles");
-      return;
+    if ($value$plusargs("bad_sessions=%s", session_list)) begin
+      read_list(session_list, session_macros);
+      if (!$value$plusargs("session_ns=%d", session_ns) || session_ns <= 0 || session_macros.size() == 0) begin
+        fail("+bad_sessions needs a list of macro indices and +session_ns=N");
+        return;
+      end
+      if (bad) begin
+        fail("+bad_sessions needs good macros in the first session, so it goes with run bist");
+        return;
+      end
     end
-    $display("[%0d] bist_done after %0d cycles: fail %b, macro %0d", cycle, bist_done_cycle - reset_rise, bist_fail, bist_fail_macro);
-    $display("FIGURE bist_cycles %0d", bist_done_cycle - reset_rise);
-    if (bad) begin
-      if (bist_fail !== 1'b1 || bist_fail_macro !== expect_macro)
-        fail($sformatf("memory test reports fail %b macro %0d, expected fail 1 macro %0d", bist_fail, bist_fail_macro, expect_macro));
-    end else if (bist_fail !== 1'b0 || bist_fail_macro !== 5'd0) begin
-      fail($sformatf("memory test with good macros reports fail %b macro %0d", bist_fail, bist_fail_macro));
-    end
-    step(50);
-    if (bist_done !== 1'b1) fail("bist_done did not stay high");
+    bist_session(0, bad ? expect_macro : -1, session_ns);
+    foreach (session_macros[i]) bist_session(i + 1, session_macros[i], session_ns);
   endtask
 
   initial begin

@@ -21,13 +21,48 @@ module fakeram_256x64 (
   string bad_kind;
   bit neighbour_fault;
   string instance_path;
+  string session_list;
+  int session_macros[$];
+  int session_ns;
+  int fault_session;
 
   // Return the bits that the planted fault sets in a stored word
   function automatic logic [BITS-1:0] faulty_bits(logic [BITS-1:0] word);
     if (neighbour_fault && (word[BAD_BIT+1 -: 3] != 3'b000)) begin
       return '0;
     end
+    if (fault_session >= 0 && !in_session($realtime / 1ns)) begin
+      return '0;
+    end
     return stuck_bits;
+  endfunction
+
+  // Check that a time lies in the window of this macro's session
+  function automatic bit in_session(real now_ns);
+    real start_ns;
+    start_ns = real'(fault_session) * real'(session_ns);
+    return (now_ns >= start_ns) && (now_ns < start_ns + real'(session_ns));
+  endfunction
+
+  // Read a comma-separated list of macro indices
+  function automatic void read_list(string text, ref int values[$]);
+    int value;
+    bit digits;
+    value = 0;
+    digits = 1'b0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position < text.len() && text[position] >= "0" && text[position] <= "9") begin
+        value = value * 10 + int'(text[position] - "0");
+        digits = 1'b1;
+      end
+      else begin
+        if (digits) begin
+          values.push_back(value);
+        end
+        value = 0;
+        digits = 1'b0;
+      end
+    end
   endfunction
 
   // Map a macro index to its instance path
@@ -73,6 +108,7 @@ module fakeram_256x64 (
   initial begin
     stuck_bits = '0;
     neighbour_fault = 1'b0;
+    fault_session = -1;
     instance_path = normalize($sformatf("%m"));
     if ($value$plusargs("bad_kind=%s", bad_kind)) begin
       neighbour_fault = bad_kind == "neighbour";
@@ -90,6 +126,20 @@ module fakeram_256x64 (
       if (fragment(bad_index) != "" && contains(instance_path, fragment(bad_index))) begin
         stuck_bits[BAD_BIT] = 1'b1;
         $display("%s: macro %0d, bit %0d of word %0d stuck at 1%s", instance_path, bad_index, BAD_BIT, BAD_ADDRESS, neighbour_fault ? " while its neighbours hold 0" : "");
+      end
+    end
+
+    // Plant a bad bit that shows only in one later session
+    // Session k of +bad_sessions (counted from 1) spans k to k + 1 times +session_ns from time 0, so each
+    // listed macro fails alone in its own session and the first session sees good macros.
+    if (stuck_bits == '0 && $value$plusargs("bad_sessions=%s", session_list) && $value$plusargs("session_ns=%d", session_ns)) begin
+      read_list(session_list, session_macros);
+      foreach (session_macros[k]) begin
+        if (fragment(session_macros[k]) != "" && contains(instance_path, fragment(session_macros[k]))) begin
+          stuck_bits[BAD_BIT] = 1'b1;
+          fault_session = k + 1;
+          $display("%s: macro %0d, bit %0d of word %0d stuck at 1 in session %0d", instance_path, session_macros[k], BAD_BIT, BAD_ADDRESS, fault_session);
+        end
       end
     end
   end
