@@ -6,6 +6,7 @@ const
   TAGS: 3;
 
   -- rules that the fault runs turn off
+  -- LANE_INTERLOCK ties a lane head read that meets an open append to that append's last write
   APPEND_INTERLOCK: true;
   LANE_INTERLOCK: true;
   FREE_LIST_INTERLOCK: true;
@@ -43,6 +44,7 @@ type
     entry: entry_t;
     tag: tag_t;
     data: head_entry_t;
+    forward: boolean;
     free_empty: boolean;
     free_linked: boolean;
     free_link: entry_t;
@@ -134,6 +136,17 @@ begin
          (modify.kind = Append & modify.head = target) |
          (write_first.kind = Append & write_first.head = target) |
          (pops(write_second) & write_second.head = target);
+end;
+
+-- a lane takes this append's head at its last write
+function forwards(op: op_t): boolean;
+begin
+  return op.kind = Append & op.forward;
+end;
+
+function forwarding(): boolean;
+begin
+  return forwards(data_out) | forwards(modify) | forwards(write_first) | forwards(write_second);
 end;
 
 -- a free-list change is between its read and its write
@@ -240,6 +253,27 @@ begin
   seen[h][tag] := true;
 end;
 
+-- hand an entry to the lane that asked for it
+procedure deliver(h: head_t; head_read: boolean; data: head_entry_t);
+begin
+  assert lanes[h].state = LaneBusy "read data for a lane that did not ask";
+  if data.full then
+    see(h, data.tag);
+  endif;
+  if data.linked then
+    lanes[h].state := LaneChain;
+    lanes[h].next := data.link;
+    if head_read then
+      lanes[h].chained := true;
+      lanes[h].first := data.link;
+      lanes[h].length := 0;
+    endif;
+  else
+    lanes[h].state := LaneReturn;
+    undefine lanes[h].next;
+  endif;
+end;
+
 -- Cycle actions of every stage
 procedure clock(grant: op_t);
 var
@@ -254,6 +288,9 @@ begin
     heads[op.head].tag := op.tag;
     heads[op.head].linked := true;
     heads[op.head].link := op.popped;
+    if op.forward then
+      deliver(op.head, true, heads[op.head]);
+    endif;
   endif;
 
   -- first write
@@ -266,6 +303,9 @@ begin
       undefine heads[op.head].link;
       if RESERVE_AT_ENQUEUE then
         available := available + 1;
+      endif;
+      if op.forward then
+        deliver(op.head, true, heads[op.head]);
       endif;
     else
       -- pop the free list with the link read in the read cycle
@@ -329,28 +369,12 @@ begin
 
   -- data out for the lanes
   op := data_out;
+  if op.kind = ReadOverflow then
+    lanes[op.head].last := op.entry;
+    lanes[op.head].length := lanes[op.head].length + 1;
+  endif;
   if op.kind = ReadHead | op.kind = ReadOverflow then
-    h := op.head;
-    assert lanes[h].state = LaneBusy "read data for a lane that did not ask";
-    if op.data.full then
-      see(h, op.data.tag);
-    endif;
-    if op.kind = ReadOverflow then
-      lanes[h].last := op.entry;
-      lanes[h].length := lanes[h].length + 1;
-    endif;
-    if op.data.linked then
-      lanes[h].state := LaneChain;
-      lanes[h].next := op.data.link;
-      if op.kind = ReadHead then
-        lanes[h].chained := true;
-        lanes[h].first := op.data.link;
-        lanes[h].length := 0;
-      endif;
-    else
-      lanes[h].state := LaneReturn;
-      undefine lanes[h].next;
-    endif;
+    deliver(op.head, op.kind = ReadHead, op.data);
   endif;
 
   -- advance the stages
@@ -454,9 +478,13 @@ end;
 
 -- Clock with an append granted
 
+-- An append is not granted in the cycle after another one, so that a lane head read
+-- waits for at most one head write.
+
 ruleset h: head_t do
   rule "clock, append granted"
     requests[h].valid & head_read_allowed(h, false) & free_read_allowed() &
+    data_out.kind != Append &
     !(pops(write_first) & free_empty)
   ==>
   var
@@ -469,6 +497,7 @@ ruleset h: head_t do
       op.head := h;
       op.tag := requests[h].tag;
       op.data := heads[h];
+      op.forward := false;
       op.free_empty := free_empty;
       if !free_empty then
         op.free_linked := overflow[free_head].linked;
@@ -484,6 +513,30 @@ ruleset h: head_t do
       endif;
     endif;
     clock(op);
+  end;
+end;
+
+-- A lane head read that meets an open append takes that append's head at its last
+-- write. It needs no macro cycle, so it joins the append within a cycle.
+
+ruleset h: head_t do
+  rule "lane head read joins an open append"
+    lanes[h].state = LaneHead & LANE_INTERLOCK & append_open(h)
+  ==>
+  begin
+    life[h] := Walking;
+    lanes[h].state := LaneBusy;
+    lanes[h].chained := false;
+    lanes[h].length := 0;
+    if data_out.kind = Append & data_out.head = h then
+      data_out.forward := true;
+    elsif modify.kind = Append & modify.head = h then
+      modify.forward := true;
+    elsif write_first.kind = Append & write_first.head = h then
+      write_first.forward := true;
+    else
+      write_second.forward := true;
+    endif;
   end;
 end;
 
@@ -569,8 +622,11 @@ liveness "every walk ends and the pool drains"
 cover "second append to a full head held by the first"
   exists h: head_t do requests[h].valid & heads[h].full & append_open(h) end;
 
-cover "lane head read held by an append"
+cover "lane head read meets an open append"
   exists h: head_t do lanes[h].state = LaneHead & append_open(h) end;
+
+cover "lane takes the head from an append"
+  forwarding();
 
 cover "chain return held by a free-list change"
   exists h: head_t do lanes[h].state = LaneReturn & lanes[h].chained & free_list_open() end;

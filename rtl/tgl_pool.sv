@@ -65,14 +65,17 @@ module tgl_pool
   logic [2:0] entry_count;
   logic [9:0] entry;
 
-  // Hold reads of a head while an append to it is between its read and its write
+  // Hold appends to a head while an earlier append to it is between its read and its write
   function automatic logic interlocked(input logic [9:0] address, input logic first_valid, input logic [9:0] first_slot,
                                        input logic second_valid, input logic [9:0] second_slot);
     return (first_valid && (first_slot == address)) || (second_valid && (second_slot == address));
   endfunction
 
   // Grant an append only when an entry is at hand for a full head
-  wire append_request = append_valid && (entry_count > {2'd0, data_valid})
+  // Appends to one bank are also granted at least a cycle apart, so that their head writes never take the port in
+  // two cycles in a row and a lane head read waits for at most one write.
+  wire append_spaced = !(data_valid && (data_slot[1:0] == append_slot[1:0]));
+  wire append_request = append_valid && (entry_count > {2'd0, data_valid}) && append_spaced
                         && !interlocked(append_slot, data_valid, data_slot, write_valid, write_slot);
   assign append_grant = bank_append_grant != '0;
 
@@ -167,13 +170,21 @@ module tgl_pool
     prefetch_bank <= free_address[1:0];
   end
 
-  // Lane requests by bank
-  logic [LANES-1:0] head_blocked;
+  // Forward an append's head to a lane that reads it
+  // A lane head read that meets an append to the same head is served from the append instead of the macro. A read in
+  // the append's data cycle takes write_head in the cycle that it is written, and a read in the write cycle takes a
+  // copy of it. The lane therefore never waits for the write and never sees the head as it was before the append.
+  logic [LANES-1:0] forward_data;
+  logic [LANES-1:0] forward_write;
+  logic [LANES-1:0] forwarded;
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_blocked[lane] = interlocked(read_address[lane], data_valid, data_slot, write_valid, write_slot);
+      forward_data[lane] = read_valid[lane] && read_head[lane] && data_valid && (data_slot == read_address[lane]);
+      forward_write[lane] = read_valid[lane] && read_head[lane] && write_valid && (write_slot == read_address[lane]);
     end
   end
+
+  assign forwarded = forward_data | forward_write;
 
   logic [BANKS-1:0][LANES-1:0] bank_head_grant;
   logic [BANKS-1:0][LANES-1:0] bank_overflow_grant;
@@ -197,7 +208,7 @@ module tgl_pool
     wire [9:0] init_next = {init_count[7:0], 2'(bank)} + 10'd1;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign lane_head_read[lane] = read_valid[lane] && read_head[lane] && !head_blocked[lane] && (read_address[lane][1:0] == 2'(bank));
+      assign lane_head_read[lane] = read_valid[lane] && read_head[lane] && !forwarded[lane] && (read_address[lane][1:0] == 2'(bank));
       assign lane_overflow_read[lane] = read_valid[lane] && !read_head[lane] && (read_address[lane][1:0] == 2'(bank));
       assign lane_row[lane] = read_address[lane][9:2];
       assign lane_clear[lane] = clear_valid[lane] && (clear_slot[lane][1:0] == 2'(bank));
@@ -277,7 +288,7 @@ module tgl_pool
 
   // Route read data back to the lanes
   always_comb begin
-    read_grant = '0;
+    read_grant = forwarded;
     clear_grant = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       read_grant = read_grant | bank_head_grant[bank] | bank_overflow_grant[bank];
@@ -285,12 +296,34 @@ module tgl_pool
     end
   end
 
+  logic [LANES-1:0] response_data_forward;
+  logic [LANES-1:0] response_write_forward;
+  logic [53:0] written_head;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= '0;
+      response_data_forward <= '0;
+      response_write_forward <= '0;
     end else begin
       response_valid <= read_grant;
+      response_data_forward <= forward_data;
+      response_write_forward <= forward_write;
     end
+  end
+
+  // Keep each written head for a lane that forwards from it a cycle later
+  wire clk_written;
+
+  tgl_clock_gate u_cg_written (
+    .clk(clk),
+    .enable(write_valid),
+    .test_enable(scan_en),
+    .gated_clock(clk_written)
+  );
+
+  always_ff @(posedge clk_written) begin
+    written_head <= write_head[53:0];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_response
@@ -306,7 +339,11 @@ module tgl_pool
 
     assign head_word = head_read_data[response_bank];
     assign overflow_word = overflow_read_data[response_bank];
-    assign response_data[lane] = response_head ? head_word[53:0] : overflow_word[53:0];
+
+    wire [53:0] macro_word = response_head ? head_word[53:0] : overflow_word[53:0];
+    wire [53:0] forward_word = response_data_forward[lane] ? write_head[53:0] : written_head;
+    wire forward = response_data_forward[lane] || response_write_forward[lane];
+    assign response_data[lane] = forward ? forward_word : macro_word;
   end
 
 endmodule
