@@ -19,6 +19,7 @@ module tgl_completion
   output [1:0][9:0] accept_slot,
   output logic [1:0] comp_error,
   input [LANES-1:0] lane_idle,
+  output logic [LANES-1:0] lane_load,
   output logic [LANES-1:0] lane_start,
   output logic lane_start_possible,
   output logic [LANES-1:0][9:0] lane_slot
@@ -31,6 +32,7 @@ module tgl_completion
   logic any_valid_q;
   logic [1:0][9:0] task_q;
   logic [DEPTH-1:0][9:0] queue;
+  logic [DEPTH-1:0] queue_accepted;
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS:0] count;
 
@@ -76,8 +78,9 @@ module tgl_completion
   end
 
   // Line up queued completions ahead of new ones
-  // Lanes are assigned from the offered completions before the slot check is known, and the check result only gates
-  // the lane start and the queue write at the end, to keep the slot table read off the assignment path.
+  // Lanes are assigned and completions queued before the slot check is known. The check result only sets a started
+  // lane's busy bit and a queued completion's accepted bit, to keep the slot-table read off the lane and queue data.
+  // A queued completion that was not accepted loads a lane when its turn comes but does not start it.
   wire [1:0] queued = (count >= 2) ? 2'd2 : count[1:0];
   wire [1:0] offered = {1'b0, complete_valid[0]} + {1'b0, complete_valid[1]};
   wire [9:0] new_first = complete_valid[0] ? task_q[0] : task_q[1];
@@ -108,20 +111,25 @@ module tgl_completion
 
   // Candidate 0 and 1 with their start conditions
   wire [9:0] candidate_first = (popped != 2'd0) ? queue_first : new_first;
-  wire start_first = (popped != 2'd0) || new_first_accepted;
+  wire start_first = (popped != 2'd0) ? queue_accepted[head] : new_first_accepted;
   wire [9:0] candidate_second = (popped == 2'd2) ? queue_second : ((popped == 2'd1) ? new_first : task_q[1]);
-  wire start_second = (popped == 2'd2) || ((popped == 2'd1) ? new_first_accepted : accept_valid[1]);
+  wire second_accepted = (popped == 2'd1) ? new_first_accepted : accept_valid[1];
+  wire start_second = (popped == 2'd2) ? queue_accepted[POINTER_BITS'(head + 1'b1)] : second_accepted;
 
+  // Load each assigned lane and start it when its completion is accepted
   always_comb begin
     logic [2:0] rank;
     rank = 3'd0;
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_load[lane] = 1'b0;
       lane_start[lane] = 1'b0;
       lane_slot[lane] = candidate_first;
       if (lane_idle[lane] && (rank == 3'd0) && (assigned != 2'd0)) begin
+        lane_load[lane] = 1'b1;
         lane_start[lane] = start_first;
       end
       if (lane_idle[lane] && (rank == 3'd1) && (assigned == 2'd2)) begin
+        lane_load[lane] = 1'b1;
         lane_start[lane] = start_second;
         lane_slot[lane] = candidate_second;
       end
@@ -129,11 +137,11 @@ module tgl_completion
     end
   end
 
-  // Queue the accepted completions that no lane took
-  wire push_first = (taken_new == 2'd0) ? ((offered != 2'd0) && new_first_accepted)
-                                        : ((taken_new == 2'd1) && (offered == 2'd2) && accept_valid[1]);
+  // Queue the completions that no lane took
+  wire push_first = (taken_new == 2'd0) ? (offered != 2'd0) : ((taken_new == 2'd1) && (offered == 2'd2));
   wire [9:0] push_first_slot = (taken_new == 2'd0) ? new_first : task_q[1];
-  wire push_second = (taken_new == 2'd0) && (offered == 2'd2) && accept_valid[1];
+  wire push_first_accepted = (taken_new == 2'd0) ? new_first_accepted : accept_valid[1];
+  wire push_second = (taken_new == 2'd0) && (offered == 2'd2);
   wire [1:0] pushed = {1'b0, push_first} + {1'b0, push_second};
   wire [POINTER_BITS-1:0] tail = POINTER_BITS'(head + count);
   wire [POINTER_BITS:0] count_kept = count - {{(POINTER_BITS - 1){1'b0}}, popped};
@@ -156,7 +164,8 @@ module tgl_completion
   end
 
   // Flag a possible lane start or queue write a cycle ahead
-  // The clock-gate enables use these flags, because the start and the push come late through the slot-table check.
+  // The clock-gate enables use these flags, because the lane load and the queue write come late through the lane
+  // assignment.
   // Each flag is high whenever its late condition can be, and the gated registers keep their own load conditions.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,9 +189,11 @@ module tgl_completion
   always_ff @(posedge clk_queue) begin
     if (push_first) begin
       queue[tail] <= push_first_slot;
+      queue_accepted[tail] <= push_first_accepted;
     end
     if (push_second) begin
-      queue[POINTER_BITS'(tail + {{(POINTER_BITS - 1){1'b0}}, push_first})] <= task_q[1];
+      queue[POINTER_BITS'(tail + 1'b1)] <= task_q[1];
+      queue_accepted[POINTER_BITS'(tail + 1'b1)] <= accept_valid[1];
     end
   end
 

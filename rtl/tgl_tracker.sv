@@ -82,6 +82,7 @@ module tgl_tracker
 
   // Completion intake
   logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_load;
   logic [LANES-1:0] lane_start;
   logic lane_start_possible;
   logic [LANES-1:0][9:0] lane_slot;
@@ -103,6 +104,7 @@ module tgl_tracker
     .accept_slot(accept_slot),
     .comp_error(comp_error),
     .lane_idle(lane_idle),
+    .lane_load(lane_load),
     .lane_start(lane_start),
     .lane_start_possible(lane_start_possible),
     .lane_slot(lane_slot)
@@ -213,6 +215,7 @@ module tgl_tracker
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
+      .start_load(lane_load[lane]),
       .start_valid(lane_start[lane]),
       .start_possible(lane_start_possible),
       .start_slot(lane_slot[lane]),

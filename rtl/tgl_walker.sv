@@ -4,6 +4,7 @@ module tgl_walker (
   input clk,
   input reset,
   input scan_en,
+  input start_load,
   input start_valid,
   input start_possible,
   input [9:0] start_slot,
@@ -107,9 +108,10 @@ module tgl_walker (
     end else begin
       free_valid <= finish;
 
-      // Start a walk at the head entry
-      if (start_valid) begin
-        busy <= 1'b1;
+      // Prepare a walk at the head entry and start it
+      // An idle lane's walk state is loaded whenever a completion is assigned to it, and the late
+      // slot-table check only sets busy. The other registers loaded here are read only while busy.
+      if (start_load) begin
         head_done <= 1'b0;
         fetch_pending <= 1'b1;
         fetch_head <= 1'b1;
@@ -117,6 +119,9 @@ module tgl_walker (
         clear_pending <= 1'b0;
         return_done <= 1'b0;
         first_pending <= 1'b1;
+      end
+      if (start_valid) begin
+        busy <= 1'b1;
       end else if (finish) begin
         busy <= 1'b0;
       end
@@ -181,9 +186,9 @@ module tgl_walker (
   end
 
   // Data registers are clocked only while the lane is in use
-  // The gate opens whenever a start is possible, because the start itself comes late through the slot-table check.
-  // An idle lane's registers hold under their own conditions, except the crossbar register, which is not read while
-  // issue_valid is low.
+  // The gate opens whenever a start is possible, a superset of the lane's load, so that the enable stays off the
+  // assignment path. An idle lane's registers hold under their own conditions, except the crossbar register, which is
+  // not read while issue_valid is low.
   wire clk_walk;
 
   tgl_clock_gate u_cg_walk (
@@ -194,7 +199,7 @@ module tgl_walker (
   );
 
   always_ff @(posedge clk_walk) begin
-    if (start_valid) begin
+    if (start_load) begin
       slot <= start_slot;
       fetch_address <= start_slot;
     end else if (response_valid && response_link_valid) begin
@@ -243,7 +248,7 @@ module tgl_walker (
   end
 
   assign idle = !busy;
-  assign read_valid = fetch_pending && !next_valid && !outstanding;
+  assign read_valid = busy && fetch_pending && !next_valid && !outstanding;
   assign read_head = fetch_head;
   assign read_address = fetch_address;
   assign clear_valid = clear_pending;
