@@ -9,10 +9,11 @@ review. Rows S1 to S4 come from a second review of the plan after its
 dependency and launch rules had changed. Every one of these faults has been
 fixed in the specification or the plan as stated.
 
-Rows D1 to D10 come from the design work. D1 was seen in the testbench, D2 was
-found by reasoning over the pool controller, and D3 to D10 come from the flow
-runs, whose run records are named by title. D1 is accepted and stated in the
-interface, D4 is fixed, and the others are open. This table is the project's record of the
+Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
+D11 were found by reasoning over the pool controller, D3 to D10 come from the
+flow runs, whose run records are named by title, and D12 from the mutant
+check. D1 is accepted and stated in the interface, D2, D4 and D7 are fixed, and
+the others are open. This table is the project's record of the
 results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
@@ -178,12 +179,15 @@ pool pipeline model are the Murphi models run by ``make model``.
        busy), which checks every descriptor but does not print the wait
    * - D2
      - An append to a task's head is in its read-modify-write when the task's
-       completion is taken. The interlock holds the lane's head read for up
-       to 3 cycles, so the first successor can launch after cycle 10.
+       completion is taken. The interlock holds the lane's head read until the
+       write, so the first successor launched in cycle 11 (completion taken 3
+       cycles after the append's enqueue).
      - medium
-     - None yet. The interface states the condition under the latency limit.
-       Open.
-     - no run
+     - Fixed in the RTL. A lane's head read that meets an open append takes
+       the append's entry as it is written, and appends to one pool bank are
+       granted a cycle apart. The case now measures 9 and 10 cycles.
+     - ``+test=latency`` (completion at offsets -2 to +8 from the append, with
+       room in the head and with a full head) and the pool pipeline model
    * - D3
      - Synthesis gives 74,791 cells with two lanes and 82,328 with four, and
        the trial placement 81,938 instances, against about 50,000 planned.
@@ -228,9 +232,11 @@ pool pipeline model are the Murphi models run by ``make model``.
        its fetch address in the same cycle, through about 44 cells. On the
        extracted layout this misses setup by 28.0 ps at SS.
      - medium
-     - Register the lane start, an RTL change with the sign-off report as
-       its reason. Open.
-     - run record "First full pass to GDS"
+     - Fixed in the RTL. A lane loads its slot, address and walk state at
+       assignment, and the slot-table check sets only its busy bit. On an
+       ideal-clock synthesis the lane and queue endpoints fall from 19 to 22
+       cells to 12 to 15.
+     - sign-off slack check of the second full pass
    * - D8
      - Static IR drop reaches 11.04% on VDD and 9.60% on VSS at the launch
        queue macros, against 3%.
@@ -253,3 +259,24 @@ pool pipeline model are the Murphi models run by ``make model``.
      - high
      - None yet. The cause has not been traced. Open.
      - sign-off rtl check
+   * - D11
+     - Two completions are taken in one cycle, their heads lie in one pool
+       bank, and an append writes a head of that bank in cycle 2. The second
+       lane's head read waits a cycle, and its first successor can launch in
+       cycle 11.
+     - medium
+     - None yet. Found by reasoning over the forwarding change of D2; not
+       measured. Open.
+     - no run
+   * - D12
+     - Two slot-table mutants survive every test (an entry's free write held
+       off, and the free port's group line for group 11 held at 0). Both
+       leave a slot completing instead of free. The slot table's outputs
+       (launched, and waiting or launched) read the same for both states,
+       allocation moves either to waiting, and a completion is accepted only
+       from launched, so the completing state has no effect at the ports.
+     - low
+     - None. No test can see these mutants. The completing state and the free
+       write are kept as they stand in the plan, and the mutants stay listed
+       as survivors.
+     - mutant check

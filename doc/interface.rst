@@ -416,10 +416,12 @@ taken (the taking cycle is cycle 0). When two completions are taken in one
 cycle, on the two lanes, the first successor of each in walk order is
 launched by cycle 10. Further successors follow at one per cycle.
 
-The limit assumes that no append is in its read-modify-write on the completed
-task's head when the completion is taken. Such an append holds the walk's
-first read for up to 3 cycles, and the first launch can then come after
-cycle 10.
+The limit also holds while an append is in its read-modify-write on the
+completed task's head, because the walk takes the head from the append. One
+case is known to miss it: two completions taken in one cycle whose heads lie
+in one pool bank, while an append writes a head of that bank in cycle 2. The
+second walk's first launch can then come in cycle 11 (review row D11). No
+testbench run covers that case.
 
 Completions
 -----------
@@ -428,7 +430,10 @@ A completion is accepted for a slot in the launched state, and moves it to
 completing. A completion is dropped, and ``COMPLETION_ERRORS`` counts one, when
 its slot is free, waiting or completing. When both lanes carry the same slot in
 one cycle, lane 1 is dropped and counted as an error, and lane 0 is judged as
-above. Lane 0 is taken before lane 1 in the same cycle.
+above. Lane 0 is taken before lane 1 in the same cycle. A dropped completion
+that finds no free lane waits in the completion queue until its turn, so it
+counts against ``comp_ready`` like an accepted one, and many errors in a row
+can lower ``comp_ready`` sooner.
 
 Where requests meet
 -------------------

@@ -134,7 +134,13 @@ macro N at 1). With ``+bad_kind=neighbour`` that bit reads 1 only while it
 and both its neighbours hold 0, which only the solid background shows, and
 ``+also_bad_macro=M`` plants a plain bad bit in a second macro. The bench's
 ``+test=bist_bad`` run uses both, with macros 5 and 13, and expects index 5.
-``make bist-sweep`` plants a single plain bad bit in each of the 20 macros.
+The bench's ``+test=bist`` run first runs a session with good macros and
+then one session for each macro listed in ``+bad_sessions`` (14 and 17, a
+counter macro and a queue macro, whose indices take every bit of
+``bist_fail_macro`` both ways). Each listed macro holds its bad bit only within
+its own session's window of ``+session_ns`` nanoseconds, and each session must
+report that macro alone. ``make bist-sweep`` plants a single plain bad bit in
+each of the 20 macros.
 
 Counter word
 ~~~~~~~~~~~~
@@ -272,11 +278,16 @@ Pool controllers
 ~~~~~~~~~~~~~~~~
 
 Each pool bank has one controller for its head macro and its overflow macro.
-A read of a head waits while an append to that head is in its data cycle or
-its write cycle, 2 cycles in all. Appends to one head therefore go at one per
-3 cycles, and appends to different heads at one per cycle. An append to a full
-head writes the overflow entry in its first write cycle and the head in its
-second.
+An append's read of a head waits while an earlier append to that head is in
+its data cycle or its write cycle, 2 cycles in all. A lane's read of that head
+does not wait. It is served from the append: in the append's data cycle the
+lane takes the entry as it is written, and in the write cycle it takes a copy
+of it one cycle later. Appends to one bank are granted at least a cycle apart,
+so that a lane's head read waits for at most one head write. Appends to one
+head therefore go at one per 3 cycles, appends to different heads of one bank
+at one per 2 cycles, and appends to different banks at one per cycle. An
+append to a full head writes the overflow entry and the head in the same
+write cycle.
 
 An append is granted when its predecessor is active (waiting or launched) and
 is not the new task's own slot, when it wins the head macro's port, when no
@@ -312,9 +323,17 @@ the completion's write into the slot table. The decode stands behind the pin
 register because the 812 ps input delay at the east edge leaves no room for
 it ahead of the register (run record "Second trial placement, with the
 completion slot decoded at the pins"). An accepted slot moves to
-completing and waits in a completion queue of 8 entries for a free lane.
-``comp_ready`` is asserted while the queue's count, the registered inputs and
-4 more entries fit in the queue.
+completing. A completion that no free lane takes in the cycle after the pins
+waits in a completion queue of 8 entries with an accepted bit from the check,
+so a dropped completion also holds a place until its turn. ``comp_ready`` is
+asserted while the queue's count, the registered inputs and 4 more entries fit
+in the queue.
+
+A lane loads the completion's slot, its head address and its walk state as
+soon as the completion is assigned to it, before the slot-table check is
+known. The check sets only the lane's busy bit, and a completion that was not
+accepted loads a lane without starting it. The deep check therefore reaches
+one flip-flop a lane instead of the lane's address and state (review row D7).
 
 A lane reads the head entry and then each overflow entry in link order. It
 asks for the next entry as soon as the current one arrives, so the four
@@ -431,10 +450,14 @@ and 10 cycles at the pin.
 To keep that margin while other walks are in progress, a walk's head read
 loses only to an append's write and to initialization, and a walk's first
 decrement wins bank arbitration. The limit assumes every queue empty, a credit
-held, ``launch_enable`` set and a free lane. It also assumes that no append is
-in its read-modify-write on the completed task's head. Such an append holds the
-lane's head read for up to 3 cycles through the interlock, which can take the
-wake-up past 10 cycles. No testbench run covers this case.
+held, ``launch_enable`` set and a free lane. An append in its read-modify-write
+on the completed task's head costs nothing, because the lane takes the head
+from the append, and appends to other heads of the bank cost at most one
+cycle. ``+test=latency`` takes the completion at offsets of -2 to +8 cycles
+from such an append, with room in the head and with a full head, and measures
+9 and 10 cycles. Two completions in one cycle whose heads share a pool bank,
+with an append writing in that bank in cycle 2, can still launch the second
+walk's first successor in cycle 11 (review row D11).
 
 The block sustains one launch per cycle, and one decrement per lane per cycle
 when successors spread over the counter banks.
@@ -864,10 +887,12 @@ models were written with these rules:
   waits for the free list, and a full pool never blocks the walk that would
   refill it.
 * Interlock. Each pool controller serializes read-modify-writes on one
-  entry. Any read of an entry, by an append or by a lane, waits while an
-  earlier append to that entry is between its read and its last write (two
-  writes when it allocates an overflow entry). The pool has no other stall
-  and no bypass.
+  entry. An append's read of an entry waits while an earlier append to that
+  entry is between its read and its write. A lane's read of that entry is
+  served from the append instead, so it never sees the entry as it was
+  before the append. The pool has one bypass (the lane takes an open
+  append's head) and one further stall (appends to one bank are granted a
+  cycle apart).
 * Completion before lane. The completion intake writes the completing state
   at least one cycle before a lane can request the head. An append granted
   before the completion is therefore seen by the walk, and one granted after
