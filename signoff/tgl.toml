@@ -84,19 +84,90 @@ reason = "rst_n is asynchronous at the pin and reaches only the first stage of i
 # Power
 # The GPU feeds the block from a 50 um bump array in a checkerboard. For a die of W x H um, bump (i, j) stands at
 # x = 25 + 50 i below W and y = 28 + 50 j below H, and carries VDD where i + j is even and VSS where it is odd. Each bump
-# feeds the nearest M9 strap of its net, whose centre replaces x. At 280 x 175 um this gives six columns and three
-# rows, and the floorplan step prints the same points as its "bump" lines.
+# lands on a 16 um square pad, which feeds every M9 strap of its net that lies wholly beneath it, so each such strap is
+# a source at four points, 2 and 6 um either side of the bump's y. At 266.4 x 166.5 um this gives five columns and three
+# rows (8 VDD and 7 VSS bumps), and the floorplan step prints the same points as its "bump" lines.
 [power]
 workload = "+test=workload"
 sources.VDD = [
-  ["M9", 30.96, 28], ["M9", 117.36, 28], ["M9", 225.36, 28],
-  ["M9", 74.16, 78], ["M9", 182.16, 78], ["M9", 268.56, 78],
-  ["M9", 30.96, 128], ["M9", 117.36, 128], ["M9", 225.36, 128],
+  ["M9", 18.72, 22], ["M9", 18.72, 26], ["M9", 18.72, 30], ["M9", 18.72, 34],
+  ["M9", 21.64, 22], ["M9", 21.64, 26], ["M9", 21.64, 30], ["M9", 21.64, 34],
+  ["M9", 24.56, 22], ["M9", 24.56, 26], ["M9", 24.56, 30], ["M9", 24.56, 34],
+  ["M9", 27.48, 22], ["M9", 27.48, 26], ["M9", 27.48, 30], ["M9", 27.48, 34],
+  ["M9", 30.4, 22], ["M9", 30.4, 26], ["M9", 30.4, 30], ["M9", 30.4, 34],
+  ["M9", 118, 22], ["M9", 118, 26], ["M9", 118, 30], ["M9", 118, 34],
+  ["M9", 120.92, 22], ["M9", 120.92, 26], ["M9", 120.92, 30], ["M9", 120.92, 34],
+  ["M9", 123.84, 22], ["M9", 123.84, 26], ["M9", 123.84, 30], ["M9", 123.84, 34],
+  ["M9", 126.76, 22], ["M9", 126.76, 26], ["M9", 126.76, 30], ["M9", 126.76, 34],
+  ["M9", 129.68, 22], ["M9", 129.68, 26], ["M9", 129.68, 30], ["M9", 129.68, 34],
+  ["M9", 220.2, 22], ["M9", 220.2, 26], ["M9", 220.2, 30], ["M9", 220.2, 34],
+  ["M9", 223.12, 22], ["M9", 223.12, 26], ["M9", 223.12, 30], ["M9", 223.12, 34],
+  ["M9", 226.04, 22], ["M9", 226.04, 26], ["M9", 226.04, 30], ["M9", 226.04, 34],
+  ["M9", 228.96, 22], ["M9", 228.96, 26], ["M9", 228.96, 30], ["M9", 228.96, 34],
+  ["M9", 231.88, 22], ["M9", 231.88, 26], ["M9", 231.88, 30], ["M9", 231.88, 34],
+  ["M9", 68.36, 72], ["M9", 68.36, 76], ["M9", 68.36, 80], ["M9", 68.36, 84],
+  ["M9", 71.28, 72], ["M9", 71.28, 76], ["M9", 71.28, 80], ["M9", 71.28, 84],
+  ["M9", 74.2, 72], ["M9", 74.2, 76], ["M9", 74.2, 80], ["M9", 74.2, 84],
+  ["M9", 77.12, 72], ["M9", 77.12, 76], ["M9", 77.12, 80], ["M9", 77.12, 84],
+  ["M9", 80.04, 72], ["M9", 80.04, 76], ["M9", 80.04, 80], ["M9", 80.04, 84],
+  ["M9", 167.64, 72], ["M9", 167.64, 76], ["M9", 167.64, 80], ["M9", 167.64, 84],
+  ["M9", 170.56, 72], ["M9", 170.56, 76], ["M9", 170.56, 80], ["M9", 170.56, 84],
+  ["M9", 173.48, 72], ["M9", 173.48, 76], ["M9", 173.48, 80], ["M9", 173.48, 84],
+  ["M9", 176.4, 72], ["M9", 176.4, 76], ["M9", 176.4, 80], ["M9", 176.4, 84],
+  ["M9", 179.32, 72], ["M9", 179.32, 76], ["M9", 179.32, 80], ["M9", 179.32, 84],
+  ["M9", 182.24, 72], ["M9", 182.24, 76], ["M9", 182.24, 80], ["M9", 182.24, 84],
+  ["M9", 18.72, 122], ["M9", 18.72, 126], ["M9", 18.72, 130], ["M9", 18.72, 134],
+  ["M9", 21.64, 122], ["M9", 21.64, 126], ["M9", 21.64, 130], ["M9", 21.64, 134],
+  ["M9", 24.56, 122], ["M9", 24.56, 126], ["M9", 24.56, 130], ["M9", 24.56, 134],
+  ["M9", 27.48, 122], ["M9", 27.48, 126], ["M9", 27.48, 130], ["M9", 27.48, 134],
+  ["M9", 30.4, 122], ["M9", 30.4, 126], ["M9", 30.4, 130], ["M9", 30.4, 134],
+  ["M9", 118, 122], ["M9", 118, 126], ["M9", 118, 130], ["M9", 118, 134],
+  ["M9", 120.92, 122], ["M9", 120.92, 126], ["M9", 120.92, 130], ["M9", 120.92, 134],
+  ["M9", 123.84, 122], ["M9", 123.84, 126], ["M9", 123.84, 130], ["M9", 123.84, 134],
+  ["M9", 126.76, 122], ["M9", 126.76, 126], ["M9", 126.76, 130], ["M9", 126.76, 134],
+  ["M9", 129.68, 122], ["M9", 129.68, 126], ["M9", 129.68, 130], ["M9", 129.68, 134],
+  ["M9", 220.2, 122], ["M9", 220.2, 126], ["M9", 220.2, 130], ["M9", 220.2, 134],
+  ["M9", 223.12, 122], ["M9", 223.12, 126], ["M9", 223.12, 130], ["M9", 223.12, 134],
+  ["M9", 226.04, 122], ["M9", 226.04, 126], ["M9", 226.04, 130], ["M9", 226.04, 134],
+  ["M9", 228.96, 122], ["M9", 228.96, 126], ["M9", 228.96, 130], ["M9", 228.96, 134],
+  ["M9", 231.88, 122], ["M9", 231.88, 126], ["M9", 231.88, 130], ["M9", 231.88, 134],
 ]
 sources.VSS = [
-  ["M9", 70.96, 28], ["M9", 178.96, 28], ["M9", 265.36, 28],
-  ["M9", 27.76, 78], ["M9", 135.76, 78], ["M9", 222.16, 78],
-  ["M9", 70.96, 128], ["M9", 178.96, 128], ["M9", 265.36, 128],
+  ["M9", 69.82, 22], ["M9", 69.82, 26], ["M9", 69.82, 30], ["M9", 69.82, 34],
+  ["M9", 72.74, 22], ["M9", 72.74, 26], ["M9", 72.74, 30], ["M9", 72.74, 34],
+  ["M9", 75.66, 22], ["M9", 75.66, 26], ["M9", 75.66, 30], ["M9", 75.66, 34],
+  ["M9", 78.58, 22], ["M9", 78.58, 26], ["M9", 78.58, 30], ["M9", 78.58, 34],
+  ["M9", 81.5, 22], ["M9", 81.5, 26], ["M9", 81.5, 30], ["M9", 81.5, 34],
+  ["M9", 169.1, 22], ["M9", 169.1, 26], ["M9", 169.1, 30], ["M9", 169.1, 34],
+  ["M9", 172.02, 22], ["M9", 172.02, 26], ["M9", 172.02, 30], ["M9", 172.02, 34],
+  ["M9", 174.94, 22], ["M9", 174.94, 26], ["M9", 174.94, 30], ["M9", 174.94, 34],
+  ["M9", 177.86, 22], ["M9", 177.86, 26], ["M9", 177.86, 30], ["M9", 177.86, 34],
+  ["M9", 180.78, 22], ["M9", 180.78, 26], ["M9", 180.78, 30], ["M9", 180.78, 34],
+  ["M9", 20.18, 72], ["M9", 20.18, 76], ["M9", 20.18, 80], ["M9", 20.18, 84],
+  ["M9", 23.1, 72], ["M9", 23.1, 76], ["M9", 23.1, 80], ["M9", 23.1, 84],
+  ["M9", 26.02, 72], ["M9", 26.02, 76], ["M9", 26.02, 80], ["M9", 26.02, 84],
+  ["M9", 28.94, 72], ["M9", 28.94, 76], ["M9", 28.94, 80], ["M9", 28.94, 84],
+  ["M9", 31.86, 72], ["M9", 31.86, 76], ["M9", 31.86, 80], ["M9", 31.86, 84],
+  ["M9", 119.46, 72], ["M9", 119.46, 76], ["M9", 119.46, 80], ["M9", 119.46, 84],
+  ["M9", 122.38, 72], ["M9", 122.38, 76], ["M9", 122.38, 80], ["M9", 122.38, 84],
+  ["M9", 125.3, 72], ["M9", 125.3, 76], ["M9", 125.3, 80], ["M9", 125.3, 84],
+  ["M9", 128.22, 72], ["M9", 128.22, 76], ["M9", 128.22, 80], ["M9", 128.22, 84],
+  ["M9", 131.14, 72], ["M9", 131.14, 76], ["M9", 131.14, 80], ["M9", 131.14, 84],
+  ["M9", 218.74, 72], ["M9", 218.74, 76], ["M9", 218.74, 80], ["M9", 218.74, 84],
+  ["M9", 221.66, 72], ["M9", 221.66, 76], ["M9", 221.66, 80], ["M9", 221.66, 84],
+  ["M9", 224.58, 72], ["M9", 224.58, 76], ["M9", 224.58, 80], ["M9", 224.58, 84],
+  ["M9", 227.5, 72], ["M9", 227.5, 76], ["M9", 227.5, 80], ["M9", 227.5, 84],
+  ["M9", 230.42, 72], ["M9", 230.42, 76], ["M9", 230.42, 80], ["M9", 230.42, 84],
+  ["M9", 69.82, 122], ["M9", 69.82, 126], ["M9", 69.82, 130], ["M9", 69.82, 134],
+  ["M9", 72.74, 122], ["M9", 72.74, 126], ["M9", 72.74, 130], ["M9", 72.74, 134],
+  ["M9", 75.66, 122], ["M9", 75.66, 126], ["M9", 75.66, 130], ["M9", 75.66, 134],
+  ["M9", 78.58, 122], ["M9", 78.58, 126], ["M9", 78.58, 130], ["M9", 78.58, 134],
+  ["M9", 81.5, 122], ["M9", 81.5, 126], ["M9", 81.5, 130], ["M9", 81.5, 134],
+  ["M9", 169.1, 122], ["M9", 169.1, 126], ["M9", 169.1, 130], ["M9", 169.1, 134],
+  ["M9", 172.02, 122], ["M9", 172.02, 126], ["M9", 172.02, 130], ["M9", 172.02, 134],
+  ["M9", 174.94, 122], ["M9", 174.94, 126], ["M9", 174.94, 130], ["M9", 174.94, 134],
+  ["M9", 177.86, 122], ["M9", 177.86, 126], ["M9", 177.86, 130], ["M9", 177.86, 134],
+  ["M9", 180.78, 122], ["M9", 180.78, 126], ["M9", 180.78, 130], ["M9", 180.78, 134],
 ]
 
 # Coverage
