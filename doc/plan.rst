@@ -739,67 +739,82 @@ Signals route on M1 to M7, and M8 and M9 carry the GPU's power grid. The grid
 has these layers:
 
 * M1 and M2 rails along the cell rows.
-* M5 straps running north to south, which cross every macro's M4 supply
-  pins. M6 runs parallel to those pins and never meets them.
-* M6 straps running east to west.
-* M7 straps running north to south. M6 and M8 both run east to west, so
-  without M7 an M8 strap would meet the block's grid only where it happens to
-  lie over an M6 strap.
-* M8 and M9 straps for the GPU's grid.
+* M5 straps running north to south, 0.12 um at 5.4 um, which cross every
+  macro's M4 supply pins. M6 runs parallel to those pins and never meets them.
+* M6 straps running east to west, 0.288 um at 5.4 um.
+* M7 straps running north to south, 0.544 um at 10.8 um. M6 and M8 both run
+  east to west, so without M7 an M8 strap would meet the block's grid only
+  where it happens to lie over an M6 strap.
+* M8 and M9, a mesh of 0.96 um straps at 2.92 um for each net, with a via
+  array at every crossing.
+* Over each register file, M5 straps at 0.96 um and M6 and M7 straps at
+  2.16 um, joined straight to M8.
 
-The specification's limit for static IR drop is 3% per rail, 18.9 mV at
-0.63 V. The block is one flat level, so the whole limit is its own.
+The specification's limit for static IR drop is 3% per rail. The sign-off
+analysis runs at the typical supply of 0.7 V, so the limit is 21 mV there
+(18.9 mV at the slow corner's 0.63 V). The block is one flat level, so the
+whole limit is its own.
+
+The grid is sized for the load that the sign-off analysis applies. The run
+``+test=workload`` of the first full pass gave 94.1 mW at TT, 134 mA a rail.
+Of that, 85.3 mW lies in the macros, because the analysis adds the
+specification's macro powers to the power in the macros' Liberty models, and
+8.8 mW in the cells. The first full pass dropped 77.3 mV at the worst macro,
+and 56.1 mV of it lay in the lateral spread on M9 from a bump to its load, so
+the top layers take the budget. M8 and M9 carry only supply, so each is a mesh
+that gives a third of the layer to each net, about 1.2 ohm a square per net
+at the layer's 0.401 ohm a square. Each register file draws about 7 mA a rail
+through a few square microns, so it gets its own dense straps. M5 to M7 take
+10.2%, 15.8% and 15.0% of their tracks, nearly all of the increase over the
+register files, and nothing changed over the north band, where the descriptor
+bus runs on M6.
 
 The GPU feeds the block from a bump array of 50 um pitch over the block, VDD
 and VSS in a checkerboard. Bump (i, j) stands at x = 25 + 50 i and
 y = 28 + 50 j, and carries VDD where i + j is even and VSS where it is odd.
-Each bump feeds the nearest M9 strap of its own net, whose centre replaces x.
-The static IR analysis takes these points as its only sources:
+At 266.4 x 166.5 um there are five columns and three rows, 8 VDD and 7 VSS
+bumps. Each bump lands on a 16 um square pad, which feeds every M9 strap of
+its net that lies wholly beneath it. The analysis takes four points on each
+such strap, 2 and 6 um either side of the bump's row, 164 points for VDD and
+140 for VSS. The floorplan step prints them as its "bump" lines, and the
+sign-off configuration lists the same points.
+
+On a placed copy of the new outline, with the first pass's per-instance
+powers, the worst drop is 10.0 mV (1.43%) on VDD and 14.1 mV (2.01%) on VSS,
+at a launch-queue register file between VSS bumps about 40 um away:
 
 .. list-table::
    :header-rows: 1
 
-   * - y (um)
-     - VDD on M9 at x (um)
-     - VSS on M9 at x (um)
-   * - 28
-     - 30.96, 117.36, 225.36
-     - 70.96, 178.96, 265.36
-   * - 78
-     - 74.16, 182.16, 268.56
-     - 27.76, 135.76, 222.16
-   * - 128
-     - 30.96, 117.36, 225.36
-     - 70.96, 178.96, 265.36
-
-The floorplan step prints the same points as its "bump" lines. The analysis
-uses the specification's macro powers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macro
-     - Power each (mW)
-     - Count
-     - Power (mW)
-   * - 256x128
-     - 2.0
-     - 4
-     - 8.0
-   * - 256x64
-     - 1.2
-     - 8
-     - 9.6
-   * - two-port
-     - 0.6
-     - 8
-     - 4.8
+   * - Step
+     - First pass, VDD (mV)
+     - New grid, VSS (mV)
+   * - bump to M9, lateral in the mesh
+     - 56.1
+     - 11.9
+   * - M9 to M8
+     - 1.8
+     - 0.02
+   * - M8 to M7
+     - 2.2
+     - 0.11
+   * - M7 to M6
+     - 5.3
+     - 0.29
+   * - M6 to M5
+     - 5.6
+     - 0.57
+   * - M5 to the macro's M4 pins
+     - 6.3
+     - 1.15
    * - total
-     -
-     - 20
-     - 22.4
+     - 77.3
+     - 14.1
 
-The cell power comes from the activity of the run ``+test=workload``.
+These figures come from OpenROAD's grid analysis with sign-off's sheet and cut
+resistances, on a placement without a clock tree and with the cell power spread
+by area. The 16 um pad is an assumption of this plan, and the margin depends on
+it. The sign-off IR check of the closing run gives the figure that counts.
 
 Clocking
 --------
