@@ -86,14 +86,12 @@ groute: cts
 	@$(STAGE) groute $(BUILD)/logs/groute.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/global_route.tcl \
 	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/global_route.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/global_route.tcl
 
-# Detailed routing, with its own thread count and last iteration (-droute_end_iter, so 1 runs two)
+# Detailed routing, with its own thread count
 # The router's memory peaks near 32 GB, so it runs alone with most of the cores.
 ROUTE_THREADS ?= 14
-ROUTE_ITERATIONS ?= 1
-export ROUTE_ITERATIONS
 route: groute
 	@$(STAGE) route $(BUILD)/logs/route.log -i $(BUILD)/global_route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/route.tcl \
-	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/route.odb $(SETTINGS) -v ROUTE_THREADS -v ROUTE_ITERATIONS \
+	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/route.odb $(SETTINGS) -v ROUTE_THREADS \
 	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/route.tcl
 
 # ECO round on the routed database: slew, setup and hold on extracted wires

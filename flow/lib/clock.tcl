@@ -216,3 +216,210 @@ proc advance_clock_gates {root target tolerance reach} {
   }
   return $moved
 }
+
+# Collect every net of a clock, through tree buffers and clock gates
+proc clock_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ni {A CLK}} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Largest clock slew at the register, gate and macro pins of a net, in ps
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Centre of a pin's shapes, in database units
+# A macro's clock pin lies far from the macro's origin, so loads are placed by their pins.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list of loads into groups no wider than the diameter and no larger than the count
+# Each group is cut at its median across its longer side until it fits.
+proc group_loads {loads diameter count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap iterm $loads {lindex [pin_location $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_location $iterm] 1}]
+  set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {[llength $loads] <= $count && max($width, $height) <= $diameter} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [pin_location $a] $axis] - [lindex [pin_location $b] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $diameter $count] \
+    [group_loads [lrange $sorted $half end] $diameter $count]]
+}
+
+# Give the clock sinks of every slow net their own buffers, one for each compact group
+# Behind a clock gate whose registers are scattered, the tree builder draws leaf nets of 100 um
+# and more and moves their buffers off the macros, so the wire alone sets the slew there.
+proc split_slow_clock_nets {max_slew diameter count buffer rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set serial 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set slow {}
+    foreach net [clock_nets [[$block findBTerm clk] getNet]] {
+      if {[$net getFirstOutput] ne "NULL" && [sink_slew $net] > $max_slew} {
+        lappend slow $net
+      }
+    }
+    puts "clock: round $round, [llength $slow] clock nets with a sink slew over $max_slew ps"
+    if {![llength $slow]} {
+      break
+    }
+    foreach net $slow {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set groups [group_loads $loads $diameter $count]
+
+      # Leave a net that an earlier round split already fitting, since another buffer in front only adds delay
+      if {[llength $groups] == 1 && [string match clock_split_* [[[$net getFirstOutput] getInst] getName]]} {
+        continue
+      }
+      foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach iterm $group {
+          lassign [pin_location $iterm] x y
+          incr sx $x
+          incr sy $y
+        }
+        set location [list [expr {double($sx) / [llength $group] / $dbu}] [expr {double($sy) / [llength $group] / $dbu}]]
+        set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins -location $location \
+          -buffer_name clock_split_$serial -net_name clock_split_net_$serial
+        incr serial
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $serial
+}
+
+# Print the worst clock slew at register, gate and macro pins
+proc report_clock_slew {limit} {
+  set worst 0.0
+  set worst_pin none
+  set over 0
+  set count 0
+  foreach net [clock_nets [[[ord::get_db_block] findBTerm clk] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      incr count
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  puts [format "clock slew: %d sink pins, worst %.1f ps at %s, %d over %g ps" $count $worst $worst_pin $over $limit]
+}
+
+# Delay the macro clock pins that arrive early, one buffer beside the pin at a time
+# The builder balances the macros against the clock gates, not against the registers below
+# them, so some macros are clocked up to 150 ps before the registers. A buffer that leaves
+# the pin further from the target than before is taken out again.
+proc balance_macro_clocks {target tolerance max_rounds buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  set added 0
+  set serial 0
+  set done {}
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set delayed {}
+    foreach iterm $pins {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {$name in $done || $arrival >= $target - $tolerance} {
+        continue
+      }
+      lassign [pin_location $iterm] x y
+      insert_buffer -buffer_cell $buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name macro_delay_$serial -net_name macro_delay_net_$serial
+      lappend delayed [list $iterm $name [[[$iterm getNet] getFirstOutput] getInst] $arrival]
+      incr serial
+      incr added
+    }
+    if {![llength $delayed]} {
+      break
+    }
+    estimate_parasitics -placement
+
+    # Take out the buffers that overshot
+    set undone 0
+    foreach entry $delayed {
+      lassign $entry iterm name inst before
+      set after [get_property [get_pins $name] arrival_max_rise]
+      if {abs($after - $target) <= abs($before - $target)} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      $iterm connect $input
+      lappend done $name
+      incr undone
+      incr added -1
+    }
+    puts "clock: round $round delayed [expr {[llength $delayed] - $undone}] macro clock pins, $undone taken back"
+    if {$undone} {
+      estimate_parasitics -placement
+    }
+  }
+  return $added
+}

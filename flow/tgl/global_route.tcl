@@ -41,8 +41,14 @@ proc repair_scan_hold {margin cell max_rounds} {
   return $total
 }
 
-# Global route, with a quarter of each layer held back for detailed routing
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Hold back routing resources for detailed routing
+# Every M1 pin lands on M2 through a via and often jogs on M3, and the global router
+# counts neither, so those two layers keep more in reserve than the upper ones.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# Global route
 pin_access
 global_route -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -54,7 +60,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3]
 puts "route: $scan_delays delay cells on scan inputs"

@@ -8,12 +8,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Swap in the scan flops before placement, so that the placer sees their size
 swap_scan_flops
 
+# Set the target density just above the uniform spread
+# The target follows the cell area, so that a fixed share of the free area stays open
+# for the placer's routability spreading whatever the netlist's size.
+set cell_padding 1
+set uniform_density [gpl::get_global_placement_uniform_density -pad_left $cell_padding \
+  -pad_right $cell_padding]
+set target_density [format %.3f [expr {$uniform_density + 0.06}]]
+puts "place: uniform density $uniform_density, target $target_density"
+
 # Global placement, timing-driven
 # The placer's own repair would drive the 11,000 scan enables and the memory-test
 # select as a chain of buffers, so both nets are left alone until their trees are built.
 set test_nets [get_nets [lmap port {scan_en bist_mode} {[port_net $port] getName}]]
 set_dont_touch $test_nets
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $target_density \
+  -pad_left $cell_padding -pad_right $cell_padding
 unset_dont_touch $test_nets
 estimate_parasitics -placement
 report_stage global_place
@@ -32,7 +42,9 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
 limit_slvt $slvt_max_pct
 
-# Legalize, then repair hold on the ideal clock for the trial count
+# Legalize with a free site on each side of every cell, then repair hold on the ideal clock
+# The gap keeps the V1 landings and M2 line ends of neighbouring cells apart.
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

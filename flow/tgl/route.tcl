@@ -9,9 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_antennas
 check_antennas
 
-# Detailed route on M2 to M7, on the guides saved with the global route
-# The first iteration took 55 minutes at 8 threads in the first full pass, so the
-# number of iterations is a setting of the stage.
-detailed_route -output_drc $::env(BUILD)/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# Detailed route on M2 to M7, on the guides saved with the global route, to convergence
+detailed_route -output_drc $::env(BUILD)/route_drc.rpt -verbose 1
 check_antennas
 save_stage route
