@@ -89,3 +89,43 @@ total, and DRC is the detailed router's violation count.
      - 6,140
      - 23,689
      - full-pass-1.rst
+   * - routability study at the new outline
+     - d0258fa
+     - placement and global route
+     - -86.2
+     - -6,568
+     - 10.0
+     - 0
+     -
+     - 22,760
+     - routability.rst
+   * - power grid study at the new outline
+     - d0258fa
+     - placement, grid analysis (1.43% VDD, 2.01% VSS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-grid.rst
+   * - clock tree study on full pass 1's placement
+     - d0258fa
+     - clock tree, before repair
+     - -166.5
+     -
+     - -87.1
+     -
+     -
+     -
+     - clock-tree-slew.rst
+   * - ECO trial on full pass 1's routed database
+     - d0258fa
+     - ECO repair (rerouting not finished)
+     - +5.0 (extracted)
+     - 0.0
+     - 5.1
+     -
+     -
+     -
+     - eco-trial-1.rst
