@@ -249,17 +249,20 @@ Supply and power grid
 ---------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no other domain. Its
-M9 straps run north to south over the core height, 1.6 um wide at a 21.6 um
-pitch per net, and are the only supply pins. Below them the block has M8 and
-M7 straps, M6 and M5 straps and M1 and M2 rails.
+M9 straps run north to south over the core height, 0.96 um wide at a 2.92 um
+pitch per net, and are the only supply pins. M8 is a mesh of the same straps
+running east to west. Below them the block has M7, M6 and M5 straps, denser
+over the register files, and M1 and M2 rails.
 
 The static IR-drop analysis assumes that the GPU feeds the block from a
 50 um bump array over it, VDD and VSS in a checkerboard, with bump (i, j) at
-x = 25 + 50 i and y = 28 + 50 j, VDD where i + j is even. Each bump feeds the
-nearest M9 strap of its net, and these points are the analysis's only
-sources. The analysis also uses the specification's macro powers and the
-cell activity of the bench run ``+test=workload``. If your bumps lie
-elsewhere, the figure below does not hold.
+x = 25 + 50 i and y = 28 + 50 j, VDD where i + j is even. Each bump lands on a
+16 um square pad, which feeds every M9 strap of its net beneath it, at four
+points a strap. These points are the analysis's only sources, and the
+floorplan step prints them as its ``bump`` lines. The analysis also uses the
+specification's macro powers and the cell activity of the bench run
+``+test=workload``. If your bumps lie elsewhere or your pads are smaller, the
+figure below does not hold.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +270,12 @@ elsewhere, the figure below does not hold.
    * - Figure
      - Value
    * - source points
-     - (from the closing run's floorplan log, ``bump`` lines)
+     - 164 for VDD and 140 for VSS, from 8 VDD and 7 VSS bumps
    * - static IR drop, VDD
-     - (closing run)
+     - 1.43% on a placed copy of the outline (power grid study); the
+       sign-off figure of the closing run stands in the README
    * - static IR drop, VSS
-     - (closing run)
+     - 2.01% on the same copy
 
 Known limits
 ------------
@@ -286,10 +290,10 @@ review".
 
    * - Limit
      - What it means for you
-   * - Wake-up latency with an append in flight (D2)
-     - The 10-cycle wake-up limit assumes that no append is in its
-       read-modify-write on the completed task's head. Such an append can
-       delay the first launch by up to 3 cycles. No bench run covers it.
+   * - Wake-up latency of paired completions in one pool bank (D11)
+     - Two completions taken in one cycle whose heads share a pool bank,
+       with an append writing in that bank, can launch the second walk's
+       first successor in cycle 11. No bench run covers it.
    * - Launch activity can hold the enqueue port (D1)
      - While launches keep a task-table bank busy and its write buffer is
        full, ``enq_ready`` stays low. The hold ends at the latest when the
