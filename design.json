@@ -55,6 +55,7 @@
       "tb/macros/fakeregfile_64x64.sv",
       "tb/macros/fakeregfile_32x46.sv",
       "tb/tgl_ref_model.sv",
+      "tb/tgl_idle_clock_check.sv",
       "tb/tgl_tb.sv"
     ],
     "inc": [],

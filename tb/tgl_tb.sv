@@ -128,6 +128,17 @@ module tgl_tb;
   logic [4:0] bist_macro_last = '0;
   logic bist_done_last = 1'b0;
 
+  // Idle clock check, sampled by tgl_idle_clock_check at every clock-gate cell
+  // The exempt gates are the two heads of each launch queue and the arbiter's issue register.
+  localparam int CLOCK_GATES = 219;
+  localparam int EXEMPT_GATES = 2 * PRIORITIES + 1;
+  localparam int IDLE_SETTLE = 16;
+  localparam int IDLE_CYCLES = 64;
+  bit idle_window = 1'b0;
+  longint idle_samples = 0;
+  longint idle_exempt_samples = 0;
+  longint idle_enables = 0;
+
   function automatic void fail(string text);
     $display("BENCH FAIL: cycle %0d: %s", cycle, text);
     $error("bench check failed");
@@ -493,6 +504,43 @@ module tgl_tb;
     wait_replies();
     $display("[%0d] drained: %0d tasks launched, %0d completions taken, %0d dropped", cycle, model.launches,
              model.accepted_completions, model.completion_errors);
+  endtask
+
+  // Hold the ports idle and expect every clock gate off but the exempt ones
+  // The settling cycles cover the free list's prefetch, which fills a few cycles after initialization.
+  task automatic check_idle_clocks(string where);
+    if (send_queue.size() > 0 || model.pending.size() > 0 || running.size() > 0 || held.size() > 0
+        || beat_valid.size() > 0 || credit_due.size() > 0 || model.launches != model.accepted_completions) begin
+      fail($sformatf("idle clock check %s: traffic outstanding", where));
+      return;
+    end
+    $display("[%0d] idle clocks %s: %0d cycles after %0d settling cycles", cycle, where, IDLE_CYCLES, IDLE_SETTLE);
+    idle_samples = 0;
+    idle_exempt_samples = 0;
+    idle_enables = 0;
+    for (int i = 0; i < IDLE_SETTLE + IDLE_CYCLES; i++) begin
+      idle_window = i >= IDLE_SETTLE;
+      step();
+      if (enq_valid || comp_valid != 2'b00 || credit_return || stat_valid !== 1'b0 || launch_valid !== 1'b0
+          || enq_ready !== 1'b1 || comp_ready !== 1'b1)
+        fail($sformatf("idle clock check %s: port not idle", where));
+    end
+    idle_window = 1'b0;
+    step();
+
+    // Report the count of sampled gates
+    if (idle_samples == 0) begin
+      $display("[%0d] idle clocks %s: no clock-gate cell to sample, so the design is a flattened netlist and the check does not apply",
+               cycle, where);
+      return;
+    end
+    if (idle_samples != longint'(CLOCK_GATES) * IDLE_CYCLES || idle_exempt_samples != longint'(EXEMPT_GATES) * IDLE_CYCLES)
+      fail($sformatf("idle clock check %s: %0d gates sampled with %0d exempt, expected %0d with %0d exempt", where,
+                     idle_samples / IDLE_CYCLES, idle_exempt_samples / IDLE_CYCLES, CLOCK_GATES, EXEMPT_GATES));
+    else if (idle_enables != 0)
+      fail($sformatf("idle clock check %s: %0d gate-cycles enabled", where, idle_enables));
+    else
+      $display("[%0d] idle clocks %s: %0d gates off, %0d exempt", cycle, where, CLOCK_GATES - EXEMPT_GATES, EXEMPT_GATES);
   endtask
 
   // Let every task run to completion without the drain's register sweep
@@ -1670,6 +1718,7 @@ module tgl_tb;
     tgl_packet new_task;
     tgl_packet p;
     start_block();
+    check_idle_clocks("after initialization");
     credit_delay_min = 2;
     credit_delay_max = 5;
 
@@ -1779,6 +1828,7 @@ module tgl_tb;
     drain();
     for (int a = 0; a <= REG_ENQUEUES; a++) void'(register_read(a));
     wait_replies();
+    check_idle_clocks("after traffic");
   endtask
 
   // Read a comma-separated list of macro indices
