@@ -24,10 +24,11 @@ module tgl_bist_result (
   logic [4:0] fail_macro_register;
   logic [4:0] lowest_macro;
 
-  // Gate the result logic off once done is out
+  // Clock the result logic only from the end of a session until done is out
+  // Outside a session no controller is done, so the gate stays off in functional use.
   tgl_clock_gate u_cg_result (
     .clk(clk),
-    .enable(reset | !done_register),
+    .enable(reset | ((&done) & !done_register)),
     .test_enable(scan_en),
     .gated_clock(result_clock)
   );
