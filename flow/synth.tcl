@@ -27,18 +27,10 @@ synth -flatten -noabc -nofsm -top $top
 opt -purge
 
 # Name every flop after its RTL register
+# The comparison with the RTL pairs registers by instance name, and every flop drives
+# only an unnamed QN net, so the register's name moves from its wire to the flop.
 splitnets
-yosys rename -wire t:*DFF*
-set flops [split [string trim [tee -q -s result.string select -list t:*DFF*]] "\n"]
-yosys cd $top
-foreach cell $flops {
-  set name [string range $cell [string length $top/] end]
-  if {[regexp {^(.*[^\]])((?:\[\d+\])*)\$_.*$} $name -> base index]} {
-    yosys rename $name "${base}_reg$index"
-  }
-}
-yosys cd
-
+yosys rename -wire -move-to-cell t:*DFF*
 
 # Map flops to the scan-ready DFFHQN family
 # DFFHQx4 has no scan twin and the latches are not wanted, so both are barred here.
