@@ -440,37 +440,108 @@ Where requests meet
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 46 26
 
    * - Meeting
      - Outcome
+     - Checked by
    * - An append and a walk on one predecessor's list
      - An append checked before the completion is taken is seen by the walk,
        and the new task is decremented by it. An append checked after it finds
        the predecessor completing and counts as satisfied. Either way the new
        task is launched once.
+     - ``+test=hazards`` (completion 2 cycles before to 8 after an enqueue that
+       names the task), ``+test=latency`` (an append in flight on the completed
+       task's head)
    * - Two appends to one head
      - Both are kept. Their order within the list is free.
+     - ``+test=hazards`` (appends to a full head, and two appends in
+       consecutive cycles)
    * - Two completions for one slot
-     - In one cycle, lane 1 is dropped. In different cycles, the first is
-       taken and every later one finds the slot completing or free and is
-       dropped, unless the slot has meanwhile been launched again.
+     - In one cycle, lane 1 is dropped. In different cycles, the first is taken
+       and every later one finds the slot completing or free and is dropped,
+       unless the slot has meanwhile been launched again.
+     - ``+test=errors``, ``+test=hazards`` (one slot on both lanes)
    * - An enqueue naming a slot that completes or is freed meanwhile
      - The name is judged when it is checked, as described under Task life.
+     - ``+test=hazards`` (reused slot, two enqueues naming each other's slots),
+       ``+test=random +seed=1``
    * - Counter decrements to one task in consecutive cycles
      - Every decrement counts. The task becomes ready exactly once.
+     - ``+test=hazards`` (consecutive decrements)
    * - A descriptor write and a launch read in one task-table bank
      - The read goes first. A new task is never launched before its own
-       descriptor is in the table. While the bank's write buffer is full,
-       the next enqueue to that bank is held, as described under Replies.
+       descriptor is in the table. While the bank's write buffer is full, the
+       next enqueue to that bank is held, as described under Replies.
+     - ``+test=hazards`` (launches and enqueues on one task-table bank)
    * - A ready task meeting a full queue
      - The task waits in the ready bitmap and enters its queue when there is
        room, with a new age. It does not hold back tasks of other priorities.
+     - ``+test=backpressure``
    * - A credit return in the cycle of a launch
      - The count is unchanged.
+     - ``+test=workload``
    * - A register write and a later read
      - The read returns the written value.
+     - ``+test=status``
    * - An enqueue and a ``FREE_SLOTS`` read behind it
      - The read counts the enqueue's slot as taken.
+     - ``+test=status``
+   * - Two completions for different slots in one cycle
+     - Both are taken, lane 0 before lane 1, and the first successor of each is
+       launched by cycle 10, except in the case of review row D11.
+     - ``+test=latency`` (paired completions)
+   * - A dropped completion on one lane beside a good one on the other
+     - The good one is taken as if it came alone, and the dropped one counts
+       one error.
+     - ``+test=errors``
+   * - Decrements from two lanes to one counter in one cycle
+     - Both count, in either order, and the task becomes ready exactly once.
+     - ``+test=hazards`` (consecutive decrements from both lanes)
+   * - A walk's decrement and the enqueue's own subtract on one counter
+     - Both count, in either order, and the task becomes ready exactly once,
+       after its descriptor is in the task table.
+     - ``+test=hazards`` (completion 2 cycles before to 8 after an enqueue that
+       names the task)
+   * - A predecessor named twice in one enqueue
+     - It counts twice, and its one completion satisfies both.
+     - ``+test=random +seed=1``, ``+test=random +seed=2 +stall=1``
+   * - Two tasks of one priority ready in one cycle
+     - Both enter the queue, and their order is free.
+     - ``+test=latency`` checks their latency, not their order
+   * - A task leaving the ready bitmap and a newly ready task, for one queue in
+       one cycle
+     - Both are kept, and their order is free.
+     - ``+test=backpressure`` exercises it, and no run checks an order
+   * - A walk's chain return and an append that takes an overflow entry, in one
+       cycle
+     - Both take effect. ``FREE_POOL`` is exact again once the walk has ended
+       and the append is written.
+     - ``+test=hazards`` (chain return and a full-head append 0 to 8 cycles
+       apart)
+   * - A write that clears ``launch_enable`` and a launch in flight
+     - A task can still be launched in the 3 cycles after the write's reply.
+       From the fourth cycle after the reply none is launched.
+     - ``+test=status``, ``+test=hazards``, ``+test=workload``,
+       ``+test=random``
+   * - A write to ``COMPLETION_ERRORS`` and a dropped completion in one cycle
+     - The error is counted after the clear.
+     - ``+test=status``
+   * - ``credit_return`` during reset or initialization
+     - A return in reset is lost, and a return in initialization is counted.
+     - ``+test=reset``
+   * - A reset in the cycle of a transfer
+     - The transfer may or may not take effect, and its reply is not sent.
+     - ``+test=reset``
+   * - Two aged queue heads with equal waits
+     - The higher priority (lower number) goes first.
+     - ``+test=status`` (ageing)
+   * - A completion in the cycle in which its task's ``launch_valid`` is at the
+       pins
+     - The slot turned launched at the arbiter's grant two cycles earlier, so
+       the completion is accepted. A dispatcher that keeps the rules never
+       sends it.
+     - no run
 
 Reset
 -----
