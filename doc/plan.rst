@@ -682,7 +682,7 @@ address at assignment (review row D7, from the sign-off timing report), a
 lane's head read takes an open append's entry (review row D2, from a bench
 case), and the memory-test result logic is clocked only at the end of a
 session (from the bench's idle clock check). Synthesis of the changed RTL gives
-73,438 cells (10,429 flip-flops, 219 clock gates) and 8,843 um2 of cells. With
+73,308 cells (10,429 flip-flops, 219 clock gates) and 8,818 um2 of cells. With
 scan, about 9,600 um2 of cells ask for a core of 42,670 um2 at 52%, 0.4% above
 the core of the outline, which is kept.
 
