@@ -31,6 +31,13 @@ on M2 is too little, because every M1 pin also lands on M2. The placement
 density was not the cause: the placer's routability mode stopped at once, and at
 the new outline the 0.60 target stands only 0.06 above an even spread.
 
+The global route stage now writes each layer's track usage by window and
+draws M2's. Drawn for the first pass's guides, the busiest windows lie in the
+south band under the pool and west of the counter banks, where the markers
+were:
+
+.. image:: pictures/full-pass-1-m2-usage.png
+
 The M3 markers against the supply nets sit at the grid's M2 to M5 via stacks,
 so placement and global-route settings cannot remove them.
 

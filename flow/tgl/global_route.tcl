@@ -41,6 +41,61 @@ proc repair_scan_hold {margin cell max_rounds} {
   return $total
 }
 
+# Write each layer's use of its tracks by the global route's guides, in square windows
+# A guide one global cell wide stands for one track, so its length over the window's
+# track length gives the share of the window's tracks that the route takes.
+proc write_guide_usage {file window layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set size [expr {round($window * $dbu)}]
+  foreach name $layers {
+    set layer [[$block getTech] findLayer $name]
+    set horizontal([$layer getName]) [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set pitch([$layer getName]) [$layer getPitch]
+  }
+  array set length {}
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set name [[$guide getLayer] getName]
+      if {![info exists pitch($name)]} {
+        continue
+      }
+      set box [$guide getBox]
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      set across [expr {$horizontal($name) ? $y2 - $y1 : $x2 - $x1}]
+      for {set i [expr {$x1 / $size}]} {$i * $size < $x2} {incr i} {
+        for {set j [expr {$y1 / $size}]} {$j * $size < $y2} {incr j} {
+          set dx [expr {min($x2, ($i + 1) * $size) - max($x1, $i * $size)}]
+          set dy [expr {min($y2, ($j + 1) * $size) - max($y1, $j * $size)}]
+          if {$dx <= 0 || $dy <= 0} {
+            continue
+          }
+          set along [expr {$horizontal($name) ? double($dx) * $dy / $across : double($dy) * $dx / $across}]
+          set key "$name $i $j"
+          if {[info exists length($key)]} {
+            set length($key) [expr {$length($key) + $along}]
+          } else {
+            set length($key) $along
+          }
+        }
+      }
+    }
+  }
+  set out [open $file w]
+  set die [$block getDieArea]
+  puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  foreach key [lsort [array names length]] {
+    lassign $key name i j
+    set usage [expr {$length($key) * $pitch($name) / double($size) / $size}]
+    puts $out [format "%s %d %d %d %d %.3f" $name [expr {$i * $size}] [expr {$j * $size}] \
+      [expr {($i + 1) * $size}] [expr {($j + 1) * $size}] $usage]
+  }
+  close $out
+}
+
 # Hold back routing resources for detailed routing
 # Every M1 pin lands on M2 through a via and often jogs on M3, and the global router
 # counts neither, so those two layers keep more in reserve than the upper ones.
@@ -51,6 +106,7 @@ set_global_routing_layer_adjustment M4-M7 0.25
 # Global route
 pin_access
 global_route -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
+write_guide_usage $::env(BUILD)/guide_usage.txt 10.0 {M2 M3 M4 M5 M6 M7}
 estimate_parasitics -global_routing
 report_stage global_route
 
