@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep slews 30 ps inside sign-off's 320 ps limit
+# The first pass repaired to the Liberty limits on global-route wires and left 43 pins
+# over 320 ps on the extracted layout.
+set_max_transition 290 [current_design]
+
 # Repair slew and capacitance, then setup, then hold
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -110,6 +110,11 @@ write_guide_usage $::env(BUILD)/guide_usage.txt 10.0 {M2 M3 M4 M5 M6 M7}
 estimate_parasitics -global_routing
 report_stage global_route
 
+# Keep slews 30 ps inside sign-off's 320 ps limit
+# The first pass repaired to the Liberty limits on global-route wires and left 43 pins
+# over 320 ps on the extracted layout.
+set_max_transition 290 [current_design]
+
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
 repair_design
 global_route -start_incremental
