@@ -187,18 +187,25 @@ check-floorplan-fault:
 bist-sweep:
 	scripts/bist_sweep
 
-# Full sign-off from a clean checkout: every stage to GDS and the views, the sign-off
-# command in every mode at both corners, then the project's own checks of the same build.
-# Every check runs even after a failure, and the target fails if any of them failed.
+# Full sign-off from a clean checkout: every stage to the GDS, then the sign-off command in
+# every mode at both corners, the hand-off views and the project's own checks of the same
+# build side by side. Every check runs even after a failure, and the target fails if any
+# of them failed. Each part's output is kept in build/tgl/logs.
 OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist
-signoff: views
+signoff: gds
 	@failed=""; \
-	signoff run signoff/tgl.toml --record || failed="$$failed sign-off"; \
+	signoff run signoff/tgl.toml --record > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory views > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/logs/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 3 $(BUILD)/logs/$$check.log; \
 	done; \
+	wait $$views || failed="$$failed views"; \
+	wait $$command || failed="$$failed sign-off"; \
+	cat $(BUILD)/logs/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	echo "signoff: the sign-off command, the views and every own check passed"
 
 # Floorplan and scan targets on the final database
 check-floorplan-final:
