@@ -12,8 +12,8 @@ fixed in the specification or the plan as stated.
 Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
 D11 were found by reasoning over the pool controller, D3 to D10 come from the
 flow runs, whose run records are named by title, and D12 from the mutant
-check. D1 is accepted and stated in the interface, D2, D4 and D7 are fixed, and
-the others are open. This table is the project's record of the
+check. D1 is accepted and stated in the interface, D2, D4, D7 and D10 are fixed, D9
+is fixed in the clock stage, and the others are open. This table is the project's record of the
 results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
@@ -225,8 +225,11 @@ pool pipeline model are the Murphi models run by ``make model``.
        although each pin is fed through its own buffer from the net above
        its leaf.
      - medium
-     - None yet. Open.
-     - ``make check-clock``
+     - Partly fixed. The macro clock pins now join the tree from the start,
+       and early pins get delay buffers. After the tree of the second full
+       pass the gap is 111.2 ps at SS (71.1 ps at FF). Open.
+     - ``make check-clock``, run records "Clock tree for the clock slew limit"
+       and "Second full pass"
    * - D7
      - A completion accepted by the intake starts a walker lane and sets
        its fetch address in the same cycle, through about 44 cells. On the
@@ -247,18 +250,27 @@ pool pipeline model are the Murphi models run by ``make model``.
      - sign-off ir check
    * - D9
      - Some register clock pins see a clock slew of up to 221.8 ps at TT,
-       worst in the dependency engine's gated branch.
+       worst in the dependency engine's gated branch, where the tree builder
+       drew leaf nets of 120 um and more behind scattered registers.
      - medium
-     - None yet. Open.
-     - sign-off clocks check
+     - Fixed in the clock stage, to be confirmed by sign-off. Gates stand at
+       their registers' centroid, and any clock net with a pin over 45 ps at
+       SS is split into compact groups. After the tree of the second full
+       pass the worst clock slew at a sink is 109.8 ps at SS (a queue macro's
+       write clock), with 4 pins over 60 ps at SS.
+     - sign-off clocks check of the second full pass
    * - D10
      - The sign-off comparison of the final netlist with the RTL finds 705
        of 2,924 registers whose next state differs, while gate simulation
        of the same netlist and its equivalence with the synthesized one
        pass.
      - high
-     - None yet. The cause has not been traced. Open.
-     - sign-off rtl check
+     - Fixed in synthesis. The comparison pairs registers by instance name,
+       synthesis had named every flop ``base_reg[index]``, and every flop
+       drives only an unnamed QN net, so 7,610 flops found no partner and
+       every cone through them differed. Each flop now takes its register's
+       own name.
+     - sign-off rtl check of the second full pass
    * - D11
      - Two completions are taken in one cycle, their heads lie in one pool
        bank, and an append writes a head of that bank in cycle 2. The second
