@@ -47,8 +47,9 @@ module fakeregfile_64x64 (
     return (now_ns >= start_ns) && (now_ns < start_ns + real'(session_ns));
   endfunction
 
-  // Read a comma-separated list of macro indices
-  function automatic void read_list(string text, ref int values[$]);
+  // Read a comma-separated list of macro indices into session_macros
+  // A task that writes the queue itself, since Icarus takes no ref arguments.
+  task automatic read_list(string text);
     int value;
     bit digits;
     value = 0;
@@ -60,13 +61,13 @@ module fakeregfile_64x64 (
       end
       else begin
         if (digits) begin
-          values.push_back(value);
+          session_macros.push_back(value);
         end
         value = 0;
         digits = 1'b0;
       end
     end
-  endfunction
+  endtask
 
   // Map a macro index to its instance path
   function automatic string fragment(int index);
@@ -132,7 +133,7 @@ module fakeregfile_64x64 (
     // Session k of +bad_sessions (counted from 1) spans k to k + 1 times +session_ns from time 0, so each
     // listed macro fails alone in its own session and the first session sees good macros.
     if (stuck_bits == '0 && $value$plusargs("bad_sessions=%s", session_list) && $value$plusargs("session_ns=%d", session_ns)) begin
-      read_list(session_list, session_macros);
+      read_list(session_list);
       foreach (session_macros[k]) begin
         if (fragment(session_macros[k]) != "" && contains(instance_path, fragment(session_macros[k]))) begin
           stuck_bits[BAD_BIT] = 1'b1;
