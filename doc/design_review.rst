@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reading it against the
 requirements of the block and working concrete cases through it step by step.
 The review recomputed the budgets and the floorplan sizes and kept only faults
 that could be shown with a failing case. Rows R1 to R13 come from the first
-review. Rows S1 to S4 come from a second review of the plan after its
+review. Rows V1 to V3 come from a third review of the changed plan after the
+RTL freeze, which worked cases through the head forward, the lane loading,
+the outline, the power grid and the memory test, and found no high or medium
+fault. Rows S1 to S4 come from a second review of the plan after its
 dependency and launch rules had changed. Every one of these faults has been
 fixed in the specification or the plan as stated.
 
@@ -166,6 +169,32 @@ pool pipeline model are the Murphi models run by ``make model``.
      - An empty queue takes two ready tasks in one cycle, into its two head
        registers.
      - ``+test=latency`` (paired completions)
+   * - V1
+     - An enqueue names 8 launched predecessors in one pool bank, each with
+       room in its head. The spacing rule blocks the bank's next grant in the
+       append's data cycle, and its head write takes the port in the next, so
+       the grants fall at t, t+3, ..., t+21 and not at one per 2 cycles as
+       the plan said.
+     - low
+     - The plan now gives one append per 3 cycles within a bank.
+     - no run checks the spacing
+   * - V2
+     - With every free slot in one counter bank, each plain enqueue needs a
+       set and a guard subtract on that bank's one port, so at most one is
+       taken every 2 cycles. Sets outrank guard subtracts, the guard credits
+       run out, and ``task_ready`` then falls for every bank.
+     - low
+     - None. The rate of one plain enqueue a cycle holds while free slots
+       spread over the four banks, and the interface states it so.
+     - no run
+   * - V3
+     - A queue-3 head is stamped at T and launches stay disabled until
+       T + 2^26 + 100 cycles (about 84 ms). The 26-bit wait wraps and reads
+       100, so the head is not aged, and a queue-0 head goes first.
+     - low
+     - None. The interface states that ageing holds for waits below 2^26
+       cycles.
+     - no run
    * - D1
      - A new task's descriptor waits in its bank's one-entry write buffer
        while launches keep the bank's port busy. The next enqueue to that

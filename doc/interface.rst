@@ -267,6 +267,12 @@ enqueue for a few cycles instead. An enqueue with predecessors is judged
 against ``FREE_POOL`` after any wait behind an earlier enqueue with
 predecessors.
 
+An enqueue without predecessors is taken every cycle while the free slots
+spread over the four counter banks. Each one needs a set and a guard subtract
+on its slot's counter bank, so while every free slot lies in one bank, at most
+one is taken every 2 cycles, and ``enq_ready`` can fall for a few cycles when
+that bank's guard subtracts fall behind (review row V2).
+
 Launch activity can hold the enqueue port in one case. A descriptor waits in
 a write buffer of one entry per task-table bank while launches from that bank
 take the bank's port. While the buffer is full, the next enqueue to that bank
@@ -405,6 +411,9 @@ priority goes first. Within one priority, tasks leave in
 the order in which they entered the queue. A task that became ready while its
 queue could not take it waits in the ready bitmap and enters the queue later,
 with a new age, so tasks that became ready after it may leave before it.
+A head's age is counted in 26 bits, so ageing holds for waits below 2^26
+cycles (about 84 ms at 800 MHz); a longer wait reads as its remainder
+(review row V3).
 No other order is promised, and the testbench must accept any order that
 keeps these rules.
 

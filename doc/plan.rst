@@ -283,9 +283,11 @@ its data cycle or its write cycle, 2 cycles in all. A lane's read of that head
 does not wait. It is served from the append: in the append's data cycle the
 lane takes the entry as it is written, and in the write cycle it takes a copy
 of it one cycle later. Appends to one bank are granted at least a cycle apart,
-so that a lane's head read waits for at most one head write. Appends to one
-head therefore go at one per 3 cycles, appends to different heads of one bank
-at one per 2 cycles, and appends to different banks at one per cycle. An
+so that a lane's head read waits for at most one head write. The grant after
+an append's data cycle also meets its head write on the port, where append
+reads come last, so appends to one bank go at one per 3 cycles, whether their
+heads are the same or different, and appends to different banks at one per
+cycle. An
 append to a full head writes the overflow entry and the head in the same
 write cycle.
 
