@@ -191,7 +191,7 @@ bist-sweep:
 # every mode at both corners, the hand-off views and the project's own checks of the same
 # build side by side. Every check runs even after a failure, and the target fails if any
 # of them failed. Each part's output is kept in build/tgl/logs.
-OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist
+OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist idle-clocks
 signoff: gds
 	@failed=""; \
 	signoff run signoff/tgl.toml --record > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \

@@ -55,7 +55,6 @@
       "tb/macros/fakeregfile_64x64.sv",
       "tb/macros/fakeregfile_32x46.sv",
       "tb/tgl_ref_model.sv",
-      "tb/tgl_idle_clock_check.sv",
       "tb/tgl_tb.sv"
     ],
     "inc": [],

@@ -129,7 +129,8 @@ module tgl_tb;
   logic bist_done_last = 1'b0;
 
   // Idle clock check, sampled by tgl_idle_clock_check at every clock-gate cell
-  // The exempt gates are the two heads of each launch queue and the arbiter's issue register.
+  // Only make idle-clocks binds the checker and gives +idle_clocks. The exempt gates are the two heads of each
+  // launch queue and the arbiter's issue register.
   localparam int CLOCK_GATES = 219;
   localparam int EXEMPT_GATES = 2 * PRIORITIES + 1;
   localparam int IDLE_SETTLE = 16;
@@ -138,6 +139,7 @@ module tgl_tb;
   longint idle_samples = 0;
   longint idle_exempt_samples = 0;
   longint idle_enables = 0;
+  bit idle_clocks = 1'b0;
 
   function automatic void fail(string text);
     $display("BENCH FAIL: cycle %0d: %s", cycle, text);
@@ -529,12 +531,9 @@ module tgl_tb;
     step();
 
     // Report the count of sampled gates
-    if (idle_samples == 0) begin
-      $display("[%0d] idle clocks %s: no clock-gate cell to sample, so the design is a flattened netlist and the check does not apply",
-               cycle, where);
-      return;
-    end
-    if (idle_samples != longint'(CLOCK_GATES) * IDLE_CYCLES || idle_exempt_samples != longint'(EXEMPT_GATES) * IDLE_CYCLES)
+    if (idle_samples == 0)
+      fail($sformatf("idle clock check %s: no clock-gate cell sampled, so the checker is not bound", where));
+    else if (idle_samples != longint'(CLOCK_GATES) * IDLE_CYCLES || idle_exempt_samples != longint'(EXEMPT_GATES) * IDLE_CYCLES)
       fail($sformatf("idle clock check %s: %0d gates sampled with %0d exempt, expected %0d with %0d exempt", where,
                      idle_samples / IDLE_CYCLES, idle_exempt_samples / IDLE_CYCLES, CLOCK_GATES, EXEMPT_GATES));
     else if (idle_enables != 0)
@@ -1718,7 +1717,7 @@ module tgl_tb;
     tgl_packet new_task;
     tgl_packet p;
     start_block();
-    check_idle_clocks("after initialization");
+    if (idle_clocks) check_idle_clocks("after initialization");
     credit_delay_min = 2;
     credit_delay_max = 5;
 
@@ -1828,7 +1827,7 @@ module tgl_tb;
     drain();
     for (int a = 0; a <= REG_ENQUEUES; a++) void'(register_read(a));
     wait_replies();
-    check_idle_clocks("after traffic");
+    if (idle_clocks) check_idle_clocks("after traffic");
   endtask
 
   // Read a comma-separated list of macro indices
@@ -1913,8 +1912,10 @@ module tgl_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("verbose=%d", model.verbose));
+    idle_clocks = $test$plusargs("idle_clocks");
     void'($urandom(seed));
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    if (idle_clocks && test_name != "status") fail("+idle_clocks goes with run status");
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();

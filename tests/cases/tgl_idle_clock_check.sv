@@ -48,8 +48,6 @@ module tgl_idle_clock_check (
 endmodule
 
 // Bind to the kit cell inside tgl_clock_gate
-// The mutant check flattens the RTL but keeps every cell instance, so the checker is bound to the cell that
-// tgl_clock_gate wraps (ENA is its enable, SE its test_enable) and reaches every gate in both builds.
 bind ICGx1_ASAP7_75t_R tgl_idle_clock_check u_idle_check (
   .CLK(CLK),
   .ENA(ENA),
