@@ -319,5 +319,10 @@ pool pipeline model are the Murphi models run by ``make model``.
      - low
      - None. No test can see these mutants. The completing state and the free
        write are kept as they stand in the plan, and the mutants stay listed
-       as survivors.
-     - mutant check
+       as survivors. A third survivor holds the completion queue's gate enable
+       at 1, which only clocks the queue in idle cycles. The sign-off bench may
+       not look inside the design, so the own check ``make idle-clocks`` holds
+       every idle gate off and ``make idle-clocks-fault`` shows it failing on
+       that mutant. The same check found the memory-test result gate open in
+       every functional cycle, which is fixed.
+     - mutant check, ``make idle-clocks``
