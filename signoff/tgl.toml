@@ -178,7 +178,7 @@ reason = "WRITE_BUFFER_DEPTH is 1, so each write-buffer pointer is a single bit 
 
 [[coverage.exclude]]
 module = "tgl_completion"
-text = ["(popped == 2'd2) ? queue_second"]
+text = ["(popped == 2'd2) ? queue_second", "(popped == 2'd2) ? queue_accepted"]
 reason = "two queued completions never meet two idle lanes, because a lane turns idle only on its free grant, one lane a cycle, and an idle lane takes the queue head in that same cycle, so popped is 0 or 1"
 
 [[coverage.exclude]]
