@@ -56,7 +56,7 @@ SETTINGS := -v THREADS -v PERIOD_PS -v DONT_USE -v VT_TAGS
 picture = klayout -zz -rd rectangles=$(BUILD)/$(1).rects -rd dbu=1000 -rd png=$(BUILD)/$(1).png -rd width=1000 \
   -r flow/picture.py
 
-.PHONY: all synth floorplan place cts groute route final gds views eco timing ci-flow ci ci-sources check-floorplan check-floorplan-fault bench bist-sweep signoff clean
+.PHONY: all synth floorplan place cts groute route final gds views eco timing ci-flow ci ci-sources units check-floorplan check-floorplan-fault bench bist-sweep signoff clean
 
 all: views
 
@@ -182,6 +182,11 @@ check-floorplan-fault:
 	@if scripts/check_floorplan $(BUILD)/floorplan_fault.odb > $(BUILD)/floorplan_fault.log; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
 	@grep "^FAIL macro orientation" $(BUILD)/floorplan_fault.log
+
+# Cells by unit, from a synthesis that keeps the hierarchy
+units:
+	@mkdir -p $(BUILD)/units
+	yosys -q -l $(BUILD)/units/unit_cells.log -c scripts/unit_cells
 
 # Planted bad bit in each of the 20 macros
 bist-sweep:

@@ -688,6 +688,135 @@ session (from the bench's idle clock check). Synthesis of the changed RTL gives
 scan, about 9,600 um2 of cells ask for a core of 42,670 um2 at 52%, 0.4% above
 the core of the outline, which is kept.
 
+Size as built
+~~~~~~~~~~~~~
+
+The specification estimates about 50,000 placed standard cells. The flow
+synthesizes the design flat, so ``make units`` synthesizes the same RTL with
+the same mapping once more with the hierarchy kept, to count cells by unit
+(``scripts/unit_cells``). Nothing is optimized across module edges there, so
+its total is about a fifth higher than the flat one, and the shares are the
+figures to read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Clock gates
+     - Area (um2)
+     - Share (%)
+   * - Ingest
+     - 16,771
+     - 1,940
+     - 72
+     - 1,928.1
+     - 18.9
+   * - Status
+     - 2,173
+     - 552
+     - 12
+     - 321.3
+     - 2.4
+   * - Slot table
+     - 21,282
+     - 2,048
+     - 32
+     - 2,599.3
+     - 24.0
+   * - Dependency
+     - 4,125
+     - 744
+     - 9
+     - 532.2
+     - 4.6
+   * - Pool
+     - 7,212
+     - 350
+     - 3
+     - 745.0
+     - 8.1
+   * - Completion intake
+     - 1,325
+     - 122
+     - 1
+     - 153.0
+     - 1.5
+   * - Walker lanes (2)
+     - 1,958
+     - 344
+     - 2
+     - 249.8
+     - 2.2
+   * - Crossbar
+     - 355
+     - 15
+     - 1
+     - 39.5
+     - 0.4
+   * - Counter banks
+     - 3,348
+     - 468
+     - 0
+     - 420.6
+     - 3.8
+   * - Launch arbiter
+     - 2,460
+     - 176
+     - 2
+     - 271.1
+     - 2.8
+   * - Launch queues, ready bitmap and refill
+     - 19,471
+     - 1,734
+     - 72
+     - 2,302.8
+     - 21.9
+   * - Task table
+     - 3,040
+     - 584
+     - 4
+     - 363.4
+     - 3.4
+   * - Memory test
+     - 4,913
+     - 1,605
+     - 9
+     - 757.4
+     - 5.5
+   * - Top
+     - 394
+     - 26
+     - 0
+     - 43.8
+     - 0.4
+   * - total, hierarchical
+     - 88,827
+     - 10,708
+     - 219
+     - 10,727.4
+     - 100.0
+   * - total, flat
+     - 73,308
+     - 10,429
+     - 219
+     - 9,143.7
+     - 
+
+The slot table is the largest unit, because each of its 1,024 entries keeps
+a 2-bit state in flip-flops with its own next-state logic for five write
+ports, and the two completion checks and two predecessor probes read across
+all 1,024 entries. The launch queues come close, since the ready bitmap adds
+another 1,024 flip-flops with two 1,024-line decoders and four 256-line
+decoders, and the refill scanner selects one 16-bit word of 64 and searches
+it. The ingest unit is mostly the allocator, whose free bitmap of 4 x 256 bits
+needs a word select, a lowest-bit search and eight name compares per bank, and
+the memory test keeps 1,464 of its 1,605 flip-flops to capture read data for
+the compare. ``LANES`` is already at its lowest, so the difference from the
+estimate lies in these per-slot structures, which the estimate did not count,
+and in the hold buffers that placement and the clock tree add.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
