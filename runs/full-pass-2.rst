@@ -1,0 +1,178 @@
+Second full pass
+================
+
+This run took the RTL with the three changes after the freeze (review rows D2
+and D7, and the memory-test result gate) through every stage from an empty
+build folder, with the new outline of 266.4 x 166.5 um, the dense M8 and M9
+mesh, cells spaced a site apart, the new global-route reserves, the rebuilt
+clock stage, detailed routing to convergence and the ECO stage. Synthesis now
+gives every flop its register's own name (review row D10). The stages ran at 8
+threads and detailed routing and the ECO at 14, by make from a checkout of the
+commit that each stage's inputs come from.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Instances
+     - Utilization
+     - WNS (ps)
+     - Worst setup slack (ps)
+     - Hold FF (ps)
+   * - synthesis
+     - 6.5 min
+     - 73,308 cells
+     -
+     -
+     -
+     -
+   * - placement (ideal clock)
+     - 21 min
+     - 79,831
+     - 53.7%
+     - 0.0
+     - 24.4
+     - 9.0
+   * - clock tree, before repair
+     - 20 min
+     - 82,403
+     - 55.3%
+     - -238.8
+     -
+     - -64.5
+   * - clock tree, after repair
+     -
+     - 87,183
+     - 56.5%
+     - 0.0
+     - 45.7
+     - 9.9
+   * - global route
+     - 11 min
+     - 87,183
+     - 56.5%
+     - -29.7
+     -
+     - -24.1
+   * - global route, after repair
+     -
+     - 87,551
+     - 56.6%
+     - 0.0
+     - 30.1
+     - 2.4
+
+Slack is the flow's own, at SS for setup and FF for hold, with placement or
+global-route parasitics. Placement met timing on the ideal clock, where the
+first pass missed by 85.3 ps; the lane start of review row D7 was the worst
+path there.
+
+Clock tree
+----------
+
+The clock stage moved 217 gates to their registers' centroids, built the tree
+with the macro clock pins on it, split 92 slow leaves and then 15 more, moved 71
+late gates up the tree and put 113 delay buffers at early gates and 8 at early
+macro clock pins::
+
+   clock slew: 10676 sink pins, worst 166.2 ps at task_wgs\[2\]/CLK, 77 over 60 ps
+   clock slew: 10676 sink pins, worst 109.8 ps at u_launch.g_queue\[2\]...u_macro/wclk, 21 over 60 ps
+   clock arrival registers: 10429 pins, min 418.8 mean 471.8 max 524.2 ps
+   clock arrival gates: 219 pins, min 253.8 mean 386.3 max 437.3 ps
+   clock arrival macros: 28 pins, min 451.5 mean 486.8 max 530.0 ps
+
+The slews are at SS with placement parasitics; after repair 4 sink pins stood
+over 60 ps at SS. The mean register insertion fell from 523.8 ps in the first
+pass to 471.8 ps. ``make check-clock`` on the clock-stage database gives a
+register skew of 105.5 ps at SS and 73.1 ps at FF, and 111.2 ps from the
+latest macro clock pin to the earliest register at SS, both over the project's
+own bound of 100 ps. Its worst clock-tree slew is 241.3 ps at the input of a
+leaf buffer below the ingest unit's main gate, a pin that the split step does
+not look at.
+
+Before repair the worst path was the ingest unit's main gate enable, whose
+clock arrives at 217 ps, 250 ps before its registers (review row D5)::
+
+   u_ingest.u_allocator.g_bank[2].read_pointer[1]/QN        599.1
+   ...
+   u_ingest.u_cg_main.u_cell/ENA (ICGx4)                   1568.5
+   clock at the gate 1467.2 less setup                    slack -238.8
+
+Repair resized 374 cells and inserted 4,751 hold buffers, and met setup with
+45.7 ps to spare and hold with 9.9 ps.
+
+Global route
+------------
+
+Global routing had no overflow with 45% of M2, 35% of M3 and 25% above held
+back::
+
+   Layer         Resource        Demand        Usage (%)
+   M2              598087        294719           49.28%
+   M3              913604        378306           41.41%
+   M4              844536        298626           35.36%
+   M5              939170        134210           14.29%
+   M6              723087        211522           29.25%
+   M7              717712          6294            0.88%
+   [INFO GRT-0018] Total wirelength: 931680 um
+
+The busiest 10 um windows of M2 stand between 0.7 and 0.8 of their tracks, in
+the south band under the pool, where the first pass's windows reached 0.84:
+
+.. image:: pictures/full-pass-2-m2-usage.png
+
+The routed wires cost 75 ps of setup against the tree's placement estimate.
+Repair inserted 43 buffers for slew, resized 167 cells and inserted 20 buffers
+for setup and 305 hold buffers, and no scan input was left below the 10 ps hold
+margin.
+
+Detailed route
+--------------
+
+Detailed routing started from the repaired global route at 14 threads, with
+no bound on its iterations::
+
+   [INFO DRT-0199]   Number of violations = 28025.
+   [INFO DRT-0267] cpu time = 07:36:46, elapsed time = 00:34:47, memory = 30624.28 (MB), peak = 33448.30 (MB)
+   [INFO DRT-0199]   Number of violations = 4322.
+   [INFO DRT-0267] cpu time = 10:46:46, elapsed time = 00:51:54, memory = 31762.35 (MB), peak = 35942.32 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - First pass
+     - Second pass
+   * - 0
+     - 33,204 (38 min)
+     - 28,025 (35 min)
+   * - 1
+     - 6,140 (about 40 min)
+     - 4,322 (52 min)
+   * - 2
+     - not run
+     - 3,122 at 80% of the iteration (24 min)
+
+The first iteration met 16% fewer violations than the first pass's at a
+utilization of 56.6% against 50.3%, and the second left 30% fewer. Global
+routing still did not predict the first iteration's count, so the reserve and
+the spacing cured only part of the cause. The third iteration was still running when
+this record was written, so this pass has no routed database yet, and the ECO stage,
+the final stage, the GDS, the views and the sign-off run were not reached.
+
+Checks of the pass
+------------------
+
+``scripts/check_floorplan`` on the placement passes all 15 items (53.2% of
+the core, 16 chains of 651 to 652 flops). ``make check-clock`` on the clock
+stage's database fails the project's own skew bound as given above. The bench
+passes 15 of 15 and coverage is 100% of lines and branches on this RTL, and
+the mutant check catches 30 of 30 over all modules and 18 of 20 in control
+logic (the two slot-table survivors of review row D12). A sign-off IR run on
+the global-route database stopped with "extraction found no routed net", so
+the new grid has no sign-off IR figure yet; the figures of the power grid
+study stand in for it.
