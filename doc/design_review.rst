@@ -245,9 +245,12 @@ pool pipeline model are the Murphi models run by ``make model``.
        gate levels). Each gate's clock arrives 30 to 200 ps before its
        registers.
      - low
-     - None. They met setup after the tree in the full pass. A shallow
-       superset enable, as in the walker, is the fix if one fails.
-     - run record "First full pass to GDS"
+     - None. They met setup after the tree in both full passes. In the
+       second, the ingest unit's main gate, clocked 250 ps before its
+       registers, was the worst path before repair (-238.8 ps) and met after
+       it. A shallow superset enable, as in the walker, is the fix if one
+       fails.
+     - run records "First full pass to GDS" and "Second full pass"
    * - D6
      - The macros' clock pins arrive up to 122 ps after the earliest
        register at the slow corner, over the project's own bound of 100 ps,
