@@ -140,6 +140,8 @@ no bound on its iterations::
    [INFO DRT-0267] cpu time = 07:36:46, elapsed time = 00:34:47, memory = 30624.28 (MB), peak = 33448.30 (MB)
    [INFO DRT-0199]   Number of violations = 4322.
    [INFO DRT-0267] cpu time = 10:46:46, elapsed time = 00:51:54, memory = 31762.35 (MB), peak = 35942.32 (MB)
+   [INFO DRT-0199]   Number of violations = 3028.
+   [INFO DRT-0267] cpu time = 06:25:54, elapsed time = 00:29:36, memory = 31534.77 (MB), peak = 35942.32 (MB)
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +157,14 @@ no bound on its iterations::
      - 4,322 (52 min)
    * - 2
      - not run
-     - 3,122 at 80% of the iteration (24 min)
+     - 3,028 (30 min)
 
 The first iteration met 16% fewer violations than the first pass's at a
-utilization of 56.6% against 50.3%, and the second left 30% fewer. Global
+utilization of 56.6% against 50.3%, and the second left 30% fewer. The third
+took only 30% off, so the router converges slowly on what is left. Global
 routing still did not predict the first iteration's count, so the reserve and
-the spacing cured only part of the cause. The third iteration was still running when
-this record was written, so this pass has no routed database yet, and the ECO stage,
+the spacing cured only part of the cause. The fourth iteration was still
+running when this record was written, so this pass has no routed database yet, and the ECO stage,
 the final stage, the GDS, the views and the sign-off run were not reached.
 
 Checks of the pass

@@ -39,7 +39,7 @@ grid, placement spacing, clock stage and routing to convergence, is recorded in
 | Clock skew (own bound 100 ps) | | registers 105.5 ps at SS and 73.1 ps at FF, macro pins to registers 111.2 ps at SS (full pass 2, clock stage) | `make check-clock` |
 | Slew | 320 ps at every pin | 43 pins over at SS (full pass 1); not measured on full pass 2 | sign-off electrical |
 | Clock edges | sharp (sign-off's 60 ps at TT) | 221.8 ps at TT (full pass 1); 109.8 ps at SS at the worst sink, 4 sinks over 60 ps at SS (full pass 2, clock stage) | sign-off clocks; `runs/full-pass-2.rst` |
-| Routing and DRC | clean | full pass 2: 28,025 router violations after iteration 0, 4,322 after iteration 1, routing not finished | `runs/full-pass-2.rst` |
+| Routing and DRC | clean | full pass 2: 28,025 router violations after iteration 0, 4,322 after 1 and 3,028 after 2, routing not finished | `runs/full-pass-2.rst` |
 | Static IR drop | at most 3% per rail | sign-off 11.04% VDD, 9.60% VSS (full pass 1); new grid 1.43% VDD, 2.01% VSS in the project's own analysis, no sign-off figure yet | sign-off ir; `runs/power-grid.rst` |
 
 "Full pass 1" is the run of `runs/full-pass-1.rst`, with the RTL of commit
