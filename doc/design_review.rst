@@ -329,3 +329,25 @@ pool pipeline model are the Murphi models run by ``make model``.
        that mutant. The same check found the memory-test result gate open in
        every functional cycle, which is fixed.
      - mutant check, ``make idle-clocks``
+
+Weaknesses without a failing case
+---------------------------------
+
+These were found in the third review and in the work on the second pass, and
+none has been shown to fail:
+
+* The IR-drop figure rests on the bump lattice's offset from the block, which
+  the plan does not fix. At another offset a register file could lie about
+  64 um from its nearest bump of a net instead of about 40 um.
+* ``stat_ready`` ends at the enable of the status output register's clock
+  gate, so its input budget shrinks by as much as that gate's clock arrives
+  before its registers.
+* The interface says that reset ends two cycles after ``rst_n`` rises, while
+  the plan allows three when the synchronizer misses a sample.
+* Reset clears the valid and control bits, not every flip-flop, although the
+  interface's wording can be read that way.
+* The comment over ``rst_n`` in the common constraints still names the north
+  edge.
+* The synthesis script's cell count reports 1 for a pattern that matches no
+  cell, because it counts Yosys's warning line.
+* The four macro models repeat their bad-bit planting code.
