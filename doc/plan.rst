@@ -868,7 +868,8 @@ M7 run north to south. At the 64 nm M6 pitch the bus takes 8.2 um of the
      - scan, memory test, ``clk``, ``rst_n``
      - 43
 
-The floorplan script writes the pin order of the west and east edges. The CI
+``scripts/pin_order`` writes the pin order of every edge from a database into
+"Kurnool-TGL pin order". The CI
 floorplan check holds the placed design to these sides, the macro
 orientations, the halos, the utilization and the routing layers.
 
