@@ -142,6 +142,11 @@ no bound on its iterations::
    [INFO DRT-0267] cpu time = 10:46:46, elapsed time = 00:51:54, memory = 31762.35 (MB), peak = 35942.32 (MB)
    [INFO DRT-0199]   Number of violations = 3028.
    [INFO DRT-0267] cpu time = 06:25:54, elapsed time = 00:29:36, memory = 31534.77 (MB), peak = 35942.32 (MB)
+   [INFO DRT-0199]   Number of violations = 101.
+   [INFO DRT-0267] cpu time = 03:23:49, elapsed time = 00:17:16, memory = 31406.83 (MB), peak = 35942.32 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 28:25:28, elapsed time = 02:15:31, memory = 31023.36 (MB), peak = 35942.32 (MB)
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +163,23 @@ no bound on its iterations::
    * - 2
      - not run
      - 3,028 (30 min)
+   * - 3
+     - not run
+     - 101 (17 min)
+   * - 4
+     - not run
+     - 0 (2 min)
 
 The first iteration met 16% fewer violations than the first pass's at a
-utilization of 56.6% against 50.3%, and the second left 30% fewer. The third
-took only 30% off, so the router converges slowly on what is left. Global
-routing still did not predict the first iteration's count, so the reserve and
-the spacing cured only part of the cause. The fourth iteration was still
-running when this record was written, so this pass has no routed database yet, and the ECO stage,
-the final stage, the GDS, the views and the sign-off run were not reached.
+utilization of 56.6% against 50.3%, and the second left 30% fewer. The router
+then converged: 3,028 after the third iteration, 101 after the fourth and none
+after the fifth, 2 hours 16 minutes in all at 14 threads, with a peak of 36 GB.
+The antenna check before and after found no violation. Global routing still did
+not predict the first iteration's count, so the reserve and the spacing cured
+only part of that, but nothing was left that the router could not mend.
+
+The ECO stage started from this routed database when this record was written.
+The final stage, the GDS, the views and the sign-off run had not been reached.
 
 Checks of the pass
 ------------------

@@ -131,11 +131,11 @@ total, and DRC is the detailed router's violation count.
      - eco-trial-1.rst
    * - full pass 2, RTL after the freeze changes
      - adfad4f, flow of f242042
-     - detailed routing, iteration 3 (not finished)
+     - detailed routing, converged after five iterations
      - -29.7 (global route), 30.1 slack after repair
      - -214.0
      - 2.4
      - 0
-     - 3,028 (iteration 2)
+     - 0 (router)
      - 24,028
      - full-pass-2.rst

@@ -39,13 +39,14 @@ grid, placement spacing, clock stage and routing to convergence, is recorded in
 | Clock skew (own bound 100 ps) | | registers 105.5 ps at SS and 73.1 ps at FF, macro pins to registers 111.2 ps at SS (full pass 2, clock stage) | `make check-clock` |
 | Slew | 320 ps at every pin | 43 pins over at SS (full pass 1); not measured on full pass 2 | sign-off electrical |
 | Clock edges | sharp (sign-off's 60 ps at TT) | 221.8 ps at TT (full pass 1); 109.8 ps at SS at the worst sink, 4 sinks over 60 ps at SS (full pass 2, clock stage) | sign-off clocks; `runs/full-pass-2.rst` |
-| Routing and DRC | clean | full pass 2: 28,025 router violations after iteration 0, 4,322 after 1 and 3,028 after 2, routing not finished | `runs/full-pass-2.rst` |
+| Routing and DRC | clean | full pass 2: the router converged from 28,025 violations to 0 in five iterations; DRC and LVS not yet run on it | `runs/full-pass-2.rst` |
 | Static IR drop | at most 3% per rail | sign-off 11.04% VDD, 9.60% VSS (full pass 1); new grid 1.43% VDD, 2.01% VSS in the project's own analysis, no sign-off figure yet | sign-off ir; `runs/power-grid.rst` |
 
 "Full pass 1" is the run of `runs/full-pass-1.rst`, with the RTL of commit
 d0258fa at the old outline of 280 x 175 um. "Full pass 2" is the run of
 `runs/full-pass-2.rst`, with the RTL of commit adfad4f and the flow of commit
-f242042, which had not finished detailed routing. The bench, coverage and
+f242042, which finished detailed routing with no router violation and had
+not yet reached the final stage. The bench, coverage and
 mutant figures come from the RTL of commit adfad4f. The memory macros have
 only typical views, so every slack and the power figures are estimates.
 
@@ -62,8 +63,9 @@ D7 (the lane start's setup path) and D10 (flip-flop names for the comparison
 with the RTL); coverage and mutants in CI; the project's own checks, each seen
 to fail on a planted fault.
 
-Open: full pass 2 has not finished detailed routing, so none of its results
-has been judged by the sign-off command, and the whole `make signoff` run
+Open: full pass 2 finished detailed routing with no router violation but
+had not reached the final stage, so none of its results has been judged by
+the sign-off command, and the whole `make signoff` run
 that writes `runs/signoff.csv` has not been made. Every sign-off miss of full
 pass 1 therefore still stands in `signoff/pending`, with its figure and what
 has changed since. The clock skew is over the project's own bound of 100 ps.
