@@ -5,6 +5,25 @@ load_stage route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Rename nets that share a name with an instance
+# The test input trees name each buffer and its output net alike. The extracted SPEF then
+# names such a net's nodes like the buffer's pins, which the timer cannot find, and Yosys
+# rejects a Verilog netlist in which a cell and a wire have one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new "${name}_net"
+    while {[$block findNet $new] ne "NULL"} {
+      append new "_"
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
 # Extract the routed wires and time on them at both corners
 proc extract_routed {name} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

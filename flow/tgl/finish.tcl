@@ -15,24 +15,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Rename nets that share a name with an instance
-# The test input trees name each buffer and its output net alike, and Yosys rejects a
-# Verilog netlist in which a cell and a wire have one name.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new "${name}_net"
-    while {[$block findNet $new] ne "NULL"} {
-      append new "_"
-    }
-    $net rename $new
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from their instances"
-
 # Extract parasitics
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 define_process_corner -ext_model_index 0 X
