@@ -178,8 +178,15 @@ The antenna check before and after found no violation. Global routing still did
 not predict the first iteration's count, so the reserve and the spacing cured
 only part of that, but nothing was left that the router could not mend.
 
-The ECO stage started from this routed database when this record was written.
-The final stage, the GDS, the views and the sign-off run had not been reached.
+The ECO stage started from this routed database. Its first start was stopped
+because its extraction named the nodes of the 546 scan-enable tree nets that
+share a buffer's name like the buffer's pins, so the timer dropped their
+parasitics (STA-1652); the renaming now runs before the ECO stage extracts.
+The second start still reports STA-1652 on about 1,000 nodes of the
+``stat_data``, ``launch_desc`` and ``launch_task`` port nets, whose bus names
+the SPEF reader does not match, so the ECO stage times those nets without
+their wires. The ECO stage was running when this record was written, and the
+final stage, the GDS, the views and the sign-off run had not been reached.
 
 Checks of the pass
 ------------------
