@@ -185,8 +185,18 @@ parasitics (STA-1652); the renaming now runs before the ECO stage extracts.
 The second start still reports STA-1652 on about 1,000 nodes of the
 ``stat_data``, ``launch_desc`` and ``launch_task`` port nets, whose bus names
 the SPEF reader does not match, so the ECO stage times those nets without
-their wires. The ECO stage was running when this record was written, and the
-final stage, the GDS, the views and the sign-off run had not been reached.
+their wires. On its own extraction of the routed layout the stage started
+from setup met at SS with 21.0 ps to spare and hold 1.2 ps short at FF::
+
+   eco_start setup slow WNS 0.0 ps TNS 0.0 ps
+   eco_start worst setup slack slow 21.0 ps
+   eco_start worst hold slack fast -1.2 ps slow -2.5 ps
+   [INFO RSZ-0034] Found 9 slew violations.
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   eco: 45 nets to reroute
+
+It was rerouting those 45 nets when this record was written, and the final
+stage, the GDS, the views and the sign-off run had not been reached.
 
 Checks of the pass
 ------------------

@@ -22,8 +22,8 @@ grid, placement spacing, clock stage and routing to convergence, is recorded in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup | 800 MHz, SS 0.63 V 100 C | sign-off -28.0 ps (full pass 1); +30.1 ps worst slack after global-route repair (full pass 2, flow's own estimate) | sign-off; `runs/full-pass-2.rst` |
-| Clock, hold | every mode at FF | sign-off -1.1 ps (full pass 1); +2.4 ps after global-route repair (full pass 2) | sign-off; `runs/full-pass-2.rst` |
+| Clock, setup | 800 MHz, SS 0.63 V 100 C | sign-off -28.0 ps (full pass 1); +21.0 ps worst slack on the routed and extracted layout (full pass 2, flow's own extraction, before the ECO) | sign-off; `runs/full-pass-2.rst` |
+| Clock, hold | every mode at FF | sign-off -1.1 ps (full pass 1); -1.2 ps on the routed and extracted layout before the ECO, which inserted 33 hold buffers (full pass 2) | sign-off; `runs/full-pass-2.rst` |
 | Launch rate | one per cycle | 100% | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | bench `+test=workload` |
 | Wake-up latency | 10 cycles | 10, also with an append in flight on the completed task's head (one case without a run is open, review row D11) | bench `+test=latency` |
