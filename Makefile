@@ -196,10 +196,12 @@ bist-sweep:
 # every mode at both corners, the hand-off views and the project's own checks of the same
 # build side by side. Every check runs even after a failure, and the target fails if any
 # of them failed. Each part's output is kept in build/tgl/logs.
+# SIGNOFF_JOBS caps the command's cores, to keep its memory beside another run.
 OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist idle-clocks
+SIGNOFF_JOBS ?=
 signoff: gds
 	@failed=""; \
-	signoff run signoff/tgl.toml --record > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
+	signoff run signoff/tgl.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) > $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory views > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
