@@ -796,6 +796,77 @@ module tgl_tb;
       step(100);
     end
 
+    // Paired completions of two heads in one pool bank while an enqueue appends to a third head of that bank
+    for (int offset = -4; offset <= 8; offset++) begin
+      tgl_packet roots[2];
+      tgl_packet successors[2];
+      tgl_packet neighbour;
+      tgl_packet racer;
+      tgl_packet spare[$];
+      tgl_packet group[$];
+      int names[$];
+      int latency[2];
+
+      // Start twelve held tasks, so that one pool bank holds at least three of them
+      for (int i = 0; i < 12; i++) spare.push_back(enqueue_plain(0));
+      foreach (spare[i]) wait_launched(spare[i]);
+      for (int bank = 0; bank < 4 && group.size() < 3; bank++) begin
+        group.delete();
+        foreach (spare[i]) if (spare[i].slot % 4 == bank && group.size() < 3) group.push_back(spare[i]);
+      end
+      if (group.size() < 3) begin
+        fail("no pool bank holds three of twelve new tasks");
+        break;
+      end
+      roots[0] = group[0];
+      roots[1] = group[1];
+      neighbour = group[2];
+
+      // Give each root one successor
+      for (int r = 0; r < 2; r++) begin
+        names.delete();
+        names.push_back(roots[r].slot);
+        successors[r] = enqueue(names, offset & 3);
+      end
+      wait_replies();
+      step(40);
+
+      // Race the enqueue naming the third task against the pair
+      names.delete();
+      names.push_back(neighbour.slot);
+      if (offset < 0) begin
+        complete(roots[0], roots[1]);
+        step(-offset);
+        racer = enqueue(names, 3);
+      end else begin
+        racer = enqueue(names, 3);
+        step(offset);
+        complete(roots[0], roots[1]);
+      end
+      foreach (successors[r]) wait_launched(successors[r], 200);
+      wait_replies();
+      if (roots[0].completion_cycle != roots[1].completion_cycle)
+        misses.push_back($sformatf("paired completions taken in cycles %0d and %0d, expected one cycle",
+                                   roots[0].completion_cycle, roots[1].completion_cycle));
+      if (roots[0].completion_cycle - racer.take_cycle != offset)
+        misses.push_back($sformatf("paired completions taken in cycle %0d and enqueue in cycle %0d, intended offset %0d",
+                                   roots[0].completion_cycle, racer.take_cycle, offset));
+
+      // Measure each root's first launch from its own completion
+      foreach (roots[r]) latency[r] = successors[r].launch_cycle - roots[r].completion_cycle;
+      $display("[%0d] paired completions of slots %0d and %0d in cycle %0d, enqueue naming slot %0d of their pool bank in cycle %0d: first launches %0d and %0d cycles after the completions",
+               cycle, roots[0].slot, roots[1].slot, roots[0].completion_cycle, neighbour.slot, racer.take_cycle,
+               latency[0], latency[1]);
+      foreach (roots[r]) begin
+        if (latency[r] > 10)
+          misses.push_back($sformatf("wake-up latency %0d cycles on completion lane %0d of a pair in one pool bank, completion %0d cycles after an enqueue appending in that bank, above 10",
+                                     latency[r], r, offset));
+        if (latency[r] > worst) worst = latency[r];
+      end
+      release_held();
+      step(100);
+    end
+
     // Single completions while an enqueue naming the completed task appends to its head
     // The walk of a full head meets the new entry first and the moved successors one entry later, so the
     // case takes the first launch among all of the task's successors, not the named successor alone.
