@@ -1,7 +1,7 @@
 -- Pool controller pipeline
 
 const
-  HEADS: 2;
+  HEADS: 3;
   OVERFLOW: 2;
   TAGS: 3;
 
@@ -82,6 +82,10 @@ var
   write_first: op_t;
   write_second: op_t;
 
+  -- an append's head write that yielded to a lane head read, and whether it has waited a cycle
+  held: op_t;
+  held_late: boolean;
+
   requests: array [head_t] of request_t;
   life: array [head_t] of life_t;
   lanes: array [head_t] of lane_state_t;
@@ -116,12 +120,34 @@ begin
   return op.kind = ReturnChain & op.chained;
 end;
 
+-- an append's head write due in this cycle from the pipeline
+function append_head_write(): boolean;
+begin
+  return (write_first.kind = Append & !write_first.data.full) | pops(write_second);
+end;
+
 -- head and overflow macro writes in this cycle
 function head_write(): boolean;
 begin
-  return (write_first.kind = Append & !write_first.data.full) |
-         write_first.kind = ReturnChain |
-         pops(write_second);
+  return append_head_write() | write_first.kind = ReturnChain | held.kind = Append;
+end;
+
+-- an append between its read cycle and a head write that is not yet due
+function append_in_flight(): boolean;
+begin
+  return data_out.kind = Append | modify.kind = Append |
+         (write_first.kind = Append & write_first.data.full);
+end;
+
+-- a head write that a lane head read cannot move
+-- A held write yields once. A new append write yields only while the hold is empty and no other append of the
+-- bank is in flight. The RTL has no such append, because its next append read follows the write cycle, but
+-- this pipeline is longer.
+function head_write_forced(): boolean;
+begin
+  return write_first.kind = ReturnChain |
+         (held.kind = Append & (held_late | append_head_write())) |
+         (append_head_write() & append_in_flight());
 end;
 
 function overflow_write(): boolean;
@@ -135,7 +161,8 @@ begin
   return (data_out.kind = Append & data_out.head = target) |
          (modify.kind = Append & modify.head = target) |
          (write_first.kind = Append & write_first.head = target) |
-         (pops(write_second) & write_second.head = target);
+         (pops(write_second) & write_second.head = target) |
+         (held.kind = Append & held.head = target);
 end;
 
 -- a lane takes this append's head at its last write
@@ -146,7 +173,7 @@ end;
 
 function forwarding(): boolean;
 begin
-  return forwards(data_out) | forwards(modify) | forwards(write_first) | forwards(write_second);
+  return forwards(data_out) | forwards(modify) | forwards(write_first) | forwards(write_second) | forwards(held);
 end;
 
 -- a free-list change is between its read and its write
@@ -157,7 +184,7 @@ end;
 
 function head_read_allowed(target: head_t; by_lane: boolean): boolean;
 begin
-  return !head_write() &
+  return (by_lane & !head_write_forced() | !by_lane & !head_write()) &
          (by_lane & !LANE_INTERLOCK | !by_lane & !APPEND_INTERLOCK | !append_open(target));
 end;
 
@@ -169,7 +196,8 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return data_out.kind = Idle & modify.kind = Idle & write_first.kind = Idle & write_second.kind = Idle;
+  return data_out.kind = Idle & modify.kind = Idle & write_first.kind = Idle & write_second.kind = Idle &
+         held.kind = Idle;
 end;
 
 -- count free-list entries
@@ -222,8 +250,11 @@ begin
     endwhile;
   endfor;
 
-  -- an entry written in the first write cycle and linked by the second
+  -- an entry written in the first write cycle and linked by the second or by a held write
   if pops(write_second) & write_second.popped = target then
+    found := found + 1;
+  endif;
+  if pops(held) & held.popped = target then
     found := found + 1;
   endif;
 
@@ -274,22 +305,56 @@ begin
   endif;
 end;
 
+-- write an append's new head, and hand it to a lane that joined the append
+procedure write_head(op: op_t);
+begin
+  heads[op.head].full := true;
+  heads[op.head].tag := op.tag;
+  heads[op.head].linked := pops(op);
+  if pops(op) then
+    heads[op.head].link := op.popped;
+  else
+    undefine heads[op.head].link;
+  endif;
+  if op.forward then
+    deliver(op.head, true, heads[op.head]);
+  endif;
+end;
+
 -- Cycle actions of every stage
 procedure clock(grant: op_t);
 var
   op: op_t;
   entry: entry_t;
   h: head_t;
+  lane_read: boolean;
+  was_held: boolean;
 begin
+  -- a lane head read takes the port from a write that can yield
+  lane_read := grant.kind = ReadHead;
+  assert !(lane_read & head_write_forced()) "lane head read granted over a forced head write";
+
+  -- held write, which waits at most one further cycle
+  was_held := held.kind = Append;
+  if was_held then
+    if lane_read then
+      held_late := true;
+    else
+      assert !append_head_write() "two append head writes in one cycle";
+      write_head(held);
+      clear_op(held);
+      held_late := false;
+    endif;
+  endif;
+
   -- second write
   op := write_second;
   if pops(op) then
-    heads[op.head].full := true;
-    heads[op.head].tag := op.tag;
-    heads[op.head].linked := true;
-    heads[op.head].link := op.popped;
-    if op.forward then
-      deliver(op.head, true, heads[op.head]);
+    if lane_read then
+      held := op;
+      held_late := false;
+    else
+      write_head(op);
     endif;
   endif;
 
@@ -297,15 +362,14 @@ begin
   op := write_first;
   if op.kind = Append then
     if !op.data.full then
-      heads[op.head].full := true;
-      heads[op.head].tag := op.tag;
-      heads[op.head].linked := false;
-      undefine heads[op.head].link;
       if RESERVE_AT_ENQUEUE then
         available := available + 1;
       endif;
-      if op.forward then
-        deliver(op.head, true, heads[op.head]);
+      if lane_read then
+        held := op;
+        held_late := false;
+      else
+        write_head(op);
       endif;
     else
       -- pop the free list with the link read in the read cycle
@@ -437,6 +501,8 @@ begin
   clear_op(modify);
   clear_op(write_first);
   clear_op(write_second);
+  clear_op(held);
+  held_late := false;
 end;
 
 -- Requests from the dependency unit and the completion intake
@@ -534,8 +600,10 @@ ruleset h: head_t do
       modify.forward := true;
     elsif write_first.kind = Append & write_first.head = h then
       write_first.forward := true;
-    else
+    elsif pops(write_second) & write_second.head = h then
       write_second.forward := true;
+    else
+      held.forward := true;
     endif;
   end;
 end;
@@ -633,3 +701,12 @@ cover "chain return held by a free-list change"
 
 cover "free list empty"
   free_empty;
+
+cover "head write held for a lane head read"
+  held.kind = Append;
+
+cover "held head write forced after a second lane head read"
+  held.kind = Append & held_late;
+
+cover "lane takes the head from a held write"
+  forwards(held);

@@ -132,6 +132,52 @@ module tgl_pool
     write_moved <= head_entry;
   end
 
+  // Hold a head write that yields to a lane head read
+  // One register serves the pool. A new write yields only while the register is empty, and a held write is forced
+  // in its second cycle there, so no write waits more than two cycles. The held write ranks above append reads of
+  // its bank, so a new write never meets it in one bank and no append reads the head before the write is in the macro.
+  logic held_valid;
+  logic held_late;
+  logic [9:0] held_slot;
+  logic [53:0] held_head;
+  logic [BANKS-1:0] bank_write_grant;
+  logic [BANKS-1:0] held_bank;
+  logic [BANKS-1:0] write_bank;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_write_bank
+    assign held_bank[bank] = held_valid && (held_slot[1:0] == 2'(bank));
+    assign write_bank[bank] = write_valid && (write_slot[1:0] == 2'(bank));
+  end
+
+  wire held_written = (bank_write_grant & held_bank) != '0;
+  wire write_written = (bank_write_grant & write_bank) != '0;
+  wire hold_load = write_valid && !held_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      held_late <= 1'b0;
+    end else begin
+      held_valid <= (write_valid && !write_written) || (held_valid && !held_written);
+      held_late <= held_valid && !held_written;
+    end
+  end
+
+  // Load the hold from every write that may yield, so that the gate enable depends on registers alone
+  wire clk_held;
+
+  tgl_clock_gate u_cg_held (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clock(clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_slot <= write_slot;
+    held_head <= write_head[53:0];
+  end
+
   // Free list
   logic free_access;
   logic free_write;
@@ -172,19 +218,22 @@ module tgl_pool
 
   // Forward an append's head to a lane that reads it
   // A lane head read that meets an append to the same head is served from the append instead of the macro. A read in
-  // the append's data cycle takes write_head in the cycle that it is written, and a read in the write cycle takes a
-  // copy of it. The lane therefore never waits for the write and never sees the head as it was before the append.
+  // the append's data cycle takes write_head in the cycle that it is written, a read in the write cycle takes a
+  // copy of it, and a read while the write is held takes the held copy. The lane therefore never waits for the write
+  // and never sees the head as it was before the append.
   logic [LANES-1:0] forward_data;
   logic [LANES-1:0] forward_write;
+  logic [LANES-1:0] forward_held;
   logic [LANES-1:0] forwarded;
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       forward_data[lane] = read_valid[lane] && read_head[lane] && data_valid && (data_slot == read_address[lane]);
       forward_write[lane] = read_valid[lane] && read_head[lane] && write_valid && (write_slot == read_address[lane]);
+      forward_held[lane] = read_valid[lane] && read_head[lane] && held_valid && (held_slot == read_address[lane]);
     end
   end
 
-  assign forwarded = forward_data | forward_write;
+  assign forwarded = forward_data | forward_write | forward_held;
 
   logic [BANKS-1:0][LANES-1:0] bank_head_grant;
   logic [BANKS-1:0][LANES-1:0] bank_overflow_grant;
@@ -219,9 +268,10 @@ module tgl_pool
       .init_active(init_active),
       .init_row(init_count[7:0]),
       .init_link({10'd0, init_next, 1'b1, 43'd0}),
-      .head_write_valid(write_valid && (write_slot[1:0] == 2'(bank))),
-      .head_write_row(write_slot[9:2]),
-      .head_write_data(write_head),
+      .head_write_valid(held_bank[bank] || write_bank[bank]),
+      .head_write_forced(held_valid && (held_late || !held_bank[bank])),
+      .head_write_row(held_bank[bank] ? held_slot[9:2] : write_slot[9:2]),
+      .head_write_data(({64{held_bank[bank]}} & {10'd0, held_head}) | ({64{write_bank[bank]}} & write_head)),
       .overflow_write_valid(write_overflow && (write_entry[1:0] == 2'(bank))),
       .overflow_write_row(write_entry[9:2]),
       .overflow_write_data(write_moved),
@@ -236,6 +286,7 @@ module tgl_pool
       .free_write(free_write),
       .free_row(free_address[9:2]),
       .free_data(free_data),
+      .head_write_grant(bank_write_grant[bank]),
       .head_read_grant(bank_head_grant[bank]),
       .overflow_read_grant(bank_overflow_grant[bank]),
       .clear_grant(bank_clear_grant[bank]),
@@ -298,6 +349,7 @@ module tgl_pool
 
   logic [LANES-1:0] response_data_forward;
   logic [LANES-1:0] response_write_forward;
+  logic [LANES-1:0] response_held_forward;
   logic [53:0] written_head;
 
   always_ff @(posedge clk) begin
@@ -305,10 +357,12 @@ module tgl_pool
       response_valid <= '0;
       response_data_forward <= '0;
       response_write_forward <= '0;
+      response_held_forward <= '0;
     end else begin
       response_valid <= read_grant;
       response_data_forward <= forward_data;
       response_write_forward <= forward_write;
+      response_held_forward <= forward_held;
     end
   end
 
@@ -341,8 +395,10 @@ module tgl_pool
     assign overflow_word = overflow_read_data[response_bank];
 
     wire [53:0] macro_word = response_head ? head_word[53:0] : overflow_word[53:0];
-    wire [53:0] forward_word = response_data_forward[lane] ? write_head[53:0] : written_head;
-    wire forward = response_data_forward[lane] || response_write_forward[lane];
+    wire [53:0] forward_word = ({54{response_data_forward[lane]}} & write_head[53:0])
+                               | ({54{response_write_forward[lane]}} & written_head)
+                               | ({54{response_held_forward[lane]}} & held_head);
+    wire forward = response_data_forward[lane] || response_write_forward[lane] || response_held_forward[lane];
     assign response_data[lane] = forward ? forward_word : macro_word;
   end
 

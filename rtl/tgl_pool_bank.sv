@@ -7,6 +7,7 @@ module tgl_pool_bank
   input [7:0] init_row,
   input [63:0] init_link,
   input head_write_valid,
+  input head_write_forced,
   input [7:0] head_write_row,
   input [63:0] head_write_data,
   input overflow_write_valid,
@@ -23,6 +24,7 @@ module tgl_pool_bank
   input free_write,
   input [7:0] free_row,
   input [63:0] free_data,
+  output logic head_write_grant,
   output logic [LANES-1:0] head_read_grant,
   output logic [LANES-1:0] overflow_read_grant,
   output logic [LANES-1:0] clear_grant,
@@ -38,30 +40,45 @@ module tgl_pool_bank
   output logic [63:0] overflow_data
 );
 
-  // Head macro: append write, initialization, lane reads, lane clears, append read
+  // Head macro: initialization, forced append write, lane reads, append write, lane clears, append read
+  // An append's head write yields to lane head reads, so that two lanes started by one pair of completions read
+  // their heads in consecutive cycles. The pool holds a yielding write and forces it after two cycles.
   always_comb begin
     logic busy;
+    head_write_grant = 1'b0;
     head_read_grant = '0;
     clear_grant = '0;
     append_grant = 1'b0;
     head_enable = 1'b1;
     head_write = 1'b1;
     head_address = head_write_row;
-    head_data = head_write_data;
     busy = 1'b1;
+
+    // Select the write data from registers alone
+    // A lane read that a write yields to ignores the data, and a clear is granted only without a write, so the data
+    // can follow head_write_valid and a clear still writes zeros.
+    head_data = head_write_valid ? head_write_data : 64'd0;
+
     if (init_active) begin
       head_address = init_row;
       head_data = 64'd0;
-    end else if (!head_write_valid) begin
+    end else if (head_write_valid && head_write_forced) begin
+      head_write_grant = 1'b1;
+    end else begin
       busy = 1'b0;
       head_write = 1'b0;
-      head_data = 64'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (!busy && lane_head_read[lane]) begin
           busy = 1'b1;
           head_read_grant[lane] = 1'b1;
           head_address = lane_row[lane];
         end
+      end
+      if (!busy && head_write_valid) begin
+        busy = 1'b1;
+        head_write_grant = 1'b1;
+        head_write = 1'b1;
+        head_address = head_write_row;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (!busy && lane_clear[lane]) begin
