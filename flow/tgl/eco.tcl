@@ -36,6 +36,22 @@ define_process_corner -ext_model_index 0 X
 extract_routed eco_start
 report_stage eco_start
 
+# Count what the routed layout breaks at sign-off's limits
+# Rerouting in this stage visits every routing window however few nets are touched
+# (about 100 minutes and 40 GB in the second pass), so a layout that breaks no limit
+# is saved as it stands.
+set setup_worst [sta::worst_slack -max -corner slow]
+set hold_worst [sta::worst_slack -min -corner fast]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance violations" \
+  $setup_worst $hold_worst $electrical]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
+  puts "eco: nothing to repair, so the routed layout is saved unchanged"
+  report_stage eco
+  save_stage eco
+  exit
+}
+
 # Open an incremental route, with every placed cell locked
 # Only new and resized cells may then move in legalization.
 global_route -start_incremental
@@ -86,6 +102,14 @@ puts "eco: $touched nets to reroute"
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
 check_antennas
+
+# Stop on any violation left by the reroute
+set report [open $::env(BUILD)/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  error "eco: the reroute left $violations violations (build/tgl/eco_drc.rpt)"
+}
 
 # Time the result on its own extraction
 extract_routed eco

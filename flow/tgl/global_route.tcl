@@ -110,10 +110,11 @@ write_guide_usage $::env(BUILD)/guide_usage.txt 10.0 {M2 M3 M4 M5 M6 M7}
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Keep slews 30 ps inside sign-off's 320 ps limit
+# Keep slews 60 ps inside sign-off's 320 ps limit
 # The first pass repaired to the Liberty limits on global-route wires and left 43 pins
-# over 320 ps on the extracted layout.
-set_max_transition 290 [current_design]
+# over 320 ps on the extracted layout. The second pass repaired to 290 ps and still left
+# two buffer inputs at 322 ps, at the end of an 87 um net from an OR3x1.
+set_max_transition 260 [current_design]
 
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
 repair_design
@@ -122,7 +123,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3]
 puts "route: $scan_delays delay cells on scan inputs"
 limit_slvt $slvt_max_pct
