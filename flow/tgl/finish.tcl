@@ -15,6 +15,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Write the database, the netlist and the DEF for streaming
+# They are written before extraction, which drops the router's patches from the wires.
+dump_layout $::env(BUILD)/final.rects
+save_stage final
+write_verilog -remove_cells $fill_cells $::env(BUILD)/final.v
+write_def $::env(BUILD)/final.def
+
 # Extract parasitics
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 define_process_corner -ext_model_index 0 X
@@ -24,9 +31,3 @@ write_spef $::env(BUILD)/views/tgl.spef
 read_spef -corner slow $::env(BUILD)/views/tgl.spef
 read_spef -corner fast $::env(BUILD)/views/tgl.spef
 report_stage final
-
-# Write the database, the netlist and the DEF for streaming
-dump_layout $::env(BUILD)/final.rects
-save_stage final
-write_verilog -remove_cells $fill_cells $::env(BUILD)/final.v
-write_def $::env(BUILD)/final.def
