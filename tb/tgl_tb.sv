@@ -867,6 +867,76 @@ module tgl_tb;
       step(100);
     end
 
+    // Completions of two heads in one pool bank one cycle apart while an enqueue appends to the second head
+    // The first lane's head read can make the append's head write yield, and the second lane then reads the head
+    // whose write is held. The racing task is found only if that read is served from the held write.
+    for (int offset = 0; offset <= 8; offset++) begin
+      tgl_packet roots[2];
+      tgl_packet successors[2];
+      tgl_packet racer;
+      tgl_packet spare[$];
+      tgl_packet group[$];
+      int names[$];
+      int latency[2];
+
+      // Start eight held tasks, so that one pool bank holds two of them
+      for (int i = 0; i < 8; i++) spare.push_back(enqueue_plain(0));
+      foreach (spare[i]) wait_launched(spare[i]);
+      for (int bank = 0; bank < 4 && group.size() < 2; bank++) begin
+        group.delete();
+        foreach (spare[i]) if (spare[i].slot % 4 == bank && group.size() < 2) group.push_back(spare[i]);
+      end
+      if (group.size() < 2) begin
+        fail("no pool bank holds two of eight new tasks");
+        break;
+      end
+      roots[0] = group[0];
+      roots[1] = group[1];
+
+      // Give each root one successor
+      for (int r = 0; r < 2; r++) begin
+        names.delete();
+        names.push_back(roots[r].slot);
+        successors[r] = enqueue(names, 0);
+      end
+      wait_replies();
+      step(40);
+
+      // Race the enqueue naming the second root against the two completions
+      names.delete();
+      names.push_back(roots[1].slot);
+      racer = enqueue(names, 3);
+      step(offset);
+      complete(roots[0]);
+      complete(roots[1]);
+      foreach (successors[r]) wait_launched(successors[r], 200);
+      wait_launched(racer, 200);
+      wait_replies();
+      if (roots[1].completion_cycle - roots[0].completion_cycle != 1)
+        misses.push_back($sformatf("completions taken in cycles %0d and %0d, expected one cycle apart",
+                                   roots[0].completion_cycle, roots[1].completion_cycle));
+      if (roots[0].completion_cycle - racer.take_cycle != offset)
+        misses.push_back($sformatf("first completion taken in cycle %0d and enqueue in cycle %0d, intended offset %0d",
+                                   roots[0].completion_cycle, racer.take_cycle, offset));
+
+      // Measure each root's first launch from its own completion, the racer counting for the second root
+      latency[0] = successors[0].launch_cycle - roots[0].completion_cycle;
+      latency[1] = successors[1].launch_cycle - roots[1].completion_cycle;
+      if (racer.launch_cycle - roots[1].completion_cycle < latency[1])
+        latency[1] = racer.launch_cycle - roots[1].completion_cycle;
+      $display("[%0d] completions of slots %0d and %0d in cycles %0d and %0d, enqueue naming slot %0d in cycle %0d: first launches %0d and %0d cycles after the completions, new task %0d",
+               cycle, roots[0].slot, roots[1].slot, roots[0].completion_cycle, roots[1].completion_cycle, roots[1].slot,
+               racer.take_cycle, latency[0], latency[1], racer.launch_cycle - roots[1].completion_cycle);
+      foreach (roots[r]) begin
+        if (latency[r] > 10)
+          misses.push_back($sformatf("wake-up latency %0d cycles on completion %0d of two in one pool bank one cycle apart, first completion %0d cycles after an enqueue appending to the second head, above 10",
+                                     latency[r], r, offset));
+        if (latency[r] > worst) worst = latency[r];
+      end
+      release_held();
+      step(100);
+    end
+
     // Single completions while an enqueue naming the completed task appends to its head
     // The walk of a full head meets the new entry first and the moved successors one entry later, so the
     // case takes the first launch among all of the task's successors, not the named successor alone.
