@@ -24,14 +24,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from their instances"
 
-# Extract the routed wires and time on them at both corners
-proc extract_routed {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(BUILD)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/$name.spef
-  }
-}
+# Keep the routed wires with their patches
+# Extraction drops the router's patches from the wires, so the renamed layout is written
+# first, and a repair runs in a session of its own on that copy.
+write_db $::env(BUILD)/eco_routed.odb
+
+# Extract the routed wires and time on them
+source flow/tgl/extract.tcl
 define_process_corner -ext_model_index 0 X
 extract_routed eco_start
 report_stage eco_start
@@ -48,70 +47,11 @@ puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitan
 if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
   puts "eco: nothing to repair, so the routed layout is saved unchanged"
   report_stage eco
-  save_stage eco
+  file copy -force $::env(BUILD)/eco_routed.odb $::env(BUILD)/eco.odb
+  puts "saved $::env(BUILD)/eco.odb"
   exit
 }
 
-# Open an incremental route, with every placed cell locked
-# Only new and resized cells may then move in legalization.
-global_route -start_incremental
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Repair in a new session on the written layout, timed on this extraction
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/tgl/eco_repair.tcl >@ stdout 2>@ stderr
 
-# Keep slews 30 ps inside sign-off's 320 ps limit
-# The first pass repaired to the Liberty limits on global-route wires and left 43 pins
-# over 320 ps on the extracted layout.
-set_max_transition 290 [current_design]
-
-# Repair slew and capacitance, then setup, then hold
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-limit_slvt $slvt_max_pct
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Unroute the nets whose cells changed or moved
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-      break
-    }
-  }
-}
-puts "eco: $touched nets to reroute"
-
-# Route them again
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
-check_antennas
-
-# Stop on any violation left by the reroute
-set report [open $::env(BUILD)/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$violations > 0} {
-  error "eco: the reroute left $violations violations (build/tgl/eco_drc.rpt)"
-}
-
-# Time the result on its own extraction
-extract_routed eco
-report_stage eco
-save_stage eco
