@@ -8,12 +8,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Rename nets that share a name with an instance
 # The test input trees name each buffer and its output net alike. The extracted SPEF then
 # names such a net's nodes like the buffer's pins, which the timer cannot find, and Yosys
-# rejects a Verilog netlist in which a cell and a wire have one name.
+# rejects a Verilog netlist in which a cell and a wire have one name. An output port's net
+# (launch_desc[63]) also meets the port register of that name, stored with escaped brackets.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[$block findInst $name] ne "NULL" || [$block findInst $escaped] ne "NULL"} {
     set new "${name}_net"
     while {[$block findNet $new] ne "NULL"} {
       append new "_"
