@@ -290,10 +290,11 @@ review".
 
    * - Limit
      - What it means for you
-   * - Wake-up latency of paired completions in one pool bank (D11)
-     - Two completions taken in one cycle whose heads share a pool bank,
-       with an append writing in that bank, can launch the second walk's
-       first successor in cycle 11. No bench run covers it.
+   * - Wake-up latency rests on two lanes (D11)
+     - The 10-cycle latency of two completions whose heads share a pool bank
+       holds because two lanes cannot keep an append's head write waiting
+       for more than two cycles. A build with ``LANES`` above 2 must be
+       measured again.
    * - Launch activity can hold the enqueue port (D1)
      - While launches keep a task-table bank busy and its write buffer is
        full, ``enq_ready`` stays low. The hold ends at the latest when the

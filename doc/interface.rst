@@ -426,11 +426,10 @@ cycle, on the two lanes, the first successor of each in walk order is
 launched by cycle 10. Further successors follow at one per cycle.
 
 The limit also holds while an append is in its read-modify-write on the
-completed task's head, because the walk takes the head from the append. One
-case is known to miss it: two completions taken in one cycle whose heads lie
-in one pool bank, while an append writes a head of that bank in cycle 2. The
-second walk's first launch can then come in cycle 11 (review row D11). No
-testbench run covers that case.
+completed task's head, because the walk takes the head from the append. It
+holds for two completions taken in one cycle whose heads lie in one pool bank
+while an append writes a head of that bank, because the append's write waits
+for the two head reads.
 
 Completions
 -----------
@@ -498,8 +497,9 @@ Where requests meet
      - ``+test=status``
    * - Two completions for different slots in one cycle
      - Both are taken, lane 0 before lane 1, and the first successor of each is
-       launched by cycle 10, except in the case of review row D11.
-     - ``+test=latency`` (paired completions)
+       launched by cycle 10, also when both heads lie in one pool bank and
+       an append writes in that bank.
+     - ``+test=latency`` (paired completions, and the pair in one pool bank)
    * - A dropped completion on one lane beside a good one on the other
      - The good one is taken as if it came alone, and the dropped one counts
        one error.

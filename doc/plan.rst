@@ -282,8 +282,14 @@ An append's read of a head waits while an earlier append to that head is in
 its data cycle or its write cycle, 2 cycles in all. A lane's read of that head
 does not wait. It is served from the append: in the append's data cycle the
 lane takes the entry as it is written, and in the write cycle it takes a copy
-of it one cycle later. Appends to one bank are granted at least a cycle apart,
-so that a lane's head read waits for at most one head write. The grant after
+of it one cycle later. Appends to one bank are granted at least a cycle apart.
+An append's head write yields to lane head reads of its bank. It then waits in
+one hold register for the whole pool and is written in the next cycle in which
+no lane reads the bank, and in its second cycle of waiting it goes ahead of any
+lane read, so no write waits more than two cycles. A lane that reads the held
+head takes the held copy, and no append reads that head, and no other write of
+the bank starts, until the held write is in the macro. A new write yields only
+while the hold register is empty, and otherwise takes the port at once. The grant after
 an append's data cycle also meets its head write on the port, where append
 reads come last, so appends to one bank go at one per 3 cycles, whether their
 heads are the same or different, and appends to different banks at one per
@@ -450,16 +456,22 @@ of 6 and launches in cycle 10. The paired case of ``+test=latency`` measures 9
 and 10 cycles at the pin.
 
 To keep that margin while other walks are in progress, a walk's head read
-loses only to an append's write and to initialization, and a walk's first
+loses only to initialization and to an append's write that has waited two
+cycles, and a walk's first
 decrement wins bank arbitration. The limit assumes every queue empty, a credit
 held, ``launch_enable`` set and a free lane. An append in its read-modify-write
 on the completed task's head costs nothing, because the lane takes the head
 from the append, and appends to other heads of the bank cost at most one
 cycle. ``+test=latency`` takes the completion at offsets of -2 to +8 cycles
 from such an append, with room in the head and with a full head, and measures
-9 and 10 cycles. Two completions in one cycle whose heads share a pool bank,
-with an append writing in that bank in cycle 2, can still launch the second
-walk's first successor in cycle 11 (review row D11).
+9 and 10 cycles. Two completions in one cycle whose heads share a pool bank
+read their heads in cycles 2 and 3, because an append's write in that bank
+yields to both reads. A held write is forced only after two cycles of waiting,
+which needs lane reads of its bank in cycles 0 and 1, and two lanes that are
+free for the pair cannot make them. The argument rests on two lanes (``LANES``
+= 2), and with three or four lanes it does not hold. ``+test=latency`` races an
+append in the same bank against such a pair at offsets of -4 to +8 cycles and
+measures 9 and 10 cycles (review row D11).
 
 The block sustains one launch per cycle, and one decrement per lane per cycle
 when successors spread over the counter banks.

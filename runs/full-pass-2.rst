@@ -195,8 +195,98 @@ from setup met at SS with 21.0 ps to spare and hold 1.2 ps short at FF::
    [INFO RSZ-0032] Inserted 33 hold buffers.
    eco: 45 nets to reroute
 
-It was rerouting those 45 nets when this record was written, and the final
-stage, the GDS, the views and the sign-off run had not been reached.
+That ECO run did not finish. An accidental second sign-off run on the same
+machine took the memory, and the kernel ended the ECO process at 42.6 GB in
+its first routing iteration, 30% through, which by then reported::
+
+   Completing 30% with 1309239 violations.
+
+The reroute was visiting every routing window for 45 touched nets, and it met
+over a million markers on a layout that the router had left clean.
+
+Sign-off of the routed layout without its ECO
+---------------------------------------------
+
+To learn what sign-off makes of the routed layout, the final stage and the GDS
+were run on the route stage's database with the ECO stage left out (``make -o
+eco gds``), and the sign-off command was run on them in full with its own
+output folder, without ``--record``. The RTL of this pass fails the new
+latency case of review row D11, so bench, coverage, mutants and gate
+simulation fail on it as expected. Of the rest:
+
+* Setup met in every mode at SS and FF. Hold missed by 2.5 ps at SS
+  (``request_opcode[1]`` to ``u_status.packet_opcode[1]``) and 1.2 ps at FF (a
+  task-table macro's write data), on 2 and 7 endpoints.
+* Two buffer inputs reached 322.2 ps at SS against the 320 ps slew limit, at
+  the end of an 87 um net from an OR3x1 (``place7215/A``, ``place7216/A``).
+* The clocks check passed: every clock pin is within 60 ps at TT. The project's
+  own measurement on the same layout gives 40.9 ps at worst over 10,660 clock
+  pins (review row D9).
+* The routing check found 28,276 M2 minimum-area markers and 9,775 corner
+  spacing markers, and noted that no wire has a patch. The DRC found 21,218
+  V1.M2.EN.2, 1,875 M3.S.6 and 357 M2.S.6 markers and 14 more in three rules,
+  and LVS found 6 wire ends of the database missing from the GDS.
+* 762 nets had no parasitics: the 546 scan-enable tree nets that share a
+  buffer's name, and 216 output port nets. The netlist checks stopped because
+  Yosys would not read a netlist in which a cell and a wire share a name.
+
+The final stage extracted parasitics before it wrote the database and the DEF,
+and extraction drops the 153,290 patches that the router adds to settle
+minimum area and line ends. The same drop explains the ECO's million markers,
+since that stage also extracted before rerouting. The final stage now writes
+first and extracts afterwards, and the ECO stage writes the renamed layout
+before its extraction and repairs in a session of its own on that copy. With
+the scan-enable nets renamed and the fixed final stage, a second sign-off run
+of the same routed layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without patches
+     - With patches and renamed nets
+   * - routing
+     - 28,276 Min_Area/M2 and 9,775 corner spacing markers
+     - pass
+   * - drc
+     - 23,464 markers in six rules outside the stock classes
+     - pass
+   * - lvs
+     - 6 wire ends missing from the GDS
+     - pass
+   * - structure, crossings, equiv
+     - stopped on the netlist
+     - pass
+   * - gatesim (final netlist)
+     - stopped on the netlist
+     - pass except the D11 latency case
+   * - parasitics
+     - 762 nets without parasitics
+     - 216 output port nets without parasitics
+   * - power, ir
+     - stopped on the netlist
+     - stopped on the output port nets
+
+A pass in the right-hand column means every item passed apart from the first
+pass's row in ``signoff/pending``, which the command then asks to remove. The
+DRC ran on 92 of the die's 459 windows and left 92,254 markers in 19 rules that
+stock blocks also break unjudged. The rtl check of the second run had not
+ended when this record was written.
+
+The 216 output nets carry the name of their port (``launch_desc[63]``), and
+the port register beside them is stored as ``launch_desc\[63\]``. The SPEF
+reader takes a node of the net (``stat_data[2]:8``) for a pin of that register
+and drops the net's wires. The ECO stage now renames these nets too. A study of the six missing wire ends also found that KLayout's DEF reader
+joins a path whose last segment is shorter than its extension, and loses that
+extension. On this layout the router's patches cover every such strip, so the
+LVS check passes, but a layout where no patch covers one would lose it.
+
+A trial of the rewritten ECO stage on this routed layout found the same 2
+slew violations and the hold misses, repaired them (13 buffers for slew, 33
+hold buffers, 45 nets to reroute) and started rerouting. It was ended by the
+kernel for memory at 10% of its first iteration, with no marker so far, while
+the third pass ran beside it, so whether the reroute now stays clean was not
+seen.
 
 Checks of the pass
 ------------------

@@ -139,3 +139,23 @@ total, and DRC is the detailed router's violation count.
      - 0 (router)
      - 24,028
      - full-pass-2.rst
+   * - full pass 2, routed layout without its ECO, judged by sign-off
+     - adfad4f, final stage of 2c7bb6b
+     - sign-off (without ``--record``)
+     - +21.0 (sign-off, SS)
+     - 0.0
+     - -1.2 (-2.5 at SS)
+     - 0
+     - 0 routing, 0 DRC outside the stock classes (with patches)
+     - 24,028
+     - full-pass-2.rst
+   * - full pass 3, the D11 pool fix and the patch-keeping final and ECO stages
+     - 74b806a, flow of 778a156
+     - running when this table was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - full-pass-3.rst
