@@ -15,8 +15,8 @@ fixed in the specification or the plan as stated.
 Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
 D11 were found by reasoning over the pool controller, D3 to D10 come from the
 flow runs, whose run records are named by title, and D12 from the mutant
-check. D1 is accepted and stated in the interface, D2, D4, D7, D9 and D11 are
-fixed, D10 is fixed in synthesis, and the others are open. This table is the project's record of the
+check. D1 is accepted and stated in the interface, D2, D4, D7, D8, D9 and D11
+are fixed, D10 is fixed in synthesis, and the others are open. This table is the project's record of the
 results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
@@ -276,10 +276,11 @@ pool pipeline model are the Murphi models run by ``make model``.
      - Static IR drop reaches 11.04% on VDD and 9.60% on VSS at the launch
        queue macros, against 3%.
      - high
-     - None yet. The drop is spread over the die (the median cell is 6.1%
-       below the supply), so the grid's straps and vias must carry more.
-       Open.
-     - sign-off ir check
+     - Fixed in the power grid. The drop was spread over the die (the
+       median cell 6.1% below the supply), so M8 and M9 became a dense mesh
+       and each bump pad lands on several straps (run record "Power grid for
+       static IR drop").
+     - sign-off ir check on the second pass: 1.56% on VDD, 2.06% on VSS
    * - D9
      - Some register clock pins see a clock slew of up to 221.8 ps at TT,
        worst in the dependency engine's gated branch, where the tree builder

@@ -273,6 +273,16 @@ DRC ran on 92 of the die's 459 windows and left 92,254 markers in 19 rules that
 stock blocks also break unjudged. The rtl check of the second run had not
 ended when this record was written.
 
+A third sign-off run of the same routed layout, with the output port nets
+renamed as the ECO stage now does (``--only power,ir,parasitics,rtl``), gave
+every net its parasitics and passed power and IR: a worst static drop of 10.9
+mV (1.56%) on VDD and 14.4 mV (2.06%) on VSS against 3%::
+
+   Worstcase IR drop: 1.09e-02 V
+   Percentage drop  : 1.56 %
+   Worstcase IR drop: 1.44e-02 V
+   Percentage drop  : 2.06 %
+
 The 216 output nets carry the name of their port (``launch_desc[63]``), and
 the port register beside them is stored as ``launch_desc\[63\]``. The SPEF
 reader takes a node of the net (``stat_data[2]:8``) for a pin of that register
