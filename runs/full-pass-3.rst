@@ -3,11 +3,13 @@ Third full pass
 
 This run takes the RTL with the pool fix of review row D11 through every stage
 from an empty build folder, by ``make signoff THREADS=8 ROUTE_THREADS=14`` from
-a checkout of commit afb99a4. The checkout was moved to commit 778a156 while
-placement ran. The commits between change only the testbench, the ECO and final
-stages and the Makefile's recipe of the ECO stage, none of them an input of a
-stage that had run, so the stages match a clean run of 778a156. The running
-make keeps the older ECO recipe, which lists fewer input files.
+a checkout of commit afb99a4. The checkout was moved on to later commits
+while the run went on (the last before this record, 7612f6a). Those commits
+change the testbench, the ECO and final stages, the Makefile's recipe of the
+ECO stage, the documents and the open-item list, none of them an input of a
+stage that had run by then, so each stage matches a clean run of the commit
+checked out when it started. The running make keeps the older ECO recipe,
+which lists fewer input files.
 
 Against the second pass it changes:
 
@@ -59,4 +61,14 @@ write clock) with 6 pins over 60 ps at SS, register insertion of 423.5, 467.8
 and 518.8 ps (min, mean, max) and macro clock pins from 453.3 to 539.9 ps, much
 as in the second pass.
 
-The rest of the run had not ended when this record was written.
+Global routing met setup -89.0 ps and hold -44.6 ps at FF before repair
+(pass 2: -29.7 and -24.1 ps). Setup repair then reached +30.5 ps, and hold
+repair with the new 20 ps margin found 5,253 endpoints below it, against 292
+below 10 ps in the second pass::
+
+   [INFO RSZ-0046] Found 5253 endpoints with hold violations.
+           0 |  0 |  0 |  0 | +0.0% | -47.773 | -1756.847 | u_tracker.u_pool.g_response[1].response_bank[0]/SI
+
+That repair was still running 50 minutes later, where the whole global-route
+stage of the second pass took 11 minutes. The rest of the run had not ended
+when this record was written.
