@@ -303,7 +303,9 @@ pool pipeline model are the Murphi models run by ``make model``.
        synthesis had named every flop ``base_reg[index]``, and every flop
        drives only an unnamed QN net, so 7,610 flops found no partner and
        every cone through them differed. Each flop now takes its register's
-       own name.
+       own name. The second pass's final netlist leaves 4 of 10,603
+       registers unmatched (``operation`` bits 16 and 17 in three counter
+       banks), not yet traced.
      - sign-off rtl check of the second full pass
    * - D11
      - Two completions are taken in one cycle, their heads lie in one pool

@@ -270,8 +270,10 @@ of the same routed layout gave:
 A pass in the right-hand column means every item passed apart from the first
 pass's row in ``signoff/pending``, which the command then asks to remove. The
 DRC ran on 92 of the die's 459 windows and left 92,254 markers in 19 rules that
-stock blocks also break unjudged. The rtl check of the second run had not
-ended when this record was written.
+stock blocks also break unjudged. The rtl check of the second run, after 2 hours 20 minutes, found 4 of 10,603
+registers whose next state differs from the RTL, all of them bits 16 and 17
+of ``operation`` in three counter banks, which it lists as unmatched (no
+partner by name), where the first pass had 705. Those 4 have not been traced.
 
 A third sign-off run of the same routed layout, with the output port nets
 renamed as the ECO stage now does (``--only power,ir,parasitics,rtl``), gave

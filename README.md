@@ -51,7 +51,7 @@ slack and the power figures are estimates.
 | Slew | 320 ps at every pin | 2 pins at 322.2 ps at SS (pass 2, no ECO) | sign-off electrical |
 | Routing, DRC and LVS | clean | pass (pass 2, with the router's patches kept) | sign-off routing, drc, lvs |
 | Static IR drop | at most 3% per rail | 1.56% on VDD (10.9 mV), 2.06% on VSS (14.4 mV) (pass 2, with its output port nets renamed) | sign-off ir |
-| Comparison with the RTL | | not ended on pass 2 when written | sign-off rtl |
+| Comparison with the RTL | | 4 of 10,603 registers unmatched (`operation[16]` and `[17]` in three counter banks), all others equal (pass 2) | sign-off rtl |
 
 ## Status
 
