@@ -69,6 +69,47 @@ below 10 ps in the second pass::
    [INFO RSZ-0046] Found 5253 endpoints with hold violations.
            0 |  0 |  0 |  0 | +0.0% | -47.773 | -1756.847 | u_tracker.u_pool.g_response[1].response_bank[0]/SI
 
-That repair was still running 50 minutes later, where the whole global-route
-stage of the second pass took 11 minutes. The rest of the run had not ended
-when this record was written.
+The hold repair took about 70 minutes and the global-route stage 94 minutes,
+where the second pass's took 11. It ended short of its margin and grew the
+design by about 4,900 cells, mostly hold buffers (the repair's own count
+reads 23, while the instance count rose from 86,660 to 91,812 with 220 slew
+and setup buffers), and setup, repaired before hold, was lost again::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   global_route_repaired instances 91812
+   global_route_repaired design area 24513.9 um2, utilization 57.7%
+   global_route_repaired worst setup slack slow -13.7 ps
+   global_route_repaired worst hold slack fast -1.5 ps slow 28.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global-route repair
+     - Second pass (hold 10 ps, slew 290 ps)
+     - Third pass (hold 20 ps, slew 260 ps)
+   * - instances
+     - 87,551
+     - 91,812
+   * - utilization
+     - 56.6%
+     - 57.7%
+   * - worst setup slack at SS
+     - +30.1 ps
+     - -13.7 ps
+   * - worst hold slack at FF
+     - +2.4 ps
+     - -1.5 ps
+   * - slew buffers
+     - 43
+     - 170
+   * - stage time
+     - 11 min
+     - 94 min
+
+The 20 ps hold margin is therefore withdrawn: after this pass the flow repairs
+hold with 10 ps at every stage again and leaves the few picoseconds that
+detailed routing takes to the ECO stage. The slew target of 260 ps stays. This
+pass goes on with its own settings into detailed routing, which started at
+20:17 and had not ended when this record was written; its routed layout
+serves to judge routing at 57.7% and to exercise the ECO stage's repair path,
+which its setup and hold misses will need.

@@ -123,7 +123,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3]
 puts "route: $scan_delays delay cells on scan inputs"
 limit_slvt $slvt_max_pct

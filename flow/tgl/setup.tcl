@@ -22,13 +22,12 @@ set clock_layers M4-M7
 # Repair margins in ps
 # The first pass repaired setup to 0 ps after the tree and lost 121.6 ps to the globally
 # routed wires, then 27.5 ps more to the extracted layout, so each stage repairs with
-# a margin for the wires still ahead of it. The second pass lost about 4 ps of hold at
-# the fast corner from global to detailed routing and ended 1.2 ps short at a macro
-# input, so global routing repairs hold with 20 ps.
+# a margin for the wires still ahead of it. Hold keeps 10 ps at every stage, and the
+# ECO stage mends the few picoseconds that detailed routing takes. A 20 ps margin at
+# global routing added about 4,900 hold buffers and cost 44 ps of setup.
 set setup_margin 50
 set route_setup_margin 30
 set eco_setup_margin 5
 set hold_margin 10
-set route_hold_margin 20
 set eco_hold_margin 5
 set slvt_max_pct 25
