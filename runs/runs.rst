@@ -149,13 +149,13 @@ total, and DRC is the detailed router's violation count.
      - 0 routing, 0 DRC outside the stock classes (with patches)
      - 24,028
      - full-pass-2.rst
-   * - full pass 3, the D11 pool fix and the patch-keeping final and ECO stages
+   * - full pass 3, the D11 pool fix, hold 20 ps at global route
      - 74b806a, flow of 778a156
-     - running when this table was written
+     - detailed routing, running when this table was written
+     - -89.0 (global route), -13.7 after repair
+     - -86.3
+     - -1.5
+     - 0
      -
-     -
-     -
-     -
-     -
-     -
+     - 24,514
      - full-pass-3.rst
