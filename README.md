@@ -17,8 +17,8 @@ The second full pass reached a routed layout with no router violation. Its
 ECO stage did not finish, and the sign-off command was run on the routed
 layout without it, with the final stage fixed to keep the router's patches
 (`runs/full-pass-2.rst`). That pass's RTL predates the D11 fix. The third full
-pass, with the D11 fix and the fixed final and ECO stages, was running when
-these figures were written (`runs/full-pass-3.rst`), and no whole
+pass, with the D11 fix and the fixed final and ECO stages, was in detailed
+routing when these figures were written (`runs/full-pass-3.rst`), and no whole
 `make signoff` run has written `runs/signoff.csv` yet. The misses stand in
 `signoff/pending`.
 
@@ -64,13 +64,14 @@ the new outline from 52% utilization; the fixes of review rows D2, D7, D8, D9,
 D10 and D11; coverage and mutants in CI; the project's own checks, each seen
 to fail on a planted fault.
 
-Open: the whole `make signoff` run from an empty build folder (the third
-pass is that run); the hold and
-slew misses of the second pass's layout, which the third pass's margins are
-meant to remove; the clock skew over the project's own bound of 100 ps (review
-row D6); the ECO stage's reroute, which has not been seen to finish on this
-design; the hand-off views, the pin order and the memory test on a final
-netlist of a signed-off run. `doc/design_review.rst` lists the open
+Open: the whole `make signoff` run from an empty build folder, since the
+third pass, started as that run, used a hold margin that cost it 44 ps of
+setup at global routing (-13.7 ps after repair) and has since been withdrawn;
+the hold and slew misses of the second pass's layout, now left to the ECO
+stage, whose reroute has not been seen to finish on this design; 4 registers
+that the comparison with the RTL cannot pair; the clock skew over the
+project's own bound of 100 ps (review row D6); the hand-off views, the pin
+order and the memory test on a final netlist of a signed-off run. `doc/design_review.rst` lists the open
 weaknesses, among them the cell count, far above the planned 50,000.
 
 Mutants: 30 of 30 caught over all modules and 18 of 20 in control logic. The
