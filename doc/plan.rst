@@ -698,7 +698,9 @@ case), and the memory-test result logic is clocked only at the end of a
 session (from the bench's idle clock check). Synthesis of the changed RTL gives
 73,308 cells (10,429 flip-flops, 219 clock gates) and 8,818 um2 of cells. With
 scan, about 9,600 um2 of cells ask for a core of 42,670 um2 at 52%, 0.4% above
-the core of the outline, which is kept.
+the core of the outline, which is kept. The pool's held head write of review
+row D11 came later and brings synthesis to 73,816 cells (10,497 flip-flops,
+220 clock gates) and 9,219 um2 of cells.
 
 Size as built
 ~~~~~~~~~~~~~
@@ -708,7 +710,8 @@ synthesizes the design flat, so ``make units`` synthesizes the same RTL with
 the same mapping once more with the hierarchy kept, to count cells by unit
 (``scripts/unit_cells``). Nothing is optimized across module edges there, so
 its total is about a fifth higher than the flat one, and the shares are the
-figures to read.
+figures to read. The table comes from the RTL of commit 74b806a, and the flat
+total from the third pass's synthesis of it.
 
 .. list-table::
    :header-rows: 1
@@ -724,19 +727,19 @@ figures to read.
      - 1,940
      - 72
      - 1,928.1
-     - 18.9
+     - 18.7
    * - Status
-     - 2,173
+     - 2,189
      - 552
      - 12
-     - 321.3
+     - 320.7
      - 2.4
    * - Slot table
      - 21,282
      - 2,048
      - 32
      - 2,599.3
-     - 24.0
+     - 23.7
    * - Dependency
      - 4,125
      - 744
@@ -744,11 +747,11 @@ figures to read.
      - 532.2
      - 4.6
    * - Pool
-     - 7,212
-     - 350
-     - 3
-     - 745.0
-     - 8.1
+     - 7,987
+     - 418
+     - 4
+     - 831.3
+     - 8.9
    * - Completion intake
      - 1,325
      - 122
@@ -772,19 +775,19 @@ figures to read.
      - 468
      - 0
      - 420.6
-     - 3.8
+     - 3.7
    * - Launch arbiter
      - 2,460
      - 176
      - 2
      - 271.1
-     - 2.8
+     - 2.7
    * - Launch queues, ready bitmap and refill
      - 19,471
      - 1,734
      - 72
      - 2,302.8
-     - 21.9
+     - 21.7
    * - Task table
      - 3,040
      - 584
@@ -804,16 +807,16 @@ figures to read.
      - 43.8
      - 0.4
    * - total, hierarchical
-     - 88,827
-     - 10,708
-     - 219
-     - 10,727.4
+     - 89,618
+     - 10,776
+     - 220
+     - 10,813.1
      - 100.0
    * - total, flat
-     - 73,308
-     - 10,429
-     - 219
-     - 9,143.7
+     - 73,816
+     - 10,497
+     - 220
+     - 9,219.1
      - 
 
 The slot table is the largest unit, because each of its 1,024 entries keeps
