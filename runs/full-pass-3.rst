@@ -109,7 +109,12 @@ and setup buffers), and setup, repaired before hold, was lost again::
 The 20 ps hold margin is therefore withdrawn: after this pass the flow repairs
 hold with 10 ps at every stage again and leaves the few picoseconds that
 detailed routing takes to the ECO stage. The slew target of 260 ps stays. This
-pass goes on with its own settings into detailed routing, which started at
-20:17 and had not ended when this record was written; its routed layout
+pass goes on with its own settings into detailed routing. Its first iteration
+met 14% more violations than the second pass's, in 41 minutes at 14 threads::
+
+   [INFO DRT-0199]   Number of violations = 31848.
+   [INFO DRT-0267] cpu time = 08:52:04, elapsed time = 00:41:24, memory = 31622.32 (MB), peak = 34255.47 (MB)
+
+The later iterations had not ended when this record was written. Its routed layout
 serves to judge routing at 57.7% and to exercise the ECO stage's repair path,
 which its setup and hold misses will need.
