@@ -48,8 +48,8 @@ export TOP BUILD THREADS PERIOD_PS SDC PLATFORM_DIR RTL_FILES LIB_SLOW LIB_FAST 
 export TECH_LEF MACROS MACRO_LIBS MACRO_LEFS DONT_USE ABC_DRIVER ABC_LOAD_FF TIEHI TIELO MIN_BUF
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-# The clock tree's procedures are read only by the clock stage
-FLOW_LIB := $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl)) flow/tgl/setup.tcl
+# The clock tree's and the ECO's procedures are read only by their own stages
+FLOW_LIB := $(filter-out flow/lib/clock.tcl flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) flow/tgl/setup.tcl
 SETTINGS := -v THREADS -v PERIOD_PS -v DONT_USE -v VT_TAGS
 
 # Draw a stage's layout as a small picture
@@ -100,7 +100,7 @@ route: groute
 # ECO round on the routed database: slew, setup and hold on extracted wires
 eco: route
 	@$(STAGE) eco $(BUILD)/logs/eco.log -i $(BUILD)/route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/eco.tcl \
-	  -i flow/tgl/eco_repair.tcl -i flow/tgl/extract.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ROUTE_THREADS \
+	  -i flow/tgl/eco_repair.tcl -i flow/tgl/extract.tcl -i flow/lib/eco.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ROUTE_THREADS \
 	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/eco.tcl
 
 final: eco

@@ -159,3 +159,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 24,514
      - full-pass-3.rst
+   * - ECO by threshold-voltage swaps on full pass 2's routed layout
+     - adfad4f, ECO stage of this record's commit
+     - ECO, final, sign-off of slack and electrical
+     - +21.0 (sign-off, SS)
+     - 0.0
+     - +2.5 (sign-off, worst corner and mode)
+     - 0
+     - unchanged (no wire moved)
+     - 24,028
+     - eco-vt-swap.rst

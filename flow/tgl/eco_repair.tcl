@@ -8,6 +8,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/eco_start.spef
 }
 
+# Apply the threshold-voltage swaps
+# The wires stay as they were extracted, so the extraction still holds.
+source $::env(BUILD)/eco_swaps.tcl
+set setup [sta::worst_slack -max -corner slow]
+set hold [sta::worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: after swaps setup %.1f ps at SS, hold %.1f ps, %d slew or capacitance violations" \
+  $setup $hold $electrical]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  save_stage eco
+  report_stage eco
+  exit
+}
+
 # Open an incremental route, with every placed cell locked
 # Only new and resized cells may then move in legalization.
 global_route -start_incremental
