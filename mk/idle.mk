@@ -28,6 +28,9 @@ idle-clocks:
 	  if [ $$status -ne 0 ] || grep -q -e "BENCH FAIL" -e "%Error" $(IDLE_OUT)/run.log \
 	      || [ "$$(grep -v -e '^- ' -e '^$$' $(IDLE_OUT)/run.log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "IDLE CLOCKS FAIL exit status $$status, see $(IDLE_OUT)/run.log"; exit 1; fi
+	@for where in "after initialization" "after traffic"; do \
+	  grep -q "idle clocks $$where: [0-9]* gates off, [0-9]* exempt$$" $(IDLE_OUT)/run.log \
+	    || { echo "IDLE CLOCKS FAIL no gate judged $$where, see $(IDLE_OUT)/run.log"; exit 1; }; done
 	@echo "IDLE CLOCKS PASS"
 
 # The same check must fail, on exactly the completion queue's gate, with that gate's enable held at 1

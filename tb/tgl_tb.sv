@@ -130,12 +130,12 @@ module tgl_tb;
 
   // Idle clock check, sampled by tgl_idle_clock_check at every clock-gate cell
   // Only make idle-clocks binds the checker and gives +idle_clocks. The exempt gates are the two heads of each
-  // launch queue and the arbiter's issue register.
-  localparam int CLOCK_GATES = 219;
+  // launch queue and the arbiter's issue register. Each tgl_clock_gate adds itself to idle_wrappers.
   localparam int EXEMPT_GATES = 2 * PRIORITIES + 1;
   localparam int IDLE_SETTLE = 16;
   localparam int IDLE_CYCLES = 64;
   bit idle_window = 1'b0;
+  int idle_wrappers = 0;
   longint idle_samples = 0;
   longint idle_exempt_samples = 0;
   longint idle_enables = 0;
@@ -530,16 +530,18 @@ module tgl_tb;
     idle_window = 1'b0;
     step();
 
-    // Report the count of sampled gates
-    if (idle_samples == 0)
-      fail($sformatf("idle clock check %s: no clock-gate cell sampled, so the checker is not bound", where));
-    else if (idle_samples != longint'(CLOCK_GATES) * IDLE_CYCLES || idle_exempt_samples != longint'(EXEMPT_GATES) * IDLE_CYCLES)
+    // Expect one sampled cell per clock-gate wrapper
+    if (idle_samples == 0 || idle_wrappers == 0)
+      fail($sformatf("idle clock check %s: %0d cells sampled in %0d wrappers, so the checker is not bound", where,
+                     idle_samples / IDLE_CYCLES, idle_wrappers));
+    else if (idle_samples != longint'(idle_wrappers) * IDLE_CYCLES || idle_exempt_samples != longint'(EXEMPT_GATES) * IDLE_CYCLES)
       fail($sformatf("idle clock check %s: %0d gates sampled with %0d exempt, expected %0d with %0d exempt", where,
-                     idle_samples / IDLE_CYCLES, idle_exempt_samples / IDLE_CYCLES, CLOCK_GATES, EXEMPT_GATES));
+                     idle_samples / IDLE_CYCLES, idle_exempt_samples / IDLE_CYCLES, idle_wrappers, EXEMPT_GATES));
     else if (idle_enables != 0)
       fail($sformatf("idle clock check %s: %0d gate-cycles enabled", where, idle_enables));
     else
-      $display("[%0d] idle clocks %s: %0d gates off, %0d exempt", cycle, where, CLOCK_GATES - EXEMPT_GATES, EXEMPT_GATES);
+      $display("[%0d] idle clocks %s: %0d gates off, %0d exempt", cycle, where,
+               (idle_samples - idle_exempt_samples) / IDLE_CYCLES, idle_exempt_samples / IDLE_CYCLES);
   endtask
 
   // Let every task run to completion without the drain's register sweep

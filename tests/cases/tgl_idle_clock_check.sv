@@ -53,3 +53,10 @@ bind ICGx1_ASAP7_75t_R tgl_idle_clock_check u_idle_check (
   .ENA(ENA),
   .SE(SE)
 );
+
+// Count the clock-gate wrappers of the RTL
+module tgl_idle_clock_wrapper;
+  initial tgl_tb.idle_wrappers++;
+endmodule
+
+bind tgl_clock_gate tgl_idle_clock_wrapper u_idle_wrapper ();
