@@ -16,7 +16,7 @@ Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
 D11 were found by reasoning over the pool controller, D3 to D10 come from the
 flow runs, whose run records are named by title, and D12 from the mutant
 check. D1 is accepted and stated in the interface, D2, D4, D7, D8, D9 and D11
-are fixed, D10 is fixed in synthesis, and the others are open. This table is the project's record of the
+are fixed, D10 is fixed in synthesis and the RTL, and the others are open. This table is the project's record of the
 results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
@@ -304,9 +304,18 @@ pool pipeline model are the Murphi models run by ``make model``.
        drives only an unnamed QN net, so 7,610 flops found no partner and
        every cone through them differed. Each flop now takes its register's
        own name. The second pass's final netlist leaves 4 of 10,603
-       registers unmatched (``operation`` bits 16 and 17 in three counter
-       banks), not yet traced.
-     - sign-off rtl check of the second full pass
+       registers whose next state differs (``operation`` bits 16 and 17 in
+       counter banks 1 to 3). They are fed by the dependency unit's guard
+       queue, whose entries stored the slot's low two bits although they
+       always equal the bank number. Those flops have no reset, so synthesis
+       tied the bits that are 1 to a constant, and the comparison found no
+       partner for the 32 removed registers. The guard queue, the set queue
+       and the task table's done report now store only the slot's row, and
+       the bank number is wired in, so no constant register is left to
+       remove. This change has not yet been through a full pass.
+     - sign-off rtl check of the second full pass; the fix is covered by the
+       bench, mutants and coverage on the RTL, and waits for the next pass's
+       rtl check
    * - D11
      - Two completions are taken in one cycle, their heads lie in one pool
        bank, and an append writes a head of that bank in cycle 2 or 3. The

@@ -228,22 +228,23 @@ module tgl_dependency
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic set_valid;
-    logic [21:0] set_data;
+    logic [19:0] set_data;
     logic [$clog2(SET_QUEUE_DEPTH):0] set_count;
     logic guard_valid;
-    logic [9:0] guard_data;
+    logic [7:0] guard_row;
     logic [$clog2(GUARD_QUEUE_DEPTH):0] credits;
     logic engine_here;
     logic set_pop;
     logic guard_pop;
     wire ours = task_slot[1:0] == 2'(bank);
 
-    tgl_tracker_fifo #(.WIDTH(22), .DEPTH(SET_QUEUE_DEPTH)) u_set (
+    // Both queues hold only the slot's row, since its low two bits are the bank
+    tgl_tracker_fifo #(.WIDTH(20), .DEPTH(SET_QUEUE_DEPTH)) u_set (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
       .push(accept_plain && ours),
-      .push_data({task_wgs, task_priority, task_slot}),
+      .push_data({task_wgs, task_priority, task_slot[9:2]}),
       .pop(set_pop),
       .valid(set_valid),
       .data(set_data),
@@ -252,15 +253,15 @@ module tgl_dependency
 
     // The guard queue needs no fill count, because credits taken at allocation keep it from overflowing
     /* verilator lint_off PINCONNECTEMPTY */
-    tgl_tracker_fifo #(.WIDTH(10), .DEPTH(GUARD_QUEUE_DEPTH)) u_guard (
+    tgl_tracker_fifo #(.WIDTH(8), .DEPTH(GUARD_QUEUE_DEPTH)) u_guard (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
       .push(desc_done_valid[bank] && !absorb[bank]),
-      .push_data(desc_done_slot[bank]),
+      .push_data(desc_done_slot[bank][9:2]),
       .pop(guard_pop),
       .valid(guard_valid),
-      .data(guard_data),
+      .data(guard_row),
       .count()
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -276,14 +277,14 @@ module tgl_dependency
         counter_request[bank] = engine_operation;
       end else if (set_valid) begin
         counter_request[bank].kind = COUNTER_SET;
-        counter_request[bank].slot = set_data[9:0];
+        counter_request[bank].slot = {set_data[7:0], 2'(bank)};
         counter_request[bank].amount = 4'd1;
-        counter_request[bank].task_priority = set_data[11:10];
-        counter_request[bank].wgs = set_data[21:12];
+        counter_request[bank].task_priority = set_data[9:8];
+        counter_request[bank].wgs = set_data[19:10];
         set_pop = counter_grant[bank];
       end else if (guard_valid) begin
         counter_request[bank].kind = COUNTER_SUBTRACT;
-        counter_request[bank].slot = guard_data;
+        counter_request[bank].slot = {guard_row, 2'(bank)};
         counter_request[bank].amount = 4'd1;
         guard_pop = counter_grant[bank];
       end

@@ -41,6 +41,7 @@ module tgl_task_table
     logic push;
     logic read_hit;
     logic drain;
+    logic [7:0] done_row;
 
     // Buffer writes to this bank
     assign push = write && write_slot[1:0] == 2'(b);
@@ -111,8 +112,10 @@ module tgl_task_table
       end else begin
         desc_done_valid[b] <= drain;
       end
-      desc_done_slot[b] <= {buffer_row[read_pointer], 2'(b)};
+      done_row <= buffer_row[read_pointer];
     end
+
+    assign desc_done_slot[b] = {done_row, 2'(b)};
   end
 
 endmodule
