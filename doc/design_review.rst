@@ -340,11 +340,17 @@ pool pipeline model are the Murphi models run by ``make model``.
      - None. No test can see these mutants. The completing state and the free
        write are kept as they stand in the plan, and the mutants stay listed
        as survivors. A third survivor holds the completion queue's gate enable
-       at 1, which only clocks the queue in idle cycles. The sign-off bench may
-       not look inside the design, so the own check ``make idle-clocks`` holds
-       every idle gate off and ``make idle-clocks-fault`` shows it failing on
-       that mutant. The same check found the memory-test result gate open in
-       every functional cycle, which is fixed.
+       at 1, which only clocks the queue in idle cycles. Its enable register
+       always equals "a queued completion is valid", and every write to the
+       queue needs that, so a Yosys induction proof of the completion unit
+       finds the mutant equal to the design (531 of 531 points, with the gate
+       modelled as an enabled flop). The sign-off bench may not look inside
+       the design, so the own check ``make idle-clocks`` holds every idle gate
+       off and ``make idle-clocks-fault`` shows it failing on that mutant. The
+       same check found the memory-test result gate open in every functional
+       cycle, which is fixed. From the D11 change until its count was taken
+       from the wrappers, the check itself failed on its fixed count of 219
+       gates, since the pool gained a gate.
      - mutant check, ``make idle-clocks``
 
 Weaknesses without a failing case
@@ -368,3 +374,7 @@ none has been shown to fail:
 * The synthesis script's cell count reports 1 for a pattern that matches no
   cell, because it counts Yosys's warning line.
 * The four macro models repeat their bad-bit planting code.
+* ``limit_slvt`` in the flow's library passes both corners' cells to
+  ``replace_cell``, which takes one, so it would stop the flow if the SLVT
+  share ever rose above 25%. It has never been reached (at most 14% after
+  synthesis), and the ECO's swaps take the first cell.
