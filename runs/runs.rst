@@ -169,3 +169,13 @@ total, and DRC is the detailed router's violation count.
      - unchanged (no wire moved)
      - 24,028
      - eco-vt-swap.rst
+   * - full pass 4, one make signoff from an empty folder, D11 RTL
+     - 74b806a, flow of deaade7
+     - ECO reroute, running when this table was written
+     - -89.0 (global route), +15.1 after repair, -3.4 routed, +5.4 after swaps
+     - -17.0 (routed)
+     - +0.1 (routed), +0.3 after swaps
+     - 0
+     - 0 (router, six iterations)
+     - 24,075
+     - full-pass-4.rst

@@ -11,35 +11,38 @@ ports, packets and registers are in `doc/interface.rst`.
 ![Routed layout of the second full pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/full-pass-2-routed.png)
 
 The design is not signed off. RTL freeze is declared at commit d0258fa
-(see "RTL freeze" in `doc/plan.rst`), with four later changes that each name
-their reason (review rows D2, D7 and D11, and the memory-test result gate).
-The second full pass reached a routed layout with no router violation. Its
-ECO stage did not finish, and the sign-off command was run on the routed
-layout without it, with the final stage fixed to keep the router's patches
-(`runs/full-pass-2.rst`). That pass's RTL predates the D11 fix. The third full
-pass, with the D11 fix and the fixed final and ECO stages, was in detailed
-routing when these figures were written (`runs/full-pass-3.rst`), and no whole
-`make signoff` run has written `runs/signoff.csv` yet. The misses stand in
-`signoff/pending`.
+(see "RTL freeze" in `doc/plan.rst`), with five later changes that each name
+their reason (review rows D2, D7, D10 and D11, and the memory-test result gate).
+The second full pass reached a routed layout with no router violation, and the
+sign-off command was run on it (`runs/full-pass-2.rst`). The ECO stage now
+mends hold, setup and slew by threshold-voltage swaps, which keep every wire,
+and reroutes only what swaps cannot mend. On the second pass's layout the
+swaps met hold and slew at sign-off (`runs/eco-vt-swap.rst`). The fourth full
+pass, one `make signoff` from an empty build folder with the D11 RTL
+(`runs/full-pass-4.rst`), routed with no violation and was in its ECO reroute
+when these figures were written, so no whole run has written
+`runs/signoff.csv` yet. The misses stand in `signoff/pending`.
 
 ## Targets and measured results
 
 "Pass 2" figures come from the sign-off command on the second pass's routed
 layout without its ECO stage (RTL of commit adfad4f, final stage of commit
-2c7bb6b, `runs/full-pass-2.rst`). Bench, coverage and mutant figures come from
-the RTL of commit 74b806a. The memory macros have only typical views, so every
+2c7bb6b, `runs/full-pass-2.rst`). "After the ECO swaps" figures come from the
+ECO stage of commit b5dfe14 on that layout (`runs/eco-vt-swap.rst`). Bench,
+coverage and mutant figures come from the RTL of commit 00e23cf (the D10
+change), by `signoff run --only design,bench,mutants,coverage`. The memory macros have only typical views, so every
 slack and the power figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, setup | 800 MHz, SS 0.63 V 100 C | +21.0 ps at SS in func and capture, +26.7 ps in bist (pass 2) | sign-off slack |
-| Clock, hold | every mode at SS, TT and FF | -2.5 ps at SS, -0.3 ps at TT, -1.2 ps at FF on 2 to 7 endpoints (pass 2, no ECO) | sign-off slack |
+| Clock, hold | every mode at SS, TT and FF | -2.5 ps at SS, -0.3 ps at TT, -1.2 ps at FF on 2 to 7 endpoints (pass 2, no ECO); +2.5 ps worst after the ECO swaps on the same layout | sign-off slack |
 | Launch rate | one per cycle | 100% | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | bench `+test=workload` |
 | Wake-up latency | 10 cycles | 10, including paired completions in one pool bank with an append in flight (review row D11) | bench `+test=latency` |
 | Memory test session | under 20,000 cycles | 5,141 | bench `+test=bist` |
 | March session on the final netlist | passes | passes with 20 of 20 bad bits on full pass 1's netlist; not run on a later one | `make bist-sweep-netlist` |
-| Mutants caught | 85% of all, 70% in control | 100% (30 of 30) and 90% (18 of 20) | sign-off mutants |
+| Mutants caught | 85% of all, 70% in control | 97% (29 of 30) and 90% (18 of 20) on the RTL of this commit | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% (written exclusions) | sign-off coverage |
 | Cells | about 50,000 placed | 73,816 synthesized (pass 3), 80,403 standard cells after global-route repair (pass 2) | `doc/plan.rst`, "Size as built" |
 | Scan | 16 chains within 2% | 651 to 652 flip-flops (pass 2) | `scripts/check_floorplan` |
@@ -48,10 +51,10 @@ slack and the power figures are estimates.
 | Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | `doc/plan.rst` |
 | Clock edges | sharp (sign-off's 60 ps at TT) | 40.2 ps at TT (pass 2) | sign-off clocks |
 | Clock skew (own bound 100 ps) | | registers 105.5 ps at SS, macro pins to registers 111.2 ps at SS (pass 2, clock stage) | `make check-clock` |
-| Slew | 320 ps at every pin | 2 pins at 322.2 ps at SS (pass 2, no ECO) | sign-off electrical |
+| Slew | 320 ps at every pin | 2 pins at 322.2 ps at SS (pass 2, no ECO); 307.3 ps worst after the ECO swaps | sign-off electrical |
 | Routing, DRC and LVS | clean | pass (pass 2, with the router's patches kept) | sign-off routing, drc, lvs |
 | Static IR drop | at most 3% per rail | 1.56% on VDD (10.9 mV), 2.06% on VSS (14.4 mV) (pass 2, with its output port nets renamed) | sign-off ir |
-| Comparison with the RTL | | 4 of 10,603 registers unmatched (`operation[16]` and `[17]` in three counter banks), all others equal (pass 2) | sign-off rtl |
+| Comparison with the RTL | | 4 of 10,603 registers differ (`operation[16]` and `[17]` in three counter banks), all others equal (pass 2); traced to constant slot bits, fixed in the RTL since, not yet judged by a pass | sign-off rtl |
 
 ## Status
 
@@ -64,21 +67,20 @@ the new outline from 52% utilization; the fixes of review rows D2, D7, D8, D9,
 D10 and D11; coverage and mutants in CI; the project's own checks, each seen
 to fail on a planted fault.
 
-Open: the whole `make signoff` run from an empty build folder, since the
-third pass, started as that run, used a hold margin that cost it 44 ps of
-setup at global routing (-13.7 ps after repair) and has since been withdrawn;
-the hold and slew misses of the second pass's layout, now left to the ECO
-stage, whose reroute has not been seen to finish on this design; 4 registers
-that the comparison with the RTL cannot pair; the clock skew over the
-project's own bound of 100 ps (review row D6); the hand-off views, the pin
-order and the memory test on a final netlist of a signed-off run. `doc/design_review.rst` lists the open
+Open: the whole `make signoff` run, whose fourth pass was still in its ECO
+stage at this writing; the comparison with the RTL after the D10 change, which
+no pass has judged yet; the clock skew over the project's own bound of 100 ps
+(review row D6), which is also why routed hold paths miss by a few
+picoseconds; the hand-off views, the pin order and the memory test on the
+final netlist of a signed-off run. `doc/design_review.rst` lists the open
 weaknesses, among them the cell count, far above the planned 50,000.
 
-Mutants: 30 of 30 caught over all modules and 18 of 20 in control logic. The
-two survivors are slot-table mutants that only leave a slot completing instead
-of free, which no port can see (review row D12). A mutant that holds the
-completion queue's clock-gate enable at 1 also changes no port; the own check
-`make idle-clocks` catches it.
+Mutants: on the RTL of this commit, 29 of 30 caught over all modules and 18 of
+20 in control logic. The two control survivors are slot-table mutants that
+only leave a slot completing instead of free, which no port can see (review
+row D12). The third holds the completion queue's clock-gate enable at 1, which
+an induction proof finds equal to the design. The own check `make
+idle-clocks` catches it.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off and the
