@@ -59,3 +59,7 @@ The setup swaps were also run alone on the same layout with a 35 ps margin, to s
 them work: 46 swaps raised setup from 21.0 to 35.8 ps and left hold unchanged. The
 reroute path was not run. The swaps do not remove the cause, which is the register
 skew of row D6.
+
+On the fourth full pass the swaps mended setup (-3.4 to +5.4 ps) and kept hold
+positive, but not the slew of a 76-load net whose driver was already the
+fastest flavor, so that pass went on to the reroute (``full-pass-4.rst``).
