@@ -116,5 +116,25 @@ time on this design with the router's patches kept::
    [INFO RSZ-0032] Inserted 1 hold buffers.
    eco: 3 nets to reroute
 
-The reroute visits every routing window although only 3 nets changed. Its
-first iteration had met no violation at 20%, after 8.5 minutes, with 31 GB.
+The reroute visits every routing window although only 3 nets changed, and it
+disturbs the routed wires around them. Its first iteration ended with 1,536
+violations after about 40 minutes at 37 GB, and its second was at 20% when
+this record was written::
+
+   [INFO DRT-0199]   Number of violations = 1536.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+Not done in this record
+-----------------------
+
+The reroute, the final stage, the GDS, the sign-off command, the views and the
+own checks of this pass had not run when the record was written, so it gives
+no sign-off figure, and ``runs/signoff.csv`` is not written. At the pace seen,
+the ECO stage alone takes over an hour and the sign-off command over two
+(the comparison with the RTL took 1.8 to 2.3 hours on the second pass).
+
+Two causes point to the next pass. The register skew of review row D6 leaves
+routed hold paths a few picoseconds short, which swaps mend. The slew repair at
+global routing judged ``net8560`` below 260 ps, which its routed wires took to
+323 ps, so a limit on the fanout or wire length of such nets at global
+routing would keep the ECO stage from its reroute.
