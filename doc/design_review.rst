@@ -374,7 +374,8 @@ none has been shown to fail:
 * The synthesis script's cell count reports 1 for a pattern that matches no
   cell, because it counts Yosys's warning line.
 * The four macro models repeat their bad-bit planting code.
-* ``limit_slvt`` in the flow's library passes both corners' cells to
-  ``replace_cell``, which takes one, so it would stop the flow if the SLVT
-  share ever rose above 25%. It has never been reached (at most 14% after
-  synthesis), and the ECO's swaps take the first cell.
+* ``limit_slvt`` in the flow's library passed both corners' cells to
+  ``replace_cell``, which takes one, so it would have stopped the flow if the
+  SLVT share had ever risen above 25%. It now takes the first cell. Called
+  with a 5% share on the fourth pass's placement, it moved 1,935 cells to LVT
+  and left 3,608 SLVT cells of 79,317 instances.

@@ -31,7 +31,7 @@ proc limit_slvt {max_pct} {
     }
     lassign $candidate name master slack
     regsub {_SL$} $master {_L} lvt
-    replace_cell [get_cells $name] [get_lib_cells $lvt]
+    replace_cell [get_cells $name] [lindex [get_lib_cells $lvt] 0]
     incr swapped
   }
   puts "SLVT share steered to $max_pct%: $swapped cells moved to LVT"
