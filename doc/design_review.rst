@@ -312,10 +312,12 @@ pool pipeline model are the Murphi models run by ``make model``.
        partner for the 32 removed registers. The guard queue, the set queue
        and the task table's done report now store only the slot's row, and
        the bank number is wired in, so no constant register is left to
-       remove. This change has not yet been through a full pass.
-     - sign-off rtl check of the second full pass; the fix is covered by the
-       bench, mutants and coverage on the RTL, and waits for the next pass's
-       rtl check
+       remove. On the fifth pass's placement database the comparison
+       proves every register's next state, clock and reset and all 2,156
+       macro inputs equal to the RTL.
+     - sign-off rtl check of the second full pass, and the rtl check on the
+       fifth pass's placement (run record "Comparison with the RTL after
+       the D10 change")
    * - D11
      - Two completions are taken in one cycle, their heads lie in one pool
        bank, and an append writes a head of that bank in cycle 2 or 3. The

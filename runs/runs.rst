@@ -179,3 +179,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, six iterations)
      - 24,075
      - full-pass-4.rst
+   * - sign-off rtl check on full pass 5's placement, D10 RTL
+     - 00e23cf, flow of fbb1bfb
+     - placement, judged by ``--only rtl``
+     -
+     -
+     -
+     -
+     -
+     - 22,808
+     - rtl-compare-d10.rst

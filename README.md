@@ -54,7 +54,7 @@ slack and the power figures are estimates.
 | Slew | 320 ps at every pin | 2 pins at 322.2 ps at SS (pass 2, no ECO); 307.3 ps worst after the ECO swaps | sign-off electrical |
 | Routing, DRC and LVS | clean | pass (pass 2, with the router's patches kept) | sign-off routing, drc, lvs |
 | Static IR drop | at most 3% per rail | 1.56% on VDD (10.9 mV), 2.06% on VSS (14.4 mV) (pass 2, with its output port nets renamed) | sign-off ir |
-| Comparison with the RTL | | 4 of 10,603 registers differ (`operation[16]` and `[17]` in three counter banks), all others equal (pass 2); traced to constant slot bits, fixed in the RTL since, not yet judged by a pass | sign-off rtl |
+| Comparison with the RTL | | 4 of 10,603 registers differ (pass 2, before the D10 change); all 10,599 registers and 2,156 macro inputs proved equal on the fifth pass's placement netlist after it (`runs/rtl-compare-d10.rst`) | sign-off rtl |
 
 ## Status
 
@@ -68,8 +68,7 @@ D10 and D11; coverage and mutants in CI; the project's own checks, each seen
 to fail on a planted fault.
 
 Open: the whole `make signoff` run, whose fourth pass was still in its ECO
-stage at this writing; the comparison with the RTL after the D10 change, which
-no pass has judged yet; the clock skew over the project's own bound of 100 ps
+stage at this writing; the clock skew over the project's own bound of 100 ps
 (review row D6), which is also why routed hold paths miss by a few
 picoseconds; the hand-off views, the pin order and the memory test on the
 final netlist of a signed-off run. `doc/design_review.rst` lists the open
