@@ -116,12 +116,6 @@ report_stage global_route
 # two buffer inputs at 322 ps, at the end of an 87 um net from an OR3x1.
 set_max_transition 260 [current_design]
 
-# Split nets of more than 48 loads
-# Such nets carry a via stack at every load, and the fourth pass routed them at up to
-# 1.4 times the slew estimated here (294 ps against 207 ps on 76 loads in a 21 x 5 um
-# box, with 259 vias on 63 um of wire).
-set_max_fanout 48 [current_design]
-
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
 repair_design
 global_route -start_incremental
