@@ -189,3 +189,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 22,808
      - rtl-compare-d10.rst
+   * - full pass 5, fanout limit of 48 at global routing
+     - 00e23cf, flow of 888d35c
+     - global-route repair, stopped
+     - -44.7 before repair, -503.4 after the fanout buffering
+     - -609,797 (endpoint TNS)
+     - -34.2 (before repair)
+     - 0
+     -
+     -
+     - global-route-fanout.rst
