@@ -20,7 +20,7 @@ box are among the worst estimates::
    net      loads  driver         box (um)  wire (um)  vias  slew est.  routed
    net8560     76  BUFx12f (SLVT)   21 x 5         63   259     207.5   294.1
    net8265     81  BUFx8            17 x 11       104   289     160.8   221.0
-   net8623     96  BUFx10           18 x 18        93   311        -    286.7
+   net8623     96  BUFx10           18 x 18        93   311     255.1   286.7
 
 Each load adds a via stack, and most of the wire is on M2 and M3. The
 global-route repair targets 260 ps, and net8560's estimate of 207.5 ps sat
