@@ -199,3 +199,13 @@ total, and DRC is the detailed router's violation count.
      -
      -
      - global-route-fanout.rst
+   * - global placement time trials on full pass 5's floorplan
+     - 00e23cf, flow of fbb1bfb
+     - placement
+     - -3.2 as the stage is, -59.7 with ``remove_buffers`` first
+     - -5.4, -580
+     - +9.8, +10.1
+     -
+     -
+     - 22,808, 22,776
+     - placement-time.rst
