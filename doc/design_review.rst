@@ -376,6 +376,11 @@ none has been shown to fail:
 * The synthesis script's cell count reports 1 for a pattern that matches no
   cell, because it counts Yosys's warning line.
 * The four macro models repeat their bad-bit planting code.
+* During global placement the unbuffered ``scan_en`` net gives a worst slack
+  of about -50 ns, so the placer's timing weights of all other nets come out
+  nearly flat. Holding the test inputs at 0 while placing gave a worse place
+  stage in its one trial (run record "Global placement time"), so the flow
+  still places this way.
 * ``limit_slvt`` in the flow's library passed both corners' cells to
   ``replace_cell``, which takes one, so it would have stopped the flow if the
   SLVT share had ever risen above 25%. It now takes the first cell. Called
