@@ -209,3 +209,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 22,808, 22,776
      - placement-time.rst
+   * - full pass 5, one make signoff from an empty folder, D10 RTL
+     - 00e23cf, flow of fbb1bfb (295a2c1)
+     - detailed routing, running when this table was written
+     - -44.7 (global route), +29.4 after repair
+     - -568.4 (global route)
+     - +9.8 (global route)
+     - 0
+     -
+     - 24,013
+     - full-pass-5.rst
