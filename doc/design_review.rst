@@ -257,11 +257,14 @@ pool pipeline model are the Murphi models run by ``make model``.
        although each pin is fed through its own buffer from the net above
        its leaf.
      - medium
-     - Partly fixed. The macro clock pins now join the tree from the start,
-       and early pins get delay buffers. After the tree of the second full
-       pass the gap is 111.2 ps at SS (71.1 ps at FF). Open.
-     - ``make check-clock``, run records "Clock tree for the clock slew limit"
-       and "Second full pass"
+     - Fixed in the clock stage, not yet through a full pass. The stage's
+       timer had stopped following inserted buffers, so it balanced against
+       arrivals up to 39 ps early. It now rebuilds the timing graph after
+       each round, moves late macro clock buffers up the tree and delays
+       early leaves. On the fifth pass's placement both skews fall to 70.8
+       and 70.3 ps at SS (53.2 and 45.1 ps at FF), from 90.9 and 158.7 ps.
+     - ``make check-clock``, run records "Clock tree for the clock slew limit",
+       "Second full pass" and "Clock skew at the macro clock pins"
    * - D7
      - A completion accepted by the intake starts a walker lane and sets
        its fetch address in the same cycle, through about 44 cells. On the

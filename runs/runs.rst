@@ -219,3 +219,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 24,013
      - full-pass-5.rst
+   * - clock stage with the D6 fix on full pass 5's placement
+     - 00e23cf, flow of this record's commit
+     - clock tree and repair
+     - +15.6
+     - 0.0
+     - +8.4
+     -
+     -
+     - 23,904
+     - clock-skew-d6.rst

@@ -1,5 +1,14 @@
 # Clock tree helpers
 
+# Rebuild the timing graph and estimate the wires again
+# After some insert_buffer calls the timer no longer follows the new connections, and it
+# times the inserted buffers as plain wires (up to 39 ps early below them) until the
+# database is read again. Rebuilding the graph gives the arrivals of a freshly read database.
+proc update_clock_timing {} {
+  sta::network_changed_non_sdc
+  estimate_parasitics -placement
+}
+
 # Collect the nets of a clock tree, from its root net down through the tree buffers
 proc tree_nets {root} {
   set nets [list $root]
@@ -101,7 +110,7 @@ proc balance_clock_gates {target tolerance max_rounds buffer} {
     if {![llength $delayed]} {
       break
     }
-    estimate_parasitics -placement
+    update_clock_timing
 
     # Take out the buffers that overshot
     set undone 0
@@ -124,7 +133,7 @@ proc balance_clock_gates {target tolerance max_rounds buffer} {
     }
     puts "clock: round $round delayed [expr {[llength $delayed] - $undone}] of [dict size $gates] gates, $undone taken back"
     if {$undone} {
-      estimate_parasitics -placement
+      update_clock_timing
     }
   }
   return $added
@@ -164,12 +173,8 @@ proc report_clock_arrival {} {
   }
 }
 
-# Move late clock gates up the tree
-# A gate with a deep branch (the memory-test capture registers, 512 of them) clocks its
-# registers late. Its clock pin moves to a nearby tree net that arrives earlier by the excess.
-proc advance_clock_gates {root target tolerance reach} {
-  set block [ord::get_db_block]
-  set reach_dbu [expr {round($reach * [$block getDbUnitsPerMicron])}]
+# List the nets of a tree with the arrival and location of their drivers
+proc tree_taps {root} {
   set taps {}
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
@@ -180,6 +185,16 @@ proc advance_clock_gates {root target tolerance reach} {
     lassign [[$driver getInst] getLocation] x y
     lappend taps [list $net [get_property $pin arrival_max_rise] $x $y]
   }
+  return $taps
+}
+
+# Move late clock gates up the tree
+# A gate with a deep branch (the memory-test capture registers, 512 of them) clocks its
+# registers late. Its clock pin moves to a nearby tree net that arrives earlier by the excess.
+proc advance_clock_gates {root target tolerance reach} {
+  set block [ord::get_db_block]
+  set reach_dbu [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set taps [tree_taps $root]
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -325,7 +340,7 @@ proc split_slow_clock_nets {max_slew diameter count buffer rounds} {
       }
     }
     detailed_placement
-    estimate_parasitics -placement
+    update_clock_timing
   }
   return $serial
 }
@@ -357,15 +372,15 @@ proc report_clock_slew {limit} {
   puts [format "clock slew: %d sink pins, worst %.1f ps at %s, %d over %g ps" $count $worst $worst_pin $over $limit]
 }
 
-# Delay the macro clock pins that arrive early, one buffer beside the pin at a time
-# The builder balances the macros against the clock gates, not against the registers below
-# them, so some macros are clocked up to 150 ps before the registers. A buffer that leaves
-# the pin further from the target than before is taken out again.
-proc balance_macro_clocks {target tolerance max_rounds buffer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# Late clock arrival at a pin, in ps
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Collect the clock pins of the macros
+proc macro_clock_pins {} {
   set pins {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
@@ -374,6 +389,27 @@ proc balance_macro_clocks {target tolerance max_rounds buffer} {
       }
     }
   }
+  return $pins
+}
+
+# Check that every load of a net is a macro clock pin
+proc drives_macros_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Delay the macro clock pins that arrive early, one buffer beside the pin at a time
+# The builder balances the macros against the clock gates, not against the registers below
+# them, so some macros are clocked up to 150 ps before the registers. A buffer that leaves
+# the pin further from the target than before is taken out again.
+proc balance_macro_clocks {target tolerance max_rounds buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [macro_clock_pins]
   set added 0
   set serial 0
   set done {}
@@ -396,7 +432,7 @@ proc balance_macro_clocks {target tolerance max_rounds buffer} {
     if {![llength $delayed]} {
       break
     }
-    estimate_parasitics -placement
+    update_clock_timing
 
     # Take out the buffers that overshot
     set undone 0
@@ -418,7 +454,164 @@ proc balance_macro_clocks {target tolerance max_rounds buffer} {
     }
     puts "clock: round $round delayed [expr {[llength $delayed] - $undone}] macro clock pins, $undone taken back"
     if {$undone} {
-      estimate_parasitics -placement
+      update_clock_timing
+    }
+  }
+  return $added
+}
+
+# Move late macro clock pins up the tree
+# The builder balances the macros before the split steps, which then put a buffer beside
+# each macro clock pin (25 fF) and more buffers above it, so some macro pins arrive
+# up to 120 ps late. The buffer that feeds only macro clock pins moves to a nearby tree
+# net that arrives earlier by the excess. A move that leaves the pin further from the
+# target than before is taken back.
+proc advance_macro_clocks {root target tolerance reach} {
+  set block [ord::get_db_block]
+  set reach_dbu [expr {round($reach * [$block getDbUnitsPerMicron])}]
+
+  # Leave out the nets that feed macro clock pins, since each pin adds 25 fF
+  set taps {}
+  foreach tap [tree_taps $root] {
+    set macro_load 0
+    foreach load [[lindex $tap 0] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro_load 1
+      }
+    }
+    if {!$macro_load} {
+      lappend taps $tap
+    }
+  }
+  set moves {}
+  foreach iterm [macro_clock_pins] {
+    set arrival [pin_arrival $iterm]
+    set excess [expr {$arrival - $target}]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$excess <= $tolerance || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || ![drives_macros_only $net]} {
+      continue
+    }
+    set mover [[$driver getInst] findITerm A]
+    if {[lsearch -index 0 $moves $mover] >= 0} {
+      continue
+    }
+    set wanted [expr {[pin_arrival $mover] - $excess}]
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+    set best {}
+    foreach tap $taps {
+      lassign $tap tap_net tap_arrival x y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach_dbu || $tap_net eq [$mover getNet]} {
+        continue
+      }
+      set error [expr {abs($tap_arrival - $wanted)}]
+      if {$best eq {} || $error < [lindex $best 1]} {
+        set best [list $tap_net $error]
+      }
+    }
+    if {$best eq {} || [lindex $best 1] >= $excess} {
+      continue
+    }
+    set from [$mover getNet]
+    $mover disconnect
+    $mover connect [lindex $best 0]
+    lappend moves [list $mover $from $iterm $arrival]
+    puts [format "clock: %s moved to %s, %.1f ps late" [[$driver getInst] getName] [[lindex $best 0] getName] $excess]
+  }
+  update_clock_timing
+
+  # Take back the moves that overshot
+  set undone 0
+  foreach move $moves {
+    lassign $move mover from iterm before
+    if {abs([pin_arrival $iterm] - $target) <= abs($before - $target)} {
+      continue
+    }
+    $mover disconnect
+    $mover connect $from
+    incr undone
+  }
+  if {$undone} {
+    update_clock_timing
+  }
+  puts "clock: [expr {[llength $moves] - $undone}] macro clock buffers moved up the tree, $undone taken back"
+  return [expr {[llength $moves] - $undone}]
+}
+
+# Delay the leaves whose registers are clocked early
+# Below a clock gate the builder ends some leaves one or two levels above the others, so
+# their registers are clocked up to 40 ps before the mean. The registers of such a leaf
+# get a buffer of their own at their centroid, one per round. A buffer that leaves the
+# registers further from the target than before is taken out again.
+proc delay_early_leaves {root target tolerance max_rounds buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set serial 0
+  set done {}
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set delayed {}
+    foreach net [clock_nets $root] {
+      if {[$net getName] in $done} {
+        continue
+      }
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers $iterm
+        }
+      }
+      if {![llength $registers]} {
+        continue
+      }
+      set arrival [mean_arrival [lmap iterm $registers {$iterm getInst}]]
+      if {$arrival >= $target - $tolerance} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $registers {
+        lassign [pin_location $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {double($sum_x) / [llength $registers] / $dbu}] [expr {double($sum_y) / [llength $registers] / $dbu}]]
+      set pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/CLK}]
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins -location $location \
+        -buffer_name leaf_delay_$serial -net_name leaf_delay_net_$serial
+      lappend delayed [list $net [[[lindex $registers 0] getNet] getFirstOutput] $registers $arrival]
+      incr serial
+      incr added
+    }
+    if {![llength $delayed]} {
+      break
+    }
+    update_clock_timing
+
+    # Take out the buffers that overshot
+    set undone 0
+    foreach entry $delayed {
+      lassign $entry net output registers before
+      set after [mean_arrival [lmap iterm $registers {$iterm getInst}]]
+      if {abs($after - $target) <= abs($before - $target)} {
+        continue
+      }
+      set inst [$output getInst]
+      set inserted [$output getNet]
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $inserted
+      lappend done [$net getName]
+      incr undone
+      incr added -1
+    }
+    puts "clock: round $round delayed [expr {[llength $delayed] - $undone}] early leaves, $undone taken back"
+    if {$undone} {
+      update_clock_timing
     }
   }
   return $added

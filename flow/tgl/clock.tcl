@@ -66,7 +66,7 @@ set target [mean_arrival $main_registers]
 puts [format "clock: %d registers on the main tree, mean arrival %.1f ps" [llength $main_registers] $target]
 set advanced [advance_clock_gates [[$block findBTerm clk] getNet] $target 8 40]
 puts "clock: $advanced late gates moved up the tree"
-estimate_parasitics -placement
+update_clock_timing
 set delays [balance_clock_gates $target 8 8 BUFx4_ASAP7_75t_L]
 puts "clock: $delays delay buffers at clock gates"
 set delays [balance_macro_clocks $target 10 8 BUFx12_ASAP7_75t_L]
@@ -77,6 +77,13 @@ estimate_parasitics -placement
 # Split again the leaves that the moved gates slowed
 set split [split_slow_clock_nets 45 20 16 BUFx12_ASAP7_75t_L 2]
 puts "clock: $split more buffers split slow clock nets"
+
+# Bring the late macro clock pins and the early leaves to the mean
+advance_macro_clocks [[$block findBTerm clk] getNet] $target 20 40
+set delays [delay_early_leaves [[$block findBTerm clk] getNet] $target 20 3 BUFx4_ASAP7_75t_L]
+puts "clock: $delays delay buffers at early leaves"
+detailed_placement
+estimate_parasitics -placement
 report_clock_slew 60
 report_clock_arrival
 
