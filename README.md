@@ -14,14 +14,17 @@ The design is not signed off. RTL freeze is declared at commit d0258fa
 (see "RTL freeze" in `doc/plan.rst`), with five later changes that each name
 their reason (review rows D2, D7, D10 and D11, and the memory-test result gate).
 The second full pass reached a routed layout with no router violation, and the
-sign-off command was run on it (`runs/full-pass-2.rst`). The ECO stage now
-mends hold, setup and slew by threshold-voltage swaps, which keep every wire,
-and reroutes only what swaps cannot mend. On the second pass's layout the
-swaps met hold and slew at sign-off (`runs/eco-vt-swap.rst`). The fourth full
-pass, one `make signoff` from an empty build folder with the D11 RTL
-(`runs/full-pass-4.rst`), routed with no violation and was in its ECO reroute
-when these figures were written, so no whole run has written
-`runs/signoff.csv` yet. The misses stand in `signoff/pending`.
+sign-off command was run on it (`runs/full-pass-2.rst`). The ECO stage mends
+hold, setup and slew by threshold-voltage swaps, which keep every wire, and
+reroutes only what swaps cannot mend (`runs/eco-vt-swap.rst`). The fifth full
+pass, one `make signoff` from an empty build folder with the D10 RTL
+(`runs/full-pass-5.rst`), was in detailed routing when these figures were
+written, so no whole run has written `runs/signoff.csv` yet. Its placement
+netlist is proved equal to the RTL by the sign-off rtl check
+(`runs/rtl-compare-d10.rst`). The clock stage's fix for review row D6 came
+after that pass's tree (`runs/clock-skew-d6.rst`), so a sixth pass, started
+from an empty build folder with it, had reached global placement at this
+writing. The misses stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -50,7 +53,7 @@ slack and the power figures are estimates.
 | Utilization | 52% at the start | 53.2% placed, 56.6% after global-route repair (pass 2) | `scripts/check_floorplan`, flow report |
 | Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | `doc/plan.rst` |
 | Clock edges | sharp (sign-off's 60 ps at TT) | 40.2 ps at TT (pass 2) | sign-off clocks |
-| Clock skew (own bound 100 ps) | | registers 105.5 ps at SS, macro pins to registers 111.2 ps at SS (pass 2, clock stage) | `make check-clock` |
+| Clock skew (own bound 100 ps) | | registers 90.9 ps, macro pins to registers 158.7 ps at SS (pass 5, clock stage); 70.8 and 70.3 ps with the clock-stage fix on the same placement (`runs/clock-skew-d6.rst`) | `make check-clock` |
 | Slew | 320 ps at every pin | 2 pins at 322.2 ps at SS (pass 2, no ECO); 307.3 ps worst after the ECO swaps | sign-off electrical |
 | Routing, DRC and LVS | clean | pass (pass 2, with the router's patches kept) | sign-off routing, drc, lvs |
 | Static IR drop | at most 3% per rail | 1.56% on VDD (10.9 mV), 2.06% on VSS (14.4 mV) (pass 2, with its output port nets renamed) | sign-off ir |
@@ -67,11 +70,10 @@ the new outline from 52% utilization; the fixes of review rows D2, D7, D8, D9,
 D10 and D11; coverage and mutants in CI; the project's own checks, each seen
 to fail on a planted fault.
 
-Open: the whole `make signoff` run, whose fourth pass was still in its ECO
-stage at this writing; the clock skew over the project's own bound of 100 ps
-(review row D6), which is also why routed hold paths miss by a few
-picoseconds; the hand-off views, the pin order and the memory test on the
-final netlist of a signed-off run. `doc/design_review.rst` lists the open
+Open: the whole `make signoff` run; the clock skew over the project's own
+bound of 100 ps (review row D6), whose clock-stage fix no full pass has
+routed yet; the hand-off views, the pin order and the memory test on the
+final netlist of a signed-off run; CI's time (below). `doc/design_review.rst` lists the open
 weaknesses, among them the cell count, far above the planned 50,000.
 
 Mutants: on the RTL of this commit, 29 of 30 caught over all modules and 18 of
@@ -84,10 +86,11 @@ idle-clocks` catches it.
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off and the
 floorplan check. The last landing's CI took 37 minutes, against the 20 minutes
-aimed at. Global placement takes about 20 of them, and 13 of those go to the
-placer's rebuffering in its first timing-driven iteration, which removes 7,966 buffers
-and inserts 3,162 (a timed trial of the second pass's placement at four
-threads).
+aimed at. Global placement takes about 22 of them, 13 in the placer's
+rebuffering of the synthesis buffers in its first timing-driven iteration,
+which runs on one core. Removing those buffers before placement cuts 900 s
+but costs 57 ps of setup at the place stage, so it is not in the flow
+(`runs/placement-time.rst`).
 
 ## Tools
 
