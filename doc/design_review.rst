@@ -379,6 +379,11 @@ none has been shown to fail:
 * The synthesis script's cell count reports 1 for a pattern that matches no
   cell, because it counts Yosys's warning line.
 * The four macro models repeat their bad-bit planting code.
+* The timer of a session stops following buffers added by ``insert_buffer``
+  after some calls (run record "Clock skew at the macro clock pins"). The
+  clock stage now rebuilds the timing graph after each round. The place
+  stage's test input trees are built by the same command and are not
+  checked for it, although every later stage reads its database afresh.
 * During global placement the unbuffered ``scan_en`` net gives a worst slack
   of about -50 ns, so the placer's timing weights of all other nets come out
   nearly flat. Holding the test inputs at 0 while placing gave a worse place
