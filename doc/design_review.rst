@@ -381,9 +381,10 @@ none has been shown to fail:
 * The four macro models repeat their bad-bit planting code.
 * The timer of a session stops following buffers added by ``insert_buffer``
   after some calls (run record "Clock skew at the macro clock pins"). The
-  clock stage now rebuilds the timing graph after each round. The place
-  stage's test input trees are built by the same command and are not
-  checked for it, although every later stage reads its database afresh.
+  clock stage now rebuilds the timing graph after each round. The global
+  route stage's scan-input hold cells are added by the same command, and
+  the place stage's test input trees by direct database edits, and neither
+  is checked for it, although every later stage reads its database afresh.
 * During global placement the unbuffered ``scan_en`` net gives a worst slack
   of about -50 ns, so the placer's timing weights of all other nets come out
   nearly flat. Holding the test inputs at 0 while placing gave a worse place
