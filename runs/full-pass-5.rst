@@ -69,3 +69,43 @@ repair leaves +29.4 ps of setup at SS and +9.8 ps of hold at FF, against
 +15.1 ps and +9.0 ps on the fourth pass.
 
 Detailed routing started at 05:49 UTC.
+Detailed routing converged in 2 hours 51 minutes at 14 threads, with a peak
+of 37.5 GB, in six iterations (27,622, 4,191, 3,206, 59, 1 and 0
+violations), against 31,388 and 5,240 after the first two on the fourth pass.
+
+ECO stage
+---------
+
+The extracted routed layout meets setup with +12.0 ps at SS and hold with
++0.7 ps at FF, below the ECO's margin of 5 ps, and breaks the slew limit at
+16 pins::
+
+   eco: routed setup 12.0 ps at SS, hold 0.7 ps, 16 slew or capacitance violations
+   hold swap: round 0, 15 endpoints below 5 ps
+   slew swap: 3 drivers over 300.0 ps, 2 swapped
+   eco: swapped setup 12.0 ps at SS, hold 5.1 ps, 9 slew or capacitance violations
+
+The swaps met hold with its margin, and 9 pins on 3 nets stayed over the
+slew limit, so the stage went on to repair them. The repair inserted 4
+buffers in the 3 nets and started the router again on the whole layout. As
+on the fourth pass, that reroute visits every window and would have run past
+the end of this session, so it was stopped by its own process id before its
+first iteration had ended. No ECO database, GDS or sign-off run exists for
+this pass. The sixth pass has a clock tree that the fifth lacks, so the ECO
+and sign-off go on from that pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed layout (extracted)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Pins over the slew limit
+   * - after detailed routing
+     - +12.0
+     - +0.7
+     - 16
+   * - after 14 hold and 2 slew swaps
+     - +12.0
+     - +5.1
+     - 9

@@ -1,0 +1,53 @@
+Sixth full pass
+===============
+
+This run takes the RTL of commit 00e23cf with the clock stage's fix for
+review row D6 (commit a86927d) from an empty build folder. It was started by
+``make groute THREADS=4`` while the fifth pass was in detailed routing, at 4
+threads to leave the cores to that router, and stops before detailed routing,
+which cannot run beside another. The next command in the same folder is
+``make signoff THREADS=4 ROUTE_THREADS=14``, which finds the stages up to
+global routing up to date and goes on from detailed routing.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (4 threads, beside the fifth pass's router)
+     - Instances
+     - Utilization
+     - Worst setup slack SS (ps)
+     - Hold FF (ps)
+   * - synthesis
+     - 8.0 min
+     - 73,787 cells
+     -
+     -
+     -
+   * - placement (ideal clock)
+     - 37.7 min
+     - 79,534
+     - 53.7%
+     - -3.2
+     - 9.8
+   * - clock tree, after repair
+     - 37.5 min
+     - 86,103
+     - 56.3%
+     - 15.6
+     - 8.4
+
+Synthesis and placement give the fifth pass's figures exactly, since their
+inputs are the same, and the clock stage gives those of the trial in the run
+record "Clock skew at the macro clock pins". ``scripts/check_clock`` on the
+clock stage's database, with placement parasitics, passes at both corners::
+
+   CHECK PASS register_skew_slow 70.8 ps (at most 100)
+   CHECK PASS macro_skew_slow 70.3 ps (at most 100)
+   CHECK PASS register_skew_fast 53.2 ps (at most 100)
+   CHECK PASS macro_skew_fast 45.1 ps (at most 100)
+
+Global routing was running when this record was written.
