@@ -85,8 +85,21 @@ The extracted routed layout meets setup with +12.0 ps at SS and hold with
    slew swap: 3 drivers over 300.0 ps, 2 swapped
    eco: swapped setup 12.0 ps at SS, hold 5.1 ps, 9 slew or capacitance violations
 
-The swaps met hold with its margin, and 9 pins on 3 nets stayed over the
-slew limit, so the stage went on to repair them. The repair inserted 4
+The swaps met hold with its margin, and 9 pins stayed over the slew limit,
+so the stage went on to repair them. All 14 pins that the timer reports over
+320 ps before the swaps lie on one net, ``net5074``, which a BUFx8 buffer
+from the place stage's repair drives to 64 loads (NAND2, OR3 and AOI211
+inputs)::
+
+   Pin                                   Limit   Slew  Slack
+   _121354_/B                            320.0  322.6   -2.6 (VIOLATED)
+   _121472_/B                            320.0  322.5   -2.5 (VIOLATED)
+   _121874_/B                            320.0  321.9   -1.9 (VIOLATED)
+
+The fourth pass's one miss was the same kind of net (76 loads from a
+BUFx12f). The global-route stage now upsizes every buffer that drives more
+than 48 loads before its slew repair (commit 01dfe17), which the sixth pass
+takes. The repair inserted 4
 buffers in the 3 nets and started the router again on the whole layout. As
 on the fourth pass, that reroute visits every window and would have run past
 the end of this session, so it was stopped by its own process id before its

@@ -50,4 +50,10 @@ clock stage's database, with placement parasitics, passes at both corners::
    CHECK PASS register_skew_fast 53.2 ps (at most 100)
    CHECK PASS macro_skew_fast 45.1 ps (at most 100)
 
-Global routing was running when this record was written.
+Global routing ran first from commit a86927d, ending with no overflow on
+any layer (M2 49.9%, M3 41.7%) and, after its repair, +14.2 ps of setup at SS
+and +10.0 ps of hold at FF (-56.9 ps and -59.0 ps before it). The fifth
+pass's ECO stage then found its one slew miss on a 64-load net, so the
+global-route stage was given the upsizing of high-fanout buffers (commit
+01dfe17), and ``make groute THREADS=4`` ran the stage again in the same
+folder from that commit.

@@ -211,12 +211,12 @@ total, and DRC is the detailed router's violation count.
      - placement-time.rst
    * - full pass 5, one make signoff from an empty folder, D10 RTL
      - 00e23cf, flow of fbb1bfb (295a2c1)
-     - detailed routing, running when this table was written
-     - -44.7 (global route), +29.4 after repair
-     - -568.4 (global route)
-     - +9.8 (global route)
+     - ECO reroute, stopped
+     - -44.7 (global route), +29.4 after repair, +12.0 routed
+     - 0.0 (routed)
+     - +0.7 (routed), +5.1 after swaps
      - 0
-     -
+     - 0 (router, six iterations)
      - 24,013
      - full-pass-5.rst
    * - clock stage with the D6 fix on full pass 5's placement
@@ -229,3 +229,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 23,904
      - clock-skew-d6.rst
+   * - full pass 6, from an empty folder, D10 RTL and the D6 clock fix
+     - 00e23cf, flow of a86927d, global route of 01dfe17
+     - global route, before detailed routing
+     - +15.6 (clock stage), +14.2 after the global-route repair of a86927d
+     - 0.0
+     - +8.4 (clock stage), +10.0 (global route)
+     - 0
+     -
+     - 23,953
+     - full-pass-6.rst
