@@ -18,13 +18,16 @@ sign-off command was run on it (`runs/full-pass-2.rst`). The ECO stage mends
 hold, setup and slew by threshold-voltage swaps, which keep every wire, and
 reroutes only what swaps cannot mend (`runs/eco-vt-swap.rst`). The fifth full
 pass, one `make signoff` from an empty build folder with the D10 RTL
-(`runs/full-pass-5.rst`), was in detailed routing when these figures were
-written, so no whole run has written `runs/signoff.csv` yet. Its placement
-netlist is proved equal to the RTL by the sign-off rtl check
-(`runs/rtl-compare-d10.rst`). The clock stage's fix for review row D6 came
-after that pass's tree (`runs/clock-skew-d6.rst`), so a sixth pass, started
-from an empty build folder with it, had reached global placement at this
-writing. The misses stand in `signoff/pending`.
+(`runs/full-pass-5.rst`), routed with no violation and met setup (+12.0 ps)
+and, after its swaps, hold (+5.1 ps), but left 9 pins on one 64-load net a
+few picoseconds over the slew limit. Its reroute for them would have run
+past the end of the session and was stopped, so no whole run has written
+`runs/signoff.csv` yet. Its placement netlist is proved equal to the RTL by
+the sign-off rtl check (`runs/rtl-compare-d10.rst`). The sixth pass, from an
+empty build folder, takes the clock stage's fix for review row D6
+(`runs/clock-skew-d6.rst`) and the upsizing of high-fanout buffers at global
+routing, and stands before detailed routing (`runs/full-pass-6.rst`). The
+misses stand in `signoff/pending`.
 
 ## Targets and measured results
 
