@@ -146,6 +146,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "route: $upsized buffers of high-fanout nets upsized"
+estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
 repair_design
