@@ -86,8 +86,9 @@ The extracted routed layout meets setup with +12.0 ps at SS and hold with
    eco: swapped setup 12.0 ps at SS, hold 5.1 ps, 9 slew or capacitance violations
 
 The swaps met hold with its margin, and 9 pins stayed over the slew limit,
-so the stage went on to repair them. All 14 pins that the timer reports over
-320 ps before the swaps lie on one net, ``net5074``, which a BUFx8 buffer
+so the stage went on to repair them. The 14 pins that a probe of the
+extracted layout before the swaps reports over 320 ps at SS all lie on one
+net, ``net5074``, which a BUFx8 buffer
 from the place stage's repair drives to 64 loads (NAND2, OR3 and AOI211
 inputs)::
 
@@ -96,15 +97,17 @@ inputs)::
    _121472_/B                            320.0  322.5   -2.5 (VIOLATED)
    _121874_/B                            320.0  321.9   -1.9 (VIOLATED)
 
+The repair inserted 4 buffers in 3 nets and started the router again on the
+whole layout. As on the fourth pass, that reroute visits every window and
+would have run past the end of this session, so it was stopped by its own
+process id before its first iteration had ended.
+
 The fourth pass's one miss was the same kind of net (76 loads from a
 BUFx12f). The global-route stage now upsizes every buffer that drives more
-than 48 loads before its slew repair (commit 01dfe17), which the sixth pass
-takes. The repair inserted 4
-buffers in the 3 nets and started the router again on the whole layout. As
-on the fourth pass, that reroute visits every window and would have run past
-the end of this session, so it was stopped by its own process id before its
-first iteration had ended. No ECO database, GDS or sign-off run exists for
-this pass. The sixth pass has a clock tree that the fifth lacks, so the ECO
+than 48 loads before its slew repair (commits 01dfe17 and 165fd33), which
+the sixth pass takes.
+
+No ECO database, GDS or sign-off run exists for this pass. The sixth pass has a clock tree that the fifth lacks, so the ECO
 and sign-off go on from that pass.
 
 .. list-table::

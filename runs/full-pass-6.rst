@@ -56,4 +56,11 @@ and +10.0 ps of hold at FF (-56.9 ps and -59.0 ps before it). The fifth
 pass's ECO stage then found its one slew miss on a 64-load net, so the
 global-route stage was given the upsizing of high-fanout buffers (commit
 01dfe17), and ``make groute THREADS=4`` ran the stage again in the same
-folder from that commit.
+folder. It upsized 121 buffers and then stopped in the slew repair, because
+the wires had not been estimated again after the swaps::
+
+   route: 121 buffers of high-fanout nets upsized
+   [ERROR EST-0104] inconsistent parasitics state
+
+The stage estimates them again since commit 165fd33, from which it ran a
+third time.
