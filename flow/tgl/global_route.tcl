@@ -122,6 +122,7 @@ set_max_transition 260 [current_design]
 # although the estimate here kept it under 260 ps.
 set stronger {BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
   BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+global_route -start_incremental
 set upsized 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]
@@ -146,6 +147,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "route: $upsized buffers of high-fanout nets upsized"
+
+# Legalize and reroute the upsized buffers
+# The swaps bypass the estimator, which stops on them until the routes follow the netlist.
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
