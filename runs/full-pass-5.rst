@@ -103,9 +103,10 @@ would have run past the end of this session, so it was stopped by its own
 process id before its first iteration had ended.
 
 The fourth pass's one miss was the same kind of net (76 loads from a
-BUFx12f). The global-route stage now upsizes every buffer that drives more
-than 48 loads before its slew repair (commits 01dfe17 and 165fd33), which
-the sixth pass takes.
+BUFx12f). Upsizing every buffer that drives more than 48 loads before the
+global-route stage's slew repair was tried on the sixth pass and stopped the
+stage with an estimator error, so it is not in the flow (run record "Sixth
+full pass").
 
 No ECO database, GDS or sign-off run exists for this pass. The sixth pass has a clock tree that the fifth lacks, so the ECO
 and sign-off go on from that pass.

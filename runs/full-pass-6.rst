@@ -62,5 +62,12 @@ the wires had not been estimated again after the swaps::
    route: 121 buffers of high-fanout nets upsized
    [ERROR EST-0104] inconsistent parasitics state
 
-The stage estimates them again since commit 165fd33, from which it ran a
-third time.
+Estimating them again (commit 165fd33) met the same error, and so did an
+incremental route opened before the swaps and closed after legalizing them
+(commit d0522ff), although the legalization itself moved no cell by more than
+0.5 um. The ``replace_cell`` command that the ECO stage uses for its swaps
+bypasses the global-route estimator's bookkeeping, and the stage has no
+working form of the upsizing yet. The global-route stage was therefore set
+back to its form of commit a86927d, whose database for this pass was the
+first one above. The next session reruns or reuses it and goes on from
+detailed routing.

@@ -230,7 +230,7 @@ total, and DRC is the detailed router's violation count.
      - 23,904
      - clock-skew-d6.rst
    * - full pass 6, from an empty folder, D10 RTL and the D6 clock fix
-     - 00e23cf, flow of a86927d, global route of 165fd33
+     - 00e23cf, flow of a86927d
      - global route, before detailed routing
      - +15.6 (clock stage), +14.2 after the global-route repair of a86927d
      - 0.0

@@ -116,44 +116,6 @@ report_stage global_route
 # two buffer inputs at 322 ps, at the end of an 87 um net from an OR3x1.
 set_max_transition 260 [current_design]
 
-# Upsize the buffers that drive more than 48 loads
-# Such nets carry a via stack at every load. The fourth and fifth passes each routed one
-# of them over sign-off's 320 ps slew limit (76 loads from a BUFx12f, 64 from a BUFx8)
-# although the estimate here kept it under 260 ps.
-set stronger {BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
-  BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
-global_route -start_incremental
-set upsized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]
-      || ![dict exists $stronger $size]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] <= 49} {
-    continue
-  }
-  set clock 0
-  foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] in {CLK clk rclk wclk}} {
-      set clock 1
-    }
-  }
-  if {!$clock} {
-    replace_cell [get_cells [$inst getName]] \
-      [lindex [get_lib_cells [dict get $stronger $size]_ASAP7_75t_$vt] 0]
-    incr upsized
-  }
-}
-puts "route: $upsized buffers of high-fanout nets upsized"
-
-# Legalize and reroute the upsized buffers
-# The swaps bypass the estimator, which stops on them until the routes follow the netlist.
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
 repair_design
 global_route -start_incremental

@@ -25,8 +25,8 @@ past the end of the session and was stopped, so no whole run has written
 `runs/signoff.csv` yet. Its placement netlist is proved equal to the RTL by
 the sign-off rtl check (`runs/rtl-compare-d10.rst`). The sixth pass, from an
 empty build folder, takes the clock stage's fix for review row D6
-(`runs/clock-skew-d6.rst`) and the upsizing of high-fanout buffers at global
-routing, and stands before detailed routing (`runs/full-pass-6.rst`). The
+(`runs/clock-skew-d6.rst`) and stands before detailed routing
+(`runs/full-pass-6.rst`). The
 misses stand in `signoff/pending`.
 
 ## Targets and measured results
