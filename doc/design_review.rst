@@ -385,6 +385,12 @@ none has been shown to fail:
   route stage's scan-input hold cells are added by the same command, and
   the place stage's test input trees by direct database edits, and neither
   is checked for it, although every later stage reads its database afresh.
+* On the fourth and fifth passes one net of 64 to 76 loads, driven by a
+  buffer from the place stage's repair, routed a few picoseconds over the
+  320 ps slew limit although global routing estimated it under 260 ps. A
+  fanout limit and an upsizing of such buffers at global routing both failed
+  (run records "Fanout limit at global routing" and "Sixth full pass"), so
+  the ECO stage must reroute for it, and its reroute visits the whole layout.
 * During global placement the unbuffered ``scan_en`` net gives a worst slack
   of about -50 ns, so the placer's timing weights of all other nets come out
   nearly flat. Holding the test inputs at 0 while placing gave a worse place
