@@ -110,11 +110,11 @@ write_guide_usage $::env(BUILD)/guide_usage.txt 10.0 {M2 M3 M4 M5 M6 M7}
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Keep slews 60 ps inside sign-off's 320 ps limit
-# The first pass repaired to the Liberty limits on global-route wires and left 43 pins
-# over 320 ps on the extracted layout. The second pass repaired to 290 ps and still left
-# two buffer inputs at 322 ps, at the end of an 87 um net from an OR3x1.
-set_max_transition 260 [current_design]
+# Keep slews 100 ps inside sign-off's 320 ps limit
+# The routed slew of a net with many loads in a small box came out up to 1.42 times this
+# estimate (76 loads at 323 ps on the fourth pass, 64 loads at 322.6 ps on the fifth, both
+# estimated below the earlier target of 260 ps), and 320 / 1.42 is 225 ps.
+set_max_transition 220 [current_design]
 
 # Repair slew and capacitance on the routed wires, then timing, rerouting what moved
 repair_design
