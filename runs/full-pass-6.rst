@@ -4,10 +4,9 @@ Sixth full pass
 This run takes the RTL of commit 00e23cf with the clock stage's fix for
 review row D6 (commit a86927d) from an empty build folder. It was started by
 ``make groute THREADS=4`` while the fifth pass was in detailed routing, at 4
-threads to leave the cores to that router, and stops before detailed routing,
-which cannot run beside another. The next command in the same folder is
-``make signoff THREADS=4 ROUTE_THREADS=14``, which finds the stages up to
-global routing up to date and goes on from detailed routing.
+threads to leave the cores to that router. After the global-route trials
+below, the folder's results up to the clock stage went on in a second build
+folder at commit c9ef6b9, with ``make signoff THREADS=4 ROUTE_THREADS=14``.
 
 Stages
 ------
@@ -68,6 +67,51 @@ incremental route opened before the swaps and closed after legalizing them
 0.5 um. The ``replace_cell`` command that the ECO stage uses for its swaps
 bypasses the global-route estimator's bookkeeping, and the stage has no
 working form of the upsizing yet. The global-route stage was therefore set
-back to its form of commit a86927d, whose database for this pass was the
-first one above. The next session reruns or reuses it and goes on from
-detailed routing.
+back to its form of commit a86927d.
+
+Global routing with a tighter slew target
+-----------------------------------------
+
+The failed reruns had removed the stage's stamp, so ``make signoff`` ran
+global routing again in the same folder at commit 369f01e, whose stage is
+that of a86927d, and got its figures again exactly. Beside it, the folder's
+results up to the clock stage were copied with their stamps into a second
+build folder, and global routing ran there at commit c9ef6b9, which repairs
+slews to 220 ps instead of 260 ps. The routed slews of high-fanout nets had
+come out up to 1.42 times the global-route estimate (run record "Fanout limit
+at global routing"), and 320 / 1.42 is 225 ps. The runs took 27 and 32
+minutes at 4 threads, beside each other, with a peak of 4.2 GB::
+
+   260 ps: [INFO RSZ-0034] Found 54 slew violations.
+           [INFO RSZ-0038] Inserted 83 buffers in 54 nets.
+   220 ps: [INFO RSZ-0034] Found 162 slew violations.
+           [INFO RSZ-0038] Inserted 268 buffers in 162 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route after repair
+     - Instances
+     - Area (um2)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Overflow
+   * - slew target 260 ps (369f01e)
+     - 86,557
+     - 23,953.1
+     - +14.2
+     - +10.0
+     - 0
+   * - slew target 220 ps (c9ef6b9)
+     - 86,754
+     - 23,979.5
+     - +14.2
+     - +10.0
+     - 0
+
+The tighter target costs 197 instances and 26 um2 and no slack, so the pass
+goes on from the second folder. Its detailed routing, which had started
+seven minutes earlier in the first folder, was stopped there by its process
+id, and ``make signoff THREADS=4 ROUTE_THREADS=14`` started in the second
+folder at 11:23 UTC. Whether the routed layout then meets the slew limit
+without the ECO stage's reroute is shown below.
