@@ -699,8 +699,12 @@ session (from the bench's idle clock check). Synthesis of the changed RTL gives
 73,308 cells (10,429 flip-flops, 219 clock gates) and 8,818 um2 of cells. With
 scan, about 9,600 um2 of cells ask for a core of 42,670 um2 at 52%, 0.4% above
 the core of the outline, which is kept. The pool's held head write of review
-row D11 came later and brings synthesis to 73,816 cells (10,497 flip-flops,
-220 clock gates) and 9,219 um2 of cells.
+row D11 came later and brought synthesis to 73,816 cells (10,497 flip-flops,
+220 clock gates) and 9,219 um2 of cells. The slot-row registers of review row
+D10 then brought it to 73,787 cells (10,481 flip-flops) and 9,227 um2, or
+9,991 um2 with scan, which at 52% would ask for a core 2.1% above the
+outline's. The outline stays as fixed at the freeze, so placement starts at
+53.1%.
 
 Size as built
 ~~~~~~~~~~~~~
@@ -710,8 +714,8 @@ synthesizes the design flat, so ``make units`` synthesizes the same RTL with
 the same mapping once more with the hierarchy kept, to count cells by unit
 (``scripts/unit_cells``). Nothing is optimized across module edges there, so
 its total is about a fifth higher than the flat one, and the shares are the
-figures to read. The table comes from the RTL of commit 74b806a, and the flat
-total from the third pass's synthesis of it.
+figures to read. The table comes from the RTL of commit 00e23cf, the RTL of
+the sixth full pass, and the flat total from that pass's synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -727,37 +731,37 @@ total from the third pass's synthesis of it.
      - 1,940
      - 72
      - 1,928.1
-     - 18.7
+     - 18.8
    * - Status
      - 2,189
      - 552
      - 12
      - 320.7
-     - 2.4
+     - 2.5
    * - Slot table
      - 21,282
      - 2,048
      - 32
      - 2,599.3
-     - 23.7
+     - 23.8
    * - Dependency
-     - 4,125
-     - 744
+     - 3,712
+     - 664
      - 9
-     - 532.2
-     - 4.6
+     - 480.4
+     - 4.2
    * - Pool
      - 7,987
      - 418
      - 4
-     - 831.3
+     - 828.3
      - 8.9
    * - Completion intake
-     - 1,325
+     - 1,447
      - 122
      - 1
-     - 153.0
-     - 1.5
+     - 163.4
+     - 1.6
    * - Walker lanes (2)
      - 1,958
      - 344
@@ -781,18 +785,18 @@ total from the third pass's synthesis of it.
      - 176
      - 2
      - 271.1
-     - 2.7
+     - 2.8
    * - Launch queues, ready bitmap and refill
      - 19,471
      - 1,734
      - 72
-     - 2,302.8
-     - 21.7
+     - 2,279.6
+     - 21.8
    * - Task table
      - 3,040
      - 584
      - 4
-     - 363.4
+     - 363.0
      - 3.4
    * - Memory test
      - 4,913
@@ -807,17 +811,17 @@ total from the third pass's synthesis of it.
      - 43.8
      - 0.4
    * - total, hierarchical
-     - 89,618
-     - 10,776
+     - 89,327
+     - 10,696
      - 220
-     - 10,813.1
+     - 10,745.0
      - 100.0
    * - total, flat
-     - 73,816
-     - 10,497
+     - 73,787
+     - 10,481
      - 220
-     - 9,219.1
-     - 
+     - 9,227.2
+     -
 
 The slot table is the largest unit, because each of its 1,024 entries keeps
 a 2-bit state in flip-flops with its own next-state logic for five write
