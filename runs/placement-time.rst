@@ -74,15 +74,60 @@ iteration does not save its time.
 Removing the buffers before placement cuts global placement by 900 s and
 shortens the wires by 5%, but leaves the place stage 57 ps worse in setup,
 on the task table's address, enable and write-data pins. The density trial
-lands within 7 ps of it, so the loss is not noise. No setting is taken into
-the flow yet. The next step is to carry the stage as it is and the
-``remove_buffers`` trial through the clock stage's repair and compare them
-there.
+lands within 7 ps of it, so the loss is not noise.
+
+Through the clock tree and global routing
+-----------------------------------------
+
+The ``remove_buffers`` trial's placed database then went through the clock
+stage and the global-route stage of commit c9ef6b9, the stages of the sixth
+full pass, at 4 threads beside that pass's router. The sixth pass's own
+placement is the stage as it is, so its figures are the reference::
+
+   cts worst setup slack slow 48.4 ps
+   cts worst hold slack fast 9.7 ps slow 17.8 ps
+   global_route_repaired worst setup slack slow 30.7 ps
+   global_route_repaired worst hold slack fast 9.7 ps slow 17.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Instances after global route
+     - Setup SS after the clock stage (ps)
+     - Setup SS after global route (ps)
+     - Hold FF after global route (ps)
+     - Global-route demand (gcell edges)
+     - Register and macro skew SS (ps)
+   * - as the stage is (sixth pass)
+     - 86,754
+     - +15.6
+     - +14.2
+     - +10.0
+     - 1,354,358
+     - 70.8 and 70.3
+   * - ``remove_buffers`` before placement
+     - 86,190
+     - +48.4
+     - +30.7
+     - +9.7
+     - 1,260,232
+     - 71.1 and 52.9
+
+The clock stage's setup repair wins back the place stage's loss and more,
+since the shorter wires leave less to repair, and global routing keeps
+16.5 ps more setup slack with 564 fewer instances and 7% less routing
+demand, both with no overflow. ``scripts/check_clock`` passes on the trial's
+clock stage at both corners (placement parasitics). The place stage
+therefore removes the synthesis buffers before global placement from the
+commit of this section on. The sixth full pass was placed before that change, so the
+first full pass with it is the next one.
 
 Not run
 -------
 
 The options ``-keep_resize_below_overflow`` and
-``-timing_driven_nets_percentage`` were not tried. No trial went past the
-place stage, and the CI checks were not run on the trial databases. The
+``-timing_driven_nets_percentage`` were not tried. Only the ``remove_buffers``
+trial went past the place stage, and no trial was routed in detail. The CI
+checks were not run on the trial databases. The
 trial scripts were kept outside the repository.

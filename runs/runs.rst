@@ -239,3 +239,23 @@ total, and DRC is the detailed router's violation count.
      -
      - 23,953
      - full-pass-6.rst
+   * - full pass 6's global route again at a slew target of 220 ps, in a copy of its build folder
+     - 00e23cf, flow of c9ef6b9
+     - global route
+     - +14.2 after repair (the same at 260 ps)
+     - 0.0
+     - +10.0
+     - 0
+     -
+     - 23,980
+     - full-pass-6.rst
+   * - the ``remove_buffers`` placement trial through the clock tree and global route
+     - 00e23cf, flow of c9ef6b9 with ``remove_buffers`` first
+     - global route
+     - +48.4 (clock stage), +30.7 after the global-route repair
+     - 0.0
+     - +9.7
+     - 0
+     -
+     - 23,949
+     - placement-time.rst

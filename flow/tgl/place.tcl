@@ -22,6 +22,12 @@ puts "place: uniform density $uniform_density, target $target_density"
 # select as a chain of buffers, so both nets are left alone until their trees are built.
 set test_nets [get_nets [lmap port {scan_en bist_mode} {[port_net $port] getName}]]
 set_dont_touch $test_nets
+
+# Remove the synthesis buffers before placing
+# The placer's first timing-driven round would remove and rebuild them on one core
+# (799 s). Without them the wires come out 5% shorter, and the clock stage's repair
+# ends with 33 ps more setup slack, although this stage's own slack is worse.
+remove_buffers
 global_placement -timing_driven -routability_driven -density $target_density \
   -pad_left $cell_padding -pad_right $cell_padding
 unset_dont_touch $test_nets
