@@ -88,12 +88,13 @@ idle-clocks` catches it.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off and the
-floorplan check. The last landing's CI took 37 minutes, against the 20 minutes
-aimed at. Global placement takes about 22 of them, 13 in the placer's
-rebuffering of the synthesis buffers in its first timing-driven iteration,
-which runs on one core. Removing those buffers before placement cuts 900 s
-but costs 57 ps of setup at the place stage, so it is not in the flow
-(`runs/placement-time.rst`).
+floorplan check. CI took 51 minutes on the landing before the place stage
+removed the synthesis buffers ahead of global placement, against the 20
+minutes aimed at. Global placement took about 22 of them, 13 in the placer's
+rebuffering of those buffers, which runs on one core. Removing them first cut
+900 s of global placement in a trial and left 16.5 ps more setup slack after
+global routing (`runs/placement-time.rst`). No full pass has been routed with
+that change yet.
 
 ## Tools
 
