@@ -389,8 +389,18 @@ none has been shown to fail:
   buffer from the place stage's repair, routed a few picoseconds over the
   320 ps slew limit although global routing estimated it under 260 ps. A
   fanout limit and an upsizing of such buffers at global routing both failed
-  (run records "Fanout limit at global routing" and "Sixth full pass"), so
-  the ECO stage must reroute for it, and its reroute visits the whole layout.
+  (run records "Fanout limit at global routing" and "Sixth full pass"). The
+  global-route repair now targets 220 ps, and the sixth pass routed with no
+  pin over the limit (worst 277.5 ps at SS), but the estimate's error on such
+  nets is still not bounded by any check before detailed routing.
+* On the sixth pass the sign-off routing check found one M4 spacing and
+  end-of-line marker between a signal net and a row's VDD rail, where the
+  detailed router had reported none (run record "Sixth full pass"). Its cause
+  is not traced yet.
+* The project's clock check reads 108.9 ps of register skew at SS on the
+  sixth pass's extracted layout, against 70.8 ps at the clock stage on
+  placement parasitics, so the clock stage's estimate leaves too little
+  margin to the own bound of 100 ps.
 * During global placement the unbuffered ``scan_en`` net gives a worst slack
   of about -50 ns, so the placer's timing weights of all other nets come out
   nearly flat. Holding the test inputs at 0 while placing gave a worse place

@@ -129,8 +129,10 @@ The port budgets are measured from the mean arrival of the clock at the
 block's registers, not from the ``clk`` pin. The block's own tree takes the
 insertion delay of the ``clk`` arcs in the model, so your tree must deliver
 ``clk`` earlier by that delay than it clocks the dispatcher's and the shader
-network's port registers. Full pass 1 measured 420 to 597 ps at the slow
-corner (``tgl_func_slow.lib``).
+network's port registers. The models of the sixth full pass give 348 to
+502 ps at the slow corner and 211 to 337 ps at the fast corner (the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
+models).
 
 Reset
 -----
@@ -272,10 +274,9 @@ figure below does not hold.
    * - source points
      - 164 for VDD and 140 for VSS, from 8 VDD and 7 VSS bumps
    * - static IR drop, VDD
-     - 1.43% on a placed copy of the outline (power grid study); the
-       sign-off figure of the closing run stands in the README
+     - 1.59% (11.1 mV), sign-off of the sixth full pass
    * - static IR drop, VSS
-     - 2.01% on the same copy
+     - 2.07% (14.5 mV), the same run
 
 Known limits
 ------------
@@ -305,7 +306,12 @@ review".
    * - Typical-only macro views
      - Every timing figure through a macro is an estimate.
    * - Open sign-off items
-     - Setup, hold, slew, clock slew, IR drop, routing, DRC, LVS and the
-       comparison of the final netlist with the RTL each had open misses in
-       full pass 1. Take the closing run's status from the README before
-       you rely on a view.
+     - The README gives the sign-off verdict of the closing run and every
+       item still open, with its figure. On the sixth full pass the
+       project's own clock check reads 108.9 ps of register skew at the slow
+       corner against its own bound of 100 ps.
+   * - Hold margin
+     - The ECO stage leaves at least 5 ps of hold slack at the fast corner
+       inside the block (+5.0 ps on the sixth full pass). Time the block's
+       ports flat at the top, since a top's own clock tree and wires can
+       take a few picoseconds of that margin.

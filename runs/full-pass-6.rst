@@ -115,3 +115,143 @@ seven minutes earlier in the first folder, was stopped there by its process
 id, and ``make signoff THREADS=4 ROUTE_THREADS=14`` started in the second
 folder at 11:23 UTC. Whether the routed layout then meets the slew limit
 without the ECO stage's reroute is shown below.
+
+Detailed routing and ECO
+------------------------
+
+Detailed routing converged in 3 hours 20 minutes at 14 threads, with a peak
+of 37.3 GB, in seven iterations (27,847, 4,215, 3,126, 78, 4, 4 and 0
+violations), against 27,622, 4,191, 3,206, 59, 1 and 0 on the fifth pass.
+
+The extracted routed layout breaks no slew or capacitance limit, where the
+fifth pass had 16 misses on the same placement. Setup misses by 5.6 ps on one
+endpoint and hold stands at +1.7 ps, inside the ECO's 5 ps margin. The
+threshold-voltage swaps mended both, so the stage kept every routed wire and
+did not reroute::
+
+   eco: routed setup -5.6 ps at SS, hold 1.7 ps, 0 slew or capacitance violations
+   eco: 2 setup, 6 hold and 1 slew swaps in build/tgl/eco_swaps.tcl
+   eco: after swaps setup 8.4 ps at SS, hold 5.0 ps, 0 slew or capacitance violations
+
+The slew swap took the tie cell of a 441-load constant net, which changes
+nothing that the timer checks. The ECO stage took 6.4 minutes, the final stage
+4.9 minutes and the GDS 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed layout (extracted)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Pins over the slew limit
+   * - fifth pass, slew target 260 ps at global route
+     - +12.0
+     - +0.7
+     - 16
+   * - sixth pass, slew target 220 ps, after detailed routing
+     - -5.6
+     - +1.7
+     - 0
+   * - sixth pass, after 2 setup and 6 hold swaps
+     - +8.4
+     - +5.0
+     - 0
+
+.. image:: pictures/full-pass-6-routed.png
+
+The routed layout, drawn by ``flow/route_picture.py``: macros in grey, M3 to
+M7 wires. The placement picture and the M2 use of the global route's guides
+are ``pictures/full-pass-6-place.png`` and ``pictures/full-pass-6-m2-usage.png``.
+
+Own checks
+----------
+
+``make signoff`` ran the project's own checks on the final database beside
+the sign-off command. The clock check fails at SS on the extracted layout,
+where the clock stage had passed with placement parasitics::
+
+   CHECK FAIL register_skew_slow 108.9 ps (at most 100), from u_tracker.g_lane[0].u_lane.issue_slot[9]/CLK at 387.1 to u_bist_pool_high.g_compare[0].captured[35]/CLK at 496.0 ps
+   CHECK PASS macro_skew_slow 91.1 ps (at most 100), between u_tracker.g_counter[1].u_bank.u_ram.g_macro.u_macro/wclk at 404.9 and u_bist_pool_high.g_compare[0].captured[35]/CLK at 496.0 ps
+   CHECK PASS register_skew_fast 95.1 ps (at most 100)
+   CHECK PASS macro_skew_fast 83.7 ps (at most 100)
+
+The bound of 100 ps is the project's own, and the routed clock wires spread
+the arrivals by 38 ps more than the placement estimate. The latest register
+clock pin is a memory-test capture register of the pool's upper controller.
+
+Every other own check passed on the final database: the four-state run, the
+scan shift through all 16 chains, the cell and utilization check, the chain
+check, the floorplan check, the idle clock gates, and the memory-test session
+with 20 of 20 planted bad bits on the final netlist::
+
+   XCHECK PASS
+   SCAN_SHIFT PASS 16 chains, 10481 flops
+   check_floorplan: 15 passed, 0 failed
+   21 passed, 0 failed
+   IDLE CLOCKS PASS
+
+The views (abstract, netlist, both SPEF files, the SDC of each mode and the
+eight timing models, each written in a session of its own) were built beside
+them, headed "Run Sixth full pass, commit c9ef6b9".
+
+Sign-off
+--------
+
+The sign-off command ran with ``--record`` and wrote ``runs/signoff.csv``.
+It took 35 minutes, most of it in the routing check (2,087 s). Everything but
+the routing check passed::
+
+   PASS  slack        72 of 72 items passed, 785 s
+   PASS  clocks       20 of 20 items passed, 1474 s
+   PASS  ir           2 of 2 items passed, 1219 s
+   PASS  drc          3 of 3 items passed, 1456 s
+   PASS  lvs          7 of 7 items passed, 850 s
+   PASS  rtl          6 of 6 items passed, 1490 s
+   FAIL  routing      5 of 7 items passed, 2087 s
+           fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and _037493_ at 132.200 15.405 um
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VDD and _037493_ at 132.200 15.405 um
+   SIGNOFF FAIL tgl (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - SS
+     - TT
+     - FF
+   * - setup slack, func, capture and bist (ps)
+     - +8.4
+     - +146.7
+     - +191.0
+   * - hold slack, worst mode (ps)
+     - +5.2
+     - +2.3
+     - +5.0
+   * - worst slew (ps, limit 320)
+     - 277.5
+     - 259.2
+     - 267.6
+   * - register clock slew (ps, limit 60 at TT)
+     -
+     - 56.5
+     -
+   * - port register skew (ps)
+     - 19.7
+     - 17.5
+     - 16.4
+
+Static IR drop is 1.59% on VDD (11.1 mV) and 2.07% on VSS (14.5 mV), and the
+workload's power is 95.5 mW, 85.3 mW of it in the macros' given powers.
+
+The one routing marker lies on M4 at 132.200 15.405 um, between the 16-load
+net ``_037493_`` (driven by an AND2x2 in the launch unit's south rows) and
+VDD, at a row's supply rail. No cell of that net was swapped by the ECO
+stage, and the detailed router ended with no violation of its own, so the
+router's own check and sign-off's differ on this spot. The cause was not
+traced further in this session, and both rows stand in ``signoff/pending``.
+
+Not done in this record
+-----------------------
+
+The marker was not repaired, and the run was not repeated. The release run
+from a clean checkout and ``signoff run --release`` were not run.

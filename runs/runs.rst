@@ -259,3 +259,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 23,949
      - placement-time.rst
+   * - full pass 6, one make signoff, stages to the clock tree from an empty folder
+     - 00e23cf, flow of c9ef6b9
+     - sign-off: SIGNOFF FAIL on 1 routing marker; own clock check fails (108.9 ps skew)
+     - +8.4 (sign-off, SS), -5.6 routed before the ECO swaps
+     - 0.0
+     - +5.0 (sign-off, FF), +2.3 at TT
+     - 0
+     - 0 (router, seven iterations); 1 routing marker at sign-off, DRC pass
+     - 23,980
+     - full-pass-6.rst
