@@ -244,11 +244,14 @@ Static IR drop is 1.59% on VDD (11.1 mV) and 2.07% on VSS (14.5 mV), and the
 workload's power is 95.5 mW, 85.3 mW of it in the macros' given powers.
 
 The one routing marker lies on M4 at 132.200 15.405 um, between the 16-load
-net ``_037493_`` (driven by an AND2x2 in the launch unit's south rows) and
-VDD, at a row's supply rail. No cell of that net was swapped by the ECO
-stage, and the detailed router ended with no violation of its own, so the
-router's own check and sign-off's differ on this spot. The cause was not
-traced further in this session, and both rows stand in ``signoff/pending``.
+net ``_037493_`` (driven by an AND2x2) and VDD, beside a row's supply rail.
+No cell of that net was swapped by the ECO stage, and the detailed router
+ended with no violation of its own, so the router's own check and sign-off's
+differ on this spot. The net's M4 pieces lie at x = 132.129 to 132.201 um
+and y = 15.420 to 15.471 um, under the VDD strap of M5 at x = 132.192 to
+132.312 um, and the database holds no VDD shape on M4 within 1 um of the
+marker. The cause was not traced further before this record was written,
+and both rows stand in ``signoff/pending``.
 
 Not done in this record
 -----------------------
