@@ -113,7 +113,7 @@ if {$constraint_mode ne "shift"} {
   set_multicycle_path -hold 7 -to $bist_outputs
 }
 
-# North edge, reset
+# South edge, reset
 # Bound rst_n to the first synchronizer stage by one functional period and drop its hold check, because the pin is
 # asynchronous and the synchronizer resolves it. The input delay only gives the path a clock, and the bound replaces it.
 set reset_input [get_ports rst_n]

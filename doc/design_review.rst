@@ -374,8 +374,6 @@ none has been shown to fail:
   the plan allows three when the synchronizer misses a sample.
 * Reset clears the valid and control bits, not every flip-flop, although the
   interface's wording can be read that way.
-* The comment over ``rst_n`` in the common constraints still names the north
-  edge.
 * The synthesis script's cell count reports 1 for a pattern that matches no
   cell, because it counts Yosys's warning line.
 * The four macro models repeat their bad-bit planting code.
