@@ -392,9 +392,13 @@ none has been shown to fail:
   pin over the limit (worst 277.5 ps at SS), but the estimate's error on such
   nets is still not bounded by any check before detailed routing.
 * On the sixth pass the sign-off routing check found one M4 spacing and
-  end-of-line marker between a signal net and a row's VDD rail, where the
-  detailed router had reported none (run record "Sixth full pass"). Its cause
-  is not traced yet.
+  end-of-line marker between a signal net and the M4 pad of a VDD via stack
+  from an M5 strap to a row's rail, where the detailed router had reported
+  none in its last iteration. The router's own checker finds the marker on
+  the database that the route stage wrote (run record "Sixth full pass"), so
+  the router's last count can miss a marker, and no stage of the flow checks
+  the routed database on its own before sign-off. Why the count and the
+  checker differ is not traced, and no repair stage exists yet.
 * The project's clock check reads 108.9 ps of register skew at SS on the
   sixth pass's extracted layout, against 70.8 ps at the clock stage on
   placement parasitics, so the clock stage's estimate leaves too little

@@ -246,12 +246,25 @@ workload's power is 95.5 mW, 85.3 mW of it in the macros' given powers.
 The one routing marker lies on M4 at 132.200 15.405 um, between the 16-load
 net ``_037493_`` (driven by an AND2x2) and VDD, beside a row's supply rail.
 No cell of that net was swapped by the ECO stage, and the detailed router
-ended with no violation of its own, so the router's own check and sign-off's
-differ on this spot. The net's M4 pieces lie at x = 132.129 to 132.201 um
-and y = 15.420 to 15.471 um, under the VDD strap of M5 at x = 132.192 to
-132.312 um, and the database holds no VDD shape on M4 within 1 um of the
-marker. The cause was not traced further before this record was written,
-and both rows stand in ``signoff/pending``.
+ended its last iteration with no violation. The net's M4 pieces lie at
+x = 132.129 to 132.201 um and y = 15.420 to 15.471 um. An earlier reading
+of the database listed only VDD's wire boxes, found none on M4 near the
+marker, and was wrong: the VDD shapes there are the M4 pads of the via
+stack that joins the M5 strap (x = 132.192 to 132.312 um) to the M2 rail at
+y = 15.39 um. The pad of VIA45 spans x = 132.200 to 132.304 um and
+y = 15.378 to 15.402 um, so the net's piece overlaps it by 1 nm in x and
+lies 18 nm from it in y, and the marker's box, (132.200, 15.402) to
+(132.201, 15.408) um, is that corner.
+
+The detailed router's own checker sees the same spot. ``drt::check_drc`` on
+a 4.5 x 4 um box round the marker, run in a session of its own on the
+stage databases of this pass (probe of 2026-12-26), reports Metal Spacing
+and Lef58EolKeepOut between ``_037493_`` and VDD on M4 at that box, on the
+route stage's database as on the ECO and final ones. So the marker is in
+the layout that detailed routing wrote, and the router's count of zero in
+its last iteration does not hold for its written database. The same check
+on the whole die in one session passed 45 GB of memory and was stopped.
+Why the router's last count and its checker differ was not traced.
 
 Not done in this record
 -----------------------
