@@ -401,8 +401,12 @@ none has been shown to fail:
   checker differ is not traced, and no repair stage exists yet.
 * The project's clock check reads 108.9 ps of register skew at SS on the
   sixth pass's extracted layout, against 70.8 ps at the clock stage on
-  placement parasitics, so the clock stage's estimate leaves too little
-  margin to the own bound of 100 ps.
+  placement parasitics. The routed arrivals follow the estimate within
+  about 7 ps except behind a few inner nets of gated trees whose loads are
+  all buffers, which the clock stage's split step never looks at; one such
+  net of the memory-test capture tree routes at 226.6 ps of slew against
+  93.6 ps estimated and makes the latest registers (run record "Clock skew
+  on the routed layout"). No fix is in the flow yet.
 * During global placement the unbuffered ``scan_en`` net gives a worst slack
   of about -50 ns, so the placer's timing weights of all other nets come out
   nearly flat. Holding the test inputs at 0 while placing gave a worse place
