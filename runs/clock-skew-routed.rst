@@ -6,7 +6,7 @@ clock stage (70.8 ps between registers at SS, on placement parasitics) and
 missed it on the extracted layout (108.9 ps). These probes, run on
 2026-12-26 on that pass's databases (flow of commit c9ef6b9), trace where
 the routed tree departs from the estimate that the clock stage balanced.
-No flow run was made, and no fix is in the flow yet.
+One clock-stage trial was run (below), and no fix is in the flow yet.
 
 Method
 ------
@@ -112,13 +112,61 @@ never split however slow it is; the tree builder's wire repair uses a
 maximum wire length of 173 um (``RSZ-0058`` in the stage's log), longer
 than any of these nets' paths.
 
+Trial at the clock stage
+------------------------
+
+A trial step after the first split put a repeater (BUFx12) on every
+clock-tree net at least 60 um long with more than 60 ps of estimated slew
+at any load, buffers included: the loads beyond 60% of the farthest load's
+distance from the driver moved behind a repeater halfway between the
+driver and their centre, for up to three rounds. It ran on the seventh full
+pass's placement (the same ``place.odb``, 4 threads), in a build folder of
+its own, from 16:26 to 17:00 UTC on 2026-12-26; the stage was otherwise the
+flow's. Figures are on placement parasitics at SS, from the same dump as
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock stage
+     - Repeaters
+     - Register skew (ps)
+     - Latest register (ps)
+     - Largest slew at a tree load (ps)
+     - Tree loads over 80 ps
+     - Worst setup after repair (ps)
+     - Hold FF (ps)
+   * - as in the flow (seventh pass)
+     - 0
+     - 71.1
+     - 494.4
+     - 132.6
+     - 39
+     - +48.4
+     - +9.7
+   * - with the repeater step
+     - 13
+     - 82.9
+     - 502.9
+     - 105.5 (the clock port's own net, which the step skips)
+     - 11
+     - +20.2 (a clock gate's enable)
+     - +9.2
+
+The step ran before the balancing steps, which did not take back the
+repeaters' delay on the estimate, and the split step that follows the
+balancing left the memory-test table's capture leaves at 85 ps again. Its
+effect on the routed skew is not known, since it was not routed, so the
+flow does not take it.
+
 Next attempt
 ------------
 
 Bound the estimated slew at every load of every clock-tree net, buffers
-included, with a repeater part-way along a long net rather than a buffer at
-each group of loads, since a buffer at the far group leaves the long wire
-in place. Judge it at the clock stage by the largest estimated slew at any
-clock-tree load, and on the routed layout by ``make check-clock``. This
-needs a routed pass, which the session that wrote this record did not have
-time for beside the seventh full pass.
+included, after the balancing steps as well as before them, with a
+repeater part-way along a long net rather than a buffer at each group of
+loads, since a buffer at the far group leaves the long wire in place.
+Judge it at the clock stage by the largest estimated slew at any
+clock-tree load and the estimated skew, and on the routed layout by
+``make check-clock``. This needs a routed pass, which the session that
+wrote this record did not have time for beside the seventh full pass.

@@ -269,3 +269,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, seven iterations); 1 routing marker at sign-off, DRC pass
      - 23,980
      - full-pass-6.rst
+   * - clock stage with a repeater step on slow inner clock nets, on the seventh pass's placement
+     - 00e23cf, flow of 5f0eeab with the trial step
+     - clock tree and repair
+     - +20.2 (+48.4 without the step)
+     - 0.0
+     - +9.2
+     -
+     -
+     - 23,883
+     - clock-skew-routed.rst
