@@ -83,13 +83,12 @@ finds equal to the design. The own check `make idle-clocks` catches it.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off and the
-floorplan check. CI took 51 minutes on the landing before the place stage
-removed the synthesis buffers ahead of global placement, against the 20
-minutes aimed at. Global placement took about 22 of them, 13 in the placer's
-rebuffering of those buffers, which runs on one core. Removing them first cut
-900 s of global placement in a trial and left 16.5 ps more setup slack after
-global routing (`runs/placement-time.rst`). No full pass has been routed with
-that change yet.
+floorplan check. CI took 1,299 s (21.7 minutes) on the landing of commit
+5f0eeab, the first whose place stage removes the synthesis buffers ahead of
+global placement, against the 20 minutes aimed at; it took 51 minutes on the
+landing before that change, when global placement took about 22 minutes, 13
+of them in the placer's rebuffering of those buffers on one core
+(`runs/placement-time.rst`).
 
 ## Tools
 
