@@ -6,17 +6,22 @@ load_stage route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Rename nets that share a name with an instance
+# Rename nets that share a name with an instance, or with a port that they do not reach
 # The test input trees name each buffer and its output net alike. The extracted SPEF then
 # names such a net's nodes like the buffer's pins, which the timer cannot find, and Yosys
 # rejects a Verilog netlist in which a cell and a wire have one name. An output port's net
 # (launch_desc[63]) also meets the port register of that name, stored with escaped brackets.
+# Once placement takes out the synthesis buffers, the constant net that fed scan_out[0]
+# before scan stitching keeps the port's name after the stitching gives the port a net of
+# its own, and the written netlist then drives scan_out[0] from both nets.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
   set escaped [string map {[ \\[ ] \\]} $name]
-  if {[$block findInst $name] ne "NULL" || [$block findInst $escaped] ne "NULL"} {
+  set port [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || [$block findInst $escaped] ne "NULL"
+      || ($port ne "NULL" && [$port getNet] ne $net)} {
     set new "${name}_net"
     while {[$block findNet $new] ne "NULL"} {
       append new "_"
