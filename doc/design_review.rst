@@ -397,16 +397,22 @@ none has been shown to fail:
   none in its last iteration. The router's own checker finds the marker on
   the database that the route stage wrote (run record "Sixth full pass"), so
   the router's last count can miss a marker, and no stage of the flow checks
-  the routed database on its own before sign-off. Why the count and the
-  checker differ is not traced, and no repair stage exists yet.
-* The project's clock check reads 108.9 ps of register skew at SS on the
+  the routed database on its own before sign-off. The seventh pass routed
+  with no marker, but why the count and the checker differ is not traced,
+  and no repair stage exists.
+* The project's clock check read 108.9 ps of register skew at SS on the
   sixth pass's extracted layout, against 70.8 ps at the clock stage on
-  placement parasitics. The routed arrivals follow the estimate within
-  about 7 ps except behind a few inner nets of gated trees whose loads are
-  all buffers, which the clock stage's split step never looks at; one such
-  net of the memory-test capture tree routes at 226.6 ps of slew against
-  93.6 ps estimated and makes the latest registers (run record "Clock skew
-  on the routed layout"). No fix is in the flow yet.
+  placement parasitics, and 96.6 ps on the seventh pass, 3.4 ps inside its
+  bound. The routed arrivals follow the estimate within about 7 ps except
+  behind a few inner nets of gated trees whose loads are all buffers, which
+  the clock stage's split step never looks at; one such net of the
+  memory-test capture tree routed at 226.6 ps of slew against 93.6 ps
+  estimated on the sixth pass (run record "Clock skew on the routed
+  layout"). No fix is in the flow yet, so the margin to the bound is small.
+* Taking out the synthesis buffers before placement left a constant net
+  with the name of the ``scan_out[0]`` port, and the seventh pass's first
+  netlist drove that port from two nets; the scan-shift check failed on it.
+  The ECO stage now renames such nets, but the place stage still makes them.
 * During global placement the unbuffered ``scan_en`` net gives a worst slack
   of about -50 ns, so the placer's timing weights of all other nets come out
   nearly flat. Holding the test inputs at 0 while placing gave a worse place

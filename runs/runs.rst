@@ -279,3 +279,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 23,883
      - clock-skew-routed.rst
+   * - full pass 7, make signoff from an empty folder, resumed from the ECO stage after its rename fix
+     - 00e23cf, flow of 5f0eeab to routing, e43c236 from the ECO stage
+     - sign-off: SIGNOFF PASS; every own check passes
+     - +13.4 (sign-off, SS)
+     - 0.0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (router, eight iterations); 0 at sign-off
+     - 23,949
+     - full-pass-7.rst

@@ -8,34 +8,35 @@ dispatcher once its last predecessor has completed. It is built flat in ASAP7
 at 800 MHz with 20 SRAM macros. The specification is `doc/plan.rst`, and the
 ports, packets and registers are in `doc/interface.rst`.
 
-![Routed layout of the sixth full pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/full-pass-6-routed.png)
+![Routed layout of the seventh full pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/full-pass-7-routed.png)
 
-The design is not signed off. The sixth full pass, one `make signoff` run
-on the RTL of commit 00e23cf and the flow of commit c9ef6b9
-(`runs/full-pass-6.rst`), ended with SIGNOFF FAIL from the sign-off
-command: 27 checks passed, among them setup, hold, slew and clocks in all
-four modes at SS, TT and FF, IR drop, DRC, LVS and the comparison with the
-RTL, and the routing check found one M4 spacing marker between a signal
-net and a supply rail. Of the project's own checks, all passed except the
-clock check, whose register skew of 108.9 ps at SS is over the project's
-own bound of 100 ps. Both misses stand in `signoff/pending`. RTL freeze is
-declared at commit d0258fa (see "RTL freeze" in `doc/plan.rst`), with later
-changes that each name their reason. The place stage has since removed the
-synthesis buffers before global placement (commit e20e331), which no full
-pass has routed yet.
+The design is signed off: the seventh full pass (`runs/full-pass-7.rst`),
+on the RTL of commit 00e23cf and the flow of commit e43c236, ended with
+SIGNOFF PASS from the sign-off command (28 checks passed, six not
+applicable) in all four modes at SS, TT and FF, and every one of the
+project's own checks passed on the same build. `signoff/pending` is empty.
+The pass began as one `make signoff` from an empty build folder at commit
+5f0eeab; the ECO stage was then changed to rename a net that shared the
+name of the `scan_out[0]` port (commit 4921606) and the stale pending rows
+came out (commit e43c236), and `make signoff` ran on from the ECO stage in
+the same folder, every stage before it being up to date by content. No
+uninterrupted run from an empty folder at the final commit has been made
+yet, and release 1.0 is not declared, since its run from a clean checkout
+has not been made. RTL freeze is declared at commit d0258fa (see "RTL
+freeze" in `doc/plan.rst`), with later changes that each name their reason.
 
 ## Targets and measured results
 
-Every figure comes from the sixth full pass (RTL of commit 00e23cf, flow of
-commit c9ef6b9): the sign-off command's run that wrote `runs/signoff.csv`,
-and the project's own checks of the same build. The memory macros have only
-typical views, so every slack through a macro and the power figures are
-estimates.
+Every figure comes from the seventh full pass (RTL of commit 00e23cf, flow
+of commit e43c236): the sign-off command's run that wrote
+`runs/signoff.csv`, and the project's own checks of the same build. The
+memory macros have only typical views, so every slack through a macro and
+the power figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup | 800 MHz, SS 0.63 V 100 C | +8.4 ps at SS in func, capture and bist; +766 ps in shift | sign-off slack |
-| Clock, hold | every mode at SS, TT and FF | +2.3 ps worst (shift at TT), +5.0 ps at FF | sign-off slack |
+| Clock, setup | 800 MHz, SS 0.63 V 100 C | +13.4 ps at SS in func, capture and bist; +751 ps in shift | sign-off slack |
+| Clock, hold | every mode at SS, TT and FF | +5.2 ps worst (FF), +10.2 ps at TT | sign-off slack |
 | Launch rate | one per cycle | 100% | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | bench `+test=workload` |
 | Wake-up latency | 10 cycles | 10 | bench `+test=latency` |
@@ -43,19 +44,19 @@ estimates.
 | March session on the final netlist | passes | passes, with 20 of 20 planted bad bits reported with their macro index | `make bist-sweep-netlist` |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 90% | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% (written exclusions) | sign-off coverage |
-| Cells | about 50,000 placed | 73,787 synthesized, 79,606 standard cells placed at the end | sign-off size and placement, `doc/plan.rst` "Size as built" |
+| Cells | about 50,000 placed | 73,787 synthesized, 79,042 standard cells placed at the end | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
 | Scan | 16 chains within 2% | 655 to 656 flip-flops, 0.15% apart | `make check-chains` |
-| SLVT share | at most 25% | 6.7% | `make check-cells` |
-| Utilization | 52% at the start | 53.1% of the frozen core by the netlist that placement starts from, 56.5% at the end | `doc/plan.rst`, sign-off placement |
-| Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | sign-off placement |
-| Clock edges | sharp (sign-off's 60 ps at TT) | 56.5 ps at TT | sign-off clocks |
-| Port register skew | sign-off's bound | 19.7 ps at SS (bound 62.5 ps) | sign-off clocks |
-| Clock skew (own bound 100 ps) | | 108.9 ps between registers at SS, 91.1 ps from macro pins to registers; 95.1 and 83.7 ps at FF | `make check-clock` (fails) |
-| Slew and capacitance | 320 ps at every pin | 277.5 ps worst at SS, no pin over | sign-off electrical |
-| Routing | clean | 0 opens, 0 shorts, 1 M4 spacing marker | sign-off routing (fails) |
+| SLVT share | at most 25% | 6.9% | `make check-cells` |
+| Utilization | 52% at the start | 53.1% of the frozen core by the netlist that placement starts from, 56.4% at the end | `doc/plan.rst`, `make check-cells` |
+| Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | sign-off figures |
+| Clock edges | sharp (sign-off's 60 ps at TT) | 45.3 ps at TT | sign-off clocks |
+| Port register skew | sign-off's bound | 32.1 ps at SS (bound 62.5 ps) | sign-off clocks |
+| Clock skew (own bound 100 ps) | | 96.6 ps between registers at SS, 65.2 ps from macro pins to registers; 70.3 and 51.1 ps at FF | `make check-clock` |
+| Slew and capacitance | 320 ps at every pin | 270 ps worst at SS, no pin over | sign-off electrical |
+| Routing | clean | 0 opens, 0 shorts, 0 rule violations | sign-off routing |
 | DRC and LVS | clean | pass (no rule beyond those that stock blocks break) | sign-off drc, lvs |
-| Static IR drop | at most 3% per rail | 1.59% on VDD (11.1 mV), 2.07% on VSS (14.5 mV) | sign-off ir |
-| Power | | 95.5 mW in the workload, 85.3 mW of it in the macros | sign-off power |
+| Static IR drop | at most 3% per rail | 1.51% on VDD (10.6 mV), 2.18% on VSS (15.3 mV) | sign-off ir |
+| Power | | 95.6 mW in the workload | sign-off power |
 | Comparison with the RTL | | every register and macro input equal | sign-off rtl |
 
 ## Status
@@ -67,13 +68,19 @@ meets the clock slew limit, global routing without overflow, detailed routing
 to convergence, an ECO stage on the routed database and the hand-off views;
 the new outline from 52% utilization; the fixes of review rows D2, D6, D7, D8,
 D9, D10 and D11; coverage and mutants in CI; the project's own checks, each
-seen to fail on a planted fault; the pin order (`doc/pins.rst`) and the test
-note (`doc/test.rst`) from the sixth pass's final database.
+seen to fail on a planted fault; sign-off of the seventh pass; the pin order
+(`doc/pins.rst`) and the test note (`doc/test.rst`) from the seventh pass's
+final database.
 
-Open: the routing marker and the clock skew above; the release run from a
-clean checkout with `signoff run --release`; a full pass with the placement
-change of commit e20e331; CI's time (below). `doc/design_review.rst` lists the
-open weaknesses, among them the cell count, far above the planned 50,000.
+Open: one uninterrupted `make signoff` from an empty build folder at the
+final commit, which is also the release run from a clean checkout, and
+`signoff run --release` on it; release 1.0. The own clock check passes
+with 3.4 ps to spare, and the cause of the routed skew (inner gated-tree
+nets that the clock stage does not split) is traced but not fixed
+(`runs/clock-skew-routed.rst`). The detailed router's last count can miss a
+marker that its own checker finds, as on the sixth pass, and no flow stage
+checks for that. `doc/design_review.rst` lists the open weaknesses, among
+them the cell count, far above the planned 50,000.
 
 Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic. The
 two control survivors are slot-table mutants that only leave a slot
