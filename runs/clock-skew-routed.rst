@@ -168,5 +168,5 @@ repeater part-way along a long net rather than a buffer at each group of
 loads, since a buffer at the far group leaves the long wire in place.
 Judge it at the clock stage by the largest estimated slew at any
 clock-tree load and the estimated skew, and on the routed layout by
-``make check-clock``. This needs a routed pass, which the session that
-wrote this record did not have time for beside the seventh full pass.
+``make check-clock``. This needs a routed pass, and none was run with the step, since detailed
+routing runs one at a time and the seventh full pass held the router.
