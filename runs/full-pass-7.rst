@@ -189,6 +189,11 @@ The pass is not one uninterrupted run at a single commit: its stages up to
 detailed routing ran at commit 5f0eeab and the ECO stage onward at commit
 4921606, with the sign-off at e43c236. A run from an empty build folder at
 the final commit, which is the release run, was not made. A
-``signoff run --release`` on this build was started beside the third
-sign-off run, niced and at 4 cores; its verdict is given in the README only
-if it finished before this record was written.
+``signoff run --release -j 4`` on this build was started at 20:47 UTC beside
+the third sign-off run, at low priority. By 21:48 UTC it had passed 24
+checks (lock, size, placement, structure, design, grid, lvs, equiv,
+crossings, coverage, bench, power, parasitics, electrical, slack, corners,
+ir, routing, macros, exceptions, clocks, constrained, sdc, gatesim) with
+none failed, and drc, mutants, rtl and goals had not finished. It was
+stopped unfinished, so it gave no verdict, and the release bars remain
+unjudged.
