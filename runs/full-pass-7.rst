@@ -191,9 +191,20 @@ detailed routing ran at commit 5f0eeab and the ECO stage onward at commit
 the final commit, which is the release run, was not made. A
 ``signoff run --release -j 4`` on this build was started at 20:47 UTC beside
 the third sign-off run, at low priority. By 21:48 UTC it had passed 24
-checks (lock, size, placement, structure, design, grid, lvs, equiv,
-crossings, coverage, bench, power, parasitics, electrical, slack, corners,
-ir, routing, macros, exceptions, clocks, constrained, sdc, gatesim) with
-none failed, and drc, mutants, rtl and goals had not finished. It was
-stopped unfinished, so it gave no verdict, and the release bars remain
-unjudged.
+checks with none failed, and drc, mutants, rtl and goals had not finished.
+It was stopped unfinished and gave no verdict.
+
+A second ``signoff run signoff/tgl.toml --release -j 8`` on the same build
+and checkout (commit e43c236, with the run's own ``runs/signoff.csv``) was
+started at 22:17 UTC on 2026-12-26, at low priority beside the synthesis,
+placement and clock stages of the next pass, and finished in 2,766 s::
+
+   PASS  drc          3 of 3 items passed, 2589 s
+   PASS  mutants      2 of 2 items passed, 2694 s
+   PASS  rtl          6 of 6 items passed, 2766 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tgl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars therefore pass on this pass's build. The release itself
+rests on the release run, which rebuilds every stage from a clean checkout.
