@@ -289,3 +289,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, eight iterations); 0 at sign-off
      - 23,949
      - full-pass-7.rst
+   * - release run, one make signoff from a clean checkout and an empty folder
+     - 00e23cf, flow of b56034f
+     - sign-off: SIGNOFF PASS; every own check passes
+     - +13.4 (sign-off, SS)
+     - 0.0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (router, eight iterations); 0 at sign-off
+     - 23,949
+     - release-run.rst
