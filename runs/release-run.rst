@@ -141,7 +141,16 @@ Release sign-off
 from the same checkout, started at 02:33 UTC when the sign-off step began
 and beside it, at low priority.
 
-At 03:43 UTC it had passed every check but rtl, which was still running.
+By 04:10 UTC it had passed 26 checks with none failed (three not
+applicable), and rtl, goals and record were left. The rtl check's last
+step had kept the command busy on one core since 03:21 UTC. On the seventh
+pass's build the rtl check passed 2,766 s into its release run, and here it
+had not ended after 5,800 s. A second ``signoff run --release -j 12`` into
+its own folder was started at 03:43 UTC on the same build. Both were
+stopped unfinished by the end of the working session, so the release bars
+have no verdict on this build. On the seventh pass's build, whose final
+netlist, DEF and figures are the same, the same command gave SIGNOFF PASS
+(29 passed), as ``runs/full-pass-7.rst`` records.
 
 What was not run
 ----------------
