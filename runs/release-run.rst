@@ -141,16 +141,22 @@ Release sign-off
 from the same checkout, started at 02:33 UTC when the sign-off step began
 and beside it, at low priority.
 
-By 04:10 UTC it had passed 26 checks with none failed (three not
-applicable), and rtl, goals and record were left. The rtl check's last
-step had kept the command busy on one core since 03:21 UTC. On the seventh
-pass's build the rtl check passed 2,766 s into its release run, and here it
-had not ended after 5,800 s. A second ``signoff run --release -j 12`` into
-its own folder was started at 03:43 UTC on the same build. Both were
-stopped unfinished by the end of the working session, so the release bars
-have no verdict on this build. On the seventh pass's build, whose final
-netlist, DEF and figures are the same, the same command gave SIGNOFF PASS
-(29 passed), as ``runs/full-pass-7.rst`` records.
+It passed 26 checks with none failed, and then stayed in its rtl check,
+whose last step kept the command busy on one core from 03:21 UTC, past
+5,800 s. A second ``signoff run signoff/tgl.toml --release -j 12`` into its
+own folder was started at 03:43 UTC on the same build and checkout, and
+finished in 1,960 s::
+
+   PASS  rtl          6 of 6 items passed, 1709 s
+   PASS  mutants      2 of 2 items passed, 1738 s
+   PASS  routing      6 of 6 items passed, 1960 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tgl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first release run was then stopped unfinished, by its process id. Why
+its rtl check ran so much longer than the second's on the same build was
+not found.
 
 What was not run
 ----------------

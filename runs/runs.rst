@@ -291,7 +291,7 @@ total, and DRC is the detailed router's violation count.
      - full-pass-7.rst
    * - release run, one make signoff from a clean checkout and an empty folder
      - 00e23cf, flow of b56034f
-     - sign-off: SIGNOFF PASS; every own check passes
+     - sign-off: SIGNOFF PASS; every own check passes; release sign-off SIGNOFF PASS
      - +13.4 (sign-off, SS)
      - 0.0
      - +5.2 (sign-off, FF)

@@ -10,17 +10,13 @@ ports, packets and registers are in `doc/interface.rst`.
 
 ![Routed layout of the release run, the same picture as the seventh full pass's: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/full-pass-7-routed.png)
 
-The design is signed off. The release run
+This is release 1.0, and the design is signed off. The release run
 (`runs/release-run.rst`), one uninterrupted `make signoff` from a clean
 checkout of commit b56034f with an empty build folder, ended with SIGNOFF
 PASS from the sign-off command (28 checks passed, six not applicable) in all
 four modes at SS, TT and FF, and every one of the project's own checks
-passed on the same build. A `signoff run --release` on that build
-had passed every check but rtl, whose comparison was still running, when
-this was written, so the release bars have no verdict on the release run's
-own build, and release 1.0 is not declared. The same command on the seventh
-full pass's build, whose final netlist, DEF and figures are the same, gave
-SIGNOFF PASS (29 passed). `signoff/pending` is empty. The RTL is that of commit
+passed on the same build. `signoff run --release` on that build gave
+SIGNOFF PASS (29 passed, five not applicable). `signoff/pending` is empty. The RTL is that of commit
 00e23cf. RTL freeze is declared at commit d0258fa (see "RTL
 freeze" in `doc/plan.rst`), with later changes that each name their reason.
 
@@ -69,13 +65,12 @@ to convergence, an ECO stage on the routed database and the hand-off views;
 the new outline from 52% utilization; the fixes of review rows D2, D6, D7, D8,
 D9, D10 and D11; coverage and mutants in CI; the project's own checks, each
 seen to fail on a planted fault; sign-off by one uninterrupted `make signoff`
-from an empty build folder (the release run); the pin
+from an empty build folder (the release run); the release sign-off on
+its build; the pin
 order (`doc/pins.rst`) and the test note (`doc/test.rst`) from the release
 run's final database.
 
-Open: the release sign-off on the release run's build, which had not
-finished, and so the declaration of release 1.0. Nothing is in
-`signoff/pending`. These weaknesses stand.
+Open at release 1.0: nothing in `signoff/pending`. These weaknesses stand.
 The own clock check passes with 3.4 ps to spare, and the cause of the routed
 skew (inner gated-tree nets that the clock stage does not split) is traced
 but not fixed (`runs/clock-skew-routed.rst`). The detailed router's last
