@@ -4,7 +4,7 @@ CHECK_DB ?= $(BUILD)/final.odb
 CHECK_SPEF ?= $(BUILD)/views/tgl.spef
 CHECK_LOGS ?= build/checks
 
-.PHONY: check-cells check-cells-fault check-clock check-clock-fault check-chains check-chains-fault
+.PHONY: check-cells check-cells-fault check-clock check-clock-fault check-chains check-chains-fault power-split power-split-fault
 
 # SLVT share and utilization
 check-cells:
@@ -55,3 +55,16 @@ check-chains-fault:
 	done
 	@grep -E "^CHECK FAIL (chain_ends|chain_balance|chain_coverage)" $(CHECK_LOGS)/chains_link.log
 	@grep "^CHECK FAIL synchronizer_stages" $(CHECK_LOGS)/chains_sync.log
+
+# Power by group from the sign-off run's power check, with the clock plan's bound
+POWER_SIGNOFF ?= build/signoff
+POWER_CLOCK_MAX_MW ?= 4.5
+power-split:
+	scripts/power_split $(POWER_SIGNOFF) --max-clock-mw $(POWER_CLOCK_MAX_MW)
+
+# The same script must fail on an instance table with an unparsed line
+power-split-fault:
+	@mkdir -p $(CHECK_LOGS)
+	@if scripts/power_split tests/cases/power_split > $(CHECK_LOGS)/power_split_fault.log 2>&1; then \
+	  echo "power_split passed an unparsed line"; exit 1; fi
+	@grep "^CHECK FAIL power_split instances.tsv line 3" $(CHECK_LOGS)/power_split_fault.log
