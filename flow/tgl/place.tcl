@@ -20,8 +20,12 @@ puts "place: uniform density $uniform_density, target $target_density"
 # Global placement, timing-driven
 # The placer's own repair would drive the 11,000 scan enables and the memory-test
 # select as a chain of buffers, so both nets are left alone until their trees are built.
+# Unbuffered they arrive about 50 ns late, which would leave the placer's net weights
+# nearly flat, so both inputs are held at their functional value until then.
+set test_ports [get_ports {scan_en bist_mode}]
 set test_nets [get_nets [lmap port {scan_en bist_mode} {[port_net $port] getName}]]
 set_dont_touch $test_nets
+set_case_analysis 0 $test_ports
 
 # Remove the synthesis buffers before placing
 # The placer's first timing-driven round would remove and rebuild them on one core
@@ -30,10 +34,11 @@ set_dont_touch $test_nets
 remove_buffers
 global_placement -timing_driven -routability_driven -density $target_density \
   -pad_left $cell_padding -pad_right $cell_padding
-unset_dont_touch $test_nets
 estimate_parasitics -placement
 report_stage global_place
 write_db $::env(BUILD)/global_place.odb
+unset_case_analysis $test_ports
+unset_dont_touch $test_nets
 
 # Stitch the chains by location
 stitch_scan_chains 16 $::env(BUILD)/scan_chains.txt
@@ -48,12 +53,10 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
 limit_slvt $slvt_max_pct
 
-# Legalize with a free site on each side of every cell, then repair hold on the ideal clock
-# The gap keeps the V1 landings and M2 line ends of neighbouring cells apart.
+# Legalize with a free site on each side of every cell
+# The gap keeps the V1 landings and M2 line ends of neighbouring cells apart. Hold is
+# repaired once the tree is built, since an ideal clock shows none of its skew.
 set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -78,12 +78,38 @@ proc next_flop {inst} {
   error "scan: no second stage after [$inst getName]"
 }
 
+# Order flops along a half strip, one clock branch after another
+# A shift path between two branches sees their whole skew and the derate on both
+# branches below their common point, so each branch's flops follow each other. The
+# branches come in the order of their mean height, and the flops of each by height.
+proc order_by_branch {flops descending} {
+  set branches {}
+  foreach flop $flops {
+    set clock [[[lindex $flop 2 0] findITerm CLK] getNet]
+    dict lappend branches [$clock getName] $flop
+  }
+  set keys {}
+  dict for {branch members} $branches {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend keys [list $branch [expr {double($sum) / [llength $members]}]]
+  }
+  set direction [expr {$descending ? "-decreasing" : "-increasing"}]
+  set order {}
+  foreach key [lsort -real $direction -index 1 $keys] {
+    set order [concat $order [lsort -integer $direction -index 1 [dict get $branches [lindex $key 0]]]]
+  }
+  return $order
+}
+
 # Stitch the scan flops into chains by location
 # The flops are cut into vertical strips of equal count, one a chain. Each chain runs
-# north through the west half of its strip and back south through the east half, so
-# it starts and ends near the scan pins on the south edge. Every SDFH has only QN, so
-# the data inverts at each stage. A reset synchronizer's two stages lead their chain,
-# so the first stage feeds only the second.
+# north through the west half of its strip and back south through the east half, one
+# clock branch at a time, so it starts and ends near the scan pins on the south edge.
+# Every SDFH has only QN, so the data inverts at each stage. A reset synchronizer's two
+# stages lead their chain, so the first stage feeds only the second.
 proc stitch_scan_chains {count report} {
   set block [ord::get_db_block]
   set seconds {}
@@ -131,8 +157,8 @@ proc stitch_scan_chains {count report} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lindex $strips $chain]
     set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set north [order_by_branch [lrange $strip 0 [expr {$half - 1}]] 0]
+    set south [order_by_branch [lrange $strip $half end] 1]
     set order {}
     set lead {}
     foreach flop [concat $north $south] {
