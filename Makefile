@@ -79,8 +79,12 @@ place: floorplan
 	@$(call picture,place)
 
 cts: place
-	@$(STAGE) cts $(BUILD)/logs/cts.log -i $(BUILD)/place.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/clock.tcl \
-	  -i flow/lib/clock.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/cts.odb $(SETTINGS) -- $(OPENROAD) flow/tgl/clock.tcl
+	@$(STAGE) cts_tree $(BUILD)/logs/cts_tree.log -i $(BUILD)/place.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/clock.tcl \
+	  -i flow/lib/clock.tcl -i flow/tgl/scan.tcl -i flow/tgl/scan_order.tcl $(foreach f,$(FLOW_LIB),-i $(f)) \
+	  -o $(BUILD)/cts_tree.odb -o $(BUILD)/scan_chains_tree.txt $(SETTINGS) -- $(OPENROAD) flow/tgl/clock.tcl
+	@$(STAGE) cts $(BUILD)/logs/cts.log -i $(BUILD)/cts_tree.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/clock_repair.tcl \
+	  -i flow/lib/clock.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/cts.odb $(SETTINGS) \
+	  -- $(OPENROAD) flow/tgl/clock_repair.tcl
 
 groute: cts
 	@$(STAGE) groute $(BUILD)/logs/groute.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/global_route.tcl \
@@ -166,7 +170,7 @@ ci-flow: place
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-sources ci-flow
 	signoff run signoff/tgl.toml --early $(BUILD)/place.odb
-	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-floorplan check-floorplan-fault power-split-fault
 
 ci-sources:
 	signoff run signoff/tgl.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/sources
@@ -194,7 +198,7 @@ bist-sweep:
 
 # Full sign-off from a clean checkout: every stage to the GDS, then the sign-off command in
 # every mode at both corners, the hand-off views and the project's own checks of the same
-# build side by side. Every check runs even after a failure, and the target fails if any
+# build side by side, and last the power split of the sign-off run's power check. Every check runs even after a failure, and the target fails if any
 # of them failed. Each part's output is kept in build/tgl/logs.
 # SIGNOFF_JOBS caps the command's cores, to keep its memory beside another run.
 OWN_CHECKS := xcheck scan-shift check-cells check-clock check-chains check-floorplan-final bist-sweep-netlist idle-clocks
@@ -211,6 +215,9 @@ signoff: gds
 	wait $$views || failed="$$failed views"; \
 	wait $$command || failed="$$failed sign-off"; \
 	cat $(BUILD)/logs/signoff.log; \
+	echo "signoff: power-split"; \
+	$(MAKE) --no-print-directory power-split > $(BUILD)/logs/power-split.log 2>&1 || failed="$$failed power-split"; \
+	cat $(BUILD)/logs/power-split.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command, the views and every own check passed"
 

@@ -1,7 +1,7 @@
 # Scan and memory test on the netlist
 
 SCAN_NETLIST ?= $(BUILD)/final.v
-SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains_tree.txt
 
 .PHONY: scan-shift scan-shift-fault bist-sweep-netlist
 

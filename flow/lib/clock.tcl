@@ -616,3 +616,149 @@ proc delay_early_leaves {root target tolerance max_rounds buffer} {
   }
   return $added
 }
+
+# Centre of a list of pins, in database units
+proc pins_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {max(1, [llength $iterms])}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Place a clock buffer and give it an output net
+proc add_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Drive the loads in groups, one buffer at the centre of each group
+# The loads leave their nets. The new buffers' inputs are returned, still unconnected, as
+# the loads of the level above.
+proc build_clock_level {loads count diameter master prefix} {
+  set inputs {}
+  foreach group [group_loads $loads $diameter $count] {
+    lassign [pins_centroid $group] x y
+    set buffer [add_clock_buffer $master ${prefix}_[llength $inputs] $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+# Give a clock gate the levels that its registers need
+# Levels are added below the gate until it drives at most top_count loads within
+# top_diameter, and the gate then stands at the centre of them. Returns the depth.
+proc build_gate_branch {gate levels direct top master} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set depth 0
+  foreach {count diameter} $levels {
+    lassign [expr {$depth == 0 ? $direct : $top}] top_count top_diameter
+    if {[llength [group_loads $loads $top_diameter $top_count]] == 1} {
+      break
+    }
+    set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+    set loads [build_clock_level $loads $count $diameter $master ${name}_leaf_$depth]
+    incr depth
+  }
+  if {$depth} {
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+  }
+  lassign [pins_centroid $loads] x y
+  $gate setLocation $x $y
+  return $depth
+}
+
+# Latency of a clock gate's branch, from its clock pin to the mean of its registers, in ps
+proc gate_latency {gate} {
+  set registers [registers_below [[$gate findITerm GCLK] getNet]]
+  if {![llength $registers]} {
+    return 0.0
+  }
+  return [expr {[mean_arrival $registers] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+}
+
+# Hang each macro clock pin on the free tree through a buffer of its own
+# The buffer takes its clock from the nearest net that feeds a leaf buffer, so that it
+# stands where the leaf buffers stand and the pin arrives with the registers.
+proc hang_macro_clocks {pins master} {
+  set block [ord::get_db_block]
+  set feeds {}
+  foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend feeds [list [[[$driver getInst] findITerm A] getNet] {*}[[$driver getInst] getLocation]]
+        break
+      }
+    }
+  }
+  set serial 0
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    set best {}
+    foreach feed $feeds {
+      lassign $feed net feed_x feed_y
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    set buffer [add_clock_buffer $master macro_clock_$serial $x $y]
+    [$buffer findITerm A] connect [lindex $best 0]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    incr serial
+  }
+  return $serial
+}
+
+# Split a clock gate whose registers lie far apart into copies, one for each compact group
+# Each copy takes the gate's clock and enables and drives one group, so that no branch
+# needs a long net from its gate. Returns the number of copies added.
+proc clone_clock_gate {gate count diameter} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [group_loads $loads $diameter $count]
+  set added 0
+  foreach group [lrange $groups 1 end] {
+    incr added
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$added]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_copy_$added]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [pins_centroid $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  lassign [pins_centroid [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  return $added
+}

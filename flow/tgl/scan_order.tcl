@@ -1,0 +1,119 @@
+# Kurnool-TGL scan chain order after the clock tree
+
+# Find the scan input that a net reaches, through buffers
+proc scan_successor {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# Find the pin on a net that leads to a port, through buffers
+proc port_side {net port} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] $port] >= 0 || [port_side $output $port] ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+# Move a pin or port to another net, through the timer
+proc move_pin {pin from to} {
+  disconnect_pin [get_nets [$from getName]] $pin
+  connect_pin [get_nets [$to getName]] $pin
+}
+
+# Reorder each chain by the clock tree's leaves
+# Once the tree stands, each chain keeps its flops, its two halves and its port buffers,
+# and within each half the flops of one leaf net follow each other, so that most shift
+# paths share their clock up to the last buffer. A reset synchronizer's stages keep the lead.
+proc restitch_chains_by_clock {count report} {
+  set block [ord::get_db_block]
+  set out [open $report w]
+  set moved 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+
+    # Walk the chain
+    set first [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head [$first getNet]
+    set order {}
+    set iterm $first
+    while {$iterm ne "NULL"} {
+      lappend order [$iterm getInst]
+      set iterm [scan_successor [[[$iterm getInst] findITerm QN] getNet]]
+    }
+    set tail [[[lindex $order end] findITerm QN] getNet]
+
+    # Order each half by leaf net
+    set lead {}
+    while {[llength $order] && [string match *sync_stage* [string map {\\ {}} [[lindex $order 0] getName]]]} {
+      lappend lead [lindex $order 0]
+      set order [lrange $order 1 end]
+    }
+    set entries [lmap inst $order {
+      set box [$inst getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [list $inst]
+    }]
+    set half [expr {[llength $entries] / 2}]
+    set north [order_by_branch [lrange $entries 0 [expr {$half - 1}]] 0]
+    set south [order_by_branch [lrange $entries $half end] 1]
+    set flops [concat $lead [lmap entry [concat $north $south] {lindex $entry 2 0}]]
+
+    # Connect each scan input to the flop before it
+    set edits {}
+    set net $head
+    foreach inst $flops {
+      lappend edits [list $inst $net]
+      set net [[$inst findITerm QN] getNet]
+    }
+    set last $net
+    foreach edit $edits {
+      lassign $edit inst net
+      set input [$inst findITerm SI]
+      if {[$input getNet] ne $net} {
+        move_pin [get_pins [$inst getName]/SI] [$input getNet] $net
+        incr moved
+      }
+    }
+
+    # Move the scan output, or the buffer in front of it, to the last flop
+    set port "scan_out\[$chain\]"
+    if {$last ne $tail} {
+      if {[[$block findBTerm $port] getNet] eq $tail} {
+        move_pin [get_ports [string map {[ \\[ ] \\]} $port]] $tail $last
+      } else {
+        set side [port_side $tail $port]
+        if {$side eq "NULL"} {
+          error "scan: $port is not reached from the end of chain $chain"
+        }
+        move_pin [get_pins [[$side getInst] getName]/[[$side getMTerm] getName]] $tail $last
+      }
+    }
+    puts $out "chain $chain scan_in\[$chain\] -> $port length [llength $flops] inverting"
+    foreach inst $flops {
+      puts $out "  [$inst getName]"
+    }
+  }
+  close $out
+  puts "scan: $moved scan inputs moved to follow the clock tree's leaves, map in $report"
+  return $moved
+}
