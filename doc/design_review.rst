@@ -12,6 +12,16 @@ fault. Rows S1 to S4 come from a second review of the plan after its
 dependency and launch rules had changed. Every one of these faults has been
 fixed in the specification or the plan as stated.
 
+Rows C1 to C8 come from a fourth review, of the changed clock plan toward
+release 1.1 (the plan's "Clocking" section and the clock stage that builds
+it), which worked cases through the gated branches, the macro clock pins, the
+shift and memory-test modes and hold at FF on the trial databases of the run
+record "Clock tree by design". It found that copying a gate keeps its
+function in every mode (every gate's test enable is ``scan_en``, and none
+takes ``bist_mode``), that no macro pin can hang below a gate, and that the
+350 ps and 60 ps bounds hold as derived. C1, C2, C6 and C8 are fixed, and
+the others are open.
+
 Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
 D11 were found by reasoning over the pool controller, D3 to D10 come from the
 flow runs, whose run records are named by title, and D12 from the mutant
@@ -195,6 +205,81 @@ pool pipeline model are the Murphi models run by ``make model``.
      - None. The interface states that ageing holds for waits below 2^26
        cycles.
      - no run
+   * - C1
+     - The chains are ordered by clock branch at the place stage, before the
+       clock stage copies gates and adds leaf buffers. On a trial placement
+       789 of 10,465 shift paths still join two branches, and about 2,100
+       more join two copies of one gate or two leaves below one copy. The
+       worst hold path before repair is such a path between flops 0.8 um
+       apart (-36.7 ps at FF).
+     - medium
+     - Fixed in the clock stage. After the tree and before hold repair, each
+       chain is reordered by the tree's leaf nets, keeping its flops, its two
+       halves and the port buffers at ``scan_in`` and ``scan_out``. On the
+       trial database the hold endpoints before repair fell from 1,142 to
+       575 (run record "Clock tree by design").
+     - the clock stage's count of hold endpoints before repair, and its hold
+       cells
+   * - C2
+     - Every copy of a gate takes the enable of the gate it was copied from.
+       One ``AO21x1`` drove 12 enables at about 425 ps of slew, and the
+       copies' gating checks were the worst setup endpoints before repair
+       (-190.2 ps) and still the worst after it (+10.2 ps against the 50 ps
+       margin kept for routing).
+     - medium
+     - Fixed in the clock stage, which repairs slew and fanout after the tree
+       and before timing repair.
+     - the clock stage's report, sign-off timing
+   * - C3
+     - The builder builds one tree for the gates and one for the free
+       registers, joined only at the clock port, so a path between a gated
+       and a free register gets no common-path credit (0 ps, against 19.3 ps
+       within one tree). The 5% derate's charge on such a path is its normal
+       case, not its worst, and the timing budgets leave it out.
+       ``advance_macro_clocks`` moves macro clock buffers onto the gates' tree.
+     - medium
+     - Open. The charge is in every slack that sign-off reports. One tree
+       for both kinds of sink needs the builder to take them together, which
+       it does not.
+     - sign-off timing in every mode
+   * - C4
+     - Every balancing step reads the arrivals at SS. Two free registers are
+       41 ps apart at FF, where the SS spread scaled to FF gives 27 ps.
+     - medium
+     - Open. The project's clock check holds the 60 ps bound at FF too.
+     - ``make check-clock`` at FF
+   * - C5
+     - The trial ends at 51.5 ps of register skew and 54.3 ps between macro
+       pins and registers on placement parasitics, 5.7 ps inside the 60 ps
+       bound. Release 1.0's register skew grew by 38.1 ps from the clock
+       stage's estimate to the extracted layout.
+     - medium
+     - Open. Release 1.0's growth came from inner gated nets whose loads were
+       all buffers (run record "Clock skew on the routed layout"), which the
+       new branches, with at most one level below a gate, do not have.
+     - ``make check-clock`` on the extracted layout of the next full pass
+   * - C6
+     - A chain reorder as first written connected each chain's first scan
+       input straight to its ``scan_in`` port and removed the port buffer,
+       which five ports need to reach their chains.
+     - medium
+     - Fixed before it reached the flow. The reorder in the clock stage
+       starts each chain at the net that feeds its first flop and moves only
+       the pin in front of ``scan_out`` (row C1).
+     - ``make check-chains``, sign-off structure
+   * - C7
+     - The slew split at 55 ps at SS leaves, by release 1.0's ratio of 45 ps at
+       SS to 45.3 ps at TT after routing, about 5 ps under sign-off's 60 ps at
+       TT.
+     - low
+     - Open. The split stands at 55 ps, since each split adds a stage.
+     - sign-off clocks on the next full pass
+   * - C8
+     - The plan's structure did not match the clock stage: the stage gives
+       482 gates, not 494, and the run record it cited was not yet written.
+     - low
+     - Fixed. The plan gives the clock stage's own figures from its run.
+     - the clock stage's log
    * - D1
      - A new task's descriptor waits in its bank's one-entry write buffer
        while launches keep the bank's port busy. The next enqueue to that

@@ -549,7 +549,11 @@ Scan
 Scan is full, in 16 chains from ``scan_in[i]`` to ``scan_out[i]`` whose
 lengths lie within 2% of each other. The RTL holds ``scan_out`` at 0. After
 global placement the flow swaps every flip-flop for its scan twin and stitches
-the chains by location on the database. The tester reads ``scan_out`` only in
+the chains by location on the database. Within each chain the flops of one
+clock branch follow each other, because a shift path between two branches
+carries their skew and misses hold more often. Once the clock tree is built,
+each chain keeps its flops and its port buffers and is reordered so that the
+flops of one leaf net follow each other. The tester reads ``scan_out`` only in
 shift, so its paths are false in the other modes. The scan shift simulation
 through every chain runs in ``make signoff``.
 
@@ -979,23 +983,157 @@ it. The sign-off IR check of the closing run gives the figure that counts.
 Clocking
 --------
 
-The clock enters on the one pin ``clk`` at the middle of the south edge, at 800 MHz in
-func, capture and bist and at 100 MHz in shift. There is no other clock. The
-tree is built over the flip-flops and the clock gates. The macros' clock pins
-are taken off the net before the tree is built and are hung on the register
-tree afterwards, so that the tree is balanced over the registers and each
-macro takes its clock from a nearby branch.
+The clock enters on the one pin ``clk`` at the middle of the south edge, at
+800 MHz in func, capture and bist and at 100 MHz in shift. There is no other
+clock. The architecture first put ``clk`` and ``rst_n`` on the north edge.
+Nearly every register lies in the south band, so both pins stand at the
+middle of the south edge, next to the scan and memory-test pins, and the
+tree's root sits among its registers.
 
-The architecture first put ``clk`` and ``rst_n`` on the north edge. Nearly
-every register lies in the south band, so both pins stand at the middle of the
-south edge, next to the scan and memory-test pins. The tree's root then sits
-among its registers, and no trunk has to run past the macros from the north.
+What the tree must give
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock stage must balance every clock gate with the registers it drives.
-The first tree, built on the first trial placement, put the 218 clock gates on
-an early branch and their registers on a late one, about 420 ps apart, and
-the gates' enable checks then failed setup and hold (run record "First trial
-placement of the two-lane design"). This is open.
+The port budgets are taken from the mean register clock, and sign-off bounds
+the skew at the port registers by 5% of the period (62.5 ps). The tree holds
+every register, and every macro clock pin, within 60 ps of every other at SS,
+so that no internal path loses more than a port path does. The derate of 5%
+charges each path on the part of the clock that its two ends do not share, so
+the mean register insertion is held to 350 ps at SS, which charges at most
+35 ps on a path that splits at the root. The clock slew is held to 55 ps at
+SS in the clock stage's estimate, which leaves room for the routed wires under
+sign-off's 60 ps at TT.
+
+The clock network is the one part of the block's power that the layout can
+move: release 1.0 spent 6.10 mW of its 95.6 mW there, in 1,953 clock buffers,
+596 dummy loads and 220 gates. The tree aims at 4.5 mW, with the smallest
+buffers that meet the slew and no dummy loads.
+
+Sinks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Where they lie
+   * - registers on the free clock
+     - 1,425
+     - mostly the south band (1,196 of them below 80 um on the release
+       run's placement)
+   * - registers behind clock gates
+     - 9,056
+     - behind 220 gates of 1 to 512 registers (median 16); 20 gates spread
+       their registers over more than 60 um, among them the four memory-test
+       capture gates (512, 440, 256 and 256 registers), the enqueue skid
+       gate along the west edge and the enqueue entry gate, whose 151
+       registers span 155 um
+   * - macro clock pins
+     - 28 on 20 macros
+     - the task-table and pool macros in the north band, the counter and
+       queue macros in the south-east
+
+Structure
+~~~~~~~~~
+
+Each register is reached through the same kinds of stage: the free tree,
+then a clock gate or a leaf buffer, and for a gated group of more than 16
+registers one leaf buffer below its gate. The clock stage
+(``flow/tgl/clock.tcl``) builds it in these steps.
+
+1. The macros' clock pins are set aside, so that the tree is built over the
+   registers and the gates only.
+2. Each gate becomes an ``ICGx4``. A gate whose registers do not fit in one
+   group of 32 within 30 um is copied, one copy for each such group, with the
+   same clock, enable and test enable. A single gate for registers 100 um
+   apart drives them through a long net, and its own delay then reaches
+   122 ps against 33 ps for a compact gate (run record "Clock tree by
+   design"). On the placement of this plan the 220 gates of the RTL become
+   482.
+3. A gate drives up to 16 registers within 25 um itself (233 gates). A larger
+   group gets one level of ``BUFx12`` leaf buffers, each driving 16 registers
+   within 25 um (249 gates), and the gate stands at the centre of its leaf
+   buffers.
+4. The builder then builds the free tree only, over the free registers in
+   leaves of 12 within 25 um and over the gates' clock pins in groups of 4
+   within 30 um, from ``BUFx16f``, ``BUFx12`` and ``BUFx8``, with no dummy
+   loads. It counts each gate's branch as that sink's insertion delay, so the
+   gated registers come out with the free ones. It builds the gates' part and
+   the registers' part as two trees that meet at the clock pin (review row
+   C3).
+5. Each macro clock pin hangs on its own ``BUFx8``, fed from the net that
+   feeds the nearest free leaf buffer, so that the pin arrives with the
+   registers.
+6. A net whose sink slew is over 55 ps at SS is split into compact groups,
+   each behind a ``BUFx12`` of its own.
+7. The target is the mean arrival of every register. A gate whose registers
+   arrive more than 10 ps early gets a ``BUFx4`` at its clock pin, and a macro
+   pin a ``BUFx12``. A macro buffer more than 20 ps late moves to a tree net
+   within 40 um that arrives earlier, and a leaf more than 20 ps early gets a
+   ``BUFx4``. A delay buffer or a move that leaves its pins further from the
+   target is taken back.
+8. Each scan chain is reordered by the tree's leaf nets (see "Scan").
+
+The arrivals that this gives at SS on placement parasitics, from the clock
+stage of the eighth pass (run record "Eighth pass, to global routing"), are
+below. The free tree reaches the gates at a mean of 285 ps, a gate adds 38 ps
+on average and the leaf buffers and wires below it 19 ps more, so the gated
+registers arrive with the free ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - gate clock pins
+     - 482
+     - 254.4
+     - 284.6
+     - 331.5
+   * - gate outputs
+     - 482
+     - 287.8
+     - 322.6
+     - 368.3
+   * - free registers
+     - 1,425
+     - 317.2
+     - 334.5
+     - 354.4
+   * - every register
+     - 10,481
+     - 317.2
+     - 341.2
+     - 368.7
+   * - macro clock pins
+     - 28
+     - 314.4
+     - 339.3
+     - 352.0
+
+The registers lie within 51.5 ps of each other and the macro pins within
+54.3 ps of any register, against the 60 ps bound, and 36.0 and 32.1 ps at FF.
+The tree holds 1,071 clock buffers (538 ``BUFx12``, 320 ``BUFx16f``, 185
+``BUFx4`` delay buffers and 28 ``BUFx8`` at the macro pins) and no dummy
+load. These are estimates, and the extracted layout of a full pass gives the
+figures that count.
+
+Hold
+~~~~
+
+Hold is repaired only where the clock is propagated: after the tree, with a
+10 ps margin at the fast corner, and again after global routing on the routed
+wires. The place stage repairs none, since an ideal clock shows none of the
+tree's skew. Each stage's log gives the hold cells that it adds.
+
+Most hold misses before repair are shift paths, from one flop's ``QN`` to the
+next flop's ``SI`` with no logic between, and paths into the macros, which
+need about 50 ps of hold at their inputs. A shift path between two clock
+branches sees their skew and the derate on both branches below their common
+point, so the scan chains take one clock branch at a time (see "Scan").
 
 ``rst_n`` reaches the synchronizer's first stage under a set_max_delay of one
 period, with the hold check removed.

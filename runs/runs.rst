@@ -299,3 +299,23 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, eight iterations); 0 at sign-off
      - 23,949
      - release-run.rst
+   * - clock stage trials toward release 1.1, on the release run's placement and on a new one
+     - 00e23cf, flows of 2526804 to a0bc785 with the trial clock stages
+     - clock tree and repair
+     - +10.2 after repair, -190.2 before (last trial)
+     - 0.0
+     - -2.9 after repair (3 endpoints)
+     -
+     -
+     - 23,361
+     - clock-tree-design.rst
+   * - pass 8, the designed clock tree, to global routing
+     - 00e23cf, flow of 9c9c5d9
+     - global route and repair; detailed routing stopped unfinished
+     - +4.4 after the global route's repair (-61.4 before)
+     - 0.0
+     - +9.0
+     - 0
+     -
+     - 23,323
+     - pass-8.rst

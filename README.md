@@ -47,15 +47,26 @@ the power figures are estimates.
 | Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | sign-off figures |
 | Clock edges | sharp (sign-off's 60 ps at TT) | 45.3 ps at TT | sign-off clocks |
 | Port register skew | sign-off's bound | 32.1 ps at SS (bound 62.5 ps) | sign-off clocks |
-| Clock skew (own bound 100 ps) | | 96.6 ps between registers at SS, 65.2 ps from macro pins to registers; 70.3 and 51.1 ps at FF | `make check-clock` |
+| Clock skew (own bound 100 ps at release 1.0) | | 96.6 ps between registers at SS, 65.2 ps from macro pins to registers; 70.3 and 51.1 ps at FF | `make check-clock` |
 | Slew and capacitance | 320 ps at every pin | 270 ps worst at SS, no pin over | sign-off electrical |
 | Routing | clean | 0 opens, 0 shorts, 0 rule violations | sign-off routing |
 | DRC and LVS | clean | pass (no rule beyond those that stock blocks break) | sign-off drc, lvs |
 | Static IR drop | at most 3% per rail | 1.51% on VDD (10.6 mV), 2.18% on VSS (15.3 mV) | sign-off ir |
-| Power | | 95.6 mW in the workload | sign-off power |
+| Power | | 95.56 mW in the workload at TT: macros 62.89 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, clock network 6.10 mW (1,953 clock buffers 5.76, 596 dummy loads 0.25, 220 clock gates 0.09), flip-flops 2.28 mW, other logic 1.84 mW, hold buffers 0.05 mW | sign-off power, split by `scripts/power_split` |
 | Comparison with the RTL | | every register and macro input equal | sign-off rtl |
 
 ## Status
+
+Work in progress on main, toward release 1.1: the clock stage builds a
+designed tree (the plan's "Clocking" section, run record
+`runs/clock-tree-design.rst`), global placement holds the test inputs at 0 so
+that its net weights see the real paths, the chains take one clock branch at
+a time, and hold is repaired only once the tree is built. These changes have
+been run through the clock stage and global routing, not yet through
+detailed routing or sign-off, so release 1.0 (commit b56034f) stays the
+current release, and the figures above are its own. The project's clock
+check now holds the bounds of the new plan (60 ps of skew, 350 ps of mean
+insertion at SS), which release 1.0's layout misses.
 
 Closed: the full-size RTL with all 20 macros; the testbench and reference
 model (twelve runs, all passing); the two protocol models; the constraints for
@@ -87,8 +98,8 @@ holds the completion queue's clock-gate enable at 1, which an induction proof
 finds equal to the design. The own check `make idle-clocks` catches it.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
-coverage) beside the flow through placement, then the early sign-off and the
-floorplan check. CI took 1,299 s (21.7 minutes) on the landing of commit
+coverage) beside the flow through placement, then the early sign-off, the
+floorplan check and the power split's fault case. CI took 1,299 s (21.7 minutes) on the landing of commit
 5f0eeab, the first whose place stage removes the synthesis buffers ahead of
 global placement, against the 20 minutes aimed at; it took 51 minutes on the
 landing before that change, when global placement took about 22 minutes, 13
@@ -111,12 +122,13 @@ The project needs these installed tools:
 
 ## Use
 
-    make ci                 # the test command: source checks, bench, mutants, flow through placement, floorplan check
+    make ci                 # the test command: source checks, bench, mutants, flow through placement, floorplan check, power split fault case
     make place              # synthesis, floorplan, power grid, placement with scan
     make cts                # clock tree and repair
     make signoff            # every stage to the GDS, then the sign-off run, the views and the own checks
     make xcheck             # short four-state Icarus run of the RTL
     make check-clock        # clock insertion delay and skew at both corners (also check-cells, check-chains)
+    make power-split        # power by group from the sign-off run's power check, with the clock network bound
     make scan-shift         # a pattern through every scan chain of the final netlist
     make bist-sweep-netlist # the memory test and 20 bad bits on the final netlist
     make model              # the protocol models (outside CI)
