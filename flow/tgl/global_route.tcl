@@ -5,42 +5,6 @@ load_stage cts
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Give scan inputs that miss hold a delay cell of their own
-# A scan flop's QN drives its functional loads and the next flop's SI. The resizer's hold
-# repair buffers the whole net, which the functional paths' setup forbids (RSZ-0064), so
-# each failing SI pin gets a delay cell that drives it alone.
-proc repair_scan_hold {margin cell max_rounds} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set total 0
-  for {set round 0} {$round < $max_rounds} {incr round} {
-    set failing {}
-    foreach inst [$block getInsts] {
-      if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/SI]
-      if {[get_property $pin slack_min] < $margin} {
-        lappend failing $inst
-      }
-    }
-    foreach inst $failing {
-      set pin [get_pins [$inst getName]/SI]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name scan_hold_$total -net_name scan_hold_net_$total
-      incr total
-    }
-    puts "scan hold: round $round, [llength $failing] scan inputs below $margin ps"
-    if {![llength $failing]} {
-      break
-    }
-    estimate_parasitics -global_routing
-  }
-  return $total
-}
-
 # Write each layer's use of its tracks by the global route's guides, in square windows
 # A guide one global cell wide stands for one track, so its length over the window's
 # track length gives the share of the window's tracks that the route takes.
@@ -124,7 +88,7 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_r
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3]
+set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3 global_routing]
 puts "route: $scan_delays delay cells on scan inputs"
 limit_slvt $slvt_max_pct
 global_route -start_incremental

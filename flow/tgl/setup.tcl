@@ -6,6 +6,7 @@ source flow/lib/vt.tcl
 source flow/lib/checks.tcl
 source flow/lib/picture.tcl
 source flow/lib/fanout.tcl
+source flow/lib/hold.tcl
 
 # Die outline
 # The scan-inserted netlist holds 9,526 um2 of cells beside 12,581 um2 of macros, so 52%
