@@ -1075,7 +1075,7 @@ registers one leaf buffer below its gate. The clock stage
 8. Each scan chain is reordered by the tree's leaf nets (see "Scan").
 
 The arrivals that this gives at SS on placement parasitics, from the clock
-stage of the eighth pass (run record "Eighth pass, to global routing"), are
+stage of the eighth pass (run record "Eighth pass, to the GDS"), are
 below. The free tree reaches the gates at a mean of 285 ps, a gate adds 38 ps
 on average and the leaf buffers and wires below it 19 ps more, so the gated
 registers arrive with the free ones.

@@ -1,14 +1,16 @@
-Eighth pass, to global routing
-==============================
+Eighth pass, to the GDS
+=======================
 
 The eighth pass ran the flow of commit 9c9c5d9 on 2026-12-27 through
-placement, the clock tree and global routing, with ``THREADS=4``. Its build
+placement, the clock tree, global and detailed routing, the ECO stage, the
+final stage and the GDS, with ``THREADS=4`` and ``ROUTE_THREADS=14``. The
+stages from the ECO on ran from a checkout of that commit, since later
+commits change a file that every stage reads. Its build
 folder started from the release run's synthesis and floorplan, whose inputs
 are unchanged, so both stages were up to date by content. It is the first
 pass with the designed clock tree (plan, "Clocking"), the test inputs held
 at 0 through global placement, chains in clock-branch order and hold repaired
-only after the tree. Detailed routing was started on its global route and
-stopped unfinished (below).
+only after the tree. Neither ``make signoff`` nor the sign-off command as a whole ran on it (below).
 
 Stages
 ------
@@ -44,6 +46,19 @@ Stages
        run -62.3 ps, -1,540.3 ps and -19.7 ps); 102 hold endpoints and 88
        more hold cells (release run 386 and 372); after repair setup +4.4 ps
        and hold +9.0 ps (release run +30.7 ps and +9.7 ps); 82,318 instances
+   * - detailed route
+     - 3,902
+     - the router's counts 26,462, 4,532, 3,318, 64, 2, 2 and 0 (release run
+       28,160 to 0 in eight iterations and 9,857 s); 37.4 GB peak
+   * - ECO
+     - 254
+     - routed setup +6.1 ps at SS and hold -0.5 ps at FF on the extracted
+       layout (release run +13.4 ps and -0.3 ps); 4 hold and 1 slew
+       threshold-voltage swaps, then hold +4.9 ps, with no new cell
+   * - final and GDS
+     - about 250
+     - 1,783 hold cells in the final netlist (release run 5,058); 223,096
+       instances with fill and taps, 54.9% utilization
 
 The worst setup path after repair is a gate's enable, launched at 340.7 ps
 and checked at the gate's clock pin at 239.5 ps::
@@ -66,6 +81,13 @@ estimated from placement, with the bounds of the new plan::
    CHECK PASS macro_skew_slow 54.3 ps (at most 60)
    CHECK PASS register_skew_fast 36.0 ps (at most 60)
    CHECK PASS macro_skew_fast 32.1 ps (at most 60)
+
+``make check-clock-fault`` on the same database, which delays the latest
+register's and then the latest macro's clock pin by eight ``BUFx2``, fails
+both times against the new bound, as it must::
+
+   CHECK FAIL register_skew_slow 204.9 ps (at most 60)
+   CHECK FAIL macro_skew_slow 253.4 ps (at most 60)
 
 The release run's own clock check on its extracted layout read 96.6 ps and
 65.2 ps at SS with a mean insertion of 431.6 ps, so its layout fails these
@@ -119,3 +141,29 @@ cell of 108.6 ps that serves a short path sharing its start, and ends at a
 gate clocked at 261.3 ps with 70.6 ps of setup time. The release run lost
 17.3 ps from this stage to the routed layout, so this pass is expected to
 need the ECO stage's setup swaps, and release 1.0's +13.4 ps at SS is at risk.
+
+A second repair on this pass's saved tree, with the failing scan inputs
+given their own ``HB1xp67`` delay cells before the generic hold repair (as
+the global route stage already did), ended the clock stage at +18.2 ps of
+setup instead of +11.5 ps, with 2,069 hold cells instead of 1,695 (924 on
+scan inputs). Its worst path is then a macro input, not a gate's enable. The
+flow takes it from commit a25abdc on, and it has not been routed.
+
+Clock check on the routed layout
+--------------------------------
+
+``scripts/check_clock`` on the ECO stage's database with its extracted
+parasitics (``eco_start.spef``; the ECO stage's swaps change no clock net)::
+
+   CHECK PASS register_insertion_slow mean 323.8 ps (at most 350) over 10481 registers
+   CHECK FAIL register_skew_slow 60.1 ps (at most 60), from u_tracker.g_lane[1].u_lane.current_left[1]/CLK at 296.3 to u_launch.pending[883]/CLK at 356.5 ps
+   CHECK FAIL macro_skew_slow 62.1 ps (at most 60), between u_task_table.g_bank[2].u_ram.g_macro.u_macro/clk at 294.3 and u_launch.pending[883]/CLK at 356.5 ps
+   CHECK PASS register_skew_fast 46.1 ps (at most 60)
+   CHECK PASS macro_skew_fast 42.3 ps (at most 60)
+
+Against release 1.0's 96.6 ps and 65.2 ps at SS (mean 431.6 ps), the routed
+skews fell by 36.5 ps and 3.1 ps, and grew by 8.6 ps and 7.8 ps from the
+clock stage's estimate. Both miss the plan's 60 ps, the register skew by
+0.1 ps and the macro skew by 2.1 ps, as review row C5 warned. Routed setup
+(+6.1 ps) misses release 1.0's +13.4 ps. These are the first attempt at
+both targets.

@@ -309,13 +309,13 @@ total, and DRC is the detailed router's violation count.
      -
      - 23,361
      - clock-tree-design.rst
-   * - pass 8, the designed clock tree, to global routing
+   * - pass 8, the designed clock tree, to the GDS (no sign-off run)
      - 00e23cf, flow of 9c9c5d9
-     - global route and repair; detailed routing stopped unfinished
-     - +4.4 after the global route's repair (-61.4 before)
+     - final and GDS; own clock check misses 60 ps by 0.1 and 2.1 ps
+     - +6.1 routed, extracted (+4.4 after the global route's repair)
      - 0.0
-     - +9.0
+     - +4.9 after the ECO swaps
      - 0
-     -
+     - 0 (router, seven iterations)
      - 23,323
      - pass-8.rst

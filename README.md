@@ -60,13 +60,20 @@ the power figures are estimates.
 Work in progress on main, toward release 1.1: the clock stage builds a
 designed tree (the plan's "Clocking" section, run record
 `runs/clock-tree-design.rst`), global placement holds the test inputs at 0 so
-that its net weights see the real paths, the chains take one clock branch at
-a time, and hold is repaired only once the tree is built. These changes have
-been run through the clock stage and global routing, not yet through
-detailed routing or sign-off, so release 1.0 (commit b56034f) stays the
-current release, and the figures above are its own. The project's clock
-check now holds the bounds of the new plan (60 ps of skew, 350 ps of mean
-insertion at SS), which release 1.0's layout misses.
+that its net weights see the real paths, the chains follow the clock tree's
+branches and leaves, and hold is repaired only once the tree is built. The
+eighth pass (`runs/pass-8.rst`, flow of commit 9c9c5d9) took these changes to
+the GDS with no routing violation: 1,783 hold cells against release 1.0's
+5,058, a mean register insertion of 323.8 ps at SS against 431.6 ps, and
+register and macro skews of 60.1 ps and 62.1 ps at SS on the extracted
+layout against 96.6 ps and 65.2 ps. Both skews miss the new plan's 60 ps
+bound, and its routed setup of +6.1 ps misses release 1.0's +13.4 ps. No
+sign-off run has judged it. Commit a25abdc, after that pass, gives the scan
+inputs their own hold cells at the clock stage, which raised that stage's
+setup from +11.5 to +18.2 ps and has not been routed. Release 1.0 (commit
+b56034f) therefore stays the current release, and the table above gives its
+figures. The project's clock check now holds the new plan's bounds (60 ps of
+skew, 350 ps of mean insertion at SS), which release 1.0's layout misses.
 
 Closed: the full-size RTL with all 20 macros; the testbench and reference
 model (twelve runs, all passing); the two protocol models; the constraints for
