@@ -22,18 +22,32 @@ proc scan_successor {net} {
   return NULL
 }
 
-# Find the pin on a net that leads to a port, through buffers
-proc port_side {net port} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] $port] >= 0 || [port_side $output $port] ne "NULL"} {
-        return $iterm
-      }
+# Find the pin where a scan output's own path begins
+# Walking back from the port, the path stays the port's own while each net has one load.
+# The pin returned is the load, a buffer input or the port itself, on the first net that
+# also feeds something else, so that moving it leaves every functional load in place.
+proc port_side {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set side port
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $side
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $side
+    }
+    set input [$inst findITerm A]
+    set side $input
+    set net [$input getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads + [llength [$net getBTerms]] > 1} {
+      return $side
     }
   }
-  return NULL
 }
 
 # Move a pin or port to another net, through the timer
@@ -95,17 +109,14 @@ proc restitch_chains_by_clock {count report} {
       }
     }
 
-    # Move the scan output, or the buffer in front of it, to the last flop
+    # Move the start of the scan output's own path to the last flop
     set port "scan_out\[$chain\]"
     if {$last ne $tail} {
-      if {[[$block findBTerm $port] getNet] eq $tail} {
-        move_pin [get_ports [string map {[ \\[ ] \\]} $port]] $tail $last
+      set side [port_side $port]
+      if {$side eq "port"} {
+        move_pin [get_ports [string map {[ \\[ ] \\]} $port]] [[$block findBTerm $port] getNet] $last
       } else {
-        set side [port_side $tail $port]
-        if {$side eq "NULL"} {
-          error "scan: $port is not reached from the end of chain $chain"
-        }
-        move_pin [get_pins [[$side getInst] getName]/[[$side getMTerm] getName]] $tail $last
+        move_pin [get_pins [[$side getInst] getName]/[[$side getMTerm] getName]] [$side getNet] $last
       }
     }
     puts $out "chain $chain scan_in\[$chain\] -> $port length [llength $flops] inverting"
