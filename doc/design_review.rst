@@ -19,8 +19,9 @@ shift and memory-test modes and hold at FF on the trial databases of the run
 record "Clock tree by design". It found that copying a gate keeps its
 function in every mode (every gate's test enable is ``scan_en``, and none
 takes ``bist_mode``), that no macro pin can hang below a gate, and that the
-350 ps and 60 ps bounds hold as derived. C1, C2, C6 and C8 are fixed, and
-the others are open.
+350 ps and 60 ps bounds hold as derived. Row C9 was found by the sign-off
+workload on the eighth pass. C1, C2, C6, C8 and C9 are fixed, and the others
+are open.
 
 Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
 D11 were found by reasoning over the pool controller, D3 to D10 come from the
@@ -280,6 +281,16 @@ pool pipeline model are the Murphi models run by ``make model``.
      - low
      - Fixed. The plan gives the clock stage's own figures from its run.
      - the clock stage's log
+   * - C9
+     - The chain reorder moved the first buffer after a chain's old last
+       flop to the new last flop, and that buffer also fed a functional gate,
+       so on the eighth pass ``u_tracker.accept_slot[6]`` drove a launch-queue
+       input in place of ``u_launch.g_queue[3].u_queue.head[40]``. The
+       workload then launched a task with 320 workgroups for 149.
+     - high
+     - Fixed in the clock stage (commit eb61e1e). Only the first pin on the
+       scan output's own path, whose net feeds nothing else, moves.
+     - the sign-off bench and workload on the next pass's final netlist
    * - D1
      - A new task's descriptor waits in its bank's one-entry write buffer
        while launches keep the bank's port busy. The next enqueue to that

@@ -10,7 +10,10 @@ folder started from the release run's synthesis and floorplan, whose inputs
 are unchanged, so both stages were up to date by content. It is the first
 pass with the designed clock tree (plan, "Clocking"), the test inputs held
 at 0 through global placement, chains in clock-branch order and hold repaired
-only after the tree. Neither ``make signoff`` nor the sign-off command as a whole ran on it (below).
+only after the tree. Neither ``make signoff`` nor the sign-off command as a whole ran on it.
+Only the sign-off power check ran, and its workload failed on the final
+netlist (below), so this pass's netlist is wrong and its layout is no
+candidate for a release.
 
 Stages
 ------
@@ -167,3 +170,30 @@ clock stage's estimate. Both miss the plan's 60 ps, the register skew by
 0.1 ps and the macro skew by 2.1 ps, as review row C5 warned. Routed setup
 (+6.1 ps) misses release 1.0's +13.4 ps. These are the first attempt at
 both targets.
+
+Power check and a fault in the chain reorder
+--------------------------------------------
+
+``signoff run signoff/tgl.toml --only power`` on the final layout stopped in
+its workload, which the power figure rests on::
+
+   error run: the workload +test=workload fails on the final netlist: BENCH FAIL: cycle 570:
+   launch of packet 20 carries descriptor 5ebcddff30280fe488dba07d00000014 wgs 320, expected ... wgs 149
+
+The chain reorder had moved the start of each scan output's path to the
+chain's new last flop. On chain 15 that start was taken to be the first
+buffer after the old last flop, ``wire14412``, which also fed a functional
+gate. In the final netlist that buffer is driven by
+``u_tracker.accept_slot[6]`` instead of
+``u_launch.g_queue[3].u_queue.head[40]``::
+
+   place:  wire14412 driven by u_launch.g_queue\[3\].u_queue.head\[40\]  loads _089480_/A1, wire14411/A
+   final:  wire14412 driven by u_tracker.accept_slot\[6\]                  loads _089480_/A1, wire14411/A
+
+The scan shift simulation on this pass's clock-stage netlist had passed
+(16 chains, 10,481 flops), since it shifts with ``scan_en`` high and reads
+no functional path. Commit eb61e1e moves only the first pin on the port's
+own path whose net feeds nothing else. On the last trial's tree the
+reorder then changes the driver of exactly 7 pins, each the start of a scan
+output's path, and of no functional load. No power figure came from this
+pass, and the clock-network target stays unmeasured.

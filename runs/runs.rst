@@ -311,7 +311,7 @@ total, and DRC is the detailed router's violation count.
      - clock-tree-design.rst
    * - pass 8, the designed clock tree, to the GDS (no sign-off run)
      - 00e23cf, flow of 9c9c5d9
-     - final and GDS; own clock check misses 60 ps by 0.1 and 2.1 ps
+     - final and GDS; workload fails on the netlist (review row C9); own clock check misses 60 ps by 0.1 and 2.1 ps
      - +6.1 routed, extracted (+4.4 after the global route's repair)
      - 0.0
      - +4.9 after the ECO swaps

@@ -67,8 +67,11 @@ the GDS with no routing violation: 1,783 hold cells against release 1.0's
 5,058, a mean register insertion of 323.8 ps at SS against 431.6 ps, and
 register and macro skews of 60.1 ps and 62.1 ps at SS on the extracted
 layout against 96.6 ps and 65.2 ps. Both skews miss the new plan's 60 ps
-bound, and its routed setup of +6.1 ps misses release 1.0's +13.4 ps. No
-sign-off run has judged it. Commit a25abdc, after that pass, gives the scan
+bound, and its routed setup of +6.1 ps misses release 1.0's +13.4 ps. Its
+netlist is wrong: the sign-off power check's workload failed on it, because
+the chain reorder moved a buffer that also fed a functional gate (review row
+C9, fixed in commit eb61e1e and not yet rerun), so no power figure and no
+sign-off verdict came from it. Commit a25abdc, after that pass, gives the scan
 inputs their own hold cells at the clock stage, which raised that stage's
 setup from +11.5 to +18.2 ps and has not been routed. Release 1.0 (commit
 b56034f) therefore stays the current release, and the table above gives its
