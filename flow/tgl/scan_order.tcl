@@ -56,6 +56,21 @@ proc move_pin {pin from to} {
   connect_pin [get_nets [$to getName]] $pin
 }
 
+# Map each input pin but the scan inputs to the instance that drives its net
+proc functional_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    set name [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        dict set drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name
+      }
+    }
+  }
+  return $drivers
+}
+
 # Reorder each chain by the clock tree's leaves
 # Once the tree stands, each chain keeps its flops, its two halves and its port buffers,
 # and within each half the flops of one leaf net follow each other, so that most shift
@@ -64,6 +79,8 @@ proc restitch_chains_by_clock {count report} {
   set block [ord::get_db_block]
   set out [open $report w]
   set moved 0
+  set before [functional_drivers]
+  set port_paths {}
   for {set chain 0} {$chain < $count} {incr chain} {
 
     # Walk the chain
@@ -116,7 +133,8 @@ proc restitch_chains_by_clock {count report} {
       if {$side eq "port"} {
         move_pin [get_ports [string map {[ \\[ ] \\]} $port]] [[$block findBTerm $port] getNet] $last
       } else {
-        move_pin [get_pins [[$side getInst] getName]/[[$side getMTerm] getName]] [$side getNet] $last
+        lappend port_paths [[$side getInst] getName]/[[$side getMTerm] getName]
+        move_pin [get_pins [lindex $port_paths end]] [$side getNet] $last
       }
     }
     puts $out "chain $chain scan_in\[$chain\] -> $port length [llength $flops] inverting"
@@ -125,6 +143,15 @@ proc restitch_chains_by_clock {count report} {
     }
   }
   close $out
-  puts "scan: $moved scan inputs moved to follow the clock tree's leaves, map in $report"
+
+  # Stop if any functional load has a new driver
+  set after [functional_drivers]
+  dict for {pin driver} $before {
+    if {[dict get $after $pin] ne $driver && $pin ni $port_paths} {
+      error "scan: the chain reorder moved $pin from $driver to [dict get $after $pin]"
+    }
+  }
+  puts "scan: $moved scan inputs moved to follow the clock tree's leaves, [llength $port_paths] scan output paths\
+    moved, no functional load changed, map in $report"
   return $moved
 }
