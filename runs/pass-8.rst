@@ -197,3 +197,17 @@ own path whose net feeds nothing else. On the last trial's tree the
 reorder then changes the driver of exactly 7 pins, each the start of a scan
 output's path, and of no functional load. No power figure came from this
 pass, and the clock-network target stays unmeasured.
+
+Commit 48d9937 makes the reorder stop the clock stage if any functional
+load ends with a new driver. Rerun on this pass's placement, the clock
+stage moved 4,160 scan inputs and 6 scan output paths and changed no
+functional load. With a planted fault (a copy of the stage's procedures,
+outside the repository and not kept, that also moved the first reordered
+flop's data input) the reorder stopped as it must::
+
+   scan: the chain reorder moved u_tracker.u_slot_table.g_group\[12\].g_entry\[7\].value\[0\]/D from _123824_ to ...
+
+The same rerun then repaired in the stage of its own with the flow of commit
+48d9937 (scan inputs given their own delay cells first): setup +18.2 ps at
+SS, hold +9.6 ps at FF, 923 delay cells on scan inputs and 2,067 hold cells
+in all. It was not routed.

@@ -73,7 +73,10 @@ the chain reorder moved a buffer that also fed a functional gate (review row
 C9, fixed in commit eb61e1e and not yet rerun), so no power figure and no
 sign-off verdict came from it. Commit a25abdc, after that pass, gives the scan
 inputs their own hold cells at the clock stage, which raised that stage's
-setup from +11.5 to +18.2 ps and has not been routed. Release 1.0 (commit
+setup from +11.5 to +18.2 ps, and commit 48d9937 stops the clock stage if the
+chain reorder gives any functional load a new driver. The clock stage of
+commit 48d9937 ran on the pass's placement (setup +18.2 ps, 2,067 hold cells)
+and has not been routed. Release 1.0 (commit
 b56034f) therefore stays the current release, and the table above gives its
 figures. The project's clock check now holds the new plan's bounds (60 ps of
 skew, 350 ps of mean insertion at SS), which release 1.0's layout misses.
