@@ -1,4 +1,4 @@
-# Hold repair helpers
+# Hold repair procedures
 
 # Give scan inputs that miss hold a delay cell of their own
 # A scan flop's QN drives its functional loads and the next flop's SI. The resizer's hold
