@@ -104,7 +104,7 @@ route: groute
 # ECO round on the routed database: slew, setup and hold on extracted wires
 eco: route
 	@$(STAGE) eco $(BUILD)/logs/eco.log -i $(BUILD)/route.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/eco.tcl \
-	  -i flow/tgl/eco_repair.tcl -i flow/tgl/extract.tcl -i flow/lib/eco.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ROUTE_THREADS \
+	  -i flow/tgl/eco_repair.tcl -i flow/tgl/extract.tcl -i flow/lib/eco.tcl -i flow/lib/clock.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/eco.odb $(SETTINGS) -v ROUTE_THREADS \
 	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/eco.tcl
 
 final: eco

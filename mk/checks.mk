@@ -4,7 +4,7 @@ CHECK_DB ?= $(BUILD)/final.odb
 CHECK_SPEF ?= $(BUILD)/views/tgl.spef
 CHECK_LOGS ?= build/checks
 
-.PHONY: check-cells check-cells-fault check-clock check-clock-fault check-chains check-chains-fault power-split power-split-fault
+.PHONY: check-cells check-cells-fault check-clock check-clock-fault check-chains check-chains-fault power-split power-split-fault clock-census
 
 # SLVT share and utilization
 check-cells:
@@ -58,9 +58,11 @@ check-chains-fault:
 
 # Power by group from the sign-off run's power check, with the clock plan's bound
 POWER_SIGNOFF ?= build/signoff
+# Release 1.1's bounds: the clock network at most 4.5 mW, the whole figure below release 1.0's 95.56 mW.
 POWER_CLOCK_MAX_MW ?= 4.5
+POWER_TOTAL_BELOW_MW ?= 95.56
 power-split:
-	scripts/power_split $(POWER_SIGNOFF) --max-clock-mw $(POWER_CLOCK_MAX_MW)
+	scripts/power_split $(POWER_SIGNOFF) --max-clock-mw $(POWER_CLOCK_MAX_MW) --max-total-mw $(POWER_TOTAL_BELOW_MW)
 
 # The same script must fail on an instance table with an unparsed line
 power-split-fault:
@@ -68,3 +70,8 @@ power-split-fault:
 	@if scripts/power_split tests/cases/power_split > $(CHECK_LOGS)/power_split_fault.log 2>&1; then \
 	  echo "power_split passed an unparsed line"; exit 1; fi
 	@grep "^CHECK FAIL power_split instances.tsv line 3" $(CHECK_LOGS)/power_split_fault.log
+
+# Clock network cells by kind and hold cells at each saved stage, for the run records
+CENSUS_STAGES ?= place cts_tree cts global_route final
+clock-census:
+	scripts/clock_census $(foreach stage,$(CENSUS_STAGES),$(BUILD)/$(stage).odb)

@@ -175,3 +175,127 @@ proc swap_vt_for_setup {margin hold_floor max_pct max_rounds script} {
   return $swapped
 }
 
+
+# Narrow the clock skew by threshold-voltage swaps of clock drivers
+# The skew is the larger of the register spread and the spread between macro clock pins and
+# registers, at SS on the extracted wires, as the clock check measures it. Each step takes
+# the pair of pins that sets it, and swaps the driver of the late pin's clock net to a faster
+# flavor or the driver of the early pin's net to a slower one (going up the tree when the
+# driver has no such flavor). A swap stays only if the skew narrows, setup and hold stay
+# above their floors, and a slowed driver's loads stay within the clock slew bound; a driver
+# that failed once is not tried again. Swaps change no wire, so the extraction still holds.
+proc clock_driver_chain {iterm depth} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set level 0} {$level < $depth && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain [list [$inst getName] $net]
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Largest slew at any load of a net, buffer inputs included, in ps
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_skew_extremes {registers macros} {
+  set first 1
+  foreach iterm $registers {
+    set arrival [pin_arrival $iterm]
+    if {$first || $arrival > $rmax} { set rmax $arrival; set rmax_pin $iterm }
+    if {$first || $arrival < $rmin} { set rmin $arrival; set rmin_pin $iterm }
+    set first 0
+  }
+  set pairs [list [list [expr {$rmax - $rmin}] $rmax_pin $rmin_pin]]
+  if {[llength $macros]} {
+    set first 1
+    foreach iterm $macros {
+      set arrival [pin_arrival $iterm]
+      if {$first || $arrival > $mmax} { set mmax $arrival; set mmax_pin $iterm }
+      if {$first || $arrival < $mmin} { set mmin $arrival; set mmin_pin $iterm }
+      set first 0
+    }
+    lappend pairs [list [expr {$rmax - $mmin}] $rmax_pin $mmin_pin] [list [expr {$mmax - $rmin}] $mmax_pin $rmin_pin]
+  }
+  return [lindex [lsort -real -decreasing -index 0 $pairs] 0]
+}
+
+proc swap_clock_vt_for_skew {max_skew setup_floor hold_floor max_slew max_swaps script} {
+  set block [ord::get_db_block]
+  set setup_floor [expr {min($setup_floor, [sta::worst_slack -max -corner slow])}]
+  set hold_floor [expr {min($hold_floor, [sta::worst_slack -min])}]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers [$inst findITerm CLK]
+    }
+  }
+  set macros [macro_clock_pins]
+  set failed {}
+  set swapped 0
+  lassign [clock_skew_extremes $registers $macros] skew late early
+  puts [format "skew swap: %.1f ps at the start, between %s and %s" $skew \
+    [[$late getInst] getName]/[[$late getMTerm] getName] [[$early getInst] getName]/[[$early getMTerm] getName]]
+  while {$skew > $max_skew && $swapped < $max_swaps} {
+    set progress 0
+    foreach {iterm direction} [list $late faster $early slower] {
+      foreach link [clock_driver_chain $iterm 4] {
+        lassign $link name net
+        set master [[[$block findInst $name] getMaster] getName]
+        set flavor [vt_flavor $master $direction]
+        if {$flavor eq "" || "$name $direction" in $failed} {
+          continue
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells $flavor] 0]
+        lassign [clock_skew_extremes $registers $macros] new_skew new_late new_early
+        set keep [expr {$new_skew < $skew - 0.05
+                        && [sta::worst_slack -max -corner slow] >= $setup_floor
+                        && [sta::worst_slack -min] >= $hold_floor
+                        && ($direction eq "faster" || [net_load_slew $net] <= $max_slew)}]
+        if {!$keep} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+          lappend failed "$name $direction"
+          continue
+        }
+        puts $script [swap_line $name $flavor]
+        puts [format "skew swap: %s to %s, skew %.1f ps" $name $flavor $new_skew]
+        set skew $new_skew
+        set late $new_late
+        set early $new_early
+        incr swapped
+        set progress 1
+        break
+      }
+      if {$progress} {
+        break
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts [format "skew swap: %d swaps, %.1f ps at the end (aim %.1f ps)" $swapped $skew $max_skew]
+  return $swapped
+}

@@ -2,6 +2,7 @@
 
 source flow/tgl/setup.tcl
 source flow/lib/eco.tcl
+source flow/lib/clock.tcl
 load_stage route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -52,8 +53,13 @@ proc count_misses {name} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco: %s setup %.1f ps at SS, hold %.1f ps, %d slew or capacitance violations" \
     $name $setup $hold $electrical]
-  return [expr {($setup < 0) + ($hold < $::eco_hold_margin) + $electrical}]
+  set skew [lindex [clock_skew_extremes $::eco_registers [macro_clock_pins]] 0]
+  puts [format "eco: %s clock skew %.1f ps at SS" $name $skew]
+  return [expr {($setup < $::eco_setup_margin) + ($hold < $::eco_hold_margin) + $electrical
+                + ($skew > $::eco_skew_target)}]
 }
+set eco_registers [lmap inst [[ord::get_db_block] getInsts] \
+  {expr {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [continue]}}]
 
 # Save a layout that breaks no limit as it stands
 # Rerouting in this stage visits every routing window however few nets are touched
@@ -70,13 +76,16 @@ if {![count_misses routed]} {
 }
 
 # Swap threshold voltages, which keeps every wire
-# Setup goes first, since hold swaps slow the data and check setup against its margin.
+# The clock drivers go first, since their swaps move the clock under every data path;
+# the sinks of a slowed driver keep the clock plan's 55 ps of slew at SS. Setup then goes
+# before hold, since hold swaps slow the data and check setup against its margin.
 # Slew swaps speed up the drivers of loads over 300 ps, 20 ps inside sign-off's limit.
+set skew_swaps [swap_clock_vt_for_skew $eco_skew_target $eco_setup_margin $eco_hold_margin 55.0 200 $script]
 set setup_swaps [swap_vt_for_setup $eco_setup_margin $eco_hold_margin $slvt_max_pct 4 $script]
 set hold_swaps [swap_vt_for_hold $eco_hold_margin $eco_setup_margin 6 $script]
 set slew_swaps [swap_vt_for_slew 300.0 $script]
 close $script
-puts "eco: $setup_swaps setup, $hold_swaps hold and $slew_swaps slew swaps in build/tgl/eco_swaps.tcl"
+puts "eco: $skew_swaps clock skew, $setup_swaps setup, $hold_swaps hold and $slew_swaps slew swaps in build/tgl/eco_swaps.tcl"
 count_misses swapped
 
 # Apply the swaps to the written layout in a new session, and reroute only if they fall short
