@@ -255,10 +255,14 @@ pool pipeline model are the Murphi models run by ``make model``.
        bound. Release 1.0's register skew grew by 38.1 ps from the clock
        stage's estimate to the extracted layout.
      - medium
-     - Open. Release 1.0's growth came from inner gated nets whose loads were
-       all buffers (run record "Clock skew on the routed layout"), which the
-       new branches, with at most one level below a gate, do not have.
-     - ``make check-clock`` on the extracted layout of the next full pass
+     - Fixed in the flow, open until a full pass shows it. The eighth pass
+       grew by 8.6 ps (register) and 7.8 ps (macro) to 60.1 and 62.1 ps. The
+       ECO stage now swaps clock drivers' threshold voltages on the
+       extracted layout until the skew is 55 ps or less (plan, "Clocking",
+       step 9); on the eighth pass's routed database 13 swaps gave 54.1 and
+       51.6 ps at SS (run record "Clock skew and setup on the routed
+       layout").
+     - ``make check-clock`` on the extracted layout of the ninth pass
    * - C6
      - A chain reorder as first written connected each chain's first scan
        input straight to its ``scan_in`` port and removed the port buffer,
@@ -291,6 +295,18 @@ pool pipeline model are the Murphi models run by ``make model``.
      - Fixed in the clock stage (commit eb61e1e). Only the first pin on the
        scan output's own path, whose net feeds nothing else, moves.
      - the sign-off bench and workload on the next pass's final netlist
+   * - C10
+     - The ECO stage's clock swaps read the skew and the slowed drivers' slew
+       at SS only. A slower clock driver has a larger slew at TT too, where
+       sign-off bounds it at 60 ps, and the skew at FF is read only by the
+       project's clock check afterwards. A faster leaf moves its registers'
+       capture earlier, which the setup floor covers, and a slower one moves
+       it later, which the hold floor at FF covers.
+     - low
+     - Open. On the eighth pass's routed database the six slowed drivers'
+       loads saw at most 47.6 ps at SS, and the skews at FF were 46.1 and
+       39.5 ps.
+     - sign-off clocks and ``make check-clock`` at FF on the ninth pass
    * - D1
      - A new task's descriptor waits in its bank's one-entry write buffer
        while launches keep the bank's port busy. The next enqueue to that

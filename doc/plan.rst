@@ -1073,6 +1073,17 @@ registers one leaf buffer below its gate. The clock stage
    ``BUFx4``. A delay buffer or a move that leaves its pins further from the
    target is taken back.
 8. Each scan chain is reordered by the tree's leaf nets (see "Scan").
+9. On the routed layout, with the extracted wires, the ECO stage
+   (``flow/tgl/eco.tcl``) narrows the skew to 55 ps at SS before any other
+   swap. It takes the pair of pins that sets the skew and swaps the late
+   pin's clock driver to a faster threshold voltage or the early pin's to a
+   slower one, and keeps a swap only if the skew narrows, setup and hold stay
+   above their floors and a slowed driver's loads stay within 55 ps of slew.
+   A swap changes no wire. The routed skew differs from the clock stage's
+   estimate by a few leaves at each end that the estimate cannot place: on
+   the eighth pass the earliest register came 20.9 ps earlier than estimated
+   and the latest 12.2 ps earlier (run record "Clock skew and setup on the
+   routed layout").
 
 The arrivals that this gives at SS on placement parasitics, from the clock
 stage of the eighth pass (run record "Eighth pass, to the GDS"), are

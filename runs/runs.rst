@@ -319,3 +319,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, seven iterations)
      - 23,323
      - pass-8.rst
+   * - clock skew and setup trials on the eighth pass: late gates moved at the clock stage, swaps on the routed layout
+     - 00e23cf, flow of 4a36c7d with trial stages
+     - clock tree (gate moves, dropped); ECO on the eighth pass's routed database (taken in 47b8211)
+     - +15.5 routed, extracted, after swaps (+6.1 before)
+     - 0.0
+     - +5.0 after the swaps
+     -
+     -
+     -
+     - clock-skew-eco.rst
