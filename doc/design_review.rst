@@ -255,14 +255,17 @@ pool pipeline model are the Murphi models run by ``make model``.
        bound. Release 1.0's register skew grew by 38.1 ps from the clock
        stage's estimate to the extracted layout.
      - medium
-     - Fixed in the flow, open until a full pass shows it. The eighth pass
-       grew by 8.6 ps (register) and 7.8 ps (macro) to 60.1 and 62.1 ps. The
-       ECO stage now swaps clock drivers' threshold voltages on the
-       extracted layout until the skew is 55 ps or less (plan, "Clocking",
-       step 9); on the eighth pass's routed database 13 swaps gave 54.1 and
+     - Open. The eighth pass grew by 8.6 ps (register) and 7.8 ps (macro)
+       to 60.1 and 62.1 ps. The ECO stage now swaps clock drivers' threshold
+       voltages on the extracted layout toward 55 ps (plan, "Clocking", step
+       9); on the eighth pass's routed database 13 swaps gave 54.1 and
        51.6 ps at SS (run record "Clock skew and setup on the routed
-       layout").
-     - ``make check-clock`` on the extracted layout of the ninth pass
+       layout"). On the ninth pass, with the same tree, the global router
+       detoured two clock nets, eleven leaf buffers arrived 11 to 37 ps later
+       than on the eighth pass, the routed skew was 88.9 ps, and the swaps
+       stopped at 75.0 and 74.8 ps (run record "Ninth pass, one make
+       signoff").
+     - ``make check-clock`` on the extracted layout of the ninth pass (fails)
    * - C6
      - A chain reorder as first written connected each chain's first scan
        input straight to its ``scan_in`` port and removed the port buffer,
@@ -305,8 +308,11 @@ pool pipeline model are the Murphi models run by ``make model``.
      - low
      - Open. On the eighth pass's routed database the six slowed drivers'
        loads saw at most 47.6 ps at SS, and the skews at FF were 46.1 and
-       39.5 ps.
-     - sign-off clocks and ``make check-clock`` at FF on the ninth pass
+       39.5 ps. On the ninth pass sign-off's clock slew was 44.8 ps at TT,
+       and the skews at FF 72.7 and 68.1 ps, set by the same detoured nets
+       as at SS.
+     - sign-off clocks (passes) and ``make check-clock`` at FF (fails) on the
+       ninth pass
    * - D1
      - A new task's descriptor waits in its bank's one-entry write buffer
        while launches keep the bank's port busy. The next enqueue to that

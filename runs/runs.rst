@@ -329,3 +329,13 @@ total, and DRC is the detailed router's violation count.
      -
      -
      - clock-skew-eco.rst
+   * - pass 9, one make signoff from a clean checkout and an empty folder (candidate for release 1.1)
+     - 00e23cf, flow of 47b8211
+     - sign-off: SIGNOFF PASS; own clock check fails (skew 75.0 and 74.8 ps at SS) and the power split fails (clock network 5.11 mW)
+     - +19.7 (sign-off, SS)
+     - 0.0
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0 (router, five iterations); 0 at sign-off
+     - 23,328
+     - pass-9.rst

@@ -61,25 +61,29 @@ Work in progress on main, toward release 1.1: the clock stage builds a
 designed tree (the plan's "Clocking" section, run record
 `runs/clock-tree-design.rst`), global placement holds the test inputs at 0 so
 that its net weights see the real paths, the chains follow the clock tree's
-branches and leaves, and hold is repaired only once the tree is built. The
-eighth pass (`runs/pass-8.rst`, flow of commit 9c9c5d9) took these changes to
-the GDS with no routing violation: 1,783 hold cells against release 1.0's
-5,058, a mean register insertion of 323.8 ps at SS against 431.6 ps, and
-register and macro skews of 60.1 ps and 62.1 ps at SS on the extracted
-layout against 96.6 ps and 65.2 ps. Both skews miss the new plan's 60 ps
-bound, and its routed setup of +6.1 ps misses release 1.0's +13.4 ps. Its
-netlist is wrong: the sign-off power check's workload failed on it, because
-the chain reorder moved a buffer that also fed a functional gate (review row
-C9, fixed in commit eb61e1e and not yet rerun), so no power figure and no
-sign-off verdict came from it. Commit a25abdc, after that pass, gives the scan
-inputs their own hold cells at the clock stage, which raised that stage's
-setup from +11.5 to +18.2 ps, and commit 48d9937 stops the clock stage if the
-chain reorder gives any functional load a new driver. The clock stage of
-commit 48d9937 ran on the pass's placement (setup +18.2 ps, 2,067 hold cells)
-and has not been routed. Release 1.0 (commit
-b56034f) therefore stays the current release, and the table above gives its
-figures. The project's clock check now holds the new plan's bounds (60 ps of
-skew, 350 ps of mean insertion at SS), which release 1.0's layout misses.
+branches and leaves, hold is repaired only once the tree is built, and the
+ECO stage swaps clock drivers' threshold voltages to narrow the routed skew
+and data cells' to bring setup to 15 ps (`runs/clock-skew-eco.rst`).
+
+The ninth pass (`runs/pass-9.rst`), one `make signoff` from a clean checkout
+of commit 47b8211 with an empty build folder, ended with SIGNOFF PASS from
+the sign-off command (28 checks passed), but two of the project's own checks
+failed, so it is no release. Against release 1.0 it gives 94.58 mW in the
+workload at TT (95.56 mW), the clock network 5.11 mW (6.10 mW: 1,071 clock
+buffers, no dummy loads, 482 gates), 2,281 hold cells (5,058), a mean
+register insertion of 321.9 ps at SS (431.6 ps), setup +19.7 ps at SS
+(+13.4 ps) and hold +5.0 ps at FF (+5.2 ps). It misses two of release 1.1's
+targets: the clock network's 4.5 mW, and the plan's 60 ps of register and
+macro-to-register skew at SS, at 75.0 ps and 74.8 ps on the extracted layout
+(96.6 ps and 65.2 ps at release 1.0). Two clock nets that the global router
+detoured reached eleven leaf buffers 11 to 37 ps late, which the ECO stage's
+swaps could only partly take back. That is the second attempt at the skew (the
+eighth pass, 60.1 ps and 62.1 ps, was the first) and the first measured
+figure of the clock network's power, so neither miss is listed in
+`signoff/pending` yet. Release 1.0 (commit b56034f) therefore stays the
+current release, and the table above gives its figures. The project's clock
+check now holds the new plan's bounds (60 ps of skew, 350 ps of mean
+insertion at SS), which release 1.0's layout misses.
 
 Closed: the full-size RTL with all 20 macros; the testbench and reference
 model (twelve runs, all passing); the two protocol models; the constraints for
@@ -141,7 +145,8 @@ The project needs these installed tools:
     make signoff            # every stage to the GDS, then the sign-off run, the views and the own checks
     make xcheck             # short four-state Icarus run of the RTL
     make check-clock        # clock insertion delay and skew at both corners (also check-cells, check-chains)
-    make power-split        # power by group from the sign-off run's power check, with the clock network bound
+    make power-split        # power by group from the sign-off run's power check, with release 1.1's bounds
+    make clock-census       # clock cells by kind and hold cells at each saved stage
     make scan-shift         # a pattern through every scan chain of the final netlist
     make bist-sweep-netlist # the memory test and 20 bad bits on the final netlist
     make model              # the protocol models (outside CI)
