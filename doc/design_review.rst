@@ -264,7 +264,11 @@ pool pipeline model are the Murphi models run by ``make model``.
        detoured two clock nets, eleven leaf buffers arrived 11 to 37 ps later
        than on the eighth pass, the routed skew was 88.9 ps, and the swaps
        stopped at 75.0 and 74.8 ps (run record "Ninth pass, one make
-       signoff").
+       signoff"). Giving a detoured net's far loads a driver of their own
+       after global routing took the skew on the ninth pass's global route
+       from 85.5 to 64.0 ps, but the stage's next repair then stopped, so it
+       is not in the flow yet (run record "Clock trials after the ninth
+       pass").
      - ``make check-clock`` on the extracted layout of the ninth pass (fails)
    * - C6
      - A chain reorder as first written connected each chain's first scan

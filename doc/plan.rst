@@ -1039,7 +1039,8 @@ Structure
 Each register is reached through the same kinds of stage: the free tree,
 then a clock gate or a leaf buffer, and for a gated group of more than 16
 registers one leaf buffer below its gate. The clock stage
-(``flow/tgl/clock.tcl``) builds it in these steps.
+(``flow/tgl/clock.tcl``) builds it in steps 1 to 8, and the ECO stage
+corrects it on the routed wires (step 9).
 
 1. The macros' clock pins are set aside, so that the tree is built over the
    registers and the gates only.

@@ -339,3 +339,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, five iterations); 0 at sign-off
      - 23,328
      - pass-9.rst
+   * - clock trials on the ninth pass's databases: detoured clock nets mended after global routing, builder's leaf buffers taken to BUFx8
+     - 00e23cf, flow of 0cf7a1a with trial stages
+     - global route (skew 85.5 to 64.0 ps on its parasitics; the stage's repair then stopped with EST-0104); clock tree and repair (not in the flow)
+     - +23.1 after the clock stage's repair with BUFx8 leaves (+18.2 on the ninth pass)
+     - 0.0
+     - +9.7 after the clock stage's repair
+     -
+     -
+     -
+     - clock-after-pass-9.rst

@@ -762,3 +762,118 @@ proc clone_clock_gate {gate count diameter} {
   $gate setLocation $x $y
   return $added
 }
+
+# Give the far loads of a detoured clock net a driver of their own
+# The global router can detour a clock net that spans tens of microns: on the ninth pass a
+# BUFx16f's net to 16 leaf buffers over 60 um reached its far leaves through 55 ps of wire
+# on the global route's parasitics, against 24 ps on the eighth pass's route of the same
+# tree, and those leaves' registers were clocked about 37 ps late on the extracted layout.
+# For each buffer-driven clock net, the loads that the wire reaches more than `limit` ps
+# after the driver move to a copy of the driver at their centre, fed from the driver's
+# own input net, so that they skip the detour. Returns the number of copies.
+# Not used by the flow yet: in the global route stage, between an incremental route's
+# start and end, the resizer's next repair_design stopped with EST-0104 (inconsistent
+# parasitics state) after it (run record "Clock trials after the ninth pass").
+proc split_detoured_clock_nets {root limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach net [clock_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set source [pin_arrival $driver]
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[pin_arrival $iterm] - $source > $limit} {
+          lappend far $iterm
+        }
+      }
+    }
+    if {![llength $far] || [llength $far] == [llength $loads]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set parent [[$inst findITerm A] getNet]
+    lassign [pins_centroid $far] x y
+    set copy [add_clock_buffer [[$inst getMaster] getName] clock_detour_$copies $x $y]
+    [$copy findITerm A] connect $parent
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect [[$copy findITerm Y] getNet]
+    }
+    puts [format "clock: %d loads of %s reached over %.1f ps of wire, moved to %s" \
+      [llength $far] [$net getName] $limit [$copy getName]]
+    incr copies
+  }
+  return $copies
+}
+
+# Earliest and latest late arrival over a list of clock pins, with the pins
+proc arrival_extremes {iterms} {
+  set first 1
+  foreach iterm $iterms {
+    set arrival [pin_arrival $iterm]
+    if {$first || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin $iterm
+    }
+    if {$first || $arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $iterm
+    }
+    set first 0
+  }
+  return [list $earliest $earliest_pin $latest $latest_pin]
+}
+
+# Clock skew as the clock check measures it, with the late and the early pin that set it
+# The larger of the register spread and the spread between macro clock pins and registers.
+proc clock_skew_extremes {registers macros} {
+  lassign [arrival_extremes $registers] rmin rmin_pin rmax rmax_pin
+  set pairs [list [list [expr {$rmax - $rmin}] $rmax_pin $rmin_pin]]
+  if {[llength $macros]} {
+    lassign [arrival_extremes $macros] mmin mmin_pin mmax mmax_pin
+    lappend pairs [list [expr {$rmax - $mmin}] $rmax_pin $mmin_pin] [list [expr {$mmax - $rmin}] $mmax_pin $rmin_pin]
+  }
+  return [lindex [lsort -real -decreasing -index 0 $pairs] 0]
+}
+
+# Clock pins of every register
+proc register_clock_pins {} {
+  return [lmap inst [[ord::get_db_block] getInsts] \
+    {expr {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [continue]}}]
+}
+
+# Take the builder's leaf buffers down to a smaller size
+# The builder makes every buffer of the free tree a BUFx16f. On the ninth pass the 255 that
+# drive registers or gates took 2.54 of the clock network's 5.11 mW in the workload, 1.65 mW
+# of it internal power; a BUFx8 takes about half the internal energy a transition at TT and
+# a third of the input capacitance. Returns the number of buffers resized.
+# Not used by the flow yet: judged at the clock stage, but not yet with the routed skew
+# (run record "Clock trials after the ninth pass").
+proc downsize_clock_leaves {root master} {
+  set smaller [[ord::get_db] findMaster $master]
+  set resized 0
+  foreach net [clock_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      [$driver getInst] swapMaster $smaller
+      incr resized
+    }
+  }
+  return $resized
+}

@@ -220,38 +220,11 @@ proc net_load_slew {net} {
   return $worst
 }
 
-proc clock_skew_extremes {registers macros} {
-  set first 1
-  foreach iterm $registers {
-    set arrival [pin_arrival $iterm]
-    if {$first || $arrival > $rmax} { set rmax $arrival; set rmax_pin $iterm }
-    if {$first || $arrival < $rmin} { set rmin $arrival; set rmin_pin $iterm }
-    set first 0
-  }
-  set pairs [list [list [expr {$rmax - $rmin}] $rmax_pin $rmin_pin]]
-  if {[llength $macros]} {
-    set first 1
-    foreach iterm $macros {
-      set arrival [pin_arrival $iterm]
-      if {$first || $arrival > $mmax} { set mmax $arrival; set mmax_pin $iterm }
-      if {$first || $arrival < $mmin} { set mmin $arrival; set mmin_pin $iterm }
-      set first 0
-    }
-    lappend pairs [list [expr {$rmax - $mmin}] $rmax_pin $mmin_pin] [list [expr {$mmax - $rmin}] $mmax_pin $rmin_pin]
-  }
-  return [lindex [lsort -real -decreasing -index 0 $pairs] 0]
-}
-
 proc swap_clock_vt_for_skew {max_skew setup_floor hold_floor max_slew max_swaps script} {
   set block [ord::get_db_block]
   set setup_floor [expr {min($setup_floor, [sta::worst_slack -max -corner slow])}]
   set hold_floor [expr {min($hold_floor, [sta::worst_slack -min])}]
-  set registers {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      lappend registers [$inst findITerm CLK]
-    }
-  }
+  set registers [register_clock_pins]
   set macros [macro_clock_pins]
   set failed {}
   set swapped 0

@@ -58,8 +58,7 @@ proc count_misses {name} {
   return [expr {($setup < $::eco_setup_margin) + ($hold < $::eco_hold_margin) + $electrical
                 + ($skew > $::eco_skew_target)}]
 }
-set eco_registers [lmap inst [[ord::get_db_block] getInsts] \
-  {expr {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [continue]}}]
+set eco_registers [register_clock_pins]
 
 # Save a layout that breaks no limit as it stands
 # Rerouting in this stage visits every routing window however few nets are touched
