@@ -88,7 +88,7 @@ cts: place
 
 groute: cts
 	@$(STAGE) groute $(BUILD)/logs/groute.log -i $(BUILD)/cts.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/global_route.tcl \
-	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/global_route.odb -o $(BUILD)/guide_usage.txt $(SETTINGS) \
+	  -i flow/tgl/global_route_repair.tcl -i flow/lib/clock.tcl $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/global_route.odb -o $(BUILD)/guide_usage.txt $(SETTINGS) \
 	  -- $(OPENROAD) flow/tgl/global_route.tcl
 	@klayout -zz -rd usage=$(BUILD)/guide_usage.txt -rd layer=M2 -rd rectangles=$(BUILD)/place.rects \
 	  -rd png=$(BUILD)/guide_usage_m2.png -rd width=1000 -r flow/usage_picture.py

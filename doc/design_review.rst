@@ -258,17 +258,17 @@ pool pipeline model are the Murphi models run by ``make model``.
      - Open. The eighth pass grew by 8.6 ps (register) and 7.8 ps (macro)
        to 60.1 and 62.1 ps. The ECO stage now swaps clock drivers' threshold
        voltages on the extracted layout toward 55 ps (plan, "Clocking", step
-       9); on the eighth pass's routed database 13 swaps gave 54.1 and
+       10); on the eighth pass's routed database 13 swaps gave 54.1 and
        51.6 ps at SS (run record "Clock skew and setup on the routed
        layout"). On the ninth pass, with the same tree, the global router
        detoured two clock nets, eleven leaf buffers arrived 11 to 37 ps later
        than on the eighth pass, the routed skew was 88.9 ps, and the swaps
        stopped at 75.0 and 74.8 ps (run record "Ninth pass, one make
-       signoff"). Giving a detoured net's far loads a driver of their own
-       after global routing took the skew on the ninth pass's global route
-       from 85.5 to 64.0 ps, but the stage's next repair then stopped, so it
-       is not in the flow yet (run record "Clock trials after the ninth
-       pass").
+       signoff"). The global route stage now gives a detoured net's far
+       loads a driver of their own and repairs in a session of its own
+       (step 9); on the ninth pass's clock stage database its skew on the
+       global route went from 85.5 to 68.6 ps (run record "Clock trials
+       after the ninth pass"). Not yet routed in detail.
      - ``make check-clock`` on the extracted layout of the ninth pass (fails)
    * - C6
      - A chain reorder as first written connected each chain's first scan

@@ -1039,8 +1039,8 @@ Structure
 Each register is reached through the same kinds of stage: the free tree,
 then a clock gate or a leaf buffer, and for a gated group of more than 16
 registers one leaf buffer below its gate. The clock stage
-(``flow/tgl/clock.tcl``) builds it in steps 1 to 8, and the ECO stage
-corrects it on the routed wires (step 9).
+(``flow/tgl/clock.tcl``) builds it in steps 1 to 8, and the global route
+and ECO stages correct it on the wires (steps 9 and 10).
 
 1. The macros' clock pins are set aside, so that the tree is built over the
    registers and the gates only.
@@ -1074,17 +1074,26 @@ corrects it on the routed wires (step 9).
    ``BUFx4``. A delay buffer or a move that leaves its pins further from the
    target is taken back.
 8. Each scan chain is reordered by the tree's leaf nets (see "Scan").
-9. On the routed layout, with the extracted wires, the ECO stage
-   (``flow/tgl/eco.tcl``) narrows the skew to 55 ps at SS before any other
-   swap. It takes the pair of pins that sets the skew and swaps the late
-   pin's clock driver to a faster threshold voltage or the early pin's to a
-   slower one, and keeps a swap only if the skew narrows, setup and hold stay
-   above their floors and a slowed driver's loads stay within 55 ps of slew.
-   A swap changes no wire. The routed skew differs from the clock stage's
-   estimate by a few leaves at each end that the estimate cannot place: on
-   the eighth pass the earliest register came 20.9 ps earlier than estimated
-   and the latest 12.2 ps earlier (run record "Clock skew and setup on the
-   routed layout").
+9. On the global route, the global route stage (``flow/tgl/global_route.tcl``)
+   reads each buffer-driven clock net's wire delay to its loads on the
+   global route's parasitics. Loads that the wire reaches more than 35 ps
+   after the driver move to a copy of the driver at their centre, fed from
+   the driver's own input net, and the stage routes again and repairs in a
+   session of its own (``flow/tgl/global_route_repair.tcl``). On the eighth
+   pass's extracted layout every clock wire stayed under 26 ps; on the ninth
+   pass the router detoured two clock nets and reached eleven leaf buffers
+   through up to 57 ps (run record "Ninth pass, one make signoff").
+10. On the routed layout, with the extracted wires, the ECO stage
+    (``flow/tgl/eco.tcl``) narrows the skew to 55 ps at SS before any other
+    swap. It takes the pair of pins that sets the skew and swaps the late
+    pin's clock driver to a faster threshold voltage or the early pin's to a
+    slower one, and keeps a swap only if the skew narrows, setup and hold stay
+    above their floors and a slowed driver's loads stay within 55 ps of slew.
+    A swap changes no wire. The routed skew differs from the clock stage's
+    estimate by a few leaves at each end that the estimate cannot place: on
+    the eighth pass the earliest register came 20.9 ps earlier than estimated
+    and the latest 12.2 ps earlier (run record "Clock skew and setup on the
+    routed layout").
 
 The arrivals that this gives at SS on placement parasitics, from the clock
 stage of the eighth pass (run record "Eighth pass, to the GDS"), are

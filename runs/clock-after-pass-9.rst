@@ -53,12 +53,35 @@ and then the stage's ``repair_design`` stopped::
    [ERROR EST-0104] inconsistent parasitics state
 
 It stopped the same way with and without a rebuild of the timing graph
-(``sta::network_changed_non_sdc``) after the incremental route. The same
-stage on the clock tree with ``BUFx8`` leaves (below) read 78.0 ps on the
-global route, copied one driver, read 78.0 ps again, and stopped the same
-way; which pins set that skew was not read. The step is therefore not in the
-flow: ``split_detoured_clock_nets`` stays in ``flow/lib/clock.tcl``, unused,
-until the stage can repair after it.
+(``sta::network_changed_non_sdc``) after the incremental route, and after a
+whole second route in the same session. The clock stage had met the same
+kind of fault (its repair runs in a session of its own for that reason), so
+the global route stage now saves its database once the copies stand and
+routes again and repairs in a session of its own
+(``flow/tgl/global_route_repair.tcl``). That stage, as committed, on the
+ninth pass's clock stage database and on the clock stage database with
+``BUFx8`` leaves (below)::
+
+   ninth pass's tree
+   route: clock skew 85.5 ps at SS on the global route
+   route: 2 clock drivers copied for detoured loads
+   route: clock skew 68.6 ps at SS after the copies
+   global_route_repaired worst setup slack slow 20.2 ps
+   global_route_repaired worst hold slack fast 10.0 ps slow 23.0 ps
+
+   tree with BUFx8 leaves
+   route: clock skew 78.0 ps at SS on the global route
+   route: 1 clock drivers copied for detoured loads
+   route: clock skew 63.1 ps at SS after the copies
+   global_route_repaired worst setup slack slow 31.0 ps
+   global_route_repaired worst hold slack fast 9.8 ps slow 26.7 ps
+
+Both ended without overflow. The second route is a whole one, so it moves
+other wires too: on the ninth pass's tree it read 68.6 ps where the
+incremental route had read 64.0 ps. Setup after the stage's repair rose
+from the ninth pass's -4.1 ps to +20.2 ps, and +31.0 ps with the smaller
+leaves; the stage's hold cells came to 2,170 and 1,971 in all (ninth pass
+2,281). Neither database was routed in detail.
 
 Clock network power: smaller leaf buffers, judged at the clock stage
 --------------------------------------------------------------------
@@ -145,16 +168,16 @@ with 1,115 clock buffers (532 ``BUFx12``, 283 ``BUFx8``, 235 ``BUFx4``,
 inputs), against the ninth pass's 1,290 endpoints, +18.2 ps, 1,071 clock
 buffers and 2,075 hold cells at this stage.
 
-The resize is not in the flow either: ``downsize_clock_leaves`` stays in
-``flow/lib/clock.tcl``, unused, since the global route of this tree read
-78.0 ps of skew against the ninth pass's 85.5 ps with a detour and 64.0 ps
-once the detour was mended, and whether smaller leaves widen the routed skew
-was not settled.
+On the global route this tree read 78.0 ps of skew before the copies and
+63.1 ps after them, against 85.5 and 68.6 ps for the ninth pass's tree
+(above), so the smaller leaves did not widen the skew there. The clock stage
+of the flow takes them from the commit of this record on.
 
 Not checked
 -----------
 
-Neither change is in the flow, and neither has been routed in detail or
-signed off. The skew fix was judged on the ninth pass's clock tree; on the
-tree with ``BUFx8`` leaves the stage stopped before its figures could be
-compared. The power figures above are estimates.
+Both changes are in the flow from the commit of this record on, and
+neither has been routed in detail or signed off. The skew figures are on the
+global route's parasitics, which read the ninth pass's detour as the
+extraction did (55.6 against 55.4 ps of wire on one leaf), and the power
+figures are estimates.

@@ -340,11 +340,11 @@ total, and DRC is the detailed router's violation count.
      - 23,328
      - pass-9.rst
    * - clock trials on the ninth pass's databases: detoured clock nets mended after global routing, builder's leaf buffers taken to BUFx8
-     - 00e23cf, flow of 0cf7a1a with trial stages
-     - global route (skew 85.5 to 64.0 ps on its parasitics; the stage's repair then stopped with EST-0104); clock tree and repair (not in the flow)
-     - +23.1 after the clock stage's repair with BUFx8 leaves (+18.2 on the ninth pass)
+     - 00e23cf, flow of 0cf7a1a with trial stages, then of the commit of the record
+     - global route and its repair in a session of its own (skew 85.5 to 63.1 ps on its parasitics with BUFx8 leaves, no overflow); clock tree and repair
+     - +31.0 after the global route's repair with BUFx8 leaves (-4.1 on the ninth pass)
      - 0.0
-     - +9.7 after the clock stage's repair
+     - +9.8 after the global route's repair
      -
      -
      -

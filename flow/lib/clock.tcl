@@ -771,9 +771,6 @@ proc clone_clock_gate {gate count diameter} {
 # For each buffer-driven clock net, the loads that the wire reaches more than `limit` ps
 # after the driver move to a copy of the driver at their centre, fed from the driver's
 # own input net, so that they skip the detour. Returns the number of copies.
-# Not used by the flow yet: in the global route stage, between an incremental route's
-# start and end, the resizer's next repair_design stopped with EST-0104 (inconsistent
-# parasitics state) after it (run record "Clock trials after the ninth pass").
 proc split_detoured_clock_nets {root limit} {
   set block [ord::get_db_block]
   set copies 0
@@ -853,8 +850,6 @@ proc register_clock_pins {} {
 # drive registers or gates took 2.54 of the clock network's 5.11 mW in the workload, 1.65 mW
 # of it internal power; a BUFx8 takes about half the internal energy a transition at TT and
 # a third of the input capacitance. Returns the number of buffers resized.
-# Not used by the flow yet: judged at the clock stage, but not yet with the routed skew
-# (run record "Clock trials after the ninth pass").
 proc downsize_clock_leaves {root master} {
   set smaller [[ord::get_db] findMaster $master]
   set resized 0

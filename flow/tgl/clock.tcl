@@ -55,8 +55,14 @@ clock_tree_synthesis -clk_nets [$clock_net getName] -buf_list {BUFx16f_ASAP7_75t
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30 -dont_use_dummy_load
 repair_clock_nets
+
+# Take the free tree's leaf buffers from BUFx16f to BUFx8
+# They drive leaves of 12 registers within 25 um or 4 gates within 30 um, and the slew
+# split below mends any leaf that the smaller buffer leaves slow.
+set resized [downsize_clock_leaves $clock_net BUFx8_ASAP7_75t_L]
+puts "clock: $resized leaf buffers taken to BUFx8"
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+update_clock_timing
 report_clock_arrival
 
 # Hang the macros' clock pins on the tree

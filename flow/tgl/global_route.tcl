@@ -1,6 +1,7 @@
 # Kurnool-TGL global routing
 
 source flow/tgl/setup.tcl
+source flow/lib/clock.tcl
 load_stage cts
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -74,32 +75,19 @@ write_guide_usage $::env(BUILD)/guide_usage.txt 10.0 {M2 M3 M4 M5 M6 M7}
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Keep slews 100 ps inside sign-off's 320 ps limit
-# The routed slew of a net with many loads in a small box came out up to 1.42 times this
-# estimate (76 loads at 323 ps on the fourth pass, 64 loads at 322.6 ps on the fifth, both
-# estimated below the earlier target of 260 ps), and 320 / 1.42 is 225 ps.
-set_max_transition 220 [current_design]
-
-# Repair slew and capacitance on the routed wires, then timing, rerouting what moved
-repair_design
-global_route -start_incremental
+# Give the far loads of a detoured clock net a driver of their own
+# The routed skew follows the few clock nets that the global router detours: on the
+# ninth pass two nets reached eleven leaf buffers through up to 57 ps of wire on these
+# parasitics, and the extracted skew was 88.9 ps. On the eighth pass's extracted layout
+# every clock wire stayed under 26 ps, so 35 ps marks a detour.
+set registers [register_clock_pins]
+puts [format "route: clock skew %.1f ps at SS on the global route" [lindex [clock_skew_extremes $registers [macro_clock_pins]] 0]]
+set detours [split_detoured_clock_nets [[[ord::get_db_block] findBTerm clk] getNet] 35.0]
+puts "route: $detours clock drivers copied for detoured loads"
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set scan_delays [repair_scan_hold $hold_margin HB1xp67_ASAP7_75t_L 3 global_routing]
-puts "route: $scan_delays delay cells on scan inputs"
-limit_slvt $slvt_max_pct
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_timing.rpt
-estimate_parasitics -global_routing
-report_stage global_route_repaired
 
-# Stop before detailed routing when setup misses by more than a tenth of the period
-set worst [sta::worst_slack -max -corner slow]
-if {$worst < -0.1 * $::env(PERIOD_PS)} {
-  error "route: setup misses by [format %.1f [expr {-$worst}]] ps after global routing, so detailed routing would not pay"
-}
-save_stage global_route
+# Route again and repair in a session of its own
+# After the copies were made in this session, the resizer stopped with EST-0104
+# (inconsistent parasitics state), whether the route was redone incrementally or whole.
+save_stage global_route_clock
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/tgl/global_route_repair.tcl >@ stdout 2>@ stderr

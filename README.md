@@ -80,14 +80,15 @@ detoured reached eleven leaf buffers 11 to 37 ps late, which the ECO stage's
 swaps could only partly take back. That is the second attempt at the skew (the
 eighth pass, 60.1 ps and 62.1 ps, was the first) and the first measured
 figure of the clock network's power, so neither miss is listed in
-`signoff/pending` yet. Trials on the ninth pass's databases
-(`runs/clock-after-pass-9.rst`) found a next attempt at each, neither yet in
-the flow: giving a detoured clock net's far loads a driver of their own took
-the skew on the global route from 85.5 to 64.0 ps, but the stage's repair
-then stopped (EST-0104); taking the builder's 255 leaf buffers from `BUFx16f`
-to `BUFx8` kept the tree's spread at the clock stage and would bring the
-clock network to about 4.2 mW by estimate, with its routed skew not yet
-known. Release 1.0 (commit b56034f) therefore stays the
+`signoff/pending` yet. Main now holds the next attempt at each, judged on
+the ninth pass's databases and not yet run through a whole pass
+(`runs/clock-after-pass-9.rst`): the global route stage gives a detoured
+clock net's far loads a driver of their own and repairs in a session of its
+own, and the clock stage takes the builder's 255 leaf buffers from `BUFx16f`
+to `BUFx8`. Together they read 63.1 ps of skew on the global route (85.5 ps
+on the ninth pass) and +31.0 ps of setup after that stage's repair (-4.1 ps),
+and the smaller leaves would bring the clock network to about 4.2 mW by
+estimate. Release 1.0 (commit b56034f) therefore stays the
 current release, and the table above gives its figures. The project's clock
 check now holds the new plan's bounds (60 ps of skew, 350 ps of mean
 insertion at SS), which release 1.0's layout misses.
