@@ -1061,7 +1061,10 @@ and ECO stages correct it on the wires (steps 9 and 10).
    loads. It counts each gate's branch as that sink's insertion delay, so the
    gated registers come out with the free ones. It builds the gates' part and
    the registers' part as two trees that meet at the clock pin (review row
-   C3).
+   C3). The builder makes every buffer a ``BUFx16f``, and its 255 leaf
+   buffers, which took half of the clock network's power on the ninth pass,
+   are then taken to ``BUFx8`` (run record "Clock trials after the ninth
+   pass").
 5. Each macro clock pin hangs on its own ``BUFx8``, fed from the net that
    feeds the nearest free leaf buffer, so that the pin arrives with the
    registers.
