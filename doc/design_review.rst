@@ -268,8 +268,14 @@ pool pipeline model are the Murphi models run by ``make model``.
        loads a driver of their own and repairs in a session of its own
        (step 9); on the ninth pass's clock stage database its skew on the
        global route went from 85.5 to 68.6 ps (run record "Clock trials
-       after the ninth pass"). Not yet routed in detail.
+       after the ninth pass"). On the tenth pass, the release 1.1 run, with
+       ``BUFx8`` leaves, the global route read 78.0 ps and 63.1 ps after one
+       copied driver, the routed layout 69.2 ps before the ECO stage's swaps,
+       and 59.7 and 59.6 ps after them, 0.3 ps inside the bound (run record
+       "Tenth pass, the release 1.1 run"). The row stays open for that thin
+       margin.
      - ``make check-clock`` on the extracted layout of the ninth pass (fails)
+       and of the tenth pass (passes)
    * - C6
      - A chain reorder as first written connected each chain's first scan
        input straight to its ``scan_in`` port and removed the port buffer,
@@ -284,8 +290,9 @@ pool pipeline model are the Murphi models run by ``make model``.
        SS to 45.3 ps at TT after routing, about 5 ps under sign-off's 60 ps at
        TT.
      - low
-     - Open. The split stands at 55 ps, since each split adds a stage.
-     - sign-off clocks on the next full pass
+     - Open. The split stands at 55 ps, since each split adds a stage. The
+       tenth pass, the release 1.1 run, gave 38.0 ps at TT.
+     - sign-off clocks on the tenth pass (passes)
    * - C8
      - The plan's structure did not match the clock stage: the stage gives
        482 gates, not 494, and the run record it cited was not yet written.
@@ -314,9 +321,10 @@ pool pipeline model are the Murphi models run by ``make model``.
        loads saw at most 47.6 ps at SS, and the skews at FF were 46.1 and
        39.5 ps. On the ninth pass sign-off's clock slew was 44.8 ps at TT,
        and the skews at FF 72.7 and 68.1 ps, set by the same detoured nets
-       as at SS.
+       as at SS. On the tenth pass, after 10 clock swaps, sign-off's clock
+       slew was 38.0 ps at TT and the skews at FF 47.0 and 44.2 ps.
      - sign-off clocks (passes) and ``make check-clock`` at FF (fails) on the
-       ninth pass
+       ninth pass; both pass on the tenth pass
    * - D1
      - A new task's descriptor waits in its bank's one-entry write buffer
        while launches keep the bank's port busy. The next enqueue to that

@@ -1085,7 +1085,10 @@ and ECO stages correct it on the wires (steps 9 and 10).
    session of its own (``flow/tgl/global_route_repair.tcl``). On the eighth
    pass's extracted layout every clock wire stayed under 26 ps; on the ninth
    pass the router detoured two clock nets and reached eleven leaf buffers
-   through up to 57 ps (run record "Ninth pass, one make signoff").
+   through up to 57 ps (run record "Ninth pass, one make signoff"). On the
+   tenth pass, the release 1.1 run, one net was copied, and the skew on the
+   global route went from 78.0 to 63.1 ps (run record "Tenth pass, the
+   release 1.1 run").
 10. On the routed layout, with the extracted wires, the ECO stage
     (``flow/tgl/eco.tcl``) narrows the skew to 55 ps at SS before any other
     swap. It takes the pair of pins that sets the skew and swaps the late
@@ -1096,7 +1099,8 @@ and ECO stages correct it on the wires (steps 9 and 10).
     estimate by a few leaves at each end that the estimate cannot place: on
     the eighth pass the earliest register came 20.9 ps earlier than estimated
     and the latest 12.2 ps earlier (run record "Clock skew and setup on the
-    routed layout").
+    routed layout"). On the tenth pass 10 swaps took the routed skew from
+    69.2 to 59.7 ps, short of the 55 ps aim.
 
 The arrivals that this gives at SS on placement parasitics, from the clock
 stage of the eighth pass (run record "Eighth pass, to the GDS"), are

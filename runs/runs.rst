@@ -349,3 +349,13 @@ total, and DRC is the detailed router's violation count.
      -
      -
      - clock-after-pass-9.rst
+   * - pass 10, one make signoff from a clean checkout and an empty folder: the release 1.1 run
+     - 00e23cf, flow of a4c829a
+     - sign-off: SIGNOFF PASS, ``--release`` SIGNOFF PASS; every own check passes (skew 59.7 and 59.6 ps at SS, clock network 4.16 mW)
+     - +18.4 (sign-off, SS)
+     - 0.0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 (router, eight iterations); 0 at sign-off
+     - 23,266
+     - release-1-1.rst
