@@ -112,8 +112,9 @@ pool pipeline model are the Murphi models run by ``make model``.
      - A completion that makes four successors ready launches them in cycles
        9 to 12, so a limit of 10 cycles has no single meaning.
      - medium
-     - The limit applies to the first successor in walk order, and further
-       successors follow at one per cycle.
+     - The limit applies to the first successor in walk order, if the
+       completion makes it ready. Later successors follow as given in
+       "Kurnool-TGL interface", section Launch order.
      - ``+test=latency``
    * - R10
      - M6 and M8 both run east to west, so an M8 strap meets the block's grid

@@ -197,11 +197,12 @@ Every packet is a single beat of 256 bits.
 Replies
 -------
 
-Every packet gets exactly one reply, and replies leave in packet order. With
-no reply waiting and ``stat_ready`` high, a reply is on the status port 4
-cycles after its packet's beat (the beat's cycle is cycle 0). A reset
-discards the replies that have not left, and the packets that they answer
-may or may not have taken effect.
+Every packet gets exactly one reply, and replies leave in packet order. When
+every earlier packet has been answered by its beat, a reply is on the status
+port 4 cycles after its packet's beat (the beat's cycle is cycle 0), unless
+the block holds that packet or an earlier enqueue, as described below. A
+reset discards the replies that have not left, and the packets that they
+answer may or may not have taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +309,8 @@ Registers are 32 bits wide. Counters wrap.
      - RW
      - 0x0000_1000
      - bits 25:0: a queue head that has waited longer than this many cycles is
-       launched ahead of every other priority; 0 turns ageing off
+       launched ahead of every other priority; 0 turns ageing off; bits 31:26
+       read 0
    * - 0x03
      - ``FREE_SLOTS``
      - RO
@@ -391,11 +393,13 @@ A named slot that is free or completing, or that is the new task's own slot,
 is taken as already done. A predecessor named twice counts twice and is
 satisfied by its one completion. The block checks each name at some point
 after the enqueue is taken and before the next enqueue with predecessors is
-allocated a slot. A task that the sender sees launched, or whose completion
-it has sent, before it sends the enqueue is therefore never a real
-predecessor if its slot has since been freed, but it may be one if the slot
-has been reused by a task that is still waiting or running. Senders that want
-exact events must not name a slot after they have seen its completion taken.
+allocated a slot, and, while no walk is in progress and no task is launched,
+at most 23 cycles after the enqueue's reply reaches the status port. A task
+that the sender sees launched, or whose completion it has sent, before it
+sends the enqueue is therefore never a real predecessor if its slot has since
+been freed, but it may be one if the slot has been reused by a task that is
+still waiting or running. Senders that want exact events must not name a slot
+after they have seen its completion taken.
 
 A task is launched exactly once, after all of its real predecessors have
 completed, and carries the descriptor, workgroup count and slot of its own
@@ -417,13 +421,17 @@ cycles (about 84 ms at 800 MHz); a longer wait reads as its remainder
 No other order is promised, and the testbench must accept any order that
 keeps these rules.
 
-The block can launch one task per cycle while it has credits. A completion
-that makes a successor ready, with every queue empty, credits held and
-``launch_enable`` set, raises
-``launch_valid`` for that successor at most 10 cycles after the completion is
-taken (the taking cycle is cycle 0). When two completions are taken in one
+The block can launch one task per cycle while it has credits. With every
+queue empty, credits held and ``launch_enable`` set, a completion raises
+``launch_valid`` for its first successor in walk order, if it makes that one
+ready, by cycle 10 (the taking cycle is cycle 0). The walk order within a
+list is free. While nothing else uses the walk's pool and counter banks and
+no other task is launched, the successor k places further on in walk order
+follows k cycles later, except that a list of 4n + 1 successors leaves one
+cycle without a launch after the first. When two completions are taken in one
 cycle, on the two lanes, the first successor of each in walk order is
-launched by cycle 10. Further successors follow at one per cycle.
+launched by cycle 10, unless tasks of higher priority that the other
+completion makes ready go first.
 
 The limit also holds while an append is in its read-modify-write on the
 completed task's head, because the walk takes the head from the append. It
@@ -497,8 +505,8 @@ Where requests meet
      - ``+test=status``
    * - Two completions for different slots in one cycle
      - Both are taken, lane 0 before lane 1, and the first successor of each is
-       launched by cycle 10, also when both heads lie in one pool bank and
-       an append writes in that bank.
+       launched as given under Launch order, also when both heads lie in one
+       pool bank and an append writes in that bank.
      - ``+test=latency`` (paired completions, and the pair in one pool bank)
    * - A dropped completion on one lane beside a good one on the other
      - The good one is taken as if it came alone, and the dropped one counts
@@ -586,7 +594,8 @@ session on all 20 macros, starting when the synchronized reset ends.
 index, and is 0 when nothing failed. ``bist_fail`` and ``bist_fail_macro`` are
 stable at least 8 cycles before ``bist_done`` rises, and each output changes at
 most once in a session. In memory test mode the enqueue and completion ports
-are never ready and no task is launched.
+are never ready and no task is launched. Outside memory test mode
+``bist_done``, ``bist_fail`` and ``bist_fail_macro`` stay 0.
 
 .. list-table::
    :header-rows: 1

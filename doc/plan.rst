@@ -346,8 +346,10 @@ one flip-flop a lane instead of the lane's address and state (review row D7).
 A lane reads the head entry and then each overflow entry in link order. It
 asks for the next entry as soon as the current one arrives, so the four
 successors of an entry cover the read latency and the lane decrements once a
-cycle. The lane clears the head as soon as it has read it. At the end of the
-walk it returns the chain of overflow entries to the free list with one write
+cycle. A head with a single successor does not cover it, so one cycle without
+a decrement follows that successor. The lane clears the head as soon as it has
+read it. At the end of the walk it returns the chain of overflow entries to
+the free list with one write
 to its last entry, and the slot is freed only after both. Slots are freed at
 one per cycle, the lowest lane first.
 
@@ -415,8 +417,8 @@ Pipelines and wake-up latency
 -----------------------------
 
 Cycle 0 is the cycle in which ``comp_valid`` and ``comp_ready`` are high at the
-pins. The first successor in walk order that the completion makes ready
-raises ``launch_valid`` in cycle 9.
+pins. The completion's first successor in walk order, if the completion makes
+it ready, raises ``launch_valid`` in cycle 9.
 
 .. list-table::
    :header-rows: 1
@@ -447,9 +449,12 @@ raises ``launch_valid`` in cycle 9.
      - ``launch_valid`` at the pin
 
 The specification's limit is 10 cycles. It applies to the first successor in
-walk order, and further successors of the same completion follow at one per
-cycle. When two completions are taken in one cycle, the first successor of
-each is launched by cycle 10. If both are of one priority, their empty queue
+walk order. The successor k places further on follows k cycles later while
+nothing else uses the walk's pool and counter banks and no other task is
+launched, one cycle more behind a head with a single successor. When two
+completions are taken in one cycle, the first successor of each is launched by
+cycle 10, unless tasks of higher priority that the other completion makes ready
+go first. If both are of one priority, their empty queue
 takes both in one cycle. If the two heads lie in one pool bank, or the two
 first successors in one counter bank, the second is ready in cycle 7 instead
 of 6 and launches in cycle 10. The paired case of ``+test=latency`` measures 9
@@ -460,9 +465,10 @@ loses only to initialization and to an append's write that has waited two
 cycles, and a walk's first
 decrement wins bank arbitration. The limit assumes every queue empty, a credit
 held, ``launch_enable`` set and a free lane. An append in its read-modify-write
-on the completed task's head costs nothing, because the lane takes the head
-from the append, and appends to other heads of the bank cost at most one
-cycle. ``+test=latency`` takes the completion at offsets of -2 to +8 cycles
+on the completed task's head costs the first successor nothing, because the
+lane takes the head from the append, and appends to other heads of the bank
+cost it at most one cycle. ``+test=latency`` takes the completion at offsets
+of -2 to +8 cycles
 from such an append, with room in the head and with a full head, and measures
 9 and 10 cycles. Two completions in one cycle whose heads share a pool bank
 read their heads in cycles 2 and 3, because an append's write in that bank
