@@ -24,8 +24,19 @@ set test_straps {
 }
 if {$constraint_mode ne "flow"} {
   lassign [dict get $test_straps $constraint_mode] scan_enable memory_test
-  # Hold scan_en at the value of this mode, since the tester sets it before the mode starts and keeps it.
-  set_case_analysis $scan_enable [get_ports scan_en]
+  if {$constraint_mode eq "shift"} {
+    set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    if {[llength $scan_enables] == 0} {
+      error "shift mode: the netlist has no scan flip-flops to hold scan_en on"
+    }
+    # Hold scan_en at 1 on the scan flip-flops' SE pins alone, and leave the clock gates' test enables free. OpenSTA
+    # passes no clock edge through a clock gate whose test enable is a constant 1, so a value held on the port would
+    # leave every register behind a gate without its shift checks.
+    set_case_analysis $scan_enable $scan_enables
+  } else {
+    # Hold scan_en at the value of this mode, since the tester sets it before the mode starts and keeps it.
+    set_case_analysis $scan_enable [get_ports scan_en]
+  }
   # Hold bist_mode at the value of this mode, since it is static for the whole memory test session.
   set_case_analysis $memory_test [get_ports bist_mode]
 }
@@ -99,6 +110,10 @@ if {$constraint_mode eq "flow"} {
   set test_inputs [get_ports {scan_en bist_mode}]
   set_input_delay {*}$outside -max 0 $test_inputs
   set_input_delay {*}$outside -min 0 $test_inputs
+}
+if {$constraint_mode eq "shift"} {
+  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 
 # South edge, memory test results

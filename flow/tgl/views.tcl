@@ -232,19 +232,6 @@ if {$corner eq "slow"} {
   file delete $views/tgl_$mode.written.sdc
 }
 
-# Hold scan_en at 1 on the scan flip-flops alone in shift
-# OpenSTA takes a constant 1 on the test enable of the kit's clock gates as a constant
-# gated clock, so every register behind a gate would lose its clock and its scan arcs.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  if {[llength $scan_enables] == 0} {
-    error "views: no scan enable pins of scan flip-flops"
-  }
-  set_case_analysis 1 $scan_enables
-  puts "views: scan_en held at 1 on [llength $scan_enables] scan flip-flops, clock gates left free"
-}
-
 # Drop the input drivers from the model
 # A driving cell on the clock port would be counted into every arc of the model.
 set_drive 0 [all_inputs]
