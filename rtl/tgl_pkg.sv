@@ -5,7 +5,7 @@ package tgl_pkg;
   // Sizes
   localparam int SLOTS = 1024;
   localparam int SLOT_BITS = 10;
-  localparam int LANES = 2;
+  localparam int LANES = 4;
   localparam int BANKS = 4;
   localparam int PRIORITIES = 4;
   localparam int MAX_PREDS = 8;
