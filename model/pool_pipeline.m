@@ -82,7 +82,7 @@ var
   write_first: op_t;
   write_second: op_t;
 
-  -- an append's head write that yielded to a lane head read, and whether it has waited a cycle
+  -- an append's head write that yielded to a lane head read, and whether it has yielded again
   held: op_t;
   held_late: boolean;
 
@@ -140,13 +140,13 @@ begin
 end;
 
 -- a head write that a lane head read cannot move
--- A held write yields once. A new append write yields only while the hold is empty and no other append of the
--- bank is in flight. The RTL has no such append, because its next append read follows the write cycle, but
--- this pipeline is longer.
+-- A held write yields to every lane head read, and the completion intake, outside this model, pauses until it is
+-- written. A new append write yields only while the hold is empty and no other append of the bank is in flight.
+-- The RTL has no such append, because its next append read follows the write cycle, but this pipeline is longer.
 function head_write_forced(): boolean;
 begin
   return write_first.kind = ReturnChain |
-         (held.kind = Append & (held_late | append_head_write())) |
+         (held.kind = Append & append_head_write()) |
          (append_head_write() & append_in_flight());
 end;
 
@@ -334,7 +334,7 @@ begin
   lane_read := grant.kind = ReadHead;
   assert !(lane_read & head_write_forced()) "lane head read granted over a forced head write";
 
-  -- held write, which waits at most one further cycle
+  -- held write, which waits while lane head reads take the port
   was_held := held.kind = Append;
   if was_held then
     if lane_read then
@@ -705,7 +705,7 @@ cover "free list empty"
 cover "head write held for a lane head read"
   held.kind = Append;
 
-cover "held head write forced after a second lane head read"
+cover "held head write yields to a second lane head read"
   held.kind = Append & held_late;
 
 cover "lane takes the head from a held write"

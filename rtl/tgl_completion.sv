@@ -18,8 +18,10 @@ module tgl_completion
   output [1:0] accept_valid,
   output [1:0][9:0] accept_slot,
   output logic [1:0] comp_error,
+  input write_waiting,
   input [LANES-1:0] lane_idle,
   output logic [LANES-1:0] lane_load,
+  output logic [LANES-1:0] lane_fresh,
   output logic [LANES-1:0] lane_start,
   output logic lane_start_possible,
   output logic [LANES-1:0][9:0] lane_slot
@@ -115,6 +117,8 @@ module tgl_completion
   wire [9:0] candidate_second = (popped == 2'd2) ? queue_second : ((popped == 2'd1) ? new_first : task_q[1]);
   wire second_accepted = (popped == 2'd1) ? new_first_accepted : accept_valid[1];
   wire start_second = (popped == 2'd2) ? queue_accepted[POINTER_BITS'(head + 1'b1)] : second_accepted;
+  wire fresh_first = popped == 2'd0;
+  wire fresh_second = popped != 2'd2;
 
   // Load each assigned lane and start it when its completion is accepted
   always_comb begin
@@ -123,6 +127,7 @@ module tgl_completion
     for (int lane = 0; lane < LANES; lane++) begin
       lane_load[lane] = 1'b0;
       lane_start[lane] = 1'b0;
+      lane_fresh[lane] = fresh_first;
       lane_slot[lane] = candidate_first;
       if (lane_idle[lane] && (rank == 3'd0) && (assigned != 2'd0)) begin
         lane_load[lane] = 1'b1;
@@ -131,6 +136,7 @@ module tgl_completion
       if (lane_idle[lane] && (rank == 3'd1) && (assigned == 2'd2)) begin
         lane_load[lane] = 1'b1;
         lane_start[lane] = start_second;
+        lane_fresh[lane] = fresh_second;
         lane_slot[lane] = candidate_second;
       end
       rank = rank + {2'd0, lane_idle[lane]};
@@ -151,6 +157,13 @@ module tgl_completion
   wire [POINTER_BITS+1:0] room_needed = (POINTER_BITS + 2)'(count) + (POINTER_BITS + 2)'(valid_q[0]) + (POINTER_BITS + 2)'(valid_q[1])
                                         + (comp_ready ? (POINTER_BITS + 2)'(2) : '0) + (POINTER_BITS + 2)'(2);
 
+  // Pause after a pair whose heads share a pool bank, and while an append's head write waits
+  // The pair reads its heads in cycles 2 and 3, so a completion taken in the next cycle would miss its own cycle 2.
+  // Head reads of lanes loaded from the pins rank above a waiting write, so the pause is what lets the write into
+  // its bank. The pair compare sits right at the pins to fit their input delay.
+  wire pair_one_bank = comp_valid[0] && comp_valid[1] && comp_ready && (comp_task[1:0] == comp_task[11:10]);
+  wire pause = pair_one_bank || write_waiting;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
@@ -159,7 +172,7 @@ module tgl_completion
     end else begin
       head <= POINTER_BITS'(head + popped);
       count <= count_next;
-      comp_ready <= init_done && !bist_mode && (room_needed <= (POINTER_BITS + 2)'(DEPTH));
+      comp_ready <= init_done && !bist_mode && (room_needed <= (POINTER_BITS + 2)'(DEPTH)) && !pause;
     end
   end
 

@@ -15,6 +15,7 @@ module tgl_pool
   output append_unused,
   input [LANES-1:0] read_valid,
   input [LANES-1:0] read_head,
+  input [LANES-1:0] read_fresh,
   input [LANES-1:0][9:0] read_address,
   output logic [LANES-1:0] read_grant,
   output logic [LANES-1:0] response_valid,
@@ -29,6 +30,7 @@ module tgl_pool
   output [LANES-1:0] return_grant,
   output returned_valid,
   output [10:0] returned_count,
+  output write_waiting,
   input sp_test_t pool_test [2],
   output [7:0][63:0] pool_test_rdata
 );
@@ -72,8 +74,8 @@ module tgl_pool
   endfunction
 
   // Grant an append only when an entry is at hand for a full head
-  // Appends to one bank are also granted at least a cycle apart, so that their head writes never take the port in
-  // two cycles in a row and a lane head read waits for at most one write.
+  // Appends to one bank are also granted at least a cycle apart, so the bank's next append read comes after the
+  // write cycle. A waiting write ranks above append reads, so a bank never has two head writes pending.
   wire append_spaced = !(data_valid && (data_slot[1:0] == append_slot[1:0]));
   wire append_request = append_valid && (entry_count > {2'd0, data_valid}) && append_spaced
                         && !interlocked(append_slot, data_valid, data_slot, write_valid, write_slot);
@@ -133,49 +135,47 @@ module tgl_pool
   end
 
   // Hold a head write that yields to a lane head read
-  // One register serves the pool. A new write yields only while the register is empty, and a held write is forced
-  // in its second cycle there, so no write waits more than two cycles. The held write ranks above append reads of
-  // its bank, so a new write never meets it in one bank and no append reads the head before the write is in the macro.
-  logic held_valid;
-  logic held_late;
-  logic [9:0] held_slot;
-  logic [53:0] held_head;
+  // Every lane head read ranks above an append's head write, so the write waits in its bank's hold while lane reads
+  // take the port. The completion intake pauses while any write waits, which ends the head reads of newly taken
+  // completions within a few cycles. A bank never meets a new write while its hold is full, and no append reads
+  // the head before the write is in the macro.
+  logic [BANKS-1:0] held_valid;
+  logic [BANKS-1:0][7:0] held_row;
+  logic [BANKS-1:0][53:0] held_head;
   logic [BANKS-1:0] bank_write_grant;
-  logic [BANKS-1:0] held_bank;
   logic [BANKS-1:0] write_bank;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_write_bank
-    assign held_bank[bank] = held_valid && (held_slot[1:0] == 2'(bank));
     assign write_bank[bank] = write_valid && (write_slot[1:0] == 2'(bank));
   end
 
-  wire held_written = (bank_write_grant & held_bank) != '0;
-  wire write_written = (bank_write_grant & write_bank) != '0;
-  wire hold_load = write_valid && !held_valid;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_valid <= 1'b0;
-      held_late <= 1'b0;
+      held_valid <= '0;
     end else begin
-      held_valid <= (write_valid && !write_written) || (held_valid && !held_written);
-      held_late <= held_valid && !held_written;
+      held_valid <= (write_bank | held_valid) & ~bank_write_grant;
     end
   end
 
-  // Load the hold from every write that may yield, so that the gate enable depends on registers alone
+  assign write_waiting = held_valid != '0;
+
+  // Load the bank's hold from every write, so that the gate enable depends on registers alone
   wire clk_held;
 
   tgl_clock_gate u_cg_held (
     .clk(clk),
-    .enable(hold_load),
+    .enable(write_valid),
     .test_enable(scan_en),
     .gated_clock(clk_held)
   );
 
   always_ff @(posedge clk_held) begin
-    held_slot <= write_slot;
-    held_head <= write_head[53:0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (write_bank[bank]) begin
+        held_row[bank] <= write_slot[9:2];
+        held_head[bank] <= write_head[53:0];
+      end
+    end
   end
 
   // Free list
@@ -227,9 +227,11 @@ module tgl_pool
   logic [LANES-1:0] forwarded;
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] bank;
+      bank = read_address[lane][1:0];
       forward_data[lane] = read_valid[lane] && read_head[lane] && data_valid && (data_slot == read_address[lane]);
       forward_write[lane] = read_valid[lane] && read_head[lane] && write_valid && (write_slot == read_address[lane]);
-      forward_held[lane] = read_valid[lane] && read_head[lane] && held_valid && (held_slot == read_address[lane]);
+      forward_held[lane] = read_valid[lane] && read_head[lane] && held_valid[bank] && (held_row[bank] == read_address[lane][9:2]);
     end
   end
 
@@ -268,14 +270,14 @@ module tgl_pool
       .init_active(init_active),
       .init_row(init_count[7:0]),
       .init_link({10'd0, init_next, 1'b1, 43'd0}),
-      .head_write_valid(held_bank[bank] || write_bank[bank]),
-      .head_write_forced(held_valid && (held_late || !held_bank[bank])),
-      .head_write_row(held_bank[bank] ? held_slot[9:2] : write_slot[9:2]),
-      .head_write_data(({64{held_bank[bank]}} & {10'd0, held_head}) | ({64{write_bank[bank]}} & write_head)),
+      .head_write_valid(held_valid[bank] || write_bank[bank]),
+      .head_write_row(held_valid[bank] ? held_row[bank] : write_slot[9:2]),
+      .head_write_data(held_valid[bank] ? {10'd0, held_head[bank]} : write_head),
       .overflow_write_valid(write_overflow && (write_entry[1:0] == 2'(bank))),
       .overflow_write_row(write_entry[9:2]),
       .overflow_write_data(write_moved),
       .lane_head_read(lane_head_read),
+      .lane_head_fresh(read_fresh),
       .lane_overflow_read(lane_overflow_read),
       .lane_row(lane_row),
       .lane_clear(lane_clear),
@@ -397,7 +399,7 @@ module tgl_pool
     wire [53:0] macro_word = response_head ? head_word[53:0] : overflow_word[53:0];
     wire [53:0] forward_word = ({54{response_data_forward[lane]}} & write_head[53:0])
                                | ({54{response_write_forward[lane]}} & written_head)
-                               | ({54{response_held_forward[lane]}} & held_head);
+                               | ({54{response_held_forward[lane]}} & held_head[response_bank]);
     wire forward = response_data_forward[lane] || response_write_forward[lane] || response_held_forward[lane];
     assign response_data[lane] = forward ? forward_word : macro_word;
   end

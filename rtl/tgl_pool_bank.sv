@@ -7,13 +7,13 @@ module tgl_pool_bank
   input [7:0] init_row,
   input [63:0] init_link,
   input head_write_valid,
-  input head_write_forced,
   input [7:0] head_write_row,
   input [63:0] head_write_data,
   input overflow_write_valid,
   input [7:0] overflow_write_row,
   input [63:0] overflow_write_data,
   input [LANES-1:0] lane_head_read,
+  input [LANES-1:0] lane_head_fresh,
   input [LANES-1:0] lane_overflow_read,
   input [LANES-1:0][7:0] lane_row,
   input [LANES-1:0] lane_clear,
@@ -40,9 +40,10 @@ module tgl_pool_bank
   output logic [63:0] overflow_data
 );
 
-  // Head macro: initialization, forced append write, lane reads, append write, lane clears, append read
-  // An append's head write yields to lane head reads, so that two lanes started by one pair of completions read
-  // their heads in consecutive cycles. The pool holds a yielding write and forces it after two cycles.
+  // Head macro: initialization, lane reads, append write, lane clears, append read
+  // Lanes loaded straight from the completion pins read first, because their reads set the wake-up latency. Such
+  // reads meet only the other read of a pair in one bank, since the intake pauses after that pair. Lanes loaded from
+  // the completion queue follow. An append's head write waits in the pool's hold for a cycle without lane reads.
   always_comb begin
     logic busy;
     head_write_grant = 1'b0;
@@ -62,11 +63,16 @@ module tgl_pool_bank
     if (init_active) begin
       head_address = init_row;
       head_data = 64'd0;
-    end else if (head_write_valid && head_write_forced) begin
-      head_write_grant = 1'b1;
     end else begin
       busy = 1'b0;
       head_write = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!busy && lane_head_read[lane] && lane_head_fresh[lane]) begin
+          busy = 1'b1;
+          head_read_grant[lane] = 1'b1;
+          head_address = lane_row[lane];
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (!busy && lane_head_read[lane]) begin
           busy = 1'b1;

@@ -81,8 +81,10 @@ module tgl_tracker
   );
 
   // Completion intake
+  logic write_waiting;
   logic [LANES-1:0] lane_idle;
   logic [LANES-1:0] lane_load;
+  logic [LANES-1:0] lane_fresh;
   logic [LANES-1:0] lane_start;
   logic lane_start_possible;
   logic [LANES-1:0][9:0] lane_slot;
@@ -103,8 +105,10 @@ module tgl_tracker
     .accept_valid(accept_valid),
     .accept_slot(accept_slot),
     .comp_error(comp_error),
+    .write_waiting(write_waiting),
     .lane_idle(lane_idle),
     .lane_load(lane_load),
+    .lane_fresh(lane_fresh),
     .lane_start(lane_start),
     .lane_start_possible(lane_start_possible),
     .lane_slot(lane_slot)
@@ -158,6 +162,7 @@ module tgl_tracker
   // Successor pool
   logic [LANES-1:0] read_valid;
   logic [LANES-1:0] read_head;
+  logic [LANES-1:0] read_fresh;
   logic [LANES-1:0][9:0] read_address;
   logic [LANES-1:0] read_grant;
   logic [LANES-1:0] response_valid;
@@ -186,6 +191,7 @@ module tgl_tracker
     .append_unused(append_unused),
     .read_valid(read_valid),
     .read_head(read_head),
+    .read_fresh(read_fresh),
     .read_address(read_address),
     .read_grant(read_grant),
     .response_valid(response_valid),
@@ -200,6 +206,7 @@ module tgl_tracker
     .return_grant(return_grant),
     .returned_valid(returned_valid),
     .returned_count(returned_count),
+    .write_waiting(write_waiting),
     .pool_test(pool_test),
     .pool_test_rdata(pool_test_rdata)
   );
@@ -218,10 +225,12 @@ module tgl_tracker
       .start_load(lane_load[lane]),
       .start_valid(lane_start[lane]),
       .start_possible(lane_start_possible),
+      .start_fresh(lane_fresh[lane]),
       .start_slot(lane_slot[lane]),
       .idle(lane_idle[lane]),
       .read_valid(read_valid[lane]),
       .read_head(read_head[lane]),
+      .read_fresh(read_fresh[lane]),
       .read_address(read_address[lane]),
       .read_grant(read_grant[lane]),
       .response_valid(response_valid[lane]),

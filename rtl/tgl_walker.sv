@@ -7,10 +7,12 @@ module tgl_walker (
   input start_load,
   input start_valid,
   input start_possible,
+  input start_fresh,
   input [9:0] start_slot,
   output idle,
   output read_valid,
   output read_head,
+  output read_fresh,
   output [9:0] read_address,
   input read_grant,
   input response_valid,
@@ -38,6 +40,7 @@ module tgl_walker (
   logic head_done;
   logic fetch_pending;
   logic fetch_head;
+  logic fresh;
   logic outstanding;
   logic outstanding_head;
   logic [2:0] current_left;
@@ -92,6 +95,7 @@ module tgl_walker (
       head_done <= 1'b0;
       fetch_pending <= 1'b0;
       fetch_head <= 1'b0;
+      fresh <= 1'b0;
       outstanding <= 1'b0;
       outstanding_head <= 1'b0;
       current_left <= 3'd0;
@@ -115,6 +119,7 @@ module tgl_walker (
         head_done <= 1'b0;
         fetch_pending <= 1'b1;
         fetch_head <= 1'b1;
+        fresh <= start_fresh;
         chain_count <= 11'd0;
         clear_pending <= 1'b0;
         return_done <= 1'b0;
@@ -250,6 +255,7 @@ module tgl_walker (
   assign idle = !busy;
   assign read_valid = busy && fetch_pending && !next_valid && !outstanding;
   assign read_head = fetch_head;
+  assign read_fresh = fresh;
   assign read_address = fetch_address;
   assign clear_valid = clear_pending;
   assign clear_slot = slot;
