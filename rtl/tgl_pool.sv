@@ -225,14 +225,12 @@ module tgl_pool
   logic [LANES-1:0] forward_write;
   logic [LANES-1:0] forward_held;
   logic [LANES-1:0] forwarded;
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] bank;
-      bank = read_address[lane][1:0];
-      forward_data[lane] = read_valid[lane] && read_head[lane] && data_valid && (data_slot == read_address[lane]);
-      forward_write[lane] = read_valid[lane] && read_head[lane] && write_valid && (write_slot == read_address[lane]);
-      forward_held[lane] = read_valid[lane] && read_head[lane] && held_valid[bank] && (held_row[bank] == read_address[lane][9:2]);
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_forward
+    wire [9:0] address = read_address[lane];
+    wire head_read = read_valid[lane] && read_head[lane];
+    assign forward_data[lane] = head_read && data_valid && (data_slot == address);
+    assign forward_write[lane] = head_read && write_valid && (write_slot == address);
+    assign forward_held[lane] = head_read && held_valid[address[1:0]] && (held_row[address[1:0]] == address[9:2]);
   end
 
   assign forwarded = forward_data | forward_write | forward_held;
