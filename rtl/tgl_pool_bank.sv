@@ -43,7 +43,7 @@ module tgl_pool_bank
   // Head macro: initialization, lane reads, append write, lane clears, append read
   // Lanes loaded straight from the completion pins read first, because their reads set the wake-up latency. Such
   // reads meet only the other read of a pair in one bank, since the intake pauses after that pair. Lanes loaded from
-  // the completion queue follow. An append's head write waits in the pool's hold for a cycle without lane reads.
+  // the completion queue follow. An append's head write waits in its bank's hold for a cycle without lane reads.
   always_comb begin
     logic busy;
     head_write_grant = 1'b0;
