@@ -42,13 +42,24 @@ module tgl_refill
   logic [SLOT_BITS-1:0] pointer;
   logic [WORDS-1:0] word_any;
   logic [WORDS-1:0] word_ahead;
+  logic [WORD_BITS-1:0] pointer_word;
+  logic [WORD_BITS-1:0] pointer_pick;
+  logic [3:0] pointer_bound;
+  logic [WORDS-1:0] left_any;
+  logic [WORDS-1:0] left_ahead;
+  logic [WORD_BITS-1:0] left_pick;
+  logic [15:0] below_bound;
   logic hold;
   logic search_valid;
   logic [WORD_BITS-1:0] search_word;
   logic [3:0] search_bound;
   logic [WORD_BITS-1:0] pick_word;
+  logic [3:0] pick_bound;
   logic [15:0] search_bits;
+  logic [15:0] found_bit;
   logic found;
+  logic found_more;
+  logic [3:0] found_low;
   logic [SLOT_BITS-1:0] found_index;
   logic [SLOT_BITS-1:0] found_slot;
 
@@ -58,9 +69,37 @@ module tgl_refill
     assign word_any[w] = |word[w];
   end
 
-  assign word_ahead = word_any & ({WORDS{1'b1}} << pointer[9:4]);
+  assign pointer_word = pointer[9:4];
+  assign word_ahead = word_any & ({WORDS{1'b1}} << pointer_word);
+  assign pointer_pick = (|word_ahead) ? lowest_word(word_ahead) : lowest_word(word_any);
+  assign pointer_bound = ((|word_ahead) && pointer_pick == pointer_word) ? pointer[3:0] : 4'd0;
 
-  assign pick_word = (|word_ahead) ? lowest_word(word_ahead) : lowest_word(word_any);
+  // Find the next nonempty word after the one being searched, wrapping at the end
+  // The searched word counts only below its bound, because the bit found there now is cleared at this edge. The
+  // first stage so follows the pointer as the second stage moves it, and no cycle is spent on an emptied word.
+  assign below_bound = ~(16'hFFFF << search_bound);
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_left
+    assign left_any[w] = (WORD_BITS'(w) == search_word) ? |(word[w] & below_bound) : word_any[w];
+  end
+
+  assign left_ahead = left_any & (({WORDS{1'b1}} << search_word) << 1);
+  assign left_pick = (|left_ahead) ? lowest_word(left_ahead) : lowest_word(left_any);
+
+  // Stay in the searched word while it holds more bits, else move to the next word, else follow the pointer
+  always_comb begin
+    if (search_valid && found_more) begin
+      pick_word = search_word;
+      pick_bound = found_low + 4'd1;
+    end else if (search_valid) begin
+      pick_word = left_pick;
+      pick_bound = 4'd0;
+    end else begin
+      pick_word = pointer_pick;
+      pick_bound = pointer_bound;
+    end
+  end
+
   assign hold = refill_valid && !refill_ready;
 
   always_ff @(posedge clk) begin
@@ -71,14 +110,17 @@ module tgl_refill
     end else if (!hold) begin
       search_valid <= (|word_any) && room;
       search_word <= pick_word;
-      search_bound <= ((|word_ahead) && pick_word == pointer[9:4]) ? pointer[3:0] : 4'd0;
+      search_bound <= pick_bound;
     end
   end
 
   // Take the next set bit of that word and clear it while in flight
   assign search_bits = word[search_word] & (16'hFFFF << search_bound);
+  assign found_bit = search_bits & (~search_bits + 16'd1);
   assign found = search_valid && (|search_bits) && !hold;
-  assign found_index = {search_word, lowest16(search_bits)};
+  assign found_more = |(search_bits & ~found_bit);
+  assign found_low = lowest16(search_bits);
+  assign found_index = {search_word, found_low};
   assign found_slot = {found_index[7:0], found_index[9:8]};
   assign clear_valid = found;
   assign clear_slot = found_slot;
