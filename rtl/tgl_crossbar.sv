@@ -23,6 +23,7 @@ module tgl_crossbar
 
   logic [BANKS-1:0][LANE_BITS-1:0] pointer;
   logic refill_pending;
+  logic refill_waited;
   logic [9:0] refill_held;
   logic refill_grant;
   logic [BANKS-1:0][LANES-1:0] bank_grant;
@@ -46,7 +47,9 @@ module tgl_crossbar
     return grant;
   endfunction
 
-  // Arbitrate each bank: first successors, dependency, other successors, refill
+  // Arbitrate each bank: first successors, a refill that has waited, dependency, other successors, refill
+  // A refill read that lost a cycle goes ahead of everything but first successors. Otherwise a walk that
+  // decrements the bank in every cycle would leave the ready bitmap no way out.
   logic [BANKS-1:0] refill_hit;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -63,6 +66,8 @@ module tgl_crossbar
       assign other_request[lane] = issue_valid[lane] && !issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
     end
 
+    wire refill_here = refill_pending && (refill_held[1:0] == 2'(bank));
+
     always_comb begin
       grant = '0;
       dependency_taken = 1'b0;
@@ -70,12 +75,16 @@ module tgl_crossbar
       request = '0;
       if (first_request != '0) begin
         grant = pick(first_request, pointer[bank]);
+      end else if (refill_here && refill_waited) begin
+        refill_taken = 1'b1;
+        request.kind = COUNTER_READ;
+        request.slot = refill_held;
       end else if (dependency_valid[bank]) begin
         dependency_taken = 1'b1;
         request = dependency_request[bank];
       end else if (other_request != '0) begin
         grant = pick(other_request, pointer[bank]);
-      end else if (refill_pending && (refill_held[1:0] == 2'(bank))) begin
+      end else if (refill_here) begin
         refill_taken = 1'b1;
         request.kind = COUNTER_READ;
         request.slot = refill_held;
@@ -128,8 +137,12 @@ module tgl_crossbar
   always_ff @(posedge clk) begin
     if (reset) begin
       refill_pending <= 1'b0;
-    end else if (refill_ready) begin
-      refill_pending <= refill_valid;
+      refill_waited <= 1'b0;
+    end else begin
+      if (refill_ready) begin
+        refill_pending <= refill_valid;
+      end
+      refill_waited <= refill_pending && !refill_grant;
     end
   end
 
