@@ -78,6 +78,7 @@ module tgl
 
   // tracker to launch
   logic [BANKS-1:0] ready_valid;
+  logic [BANKS-1:0] ready_first;
   logic [BANKS-1:0][SLOT_BITS-1:0] ready_slot;
   logic [BANKS-1:0][1:0] ready_priority;
   logic [BANKS-1:0][9:0] ready_wgs;
@@ -228,6 +229,7 @@ module tgl
     .slot_free_valid(slot_free_valid),
     .slot_free_slot(slot_free_slot),
     .ready_valid(ready_valid),
+    .ready_first(ready_first),
     .ready_slot(ready_slot),
     .ready_priority(ready_priority),
     .ready_wgs(ready_wgs),
@@ -256,6 +258,7 @@ module tgl
     .scan_en(scan_en),
     .bist_mode(bist_mode),
     .ready_valid(ready_valid),
+    .ready_first(ready_first),
     .ready_slot(ready_slot),
     .ready_priority(ready_priority),
     .ready_wgs(ready_wgs),

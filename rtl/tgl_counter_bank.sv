@@ -7,7 +7,9 @@ module tgl_counter_bank
   input reset,
   input bist_mode,
   input counter_request_t request,
+  input request_first,
   output logic ready_valid,
+  output logic ready_first,
   output logic [9:0] ready_slot,
   output logic [1:0] ready_priority,
   output logic [9:0] ready_wgs,
@@ -20,6 +22,7 @@ module tgl_counter_bank
 );
 
   counter_request_t operation;
+  logic operation_first;
   logic bypass;
   logic [63:0] last_word;
   logic [63:0] read_word;
@@ -38,9 +41,11 @@ module tgl_counter_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       operation <= '0;
+      operation_first <= 1'b0;
       bypass <= 1'b0;
     end else begin
       operation <= read_enable ? request : '0;
+      operation_first <= read_enable && request_first;
       bypass <= read_enable && write_enable && (write_address == read_address);
     end
   end
@@ -88,9 +93,11 @@ module tgl_counter_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_valid <= 1'b0;
+      ready_first <= 1'b0;
       refill_valid <= 1'b0;
     end else begin
       ready_valid <= (operation.kind == COUNTER_SUBTRACT) && (field[3:0] == operation.amount);
+      ready_first <= operation_first;
       refill_valid <= operation.kind == COUNTER_READ;
     end
   end

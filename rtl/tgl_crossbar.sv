@@ -16,7 +16,8 @@ module tgl_crossbar
   input refill_valid,
   input [9:0] refill_slot,
   output refill_ready,
-  output counter_request_t [BANKS-1:0] bank_request
+  output counter_request_t [BANKS-1:0] bank_request,
+  output logic [BANKS-1:0] bank_first
 );
 
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
@@ -106,6 +107,7 @@ module tgl_crossbar
     assign dependency_grant[bank] = dependency_taken;
     assign bank_request[bank] = request;
     assign refill_hit[bank] = refill_taken;
+    assign bank_first[bank] = first_request != '0;
   end
 
   assign refill_grant = refill_hit != '0;

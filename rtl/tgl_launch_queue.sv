@@ -13,6 +13,7 @@ module tgl_launch_queue
 
   // ready tasks from the counter banks
   input  logic [BANKS-1:0] ready_valid,
+  input  logic [BANKS-1:0] ready_first,
   input  logic [BANKS-1:0][SLOT_BITS-1:0] ready_slot,
   input  logic [BANKS-1:0][1:0] ready_priority,
   input  logic [BANKS-1:0][9:0] ready_wgs,
@@ -39,17 +40,22 @@ module tgl_launch_queue
 );
 
   localparam int SOURCES = BANKS + 1;
+  localparam int RANKS = 2 * BANKS + 1;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0] source_first;
   queue_entry_t [SOURCES-1:0] source_entry;
+  logic [RANKS-1:0] rank_valid;
+  logic [RANKS-1:0] rank_first_hot;
+  logic [RANKS-1:0] rank_second_hot;
   logic [SOURCES-1:0] first_hot;
   logic [SOURCES-1:0] second_hot;
   logic first_valid;
   logic second_valid;
   queue_entry_t first_entry;
   queue_entry_t second_entry;
-  logic empty;
+  queue_entry_t third_entry;
   logic accept_first;
   logic accept_second;
   logic first_to_head;
@@ -85,26 +91,39 @@ module tgl_launch_queue
   logic [AGE_BITS-1:0] next0_waited;
   logic [AGE_BITS-1:0] next1_waited;
 
-  // List the arrivals, the refill first
+  // List the arrivals
   assign source_valid[0] = refill_valid && refill_priority == 2'(PRIORITY);
+  assign source_first[0] = 1'b0;
   assign source_entry[0] = {refill_slot, refill_wgs, age};
   for (genvar i = 0; i < BANKS; i++) begin : g_source
     assign source_valid[i+1] = ready_valid[i] && ready_priority[i] == 2'(PRIORITY);
+    assign source_first[i+1] = ready_first[i];
     assign source_entry[i+1] = {ready_slot[i], ready_wgs[i], age};
   end
 
-  // Pick the first two arrivals
+  // Rank the arrivals: first successors of walks, then the refill, then the other banks
+  // A walk's first successor must never be parked, because it carries the wake-up latency.
+  for (genvar i = 0; i < BANKS; i++) begin : g_rank
+    assign rank_valid[i] = source_valid[i+1] && source_first[i+1];
+    assign rank_valid[BANKS+1+i] = source_valid[i+1] && !source_first[i+1];
+  end
+  assign rank_valid[BANKS] = source_valid[0];
+
+  // Pick the first two arrivals by rank
   always_comb begin
-    first_hot = '0;
-    second_hot = '0;
-    for (int i = SOURCES - 1; i >= 0; i--) begin
-      if (source_valid[i]) begin
-        second_hot = first_hot;
-        first_hot = '0;
-        first_hot[i] = 1'b1;
+    rank_first_hot = '0;
+    rank_second_hot = '0;
+    for (int i = RANKS - 1; i >= 0; i--) begin
+      if (rank_valid[i]) begin
+        rank_second_hot = rank_first_hot;
+        rank_first_hot = '0;
+        rank_first_hot[i] = 1'b1;
       end
     end
   end
+
+  assign first_hot = {rank_first_hot[RANKS-1:BANKS+1] | rank_first_hot[BANKS-1:0], rank_first_hot[BANKS]};
+  assign second_hot = {rank_second_hot[RANKS-1:BANKS+1] | rank_second_hot[BANKS-1:0], rank_second_hot[BANKS]};
 
   always_comb begin
     first_entry = '0;
@@ -118,32 +137,34 @@ module tgl_launch_queue
   assign first_valid = |first_hot;
   assign second_valid = |second_hot;
 
-  // Take two when empty, one otherwise, none when full
-  assign empty = !head0_valid && !read_pending && count == '0;
+  // Take two while the macro is empty and a head is free, one otherwise, none when full
+  // With one head filled, one arrival goes to the other head and one into the macro, unless the pop makes room
+  // for both in the heads.
   assign full = count == (POINTER_BITS+1)'(QUEUE_DEPTH);
+  assign held = 2'(head0_valid) + 2'(head1_valid) + 2'(read_pending);
   assign accept_first = first_valid && !full;
-  assign accept_second = second_valid && empty;
+  assign accept_second = second_valid && count == '0 && held != 2'd2;
   assign first_to_head = accept_first && count == '0;
 
   assign ready_taken = (accept_first ? first_hot[SOURCES-1:1] : '0) | (accept_second ? second_hot[SOURCES-1:1] : '0);
   assign refill_taken = (accept_first && first_hot[0]) || (accept_second && second_hot[0]);
 
   // Order the entries as if nothing were popped
-  assign held = 2'(head0_valid) + 2'(head1_valid) + 2'(read_pending);
   assign hold_valid0 = head0_valid || read_pending || first_to_head;
   assign hold0 = head0_valid ? head0 : (read_pending ? read_entry : first_entry);
   assign hold_valid1 = held == 2'd2 || (held == 2'd1 && first_to_head) || (held == 2'd0 && accept_second);
   assign hold1 = head1_valid ? head1 : ((head0_valid && read_pending) ? read_entry : ((held == 2'd1) ? first_entry : second_entry));
-  assign hold_valid2 = held == 2'd2 && first_to_head;
+  assign hold_valid2 = (held == 2'd2 && first_to_head) || (held == 2'd1 && accept_second);
+  assign third_entry = (held == 2'd1) ? second_entry : first_entry;
 
   // Shift by the pop, which comes late from the arbiter
   assign next0_valid = pop ? hold_valid1 : hold_valid0;
   assign next0 = pop ? hold1 : hold0;
   assign next1_valid = pop ? hold_valid2 : hold_valid1;
-  assign next1 = pop ? first_entry : hold1;
+  assign next1 = pop ? third_entry : hold1;
 
   // Write behind the macro contents, read ahead of the heads
-  assign macro_write = accept_first && (count != '0 || (held == 2'd2 && !pop));
+  assign macro_write = accept_first && (count != '0 || (hold_valid2 && !pop));
   assign macro_read = count != '0 && (pop || held != 2'd2);
 
   // Clock the heads whenever a pop is allowed, because the pop comes too late for the gate enable
@@ -214,7 +235,7 @@ module tgl_launch_queue
     .read_data(read_entry),
     .write(macro_write),
     .write_address(write_pointer),
-    .write_data(first_entry),
+    .write_data(third_entry),
     .test_read(test.read),
     .test_read_address(test.read_address[POINTER_BITS-1:0]),
     .test_write(test.write),

@@ -23,6 +23,7 @@ module tgl_tracker
   output [LANES-1:0] slot_free_valid,
   output [LANES-1:0][9:0] slot_free_slot,
   output [3:0] ready_valid,
+  output [3:0] ready_first,
   output [3:0][9:0] ready_slot,
   output [3:0][1:0] ready_priority,
   output [3:0][9:0] ready_wgs,
@@ -278,6 +279,7 @@ module tgl_tracker
 
   // Crossbar to the counter banks
   counter_request_t [BANKS-1:0] bank_request;
+  logic [BANKS-1:0] bank_first;
 
   tgl_crossbar u_crossbar (
     .clk(clk),
@@ -293,7 +295,8 @@ module tgl_tracker
     .refill_valid(refill_valid),
     .refill_slot(refill_slot),
     .refill_ready(refill_ready),
-    .bank_request(bank_request)
+    .bank_request(bank_request),
+    .bank_first(bank_first)
   );
 
   // Counter banks
@@ -308,7 +311,9 @@ module tgl_tracker
       .reset(reset),
       .bist_mode(bist_mode),
       .request(bank_request[bank]),
+      .request_first(bank_first[bank]),
       .ready_valid(ready_valid[bank]),
+      .ready_first(ready_first[bank]),
       .ready_slot(ready_slot[bank]),
       .ready_priority(ready_priority[bank]),
       .ready_wgs(ready_wgs[bank]),
