@@ -39,22 +39,13 @@ module tgl_refill
     end
   endfunction
 
-  logic [SLOT_BITS-1:0] pointer;
   logic [WORDS-1:0] word_any;
   logic [WORDS-1:0] word_ahead;
-  logic [WORD_BITS-1:0] pointer_word;
-  logic [WORD_BITS-1:0] pointer_pick;
-  logic [3:0] pointer_bound;
-  logic [WORDS-1:0] left_any;
-  logic [WORDS-1:0] left_ahead;
-  logic [WORD_BITS-1:0] left_pick;
-  logic [15:0] below_bound;
+  logic [WORD_BITS-1:0] next_word;
   logic hold;
   logic search_valid;
   logic [WORD_BITS-1:0] search_word;
   logic [3:0] search_bound;
-  logic [WORD_BITS-1:0] pick_word;
-  logic [3:0] pick_bound;
   logic [15:0] search_bits;
   logic [15:0] found_bit;
   logic found;
@@ -63,45 +54,19 @@ module tgl_refill
   logic [SLOT_BITS-1:0] found_index;
   logic [SLOT_BITS-1:0] found_slot;
 
-  // Find the next nonempty word at or after the pointer
-  // The bitmap is ordered bank first, so the scan takes one bank's rows at a time.
+  // Find the next nonempty word after the one being searched, wrapping at the end
+  // The bitmap is ordered bank first, so the scan takes one bank's rows at a time. The searched word is left out,
+  // because the bit found there now is cleared at this edge. A wrap back to it can find it empty, which happens only
+  // when no other word holds a bit.
   for (genvar w = 0; w < WORDS; w++) begin : g_any
     assign word_any[w] = |word[w];
   end
 
-  assign pointer_word = pointer[9:4];
-  assign word_ahead = word_any & ({WORDS{1'b1}} << pointer_word);
-  assign pointer_pick = (|word_ahead) ? lowest_word(word_ahead) : lowest_word(word_any);
-  assign pointer_bound = ((|word_ahead) && pointer_pick == pointer_word) ? pointer[3:0] : 4'd0;
-
-  // Find the next nonempty word after the one being searched, wrapping at the end
-  // The searched word counts only below its bound, because the bit found there now is cleared at this edge. The
-  // first stage so follows the pointer as the second stage moves it, and no cycle is spent on an emptied word.
-  assign below_bound = ~(16'hFFFF << search_bound);
-
-  for (genvar w = 0; w < WORDS; w++) begin : g_left
-    assign left_any[w] = (WORD_BITS'(w) == search_word) ? |(word[w] & below_bound) : word_any[w];
-  end
-
-  assign left_ahead = left_any & (({WORDS{1'b1}} << search_word) << 1);
-  assign left_pick = (|left_ahead) ? lowest_word(left_ahead) : lowest_word(left_any);
-
-  // Stay in the searched word while it holds more bits, else move to the next word, else follow the pointer
-  always_comb begin
-    if (search_valid && found_more) begin
-      pick_word = search_word;
-      pick_bound = found_low + 4'd1;
-    end else if (search_valid) begin
-      pick_word = left_pick;
-      pick_bound = 4'd0;
-    end else begin
-      pick_word = pointer_pick;
-      pick_bound = pointer_bound;
-    end
-  end
-
+  assign word_ahead = word_any & (({WORDS{1'b1}} << search_word) << 1);
+  assign next_word = (|word_ahead) ? lowest_word(word_ahead) : lowest_word(word_any);
   assign hold = refill_valid && !refill_ready;
 
+  // Stay in the searched word while it holds more bits past the one found, else move to the next word
   always_ff @(posedge clk) begin
     if (reset) begin
       search_valid <= 1'b0;
@@ -109,8 +74,12 @@ module tgl_refill
       search_bound <= 4'd0;
     end else if (!hold) begin
       search_valid <= (|word_any) && room;
-      search_word <= pick_word;
-      search_bound <= pick_bound;
+      if (search_valid && found_more) begin
+        search_bound <= found_low + 4'd1;
+      end else begin
+        search_word <= next_word;
+        search_bound <= 4'd0;
+      end
     end
   end
 
@@ -129,14 +98,10 @@ module tgl_refill
     if (reset) begin
       refill_valid <= 1'b0;
       refill_slot <= '0;
-      pointer <= '0;
     end else if (!hold) begin
       refill_valid <= found;
       if (found) begin
         refill_slot <= found_slot;
-        pointer <= found_index + SLOT_BITS'(1);
-      end else if (search_valid) begin
-        pointer <= {search_word + WORD_BITS'(1), 4'd0};
       end
     end
   end
