@@ -44,7 +44,6 @@ module tgl_launch_queue
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0] source_first;
   queue_entry_t [SOURCES-1:0] source_entry;
   logic [RANKS-1:0] rank_valid;
   logic [RANKS-1:0] rank_first_hot;
@@ -93,19 +92,17 @@ module tgl_launch_queue
 
   // List the arrivals
   assign source_valid[0] = refill_valid && refill_priority == 2'(PRIORITY);
-  assign source_first[0] = 1'b0;
   assign source_entry[0] = {refill_slot, refill_wgs, age};
   for (genvar i = 0; i < BANKS; i++) begin : g_source
     assign source_valid[i+1] = ready_valid[i] && ready_priority[i] == 2'(PRIORITY);
-    assign source_first[i+1] = ready_first[i];
     assign source_entry[i+1] = {ready_slot[i], ready_wgs[i], age};
   end
 
   // Rank the arrivals: first successors of walks, then the refill, then the other banks
   // A walk's first successor must never be parked, because it carries the wake-up latency.
   for (genvar i = 0; i < BANKS; i++) begin : g_rank
-    assign rank_valid[i] = source_valid[i+1] && source_first[i+1];
-    assign rank_valid[BANKS+1+i] = source_valid[i+1] && !source_first[i+1];
+    assign rank_valid[i] = source_valid[i+1] && ready_first[i];
+    assign rank_valid[BANKS+1+i] = source_valid[i+1] && !ready_first[i];
   end
   assign rank_valid[BANKS] = source_valid[0];
 
