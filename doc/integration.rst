@@ -291,11 +291,11 @@ limits stand at hand-off and are listed, with their figures, in
 
    * - Limit
      - What it means for you
-   * - Wake-up latency rests on two lanes (D11)
-     - The 10-cycle latency of two completions whose heads share a pool bank
-       holds because two lanes cannot keep an append's head write waiting
-       for more than two cycles. A build with ``LANES`` above 2 must be
-       measured again.
+   * - ``comp_ready`` pauses (D11, L5)
+     - ``comp_ready`` is low for a cycle after a pair of completions whose
+       slots share ``slot[1:0]``, and while an append's head write waits for
+       the pool. The wake-up latency counts from the take, so seen from the
+       first offer of a completion, a pause adds its cycles to the 10.
    * - Launch activity can hold the enqueue port (D1)
      - While launches keep a task-table bank busy and its write buffer is
        full, ``enq_ready`` stays low. The hold ends at the latest when the

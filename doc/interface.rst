@@ -428,7 +428,11 @@ ready, by cycle 10 (the taking cycle is cycle 0). The walk order within a
 list is free. While nothing else uses the walk's pool and counter banks and
 no other task is launched, the successor k places further on in walk order
 follows k cycles later, except that a list of 4n + 1 successors leaves one
-cycle without a launch after the first. When two completions are taken in one
+cycle without a launch after the first. A task of the same priority that
+becomes ready on its own in the cycle of a later successor enters the queue
+beside it while the queue holds at most one task, in counter-bank order, and
+the successors behind them follow one cycle later. If the queue holds more,
+one of the two waits in the ready bitmap and enters when there is room. When two completions are taken in one
 cycle, on the two lanes, the first successor of each in walk order is
 launched by cycle 10, unless tasks of higher priority that the other
 completion makes ready go first.
@@ -437,7 +441,7 @@ The limit also holds while an append is in its read-modify-write on the
 completed task's head, because the walk takes the head from the append. It
 holds for two completions taken in one cycle whose heads lie in one pool bank
 while an append writes a head of that bank, because the append's write waits
-for the two head reads.
+for every head read of the bank.
 
 Completions
 -----------
@@ -450,6 +454,13 @@ above. Lane 0 is taken before lane 1 in the same cycle. A dropped completion
 that finds no free lane waits in the completion queue until its turn, so it
 counts against ``comp_ready`` like an accepted one, and many errors in a row
 can lower ``comp_ready`` sooner.
+
+``comp_ready`` is also low for one cycle after a cycle in which two
+completions whose slots share ``slot[1:0]`` were taken, and in the cycle after
+any cycle in which an append's head write waits for the successor pool. A
+completion offered while ``comp_ready`` is low is taken later, and its
+latency counts from its own take. With every completion of one cycle in one
+pool bank, the port takes one pair every two cycles.
 
 Where requests meet
 -------------------

@@ -82,14 +82,14 @@ completion intake, the walker lanes and the counter banks. ``tgl_launch``
 contains the launch queues, the ready bitmap, the refill scanner and the
 arbiter.
 
-``LANES`` can be set between 2 and 4 in the package and is set to 2. The
-choice was to come nearest 50,000 placed cells, and both counts lie far above
-it. Synthesis gives 74,791 cells with two lanes and 82,328 with four, and the
-first trial placement of the two-lane netlist has 81,938 instances after hold
-repair (run records "Synthesis cell count and the choice of LANES" and "First
-trial placement of the two-lane design"). With two lanes the testbench still
-measures one launch per cycle, one decrement per lane per cycle and a wake-up
-latency of 10 cycles. Most of the excess lies in the slot table with its read
+``LANES`` can be set between 2 and 4 in the package and is set to 4. A walk
+holds its lane for at least 4 cycles, even for an empty list, so two lanes
+retire at most one completion every two cycles, and a closed loop of launches
+and completions then runs at half the launch rate (review row L1). Four lanes
+retire one completion per cycle. Synthesis gives 82,306 cells with four lanes
+(the eleventh pass), against 74,791 with two lanes at the first
+synthesis (run record "Synthesis cell count and the choice of LANES"), so the
+count lies far above the planned 50,000 either way. Most of the excess lies in the slot table with its read
 ports, in the free and ready bitmaps with their searches, and in the memory
 test's compare registers. A smaller slot table would need fewer read ports and
 would halve the rate of appends to different heads. It is left open.
@@ -283,13 +283,16 @@ its data cycle or its write cycle, 2 cycles in all. A lane's read of that head
 does not wait. It is served from the append: in the append's data cycle the
 lane takes the entry as it is written, and in the write cycle it takes a copy
 of it one cycle later. Appends to one bank are granted at least a cycle apart.
-An append's head write yields to lane head reads of its bank. It then waits in
-one hold register for the whole pool and is written in the next cycle in which
-no lane reads the bank, and in its second cycle of waiting it goes ahead of any
-lane read, so no write waits more than two cycles. A lane that reads the held
-head takes the held copy, and no append reads that head, and no other write of
-the bank starts, until the held write is in the macro. A new write yields only
-while the hold register is empty, and otherwise takes the port at once. The grant after
+An append's head write yields to every lane head read of its bank. It then
+waits in its bank's hold register and is written in the next cycle in which no
+lane reads the bank. While a write waits, the completion intake drops
+``comp_ready`` for a cycle (section Completion and walk), so no new lane can
+keep the port, and the write is in the macro within 5 cycles of its yield
+while the completion queue is empty, and by argument within 15 when the queue
+is full. A lane that reads the held head takes the held
+copy, and no append reads that head, and no other write of the bank starts,
+until the held write is in the macro. A bank never has two writes pending,
+because a waiting write goes ahead of append reads. The grant after
 an append's data cycle also meets its head write on the port, where append
 reads come last, so appends to one bank go at one per 3 cycles, whether their
 heads are the same or different, and appends to different banks at one per
@@ -308,8 +311,9 @@ interlock applies and when a prefetched free entry is available.
    * - Macro
      - Port priority, highest first
    * - head
-     - append write, initialization, lane head reads (lane 0 first), lane head
-       clears, append reads
+     - initialization, head reads of lanes loaded from the pins, head reads of
+       lanes loaded from the completion queue (lane 0 first in each group),
+       append write, lane head clears, append reads
    * - overflow
      - write of a moved head, initialization, free list, lane entry reads
        (lane 0 first)
@@ -335,7 +339,12 @@ completing. A completion that no free lane takes in the cycle after the pins
 waits in a completion queue of 8 entries with an accepted bit from the check,
 so a dropped completion also holds a place until its turn. ``comp_ready`` is
 asserted while the queue's count, the registered inputs and 4 more entries fit
-in the queue.
+in the queue. It is low for one cycle after a cycle in which two completions
+whose slots share a pool bank (``slot[1:0]``) were taken, and in the cycle
+after any cycle in which an append's head write waits in a hold register. The
+pair compare runs from the pins straight into the ``comp_ready`` flip-flop.
+A lane loaded from the pins, not from the completion queue, is marked fresh
+until its walk ends, and its head read goes ahead of other lanes' head reads.
 
 A lane loads the completion's slot, its head address and its walk state as
 soon as the completion is assigned to it, before the slot-table check is
@@ -370,23 +379,29 @@ bitmap, so the loop never stalls between read and write.
    * - Port
      - Priority, highest first
    * - counter bank
-     - first successor of a walk (round robin over the lanes), dependency
-       operations, other successors (round robin), refill read
+     - first successor of a walk (round robin over the lanes), a refill read
+       that has waited a cycle, dependency operations, other successors (round
+       robin), a new refill read
 
 Launch queues and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A counter bank never waits on a launch queue. Each queue is two head
-registers in front of its 32-entry macro, so it holds 34 tasks. An empty
-queue takes up to two newly ready tasks in one cycle, into its head
-registers, a queue that is neither empty nor full takes one, and a full queue
-takes none. A refill response arrives first, then the counter banks' ready
-outputs in bank order. A ready task that its queue cannot take in that cycle
-sets its bit in the 1,024-bit ready bitmap.
+registers in front of its 32-entry macro, so it holds 34 tasks. The counter
+banks mark a ready task that is a walk's first successor. A queue ranks the
+tasks offered to it in one cycle: marked first successors in bank order, then
+the refill response, then the other ready tasks in bank order. A queue whose
+macro is empty and that holds at most one task takes up to two, the higher
+ranked ahead, any other queue that is not full takes the highest ranked one,
+and a full queue takes none. A ready task that its queue cannot take in that
+cycle sets its bit in the 1,024-bit ready bitmap.
 
-The refill scanner takes two pipelined stages. The first finds the first
-bitmap word with a set bit at or after its pointer, wrapping at the end, and
-the second finds the next set bit in that word. The scanner clears the bit
+The refill scanner takes two pipelined stages. The first picks a bitmap word
+and a bound. While the word being searched holds set bits above the one being
+taken, it stays on that word with the bound just past that bit, and otherwise
+it takes the next word with a set bit, wrapping at the end. The second stage
+takes the lowest set bit at or above the bound, so a backlog in the bitmap
+leaves at one task per cycle. The scanner clears the bit
 when it issues the counter read, which gets the priority and the workgroup
 count in a free cycle of the bank's read port. If the queue is full when the
 response arrives, the bit is set again and the scanner moves on, so a full
@@ -460,11 +475,14 @@ first successors in one counter bank, the second is ready in cycle 7 instead
 of 6 and launches in cycle 10. The paired case of ``+test=latency`` measures 9
 and 10 cycles at the pin.
 
-To keep that margin while other walks are in progress, a walk's head read
-loses only to initialization and to an append's write that has waited two
-cycles, and a walk's first
-decrement wins bank arbitration. The limit assumes every queue empty, a credit
-held, ``launch_enable`` set and a free lane. An append in its read-modify-write
+To keep that margin while other walks are in progress, the head read of a
+lane loaded from the pins loses only to initialization and to an earlier such
+read, and a walk's first decrement wins bank arbitration. Two such reads meet
+in one bank only as the two halves of a pair, because ``comp_ready`` is low in
+the cycle after a pair in one pool bank, so each is in its cycle 2, or cycle 3
+for the second of a pair. A completion offered in that cycle is taken a cycle
+later and counts from its own take. The limit assumes every queue empty, a
+credit held, ``launch_enable`` set and a free lane. An append in its read-modify-write
 on the completed task's head costs the first successor nothing, because the
 lane takes the head from the append, and appends to other heads of the bank
 cost it at most one cycle. ``+test=latency`` takes the completion at offsets
@@ -472,15 +490,17 @@ of -2 to +8 cycles
 from such an append, with room in the head and with a full head, and measures
 9 and 10 cycles. Two completions in one cycle whose heads share a pool bank
 read their heads in cycles 2 and 3, because an append's write in that bank
-yields to both reads. A held write is forced only after two cycles of waiting,
-which needs lane reads of its bank in cycles 0 and 1, and two lanes that are
-free for the pair cannot make them. The argument rests on two lanes (``LANES``
-= 2), and with three or four lanes it does not hold. ``+test=latency`` races an
-append in the same bank against such a pair at offsets of -4 to +8 cycles and
-measures 9 and 10 cycles (review row D11).
+yields to every lane head read. The argument holds for every ``LANES`` from 2
+to 4. ``+test=latency`` races an append in the same bank against such a pair
+at offsets of -4 to +8 cycles, and takes a pair one cycle after two walks whose
+heads share its pool bank, and measures 9 and 10 cycles (review rows D11 and
+L5).
 
 The block sustains one launch per cycle, and one decrement per lane per cycle
-when successors spread over the counter banks.
+when successors spread over the counter banks. A walk holds its lane for at
+least 4 cycles, even for an empty list, so four lanes retire at most one
+completion per cycle, which is what a closed loop of one launch per cycle
+needs.
 
 Reset and initialization
 ------------------------
