@@ -42,6 +42,7 @@ package tgl_ref_model;
 
     // Dependency bookkeeping
     tgl_packet waits_on[$];
+    tgl_packet successor_list[$];
     int appends_certain;
     int appends_maybe;
 
@@ -171,6 +172,17 @@ package tgl_ref_model;
 
     static function int overflow_entries(int appends);
       return appends > 4 ? (appends + 3) / 4 - 1 : 0;
+    endfunction
+
+    // Walk order of a list: the head entry first, then the overflow entries from the newest
+    // Only the head can be partly filled, and a full head moves its four successors to a new overflow entry.
+    function void walk_order(tgl_packet p, ref tgl_packet order[$]);
+      int count = p.successor_list.size();
+      int head_start = count > 0 ? ((count - 1) / 4) * 4 : 0;
+      order.delete();
+      for (int i = head_start; i < count; i++) order.push_back(p.successor_list[i]);
+      for (int start = head_start - 4; start >= 0; start -= 4)
+        for (int i = start; i < start + 4; i++) order.push_back(p.successor_list[i]);
     endfunction
 
     function int free_slots_low();
@@ -392,8 +404,12 @@ package tgl_ref_model;
         named = slot_instance[p.pred[n]];
         if (named == null) continue;
         if (!named.completed || named.completion_cycle >= p.take_cycle) p.waits_on.push_back(named);
-        if (!named.completed) named.appends_certain++;
-        else named.appends_maybe++;
+        if (!named.completed) begin
+          named.appends_certain++;
+          named.successor_list.push_back(p);
+        end else begin
+          named.appends_maybe++;
+        end
       end
       if (p.npred > 0) begin
         unsettled.delete();

@@ -81,6 +81,7 @@ module tgl_tb;
   int enq_gap_pct = 0;
   int comp_gap_pct = 0;
   int pair_pct = 50;
+  int lane1_pct = 0;
   int credit_delay_min = 2;
   int credit_delay_max = 2;
   int exec_delay_min = 20;
@@ -245,7 +246,7 @@ module tgl_tb;
       slots = '0;
       for (int i = 0; i < running.size() && lanes != 2'b11; i++) begin
         if (running_due[i] <= cycle) begin
-          lane = (lanes == 2'b00 && stall != 0 && chance(15)) ? 1 : (lanes[0] ? 1 : 0);
+          lane = (lanes == 2'b00 && lane1_pct != 0 && chance(lane1_pct)) ? 1 : (lanes[0] ? 1 : 0);
           lanes[lane] = 1'b1;
           slots[10*lane +: 10] = running[i].launch_slot;
           running.delete(i);
@@ -2054,6 +2055,7 @@ module tgl_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall));
+    if (stall != 0) lane1_pct = 15;
     void'($value$plusargs("verbose=%d", model.verbose));
     idle_clocks = $test$plusargs("idle_clocks");
     void'($urandom(seed));
