@@ -89,6 +89,8 @@ reason = "rst_n is asynchronous at the pin and reaches only the first stage of i
 # rows (8 VDD and 7 VSS bumps), and the floorplan step prints the same points as its "bump" lines.
 [power]
 workload = "+test=workload"
+# Stop the window before the run's closed-loop phase, which measures the launch rate and is not a power workload
+to_ns = "activity_end_ns"
 sources.VDD = [
   ["M9", 18.72, 22], ["M9", 18.72, 26], ["M9", 18.72, 30], ["M9", 18.72, 34],
   ["M9", 21.64, 22], ["M9", 21.64, 26], ["M9", 21.64, 30], ["M9", 21.64, 34],

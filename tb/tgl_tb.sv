@@ -619,7 +619,7 @@ module tgl_tb;
     end
   endtask
 
-  // Sustained workload: launch rate, decrement rate, and activity for power
+  // Backlog launch rate, decrement rate, and activity for power
   task automatic run_workload();
     tgl_packet preload[$];
     tgl_packet root;
@@ -665,8 +665,9 @@ module tgl_tb;
     end
     if (target_launch < 0) fail("workload launches did not reach the target");
     else begin
-      $display("[%0d] %0d launches in %0d cycles", cycle, target, target_launch - first_launch + 1);
-      $display("FIGURE launch_rate_pct %0.1f", 100.0 * target / real'(target_launch - first_launch + 1));
+      $display("[%0d] %0d launches from a backlog in %0d cycles", cycle, target, target_launch - first_launch + 1);
+      if (target_launch - first_launch + 1 > target)
+        fail($sformatf("%0d launches from a backlog took %0d cycles, below one per cycle", target, target_launch - first_launch + 1));
     end
     wait_replies();
     drain();
@@ -708,6 +709,85 @@ module tgl_tb;
     credit_delay_min = 1;
     credit_delay_max = 8;
     random_traffic(3000, 90, 700);
+    drain();
+
+    // Mark the end of the activity that sign-off takes for power
+    $display("FIGURE activity_end_ns %0d", longint'($realtime));
+    cycle_limit = 120000;
+    closed_loop(2500, 4000);
+    completion_retirement(600);
+  endtask
+
+  // Closed loop: an enqueue offered in every cycle, each task completed 1 to 8 cycles after its launch
+  // The rate is taken after the warm-up, once a design that retires completions too slowly has filled its table.
+  task automatic closed_loop(int warm_cycles, int window_cycles);
+    int base = 0;
+    int launched;
+    int no_slot = 0;
+    longint start = 0;
+    tgl_packet stream[$];
+    $display("[%0d] workload: closed loop, %0d cycles of warm-up and %0d measured", cycle, warm_cycles, window_cycles);
+    hold_all = 0;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    exec_delay_min = 0;
+    exec_delay_max = 7;
+    pair_pct = 100;
+    lane1_pct = 50;
+    for (int c = 0; c < warm_cycles + window_cycles; c++) begin
+      if (c == warm_cycles) begin
+        base = model.launches;
+        start = cycle;
+        stream.delete();
+      end
+      while (send_queue.size() < 2) stream.push_back(enqueue_plain());
+      step();
+      if (c % 2000 == 1999)
+        $display("[%0d] closed loop: %0d launched, %0d completed, %0d tasks live", cycle, model.launches,
+                 model.accepted_completions, model.launches - model.accepted_completions);
+    end
+    launched = model.launches - base;
+    wait_replies();
+    foreach (stream[i]) if (stream[i].status == ST_NO_SLOT) no_slot++;
+    $display("[%0d] closed loop: %0d launches in %0d cycles from cycle %0d, %0d enqueues answered NO_SLOT", cycle, launched,
+             window_cycles, start + 1, no_slot);
+    $display("FIGURE launch_rate_pct %0.1f", 100.0 * launched / real'(window_cycles));
+    if (launched < window_cycles)
+      fail($sformatf("closed loop launched %0d tasks in %0d cycles, below one per cycle", launched, window_cycles));
+    pair_pct = 50;
+    lane1_pct = 0;
+    drain();
+  endtask
+
+  // Completions of tasks without successors, offered two per cycle, must be taken at one per cycle at least
+  task automatic completion_retirement(int count);
+    tgl_packet tasks[$];
+    longint first;
+    longint last;
+    $display("[%0d] workload: %0d completions offered two per cycle", cycle, count);
+    hold_all = 1;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    for (int i = 0; i < count; i++) tasks.push_back(enqueue_plain());
+    wait_replies();
+    foreach (tasks[i]) wait_launched(tasks[i]);
+    step(40);
+    for (int i = 0; i + 1 < count; i += 2) complete(tasks[i], tasks[i + 1]);
+    for (int waited = 0; waited < 20 * count && beat_valid.size() > 0; waited++) step();
+    first = tasks[0].completion_cycle;
+    last = first;
+    foreach (tasks[i]) begin
+      if (!tasks[i].completed) begin
+        fail($sformatf("completion of slot %0d not taken", tasks[i].launch_slot));
+        return;
+      end
+      if (tasks[i].completion_cycle < first) first = tasks[i].completion_cycle;
+      if (tasks[i].completion_cycle > last) last = tasks[i].completion_cycle;
+    end
+    $display("[%0d] %0d completions taken in %0d cycles, %0.2f per cycle", cycle, count, last - first + 1,
+             real'(count) / real'(last - first + 1));
+    if (last - first + 1 > count)
+      fail($sformatf("%0d completions taken in %0d cycles, below one per cycle", count, last - first + 1));
     drain();
   endtask
 
