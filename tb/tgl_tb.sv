@@ -791,6 +791,126 @@ module tgl_tb;
     drain();
   endtask
 
+  // A backlog held in the ready bitmap with launches off, then launched with each credit returned at once
+  task automatic bitmap_backlog(int count, bit mixed);
+    tgl_packet tasks[$];
+    longint first;
+    longint last;
+    $display("[%0d] backpressure: %0d ready tasks of %s launched from the ready bitmap", cycle, count,
+             mixed ? "mixed priorities" : "one priority");
+    hold_all = 1;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    set_launch_enable(0);
+    for (int i = 0; i < count; i++) tasks.push_back(enqueue_plain(mixed ? -1 : 1));
+    wait_replies();
+    step(40);
+    void'(register_write(REG_CONTROL, 1));
+    foreach (tasks[i]) wait_launched(tasks[i]);
+    first = tasks[0].launch_cycle;
+    last = first;
+    foreach (tasks[i]) begin
+      if (tasks[i].launch_cycle < first) first = tasks[i].launch_cycle;
+      if (tasks[i].launch_cycle > last) last = tasks[i].launch_cycle;
+    end
+    $display("[%0d] %0d launches in %0d cycles", cycle, count, last - first + 1);
+    if (last - first + 1 > count) fail($sformatf("%0d ready tasks took %0d cycles to launch", count, last - first + 1));
+    finish_tasks();
+  endtask
+
+  // Ready tasks parked in the ready bitmap while two walks decrement their counter bank in every cycle
+  task automatic bitmap_behind_walks();
+    tgl_packet filled[$];
+    tgl_packet heads[2];
+    tgl_packet blocker;
+    tgl_packet successors[$];
+    tgl_packet ready[$];
+    tgl_packet freed[$];
+    int names[$];
+    int bank;
+    int wrong_bank = 0;
+    longint first;
+    longint last;
+    longint previous;
+    longint gap = 0;
+    $display("[%0d] backpressure: ready tasks behind walks in their counter bank", cycle);
+    hold_all = 1;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+
+    // Fill the table with launched tasks, then free one counter bank
+    for (int i = 0; i < SLOTS; i++) filled.push_back(enqueue_plain(3));
+    wait_replies();
+    foreach (filled[i]) wait_launched(filled[i], 20000);
+    bank = random_range(0, BANKS - 1);
+    blocker = null;
+    foreach (filled[i]) begin
+      if (filled[i].slot % BANKS == bank) freed.push_back(filled[i]);
+      else if (blocker == null) blocker = filled[i];
+    end
+    for (int i = 0; i + 1 < freed.size(); i += 2) complete(freed[i], freed[i + 1]);
+    for (int waited = 0; waited < 5000 && beat_valid.size() > 0; waited++) step();
+    step(100);
+    model.settle();
+    expect_register(REG_FREE_SLOTS, SLOTS / BANKS, "FREE_SLOTS with one counter bank free");
+
+    // Two launched tasks in that bank with 90 successors each, all also waiting on a task that stays launched
+    heads[0] = enqueue_plain(1);
+    heads[1] = enqueue_plain(1);
+    foreach (heads[h]) wait_launched(heads[h]);
+    for (int i = 0; i < 90; i++)
+      foreach (heads[h]) begin
+        names.delete();
+        names.push_back(heads[h].slot);
+        names.push_back(blocker.slot);
+        successors.push_back(enqueue(names, 2));
+      end
+    wait_replies();
+    step(40);
+
+    // Ready tasks of priority 0 with launches off: queue 0 fills and the rest wait in the bitmap
+    set_launch_enable(0);
+    for (int i = 0; i < 40; i++) begin
+      ready.push_back(enqueue_plain(0));
+      step(6);
+    end
+    wait_replies();
+    step(20);
+    foreach (heads[h]) if (heads[h].slot % BANKS != bank) wrong_bank++;
+    foreach (successors[i]) if (successors[i].slot % BANKS != bank) wrong_bank++;
+    foreach (ready[i]) if (ready[i].slot % BANKS != bank) wrong_bank++;
+    if (wrong_bank != 0) fail($sformatf("%0d new tasks outside counter bank %0d, the only one with free slots", wrong_bank, bank));
+
+    // Complete both heads, then turn launches on 12 cycles later
+    complete(heads[0], heads[1]);
+    for (int waited = 0; waited < 200 && !heads[0].completed; waited++) step();
+    while (cycle < heads[0].completion_cycle + 12) step();
+    void'(register_write(REG_CONTROL, 1));
+    foreach (ready[i]) wait_launched(ready[i], 2000);
+    first = ready[0].launch_cycle;
+    last = first;
+    foreach (ready[i]) begin
+      if (ready[i].launch_cycle < first) first = ready[i].launch_cycle;
+      if (ready[i].launch_cycle > last) last = ready[i].launch_cycle;
+    end
+    previous = first;
+    foreach (launch_log[i])
+      if (launch_log[i].launch_cycle > first && launch_log[i].launch_cycle <= last) begin
+        if (launch_log[i].launch_cycle - previous - 1 > gap) gap = launch_log[i].launch_cycle - previous - 1;
+        previous = launch_log[i].launch_cycle;
+      end
+    $display("[%0d] 40 ready tasks of counter bank %0d launched in %0d cycles, longest pause %0d cycles, walks from cycle %0d",
+             cycle, bank, last - first + 1, gap, heads[0].completion_cycle);
+    if (last - first + 1 > 40)
+      fail($sformatf("40 ready tasks took %0d cycles to launch while walks kept their counter bank busy, pause of %0d cycles",
+                     last - first + 1, gap));
+
+    // Release the successors
+    complete(blocker);
+    foreach (successors[i]) wait_launched(successors[i], 5000);
+    drain();
+  endtask
+
   // Wake-up latency of the first successor, for one completion and for a pair in one cycle
   task automatic run_latency();
     int worst = 0;
@@ -1342,6 +1462,12 @@ module tgl_tb;
         fail($sformatf("launch %0d took priority %0d while priority 0 tasks were queued", i, launch_log[i].priority_level));
     end
     drain();
+
+    // Backlogs launched from the ready bitmap, and ready tasks behind walks in their counter bank
+    cycle_limit = 120000;
+    bitmap_backlog(900, 0);
+    bitmap_backlog(900, 1);
+    bitmap_behind_walks();
   endtask
 
   // Predecessor faults, bad packets and dropped completions
