@@ -911,11 +911,81 @@ module tgl_tb;
     drain();
   endtask
 
+  // Wait until no completion is due or waiting at the port, then let the walks end
+  // A case that times a wake-up needs idle lanes, and the retirement of earlier released tasks can hold them.
+  task automatic wait_walks_done(int limit = 5000);
+    for (int waited = 0; waited < limit && (running.size() > 0 || beat_valid.size() > 0); waited++) step();
+    step(20);
+  endtask
+
+  // Enqueue held tasks until the next slot comes from the given bank, which the allocator's rotation makes the one after the last
+  task automatic align_allocation(int bank);
+    tgl_packet filler;
+    for (int i = 0; i < 2 * BANKS; i++) begin
+      filler = enqueue_plain(3);
+      wait_replies();
+      if (filler.slot % BANKS == (bank + BANKS - 1) % BANKS) return;
+    end
+    fail($sformatf("allocation not brought to bank %0d", bank));
+  endtask
+
+  // Lists of the last pair of completions in walk order
+  tgl_packet pair_walk[2][$];
+
+  // Complete two roots in one cycle, each with a list of one priority, and time each list's first launch in walk order
+  task automatic paired_lists(int lengths[2], int level, int start_bank, bit interleave, output int latency[2], output string layout);
+    tgl_packet roots[2];
+    int names[$];
+    int added[2] = '{0, 0};
+    int r;
+    for (int i = 0; i < 2; i++) begin
+      roots[i] = enqueue_plain(0);
+      wait_launched(roots[i]);
+    end
+    if (start_bank >= 0) align_allocation(start_bank);
+
+    // Append one successor at a time, so that each list keeps the order of its enqueues
+    while (added[0] < lengths[0] || added[1] < lengths[1]) begin
+      r = (added[0] < lengths[0] && (added[1] >= lengths[1] || !interleave || chance(50))) ? 0 : 1;
+      names.delete();
+      names.push_back(roots[r].slot);
+      void'(enqueue(names, level));
+      added[r]++;
+      wait_replies();
+      step(4);
+    end
+    step(40);
+    wait_walks_done();
+    complete(roots[0], roots[1]);
+    for (int i = 0; i < 2; i++) begin
+      model.walk_order(roots[i], pair_walk[i]);
+      if (pair_walk[i].size() != lengths[i]) fail($sformatf("model holds %0d successors of slot %0d, %0d were enqueued",
+                                                            pair_walk[i].size(), roots[i].slot, lengths[i]));
+      for (int s = 0; s < pair_walk[i].size(); s++) wait_launched(pair_walk[i][s], 200);
+    end
+    if (roots[0].completion_cycle != roots[1].completion_cycle)
+      fail($sformatf("paired completions taken in cycles %0d and %0d, expected one cycle", roots[0].completion_cycle,
+                     roots[1].completion_cycle));
+
+    // Give each successor as slot, counter bank and launch cycle
+    layout = "";
+    for (int i = 0; i < 2; i++) begin
+      latency[i] = pair_walk[i].size() > 0 ? pair_walk[i][0].launch_cycle - roots[i].completion_cycle : 0;
+      layout = {layout, $sformatf("%s slot %0d:", i == 0 ? "" : ",", roots[i].slot)};
+      for (int s = 0; s < pair_walk[i].size(); s++)
+        layout = {layout, $sformatf(" %0d/%0d@%0d", pair_walk[i][s].slot, pair_walk[i][s].slot % BANKS,
+                                    pair_walk[i][s].launch_cycle - roots[i].completion_cycle)};
+    end
+    release_held();
+    step(100);
+  endtask
+
   // Wake-up latency of the first successor, for one completion and for a pair in one cycle
   task automatic run_latency();
     int worst = 0;
     string misses[$];
     start_block();
+    cycle_limit = 120000;
     credit_delay_min = 2;
     credit_delay_max = 2;
     hold_all = 1;
@@ -1191,6 +1261,224 @@ module tgl_tb;
         step(100);
       end
       $display("[%0d] worst wake-up latency with an append to a %s head: %0d cycles", cycle, head, case_worst);
+    end
+    // Paired completions whose first successors share counter bank 3 and whose second successors lie in bank 0
+    begin
+      int lengths[2] = '{4, 3};
+      int latency[2];
+      string layout;
+      $display("[%0d] latency: paired lists whose first successors share a counter bank", cycle);
+      paired_lists(lengths, 2, 3, 0, latency, layout);
+      if (pair_walk[0][0].slot % BANKS != 3 || pair_walk[1][0].slot % BANKS != 3 || pair_walk[0][1].slot % BANKS != 0
+          || pair_walk[1][1].slot % BANKS != 0)
+        fail($sformatf("lists not laid out as intended: %s", layout));
+      $display("[%0d] slot/bank@cycle in walk order, %s: first launches %0d and %0d cycles after the completions", cycle,
+               layout, latency[0], latency[1]);
+      foreach (latency[i]) begin
+        if (latency[i] > 10)
+          misses.push_back($sformatf("wake-up latency %0d cycles for the first successor of lane %0d, first successors in one counter bank, above 10",
+                                     latency[i], i));
+        if (latency[i] > worst) worst = latency[i];
+      end
+    end
+
+    // Random pairs of short lists of one priority, set up in batches and completed one pair at a time
+    // The successors are enqueued one list position at a time over the batch, so appends to one head stay apart
+    // and keep their order.
+    begin
+      int late = 0;
+      int sweep_worst = 0;
+      $display("[%0d] latency: 300 random pairs of lists of 1 to 4 successors", cycle);
+      for (int batch = 0; batch < 10; batch++) begin
+        tgl_packet roots[$];
+        int lengths[$];
+        int levels[$];
+        int turn[$];
+        for (int i = 0; i < 60; i++) begin
+          roots.push_back(enqueue_plain(0));
+          lengths.push_back(random_range(1, 4));
+          turn.push_back(i);
+        end
+        for (int i = 0; i < 30; i++) levels.push_back(random_range(0, 3));
+        wait_replies();
+        foreach (roots[i]) wait_launched(roots[i]);
+        for (int position = 0; position < 4; position++) begin
+          turn.shuffle();
+          foreach (turn[t])
+            if (position < lengths[turn[t]]) begin
+              int names[$];
+              names.push_back(roots[turn[t]].slot);
+              void'(enqueue(names, levels[turn[t] / 2]));
+            end
+        end
+        wait_replies();
+        step(40);
+        wait_walks_done();
+        for (int pair = 0; pair < 30; pair++) begin
+          int latency[2];
+          string layout = "";
+          complete(roots[2 * pair], roots[2 * pair + 1]);
+          for (int waited = 0; waited < 200 && !roots[2 * pair].completed; waited++) step();
+          for (int r = 0; r < 2; r++) begin
+            tgl_packet root = roots[2 * pair + r];
+            model.walk_order(root, pair_walk[r]);
+            if (pair_walk[r].size() != lengths[2 * pair + r])
+              fail($sformatf("model holds %0d successors of slot %0d, %0d were enqueued", pair_walk[r].size(), root.slot,
+                             lengths[2 * pair + r]));
+            for (int i = 0; i < pair_walk[r].size(); i++) wait_launched(pair_walk[r][i], 200);
+            latency[r] = pair_walk[r][0].launch_cycle - root.completion_cycle;
+            layout = {layout, $sformatf("%s slot %0d:", r == 0 ? "" : ",", root.slot)};
+            for (int i = 0; i < pair_walk[r].size(); i++)
+              layout = {layout, $sformatf(" %0d/%0d@%0d", pair_walk[r][i].slot, pair_walk[r][i].slot % BANKS,
+                                          pair_walk[r][i].launch_cycle - root.completion_cycle)};
+            if (latency[r] > sweep_worst) sweep_worst = latency[r];
+          end
+          if (roots[2 * pair].completion_cycle != roots[2 * pair + 1].completion_cycle)
+            fail($sformatf("paired completions taken in cycles %0d and %0d, expected one cycle",
+                           roots[2 * pair].completion_cycle, roots[2 * pair + 1].completion_cycle));
+          if (latency[0] > 10 || latency[1] > 10) begin
+            late++;
+            if (late <= 3) $display("[%0d] pair %0d, slot/bank@cycle in walk order, %s", cycle, 30 * batch + pair, layout);
+          end
+          step(8);
+        end
+        release_held();
+        step(60);
+        if (batch % 5 == 4) $display("[%0d] %0d pairs, %0d with a first successor later than cycle 10", cycle, 30 * batch + 30, late);
+      end
+      if (late > 0) misses.push_back($sformatf("%0d of 300 random pairs had a first successor later than cycle 10, worst %0d", late, sweep_worst));
+      if (sweep_worst > worst) worst = sweep_worst;
+    end
+
+    // Later successors of one completion while a task of their priority becomes ready on its own
+    // The task's enqueue names the completed task, so its name is checked near the completion and it is ready either in
+    // the list or on its own. Each successor in walk order may launch one cycle later for every such task ahead of it,
+    // and after the first of a list of 4n + 1, whose lone head successor leaves a cycle without a decrement.
+    for (int count = 2; count <= 4; count++) begin
+      int case_worst = 0;
+      for (int offset = -2; offset <= 8; offset++) begin
+        tgl_packet root;
+        tgl_packet racer;
+        tgl_packet order[$];
+        int names[$];
+        int late = 0;
+        string layout = "";
+        root = enqueue_plain(0);
+        wait_launched(root);
+        names.push_back(root.slot);
+        for (int i = 0; i < count; i++) begin
+          void'(enqueue(names, 1));
+          wait_replies();
+          step(4);
+        end
+        step(40);
+        wait_walks_done();
+        if (offset < 0) begin
+          complete(root);
+          step(-offset);
+          racer = enqueue(names, 1);
+        end else begin
+          racer = enqueue(names, 1);
+          step(offset);
+          complete(root);
+        end
+        wait_replies();
+        for (int waited = 0; waited < 200 && !root.completed; waited++) step();
+        model.walk_order(root, order);
+        foreach (order[i]) wait_launched(order[i], 200);
+        wait_launched(racer, 200);
+        if (root.completion_cycle - racer.take_cycle != offset)
+          misses.push_back($sformatf("completion taken in cycle %0d and enqueue in cycle %0d, intended offset %0d",
+                                     root.completion_cycle, racer.take_cycle, offset));
+        foreach (order[i]) begin
+          int bound = 10 + i;
+          bit listed = 0;
+          foreach (order[j]) if (order[j] == racer) listed = 1;
+          if (!listed && racer.launch_cycle < order[i].launch_cycle) bound++;
+          if (i > 0 && (order.size() % 4 == 1 || (!listed && order.size() % 4 == 0))) bound++;
+          if (order[i].launch_cycle - root.completion_cycle > bound) late++;
+          if (order[i].launch_cycle - root.completion_cycle - bound > case_worst)
+            case_worst = order[i].launch_cycle - root.completion_cycle - bound;
+          layout = {layout, $sformatf(" %0d", order[i].launch_cycle - root.completion_cycle)};
+        end
+        if (late > 0) begin
+          $display("[%0d] %0d successors, completion %0d cycles after an enqueue naming it: successors launched in cycles%s, new task in %0d",
+                   cycle, count, offset, layout, racer.launch_cycle - root.completion_cycle);
+          misses.push_back($sformatf("%0d of %0d successors later than one per cycle after cycle 10, completion %0d cycles after an enqueue naming it",
+                                     late, order.size(), offset));
+        end
+        release_held();
+        step(100);
+      end
+      $display("[%0d] %0d successors beside a task ready on its own: latest successor %0d cycles past its bound", cycle, count, case_worst);
+    end
+
+    // Two walks ahead of a pair, all four heads in one pool bank, with more than two lanes free
+    if (LANES > 2) begin
+      for (int round = 0; round < 2; round++) begin
+        tgl_packet spare[$];
+        tgl_packet group[$];
+        tgl_packet walkers[2];
+        tgl_packet pair[2];
+        tgl_packet pair_successors[2];
+        tgl_packet blocked[$];
+        tgl_packet blocker;
+        int names[$];
+        int latency[2];
+        $display("[%0d] latency: a pair one cycle behind two other walks, all heads in one pool bank", cycle);
+        for (int i = 0; i < 16; i++) spare.push_back(enqueue_plain(0));
+        foreach (spare[i]) wait_launched(spare[i]);
+        for (int bank = 0; bank < BANKS && group.size() < 4; bank++) begin
+          group.delete();
+          foreach (spare[i]) if (spare[i].slot % BANKS == bank && group.size() < 4) group.push_back(spare[i]);
+        end
+        if (group.size() < 4) begin
+          fail("no pool bank holds four of sixteen new tasks");
+          break;
+        end
+        blocker = null;
+        foreach (spare[i]) if (blocker == null && spare[i].slot % BANKS != group[0].slot % BANKS) blocker = spare[i];
+        walkers[0] = group[0];
+        walkers[1] = group[1];
+        pair[0] = group[2];
+        pair[1] = group[3];
+        foreach (walkers[w])
+          for (int i = 0; i < 6; i++) begin
+            names.delete();
+            names.push_back(walkers[w].slot);
+            names.push_back(blocker.slot);
+            blocked.push_back(enqueue(names, 2));
+          end
+        foreach (pair[p]) begin
+          names.delete();
+          names.push_back(pair[p].slot);
+          pair_successors[p] = enqueue(names, round);
+        end
+        wait_replies();
+        step(40);
+        wait_walks_done();
+        complete(walkers[0], walkers[1]);
+        complete(pair[0], pair[1]);
+        foreach (pair_successors[p]) wait_launched(pair_successors[p], 200);
+        if (pair[0].completion_cycle != walkers[0].completion_cycle + 1 || pair[1].completion_cycle != pair[0].completion_cycle)
+          misses.push_back($sformatf("walks taken in cycle %0d and the pair in cycles %0d and %0d, expected one cycle later",
+                                     walkers[0].completion_cycle, pair[0].completion_cycle, pair[1].completion_cycle));
+        foreach (pair[p]) latency[p] = pair_successors[p].launch_cycle - pair[p].completion_cycle;
+        $display("[%0d] heads in pool bank %0d, walks of slots %0d and %0d in cycle -1: pair of slots %0d and %0d launches its successors %0d and %0d cycles after its completions",
+                 cycle, group[0].slot % BANKS, walkers[0].slot, walkers[1].slot, pair[0].slot, pair[1].slot, latency[0], latency[1]);
+        foreach (latency[p]) begin
+          if (latency[p] > 10)
+            misses.push_back($sformatf("wake-up latency %0d cycles on lane %0d of a pair behind two walks in its pool bank, above 10",
+                                       latency[p], p));
+          if (latency[p] > worst) worst = latency[p];
+        end
+        complete(blocker);
+        foreach (blocked[i]) wait_launched(blocked[i], 500);
+        release_held();
+        step(100);
+      end
+    end else begin
+      $display("[%0d] latency: a pair behind two other walks needs more than two lanes, skipped with LANES = %0d", cycle, LANES);
     end
     $display("FIGURE wake_latency_cycles %0d", worst);
     foreach (misses[i]) fail(misses[i]);
