@@ -179,11 +179,6 @@ text = ["write_pointer <= (write_pointer == LAST_ENTRY)", "read_pointer <= (read
 reason = "WRITE_BUFFER_DEPTH is 1, so each write-buffer pointer is a single bit that always equals LAST_ENTRY and the increment arm is switched off by the parameter"
 
 [[coverage.exclude]]
-module = "tgl_completion"
-text = ["(popped == 2'd2) ? queue_second", "(popped == 2'd2) ? queue_accepted"]
-reason = "two queued completions never meet two idle lanes, because a lane turns idle only on its free grant, one lane a cycle, and an idle lane takes the queue head in that same cycle, so popped is 0 or 1"
-
-[[coverage.exclude]]
 module = "tgl_launch_queue"
 text = ["assign hold0 = head0_valid ? head0 : (read_pending ? read_entry : first_entry)", "assign hold0_waited = head0_valid ? head0_waited"]
 reason = "while the macro holds entries, the two heads and a pending read always number two, so a read starts only on a pop that moves head 1 into head 0 and read_pending is never high with head0_valid low"

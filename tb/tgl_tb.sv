@@ -1771,6 +1771,7 @@ module tgl_tb;
     int names[$];
     int free_slot;
     int dropped;
+    string queued_orders[3] = '{"FFFFLL", "FLLFFF", "FFLFFL"};
     start_block();
     hold_all = 1;
 
@@ -1864,6 +1865,85 @@ module tgl_tb;
     if (model.completion_errors != dropped + 1) fail("bench expected only lane 0 of the second pair to be dropped");
     foreach (successors[i]) wait_launched(successors[i], 500);
     expect_register(REG_COMPLETION_ERRORS, 1, "COMPLETION_ERRORS after a dropped lane 0");
+    drain();
+
+    // Six completions queued behind a long walk on every lane, four of them for free slots
+    // As the lanes free, the first idle lane takes a dropped completion and stays idle, so two idle lanes then meet
+    // two queued completions in one cycle. Each order puts dropped and accepted ones in other places of that pair.
+    foreach (queued_orders[order]) begin
+      tgl_packet pair[2];
+      tgl_packet pair_successors[$];
+      int free_slots[$];
+      int entries[6];
+      int spare_slot;
+      int free_index;
+      int pair_index;
+      $display("[%0d] errors: six completions queued behind %0d walks of 24 successors, order %s", cycle, LANES, queued_orders[order]);
+      hold_all = 1;
+      void'(register_write(REG_COMPLETION_ERRORS, 0));
+      roots.delete();
+      for (int i = 0; i < LANES; i++) roots.push_back(enqueue_plain(0));
+      foreach (pair[p]) pair[p] = enqueue_plain(0);
+      foreach (roots[i]) wait_launched(roots[i]);
+      foreach (pair[p]) wait_launched(pair[p]);
+      successors.delete();
+      foreach (roots[r]) begin
+        names.delete();
+        names.push_back(roots[r].slot);
+        for (int i = 0; i < 24; i++) successors.push_back(enqueue(names, 2));
+      end
+      pair_successors.delete();
+      foreach (pair[p]) begin
+        names.delete();
+        names.push_back(pair[p].slot);
+        for (int i = 0; i < 2; i++) pair_successors.push_back(enqueue(names, 1));
+      end
+      wait_replies();
+      step(30);
+
+      // Four free slots, kept apart so that no lane carries the other's slot
+      spare_slot = random_range(0, SLOTS - 1);
+      while (free_slots.size() < 4) begin
+        spare_slot = (spare_slot + 37) % SLOTS;
+        if (model.slot_instance[spare_slot] == null && model.launched_on[spare_slot] == null) free_slots.push_back(spare_slot);
+      end
+      free_index = 0;
+      pair_index = 0;
+      for (int i = 0; i < 6; i++) begin
+        if (queued_orders[order][i] == "F") begin
+          entries[i] = free_slots[free_index];
+          free_index++;
+        end else begin
+          entries[i] = pair[pair_index].launch_slot;
+          pair_index++;
+        end
+      end
+
+      // Start every lane, then send the six two a cycle
+      dropped = model.completion_errors;
+      for (int i = 0; i < LANES; i += 2) complete(roots[i], i + 1 < LANES ? roots[i + 1] : null);
+      foreach (pair[p]) for (int i = 0; i < held.size(); i++) if (held[i] == pair[p]) held.delete(i--);
+      for (int i = 0; i < 6; i += 2) begin
+        beat_valid.push_back(2'b11);
+        beat_task.push_back({10'(entries[i + 1]), 10'(entries[i])});
+      end
+      for (int waited = 0; waited < 200 && beat_valid.size() > 0; waited++) step();
+      step(1);
+      foreach (pair[p])
+        if (!pair[p].completed || pair[p].completion_cycle > roots[LANES - 1].completion_cycle + 3)
+          fail($sformatf("completion of slot %0d taken in cycle %0d, expected within 3 cycles of the last walk's start in cycle %0d",
+                         pair[p].launch_slot, pair[p].completion_cycle, roots[LANES - 1].completion_cycle));
+      if (model.completion_errors != dropped + 4)
+        fail($sformatf("bench expected 4 dropped completions, model counts %0d", model.completion_errors - dropped));
+
+      // Every walk decrements its own successors
+      foreach (successors[i]) wait_launched(successors[i], 1000);
+      foreach (pair_successors[i]) wait_launched(pair_successors[i], 1000);
+      expect_register(REG_COMPLETION_ERRORS, 4, "COMPLETION_ERRORS after six queued completions");
+      finish_tasks();
+      expect_register(REG_FREE_SLOTS, SLOTS, "FREE_SLOTS after six queued completions");
+      expect_register(REG_FREE_POOL, 1024, "FREE_POOL after six queued completions");
+    end
     drain();
 
     // A task naming its own slot: only one slot is free
