@@ -1353,10 +1353,12 @@ module tgl_tb;
     // Later successors of one completion while a task of their priority becomes ready on its own
     // The task's enqueue names the completed task, so its name is checked near the completion and it is ready either in
     // the list or on its own. Each successor in walk order may launch one cycle later for every such task ahead of it,
-    // and after the first of a list of 4n + 1, whose lone head successor leaves a cycle without a decrement.
+    // and after the first of a list of 4n + 1, whose lone head successor leaves a cycle without a decrement. Each offset
+    // is run with the list starting in every counter bank, since the bank order decides which of two ready tasks waits.
     for (int count = 2; count <= 4; count++) begin
       int case_worst = 0;
-      for (int offset = -2; offset <= 8; offset++) begin
+      for (int round = 0; round < 11 * BANKS; round++) begin
+        int offset = round / BANKS - 2;
         tgl_packet root;
         tgl_packet racer;
         tgl_packet order[$];
@@ -1366,6 +1368,7 @@ module tgl_tb;
         root = enqueue_plain(0);
         wait_launched(root);
         names.push_back(root.slot);
+        align_allocation(round % BANKS);
         for (int i = 0; i < count; i++) begin
           void'(enqueue(names, 1));
           wait_replies();
@@ -1402,13 +1405,13 @@ module tgl_tb;
           layout = {layout, $sformatf(" %0d", order[i].launch_cycle - root.completion_cycle)};
         end
         if (late > 0) begin
-          $display("[%0d] %0d successors, completion %0d cycles after an enqueue naming it: successors launched in cycles%s, new task in %0d",
-                   cycle, count, offset, layout, racer.launch_cycle - root.completion_cycle);
-          misses.push_back($sformatf("%0d of %0d successors later than one per cycle after cycle 10, completion %0d cycles after an enqueue naming it",
-                                     late, order.size(), offset));
+          $display("[%0d] %0d successors from counter bank %0d, completion %0d cycles after an enqueue naming it: successors launched in cycles%s, new task in %0d",
+                   cycle, count, round % BANKS, offset, layout, racer.launch_cycle - root.completion_cycle);
+          misses.push_back($sformatf("%0d of %0d successors later than one per cycle after cycle 10, list from counter bank %0d, completion %0d cycles after an enqueue naming it",
+                                     late, order.size(), round % BANKS, offset));
         end
         release_held();
-        step(100);
+        step(60);
       end
       $display("[%0d] %0d successors beside a task ready on its own: latest successor %0d cycles past its bound", cycle, count, case_worst);
     end
