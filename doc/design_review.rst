@@ -27,8 +27,17 @@ Rows D1 to D12 come from the design work. D1 was seen in the testbench, D2 and
 D11 were found by reasoning over the pool controller, D3 to D10 come from the
 flow runs, whose run records are named by title, and D12 from the mutant
 check. D1 is accepted and stated in the interface, D2, D4, D7, D8, D9 and D11
-are fixed, D10 is fixed in synthesis and the RTL, and the others are open. This table is the project's record of the
-results.
+are fixed, D10 is fixed in synthesis and the RTL, and the others are open.
+
+Rows L1 to L6 come from cases run on the RTL of release 1.1 with the
+testbench's macro models, and from its shift-mode constraints. All six are
+fixed. Rows L7 to L12 come from a review of the plan as changed for them (four
+lanes, the completion intake's pauses, the pool's head port, the queue take and
+the refill), which worked cases through the plan and confirmed each on the RTL
+with directed cases on a copy of the testbench that is not kept. L10 and L11
+are fixed in the interface, and the others are open.
+
+This table is the project's record of the results.
 
 Runs named ``+test=...`` are runs of the testbench. The message model and the
 pool pipeline model are the Murphi models run by ``make model``.
@@ -354,8 +363,8 @@ pool pipeline model are the Murphi models run by ``make model``.
        Most of the excess lies in the slot table, the free and ready bitmaps
        and the memory test's compare registers.
      - medium
-     - ``LANES`` is 2, the nearest count. A smaller slot table would halve
-       the rate of appends to different heads. Open.
+     - ``LANES`` was 2, the nearest count, until row L1 set it to 4. A smaller
+       slot table would halve the rate of appends to different heads. Open.
      - run record "Synthesis cell count and the choice of LANES"
    * - D4
      - The clock tree puts the 218 clock gates on an early branch (184 to
@@ -459,10 +468,11 @@ pool pipeline model are the Murphi models run by ``make model``.
        launches in cycle 11 (measured at offsets 3 and 4 between the
        append's enqueue and the pair).
      - medium
-     - Fixed in the RTL. An append's head write yields to lane head reads of
-       its bank, waits in one hold register that lane reads of the same head
-       are served from, and is forced after two cycles. The pool pipeline
-       model carries the rule. The argument rests on two lanes.
+     - Fixed in the RTL. An append's head write yields to every lane head
+       read of its bank and waits in its bank's hold register, which lane
+       reads of the same head are served from. While it waits,
+       ``comp_ready`` pauses, so the write is never forced (row L5). The
+       pool pipeline model carries the rule.
      - ``+test=latency`` (the pair in one pool bank, 9 and 10 cycles), pool
        pipeline model
    * - D12
@@ -488,6 +498,120 @@ pool pipeline model are the Murphi models run by ``make model``.
        from the wrappers, the check itself failed on its fixed count of 219
        gates, since the pool gained a gate.
      - mutant check, ``make idle-clocks``
+   * - L1
+     - With two lanes, a closed loop (an enqueue without predecessors in
+       every cycle, each task completed 1 to 8 cycles after its launch,
+       credits returned at once) launches 3,020 tasks in 6,000 cycles
+       (50.3%). A walk holds its lane at least 4 cycles, so 600 completions
+       offered two a cycle take 1,185 cycles.
+     - high
+     - Fixed. ``LANES`` is 4. The loop launches one task per cycle, and the
+       600 completions take 595 cycles.
+     - ``+test=workload`` (closed loop, and the retirement case)
+   * - L2
+     - Walks that decrement one counter bank in every cycle leave a refill
+       read of that bank no cycle, so 6 ready tasks wait in the ready bitmap
+       while their queue is empty, and the launch port idles for 142 cycles
+       (189 with four lanes and the walks spread over the banks).
+     - medium
+     - Fixed in the RTL. A refill read that has waited a cycle ranks below
+       only a walk's first successor at the counter bank. No idle cycle
+       remains.
+     - ``+test=backpressure`` (40 ready tasks behind two walks launch in 40
+       cycles)
+   * - L3
+     - 900 ready tasks drained from the ready bitmap take 928 cycles (920
+       with mixed priorities): the scanner's first stage picks the next word
+       from the pointer before the second stage moves it, and searches an
+       emptied word once every 16 launches.
+     - medium
+     - Fixed in the RTL. The first stage stays on the word being searched
+       with a bound past the bit being taken.
+     - ``+test=backpressure`` (900 launches in 900 cycles, one priority and
+       mixed)
+   * - L4
+     - Two completions in one cycle whose first successors share a counter
+       bank: the later one is ready in the same cycle as the other list's
+       second successor, and a queue that is not empty takes one task a
+       cycle in bank order, so the first successor is parked in the bitmap
+       and launches in cycle 16 (13 of 300 random pairs).
+     - high
+     - Fixed in the RTL. The counter banks mark a walk's first successor, a
+       queue takes marked first successors first, and a queue whose macro is
+       empty and that holds at most one task takes two.
+     - ``+test=latency`` (the case, a 300-pair sweep, later successors beside
+       a task ready on its own)
+   * - L5
+     - With four lanes, two walks whose heads share a pool bank take their
+       head reads in cycles 1 and 2, and a pair taken in cycle 0 in the same
+       bank reads in cycles 3 and 4, so its successors launch in cycles 10
+       and 11. A forced append write could push such reads a cycle too.
+     - high
+     - Fixed in the RTL. Head reads of lanes loaded from the pins go first,
+       ``comp_ready`` pauses a cycle after a pair in one pool bank and while
+       a head write waits, and each bank holds its own waiting write.
+     - ``+test=latency`` (a pair behind two walks), pool pipeline model
+   * - L6
+     - The shift constraints hold ``scan_en`` at 1 on the port. The constant
+       reaches every clock gate's test enable, OpenSTA disables the gates'
+       clock arcs, and 11,123 endpoints of the registers behind gates have
+       no shift check.
+     - high
+     - Fixed in the constraints. Shift holds ``scan_en`` on the scan
+       flip-flops' SE pins alone.
+     - sign-off timing in shift mode
+   * - L7
+     - Four lanes: a pair in cycle 0 and a third completion in cycle 1 whose
+       first successors share a counter bank are decremented one a cycle in
+       round-robin lane order, and one launches in cycle 11. Two pairs in
+       cycles 0 and 1 with all four first successors in one counter bank
+       launch the last in cycle 12.
+     - high
+     - Open. The interface states the limit only for a completion with no
+       other completion taken in the cycle before or after. Granting first
+       successors by take cycle would mend the first case, not the second.
+     - none in the repository
+   * - L8
+     - Four lanes: two pairs of one priority in cycles 0 and 1, in four
+       counter banks. The queue holds two tasks when the second pair's first
+       successors arrive and takes one, and the other launches from the
+       bitmap in cycle 15.
+     - medium
+     - Open, under the same statement of the limit as L7.
+     - none in the repository
+   * - L9
+     - A walk with k successors holds its lane for at least 4 + k cycles, so
+       four lanes retire at most 4 / (4 + k) completions per cycle: 0.818
+       with one successor a list and 0.738 with two, measured with
+       completions offered two a cycle. A closed loop whose tasks name
+       predecessors cannot launch one task per cycle.
+     - high
+     - Open. The plan states the bound. Requesting the free with the last
+       decrement and reloading a lane in its free cycle would give 3 + k.
+     - none in the repository
+   * - L10
+     - The interface gave the 10 cycles without the plan's free lane. With
+       four lanes busy on long walks, a completion waits in the completion
+       queue and its successor launches in cycle 32.
+     - medium
+     - Fixed in the interface, which now excludes a waiting completion.
+     - none (a statement)
+   * - L11
+     - The interface said that with every completion in one pool bank the
+       port takes one pair every two cycles. With one successor a list each
+       walk also clears its head on that port, and 0.295 pairs a cycle are
+       taken.
+     - low
+     - Fixed in the interface: at most one pair every two cycles.
+     - none (a statement)
+   * - L12
+     - A closed loop in which a quarter of the enqueues name the last
+       launched task launches 0.518 tasks per cycle, and 0.294 with half of
+       them, because ingest holds one enqueue with predecessors at a time
+       (plan, "One outstanding enqueue").
+     - medium
+     - Open. Not traced further.
+     - none in the repository
 
 Weaknesses without a failing case
 ---------------------------------

@@ -422,7 +422,9 @@ No other order is promised, and the testbench must accept any order that
 keeps these rules.
 
 The block can launch one task per cycle while it has credits. With every
-queue empty, credits held and ``launch_enable`` set, a completion raises
+queue empty, credits held, ``launch_enable`` set, no completion waiting in the
+completion queue and no other completion taken in the cycle before or after
+(the other completion of the same cycle aside), a completion raises
 ``launch_valid`` for its first successor in walk order, if it makes that one
 ready, by cycle 10 (the taking cycle is cycle 0). The walk order within a
 list is free. While nothing else uses the walk's pool and counter banks and
@@ -460,7 +462,7 @@ completions whose slots share ``slot[1:0]`` were taken, and in the cycle after
 any cycle in which an append's head write waits for the successor pool. A
 completion offered while ``comp_ready`` is low is taken later, and its
 latency counts from its own take. With every completion of one cycle in one
-pool bank, the port takes one pair every two cycles.
+pool bank, the port takes at most one pair every two cycles.
 
 Where requests meet
 -------------------
@@ -503,8 +505,10 @@ Where requests meet
      - ``+test=hazards`` (launches and enqueues on one task-table bank)
    * - A ready task meeting a full queue
      - The task waits in the ready bitmap and enters its queue when there is
-       room, with a new age. It does not hold back tasks of other priorities.
-     - ``+test=backpressure``
+       room, with a new age. It does not hold back tasks of other priorities,
+       and walks on its counter bank do not hold it back.
+     - ``+test=backpressure`` (also 40 ready tasks behind two walks on their
+       counter bank, and 900 tasks launched from the bitmap in 900 cycles)
    * - A credit return in the cycle of a launch
      - The count is unchanged.
      - ``+test=workload``
@@ -523,6 +527,11 @@ Where requests meet
      - The good one is taken as if it came alone, and the dropped one counts
        one error.
      - ``+test=errors``
+   * - Queued completions, accepted and dropped, meeting free lanes
+     - Each accepted one starts a walk and each dropped one counts one error,
+       also when two leave the queue in one cycle.
+     - ``+test=errors`` (six completions queued behind a long walk on every
+       lane)
    * - Decrements from two lanes to one counter in one cycle
      - Both count, in either order, and the task becomes ready exactly once.
      - ``+test=hazards`` (consecutive decrements from both lanes)
@@ -535,8 +544,11 @@ Where requests meet
      - It counts twice, and its one completion satisfies both.
      - ``+test=random +seed=1``, ``+test=random +seed=2 +stall=1``
    * - Two tasks of one priority ready in one cycle
-     - Both enter the queue, and their order is free.
-     - ``+test=latency`` checks their latency, not their order
+     - Both enter the queue while it holds at most one task and its macro is
+       empty, and otherwise one waits in the ready bitmap. A walk's first
+       successor goes ahead. Their order is otherwise free.
+     - ``+test=latency`` (later successors beside a task ready on its own)
+       checks their latency, not their order
    * - A task leaving the ready bitmap and a newly ready task, for one queue in
        one cycle
      - Both are kept, and their order is free.

@@ -86,10 +86,12 @@ arbiter.
 holds its lane for at least 4 cycles, even for an empty list, so two lanes
 retire at most one completion every two cycles, and a closed loop of launches
 and completions then runs at half the launch rate (review row L1). Four lanes
-retire one completion per cycle. Synthesis gives 82,306 cells with four lanes
-(the eleventh pass), against 74,791 with two lanes at the first
-synthesis (run record "Synthesis cell count and the choice of LANES"), so the
-count lies far above the planned 50,000 either way. Most of the excess lies in the slot table with its read
+retire one completion per cycle when the lists are empty, and a walk with k
+successors holds its lane for at least 4 + k cycles (review row L9).
+Synthesis gives 82,306 cells with four lanes on the eleventh pass, and gave
+82,328 with four and 74,791 with two at the choice of ``LANES`` (run record
+"Synthesis cell count and the choice of LANES"), so the count lies far above
+the planned 50,000 either way. Most of the excess lies in the slot table with its read
 ports, in the free and ready bitmaps with their searches, and in the memory
 test's compare registers. A smaller slot table would need fewer read ports and
 would halve the rate of appends to different heads. It is left open.
@@ -482,7 +484,14 @@ in one bank only as the two halves of a pair, because ``comp_ready`` is low in
 the cycle after a pair in one pool bank, so each is in its cycle 2, or cycle 3
 for the second of a pair. A completion offered in that cycle is taken a cycle
 later and counts from its own take. The limit assumes every queue empty, a
-credit held, ``launch_enable`` set and a free lane. An append in its read-modify-write
+credit held, ``launch_enable`` set, no completion waiting in the completion
+queue, and no other completion taken in the cycle before or after, apart from
+the two of one cycle. With four lanes, completions in consecutive cycles miss
+it: three in two cycles whose first successors share a counter bank are
+decremented one a cycle in lane order, so one launches in cycle 11, two pairs
+in one counter bank reach cycle 12, and two pairs of one priority in
+consecutive cycles can park a first successor in the ready bitmap until
+cycle 15 (review rows L7 and L8). An append in its read-modify-write
 on the completed task's head costs the first successor nothing, because the
 lane takes the head from the append, and appends to other heads of the bank
 cost it at most one cycle. ``+test=latency`` takes the completion at offsets
@@ -490,8 +499,7 @@ of -2 to +8 cycles
 from such an append, with room in the head and with a full head, and measures
 9 and 10 cycles. Two completions in one cycle whose heads share a pool bank
 read their heads in cycles 2 and 3, because an append's write in that bank
-yields to every lane head read. The argument holds for every ``LANES`` from 2
-to 4. ``+test=latency`` races an append in the same bank against such a pair
+yields to every lane head read. ``+test=latency`` races an append in the same bank against such a pair
 at offsets of -4 to +8 cycles, and takes a pair one cycle after two walks whose
 heads share its pool bank, and measures 9 and 10 cycles (review rows D11 and
 L5).
@@ -500,7 +508,9 @@ The block sustains one launch per cycle, and one decrement per lane per cycle
 when successors spread over the counter banks. A walk holds its lane for at
 least 4 cycles, even for an empty list, so four lanes retire at most one
 completion per cycle, which is what a closed loop of one launch per cycle
-needs.
+needs when no task has a predecessor. A list of k successors holds its lane
+for at least 4 + k cycles, so four lanes retire at most 4 / (4 + k)
+completions per cycle, 0.8 with one successor a list (review row L9).
 
 Reset and initialization
 ------------------------
@@ -862,8 +872,8 @@ decoders, and the refill scanner selects one 16-bit word of 64 and searches
 it. The ingest unit is mostly the allocator, whose free bitmap of 4 x 256 bits
 needs a word select, a lowest-bit search and eight name compares per bank, and
 the memory test keeps 1,464 of its 1,605 flip-flops to capture read data for
-the compare. ``LANES`` is already at its lowest, so the difference from the
-estimate lies in these per-slot structures, which the estimate did not count,
+the compare. Two more lanes add about 7,500 cells, and the rest of the
+difference from the estimate lies in these per-slot structures, which the estimate did not count,
 and in the hold buffers that placement and the clock tree add.
 
 Macro placement
