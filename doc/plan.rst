@@ -1308,7 +1308,9 @@ Figures and where they are measured
      - Measured by
    * - launch rate
      - one launch per cycle (100%)
-     - ``+test=workload`` (``FIGURE launch_rate_pct``)
+     - ``+test=workload`` (``FIGURE launch_rate_pct``, over 4,000 cycles of
+       a closed loop of enqueues without predecessors, each task completed 1
+       to 8 cycles after its launch)
    * - decrement rate
      - one per lane per cycle (100%)
      - ``+test=workload`` (``FIGURE decrement_rate_pct``)
