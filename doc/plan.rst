@@ -754,8 +754,8 @@ synthesizes the design flat, so ``make units`` synthesizes the same RTL with
 the same mapping once more with the hierarchy kept, to count cells by unit
 (``scripts/unit_cells``). Nothing is optimized across module edges there, so
 its total is about a fifth higher than the flat one, and the shares are the
-figures to read. The table comes from the RTL of commit 00e23cf, the RTL of
-the sixth full pass, and the flat total from that pass's synthesis.
+figures to read. The table comes from the RTL of commit d319492, the RTL of
+the eleventh pass, and the flat total from that pass's synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -767,100 +767,100 @@ the sixth full pass, and the flat total from that pass's synthesis.
      - Area (um2)
      - Share (%)
    * - Ingest
-     - 16,771
+     - 19,668
      - 1,940
      - 72
-     - 1,928.1
-     - 18.8
+     - 2,308.9
+     - 19.6
    * - Status
      - 2,189
      - 552
      - 12
      - 320.7
-     - 2.5
+     - 2.2
    * - Slot table
-     - 21,282
+     - 21,398
      - 2,048
      - 32
-     - 2,599.3
-     - 23.8
+     - 2,625.6
+     - 21.4
    * - Dependency
-     - 3,712
+     - 3,715
      - 664
      - 9
-     - 480.4
-     - 4.2
+     - 480.7
+     - 3.7
    * - Pool
-     - 7,987
-     - 418
+     - 13,314
+     - 618
      - 4
-     - 828.3
-     - 8.9
+     - 1,376.8
+     - 13.3
    * - Completion intake
-     - 1,447
+     - 1,208
      - 122
      - 1
-     - 163.4
-     - 1.6
-   * - Walker lanes (2)
-     - 1,958
-     - 344
-     - 2
-     - 249.8
-     - 2.2
+     - 144.7
+     - 1.2
+   * - Walker lanes (4)
+     - 3,952
+     - 692
+     - 4
+     - 497.3
+     - 3.9
    * - Crossbar
-     - 355
-     - 15
+     - 583
+     - 20
      - 1
-     - 39.5
-     - 0.4
+     - 61.6
+     - 0.6
    * - Counter banks
-     - 3,348
-     - 468
+     - 3,364
+     - 476
      - 0
-     - 420.6
-     - 3.7
+     - 422.6
+     - 3.4
    * - Launch arbiter
      - 2,460
      - 176
      - 2
      - 271.1
-     - 2.8
+     - 2.5
    * - Launch queues, ready bitmap and refill
-     - 19,471
-     - 1,734
+     - 19,925
+     - 1,724
      - 72
-     - 2,279.6
-     - 21.8
+     - 2,340.4
+     - 19.9
    * - Task table
      - 3,040
      - 584
      - 4
      - 363.0
-     - 3.4
+     - 3.0
    * - Memory test
      - 4,913
      - 1,605
      - 9
      - 757.4
-     - 5.5
+     - 4.9
    * - Top
-     - 394
+     - 463
      - 26
      - 0
-     - 43.8
-     - 0.4
+     - 50.3
+     - 0.5
    * - total, hierarchical
-     - 89,327
-     - 10,696
-     - 220
-     - 10,745.0
+     - 100,192
+     - 11,247
+     - 222
+     - 12,021.0
      - 100.0
    * - total, flat
-     - 73,787
-     - 10,481
-     - 220
-     - 9,227.2
+     - 82,306
+     - 11,032
+     - 222
+     - 10,221.7
      -
 
 The slot table is the largest unit, because each of its 1,024 entries keeps
@@ -872,9 +872,12 @@ decoders, and the refill scanner selects one 16-bit word of 64 and searches
 it. The ingest unit is mostly the allocator, whose free bitmap of 4 x 256 bits
 needs a word select, a lowest-bit search and eight name compares per bank, and
 the memory test keeps 1,464 of its 1,605 flip-flops to capture read data for
-the compare. Two more lanes add about 7,500 cells, and the rest of the
-difference from the estimate lies in these per-slot structures, which the estimate did not count,
-and in the hold buffers that placement and the clock tree add.
+the compare. Against the RTL of commit 00e23cf, which had two lanes, the flat
+total is 8,519 cells larger (73,787 then); in the hierarchical count the pool
+grew by 5,327 cells, with its head reads and hold registers for four lanes,
+and the walker lanes by 1,994. The rest of the difference from the estimate
+lies in the per-slot structures above, which the estimate did not count, and
+in the hold buffers that placement and the clock tree add.
 
 Macro placement
 ~~~~~~~~~~~~~~~
