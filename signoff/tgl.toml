@@ -33,9 +33,10 @@ name = ["bist_done", "bist_fail*"]
 modes = ["func", "capture"]
 output_ns = [0.0, 5.0]
 
-# The tester drives and samples the functional pins at half its period while it shifts.
+# The tester drives and samples the functional pins at half its period while it shifts. It also drives scan_en, which
+# the shift mode holds on the scan flip-flops' SE pins and times into the clock gates' test enables.
 [[timing.port]]
-name = ["enq_*", "stat_*", "credit_*", "comp_*"]
+name = ["enq_*", "stat_*", "credit_*", "comp_*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
