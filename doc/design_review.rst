@@ -282,10 +282,16 @@ pool pipeline model are the Murphi models run by ``make model``.
        ``BUFx8`` leaves, the global route read 78.0 ps and 63.1 ps after one
        copied driver, the routed layout 69.2 ps before the ECO stage's swaps,
        and 59.7 and 59.6 ps after them, 0.3 ps inside the bound (run record
-       "Tenth pass, the release 1.1 run"). The row stays open for that thin
-       margin.
-     - ``make check-clock`` on the extracted layout of the ninth pass (fails)
-       and of the tenth pass (passes)
+       "Tenth pass, the release 1.1 run"). On the eleventh pass, with the
+       four-lane RTL, the global route read 102.8 ps and 97.7 ps after three
+       copied drivers, the routed layout 115.5 ps, and the swaps stopped at
+       90.1 and 89.1 ps at SS, with the pool's new hold registers latest: a
+       free-tree net that crosses the pool macros routes about 70 ps slower
+       than the estimate that the clock stage balances (run record "Eleventh
+       pass, the layout of the four-lane RTL"). The row is open, and the miss
+       is listed in ``signoff/pending``.
+     - ``make check-clock`` on the extracted layout of the ninth pass (fails),
+       the tenth pass (passes) and the eleventh pass (fails)
    * - C6
      - A chain reorder as first written connected each chain's first scan
        input straight to its ``scan_in`` port and removed the port buffer,
@@ -558,7 +564,9 @@ pool pipeline model are the Murphi models run by ``make model``.
        no shift check.
      - high
      - Fixed in the constraints. Shift holds ``scan_en`` on the scan
-       flip-flops' SE pins alone.
+       flip-flops' SE pins alone. On the eleventh pass sign-off times every
+       shift path, and hold at FF misses by 4.2 ps on five scan inputs
+       (listed in ``signoff/pending``).
      - sign-off timing in shift mode
    * - L7
      - Four lanes: a pair in cycle 0 and a third completion in cycle 1 whose

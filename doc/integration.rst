@@ -129,10 +129,10 @@ The port budgets are measured from the mean arrival of the clock at the
 block's registers, not from the ``clk`` pin. The block's own tree takes the
 insertion delay of the ``clk`` arcs in the model, so your tree must deliver
 ``clk`` earlier by that delay than it clocks the dispatcher's and the shader
-network's port registers. The models of the release 1.1 run give 272 to
-358 ps at the slow corner and 163 to 226 ps at the fast corner (the
+network's port registers. The models of the eleventh pass give 278 to
+405 ps at the slow corner and 168 to 275 ps at the fast corner (the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
-models; release 1.0's gave 353 to 497 ps and 217 to 312 ps).
+models; release 1.1's gave 272 to 358 ps and 163 to 226 ps).
 
 Reset
 -----
@@ -274,15 +274,16 @@ figure below does not hold.
    * - source points
      - 164 for VDD and 140 for VSS, from 8 VDD and 7 VSS bumps
    * - static IR drop, VDD
-     - 1.52% (10.6 mV), sign-off of the release 1.1 run
+     - 1.50% (10.5 mV), sign-off of the eleventh pass
    * - static IR drop, VSS
-     - 2.05% (14.4 mV), the same run
+     - 2.04% (14.3 mV), the same run
 
 Known limits
 ------------
 
-Release 1.1 is signed off with no open sign-off item. These
-limits stand at hand-off and are listed, with their figures, in
+The eleventh pass, the layout of the current RTL, is not signed off: its
+open items are in the README and in ``signoff/pending``. These limits stand
+at hand-off and are listed, with their figures, in
 "Kurnool-TGL design review".
 
 .. list-table::
@@ -307,11 +308,13 @@ limits stand at hand-off and are listed, with their figures, in
      - Every timing figure through a macro is an estimate.
    * - Open sign-off items
      - The README gives the sign-off verdict of the closing run and every
-       item still open, with its figure. On the release 1.1 run none is
-       open, and the project's own clock check reads 59.7 ps of register
-       skew at the slow corner against its own bound of 60 ps.
+       item still open, with its figure. On the eleventh pass hold in
+       shift mode at the fast corner misses by 4.2 ps on five scan inputs,
+       and the project's own clock check reads 90.1 ps of register skew at
+       the slow corner against its own bound of 60 ps.
    * - Hold margin
-     - The ECO stage leaves at least 5 ps of hold slack at the fast corner
-       inside the block (+5.8 ps on the release 1.1 run). Time the block's
+     - The ECO stage aims at 5 ps of hold slack at the fast corner inside
+       the block. On the eleventh pass func, capture and bist keep +4.9 ps
+       at FF, and shift misses as above. Time the block's
        ports flat at the top, since a top's own clock tree and wires can
        take a few picoseconds of that margin.

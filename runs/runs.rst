@@ -359,3 +359,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, eight iterations); 0 at sign-off
      - 23,266
      - release-1-1.rst
+   * - pass 11, the layout of the four-lane RTL: make groute and make signoff in one clone with an empty build folder, sign-off run twice on the same build
+     - d319492, flow of eaf0076
+     - sign-off: SIGNOFF FAIL (hold in shift at FF, -4.2 ps on five scan inputs); own checks fail: skew 90.1 ps at SS, clock network 4.90 mW, final utilization 57.1%
+     - +15.4 (sign-off, SS)
+     - 0.0
+     - -4.2 (sign-off, shift, FF)
+     - 0
+     - 0 (router, eight iterations); 0 at sign-off
+     - 24,434
+     - pass-11.rst

@@ -8,105 +8,114 @@ dispatcher once its last predecessor has completed. It is built flat in ASAP7
 at 800 MHz with 20 SRAM macros. The specification is `doc/plan.rst`, and the
 ports, packets and registers are in `doc/interface.rst`.
 
-![Routed layout of the release 1.1 run (the tenth pass): macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/release-1-1-routed.png)
+![Routed layout of the eleventh pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/pass-11-routed.png)
 
-This is release 1.1, and the design is signed off. The release 1.1 run
-(`runs/release-1-1.rst`, the tenth pass), one uninterrupted `make signoff`
-from a clean checkout of commit a4c829a with an empty build folder, ended
-with SIGNOFF PASS from the sign-off command (28 checks passed, six not
-applicable) in all four modes at SS, TT and FF, and every one of the
-project's own checks passed on the same build. `signoff run --release` on
-that build gave SIGNOFF PASS (29 passed, five not applicable).
-`signoff/pending` is empty. The RTL is that of commit 00e23cf, the same as
-release 1.0's. RTL freeze is declared at commit d0258fa (see "RTL freeze" in
-`doc/plan.rst`), with later changes that each name their reason.
+Main holds the RTL of commit d319492, which mends the launch-rate, refill
+and wake-up cases of review rows L1 to L5 (four walker lanes, the completion
+intake's pauses, a hold per pool bank, the refill's counter-read priority,
+the first-successor marks and the queue take, and the refill scanner), and
+shift-mode constraints that time the registers behind clock gates (row L6).
+Its layout is the eleventh pass (`runs/pass-11.rst`), from a fresh clone of
+commit eaf0076 with an empty build folder, its sign-off run again on the
+same build from commit 885ff13. The sign-off command ended with SIGNOFF
+FAIL: 27 checks passed, six were not applicable, and one failed, hold in shift mode at FF (-4.2 ps on five
+scan inputs). Three of the project's own checks fail too: the clock skew
+(90.1 ps at SS against the plan's 60 ps), the clock network's power
+(4.90 mW against release 1.1's 4.5 mW) and the final utilization (57.1%
+against 52% +/- 5). So main is not signed off and no release is declared
+on it. Each miss is listed in `signoff/pending` with its figure and cause;
+the command has not been run with that list.
 
-Release 1.1 rebuilds the clock tree from the plan's "Clocking" section in
-`doc/plan.rst`. The function, the RTL, the outline, the macro placement, the
-pins and the power grid are those of release 1.0. Against release 1.0 it
-takes the clock network from 6.10 to 4.16 mW, the hold cells from 5,058 to
-1,971 and the register skew at SS from 96.6 to 59.7 ps. Release 1.0 (its
-release run, `runs/release-run.rst`, from commit b56034f) still builds from
-that commit, and its figures stand beside release 1.1's below.
+Release 1.1 (its run `runs/release-1-1.rst`, from commit a4c829a, RTL of
+commit 00e23cf) still builds from that commit. Its RTL has two walker lanes
+and launches 50.3% of cycles in a closed loop, its wake-up latency reaches
+16 cycles when two first successors share a counter bank, and its shift
+constraints leave the shift paths of the 9,056 registers behind clock gates
+without a check, so it does not meet the requirements in those cases. RTL
+freeze is declared at commit d0258fa (see "RTL freeze" in `doc/plan.rst`),
+with later changes that each name their reason.
 
 ## Targets and measured results
 
-Every release 1.1 figure comes from the release 1.1 run (commit a4c829a,
-RTL of commit 00e23cf): the sign-off command's run that wrote
-`runs/signoff.csv`, and the project's own checks of the same build. Every
-release 1.0 figure comes from the release run (commit b56034f). The memory
-macros have only typical views, so every slack through a macro and the power
-figures are estimates.
+Every eleventh-pass figure comes from that run (`runs/pass-11.rst`): the
+sign-off command's run that wrote `runs/signoff.csv`, and the project's own
+checks of the same build. The bench figures come from the sign-off
+command's bench check on the RTL of commit d319492. Every release 1.1
+figure comes from the release 1.1 run (commit a4c829a, RTL of commit
+00e23cf), except its closed-loop launch rate and its wake-up case, which
+come from the cases of `runs/launch-cases.rst`. The memory macros have only
+typical views, so every slack through a macro and the power figures are
+estimates.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Source |
+| Target | Specification | Eleventh pass (main) | Release 1.1 | Source |
 |---|---|---|---|---|
-| Clock, setup | 800 MHz, SS 0.63 V 100 C | +18.4 ps at SS in func, capture and bist; +861 ps in shift | +13.4 ps; +751 ps in shift | sign-off slack |
-| Clock, hold | every mode at SS, TT and FF | +5.8 ps worst (FF), +12.9 ps at TT | +5.2 ps (FF), +10.2 ps at TT | sign-off slack |
-| Launch rate | one per cycle | 100% | 100% | bench `+test=workload` |
+| Clock, setup | 800 MHz, SS 0.63 V 100 C | +15.4 ps at SS in func, capture and bist; +850 ps in shift | +18.4 ps; +861 ps in shift | sign-off slack |
+| Clock, hold | every mode at SS, TT and FF | func, capture and bist: +4.9 ps worst (FF), +10.9 ps at TT; shift, with the registers behind clock gates timed: +5.5 ps at SS, +0.3 ps at TT, **-4.2 ps at FF (missed, five scan inputs)** | +5.8 ps (FF), +12.9 ps at TT; shift left the registers behind clock gates without a check | sign-off slack |
+| Launch rate | one per cycle | 100% in a closed loop (an enqueue without predecessors in every cycle, each task completed a few cycles after its launch) | 50.3% in the same loop | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | 100% | bench `+test=workload` |
-| Wake-up latency | 10 cycles | 10 | 10 | bench `+test=latency` |
+| Wake-up latency | 10 cycles | 10, also for two completions whose first successors share a counter bank (rows L7 and L8 list cases that reach 11, 12 and 15) | 10 in the bench, 16 in that case | bench `+test=latency` |
 | Memory test session | under 20,000 cycles | 5,141 | 5,141 | bench `+test=bist` |
 | March session on the final netlist | passes | passes, with 20 of 20 planted bad bits reported with their macro index | the same | `make bist-sweep-netlist` |
-| Mutants caught | 85% of all, 70% in control | 96.7% and 90% | 96.7% and 90% | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% (written exclusions) | the same | sign-off coverage |
-| Cells | about 50,000 placed | 73,787 synthesized, 75,368 standard cells at the end | 73,787, 79,042 | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
-| Scan | 16 chains within 2% | 655 to 656 flip-flops, 0.15% apart | the same | `make check-chains` |
-| SLVT share | at most 25% | 6.7% | 6.9% | `make check-cells` |
-| Utilization | 52% at the start | 53.1% of the frozen core by the netlist that placement starts from, 54.8% at the end | 53.1%, 56.4% | `doc/plan.rst`, `make check-cells` |
+| Mutants caught | 85% of all, 70% in control | 100% (30 of 30) and 90% (18 of 20) | 96.7% and 90% | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% (written exclusions; the completion intake's two-pop arms are counted) | 100% and 100% | sign-off coverage |
+| Cells | about 50,000 placed | 82,306 synthesized, 84,493 standard cells at the end | 73,787, 75,368 | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
+| Scan | 16 chains within 2% | 689 to 690 flip-flops, 0.15% apart | 655 to 656, 0.15% | `make check-chains` |
+| SLVT share | at most 25% | 9.8% | 6.7% | `make check-cells` |
+| Utilization (own check: 52% +/- 5 at the end) | 52% at the start | 57.6% of the core by cells, taps and macros, **57.1% by the floorplan check (missed)** | 54.8% | `make check-cells`, `make check-floorplan-final` |
 | Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | the same | sign-off figures |
-| Clock edges | sharp (sign-off's 60 ps at TT) | 38.0 ps at TT | 45.3 ps | sign-off clocks |
-| Port register skew | sign-off's bound | 23.1 ps at SS (bound 62.5 ps) | 32.1 ps | sign-off clocks |
-| Clock skew (own bound: 60 ps from the plan's "Clocking" section since release 1.1, 100 ps at release 1.0) | | 59.7 ps between registers at SS, 59.6 ps from macro pins to registers; 47.0 and 44.2 ps at FF | 96.6 and 65.2 ps at SS; 70.3 and 51.1 ps at FF | `make check-clock` |
-| Clock insertion (own bound: mean at most 350 ps at SS since release 1.1) | | mean 326.7 ps at SS, latest 359.7 ps | 431.6 ps, 488.8 ps | `make check-clock` |
-| Hold cells | | 1,971 in the final netlist (888 on scan inputs) | 5,058 | `make clock-census` |
-| Slew and capacitance | 320 ps at every pin | 271 ps worst at SS, no pin over | 270 ps | sign-off electrical |
+| Clock edges | sharp (sign-off's 60 ps at TT) | 45.0 ps at TT | 38.0 ps | sign-off clocks |
+| Port register skew | sign-off's bound | 25.6 ps at SS (bound 62.5 ps) | 23.1 ps | sign-off clocks |
+| Clock skew (own bound: 60 ps, the plan's "Clocking" section) | | **90.1 ps between registers at SS, 89.1 ps from macro pins to registers; 81.3 and 81.1 ps at FF (missed)** | 59.7 and 59.6 ps at SS; 47.0 and 44.2 ps at FF | `make check-clock` |
+| Clock insertion (own bound: mean at most 350 ps at SS) | | mean 336.0 ps at SS, latest 399.2 ps | 326.7 ps, 359.7 ps | `make check-clock` |
+| Hold cells | | 2,332 in the final netlist (980 on scan inputs) | 1,971 (888 on scan inputs) | `make clock-census` |
+| Slew and capacitance | 320 ps at every pin | 284 ps worst (FF), no pin over | 271 ps | sign-off electrical |
 | Routing | clean | 0 opens, 0 shorts, 0 rule violations | the same | sign-off routing |
 | DRC and LVS | clean | pass (no rule beyond those that stock blocks break) | the same | sign-off drc, lvs |
-| Static IR drop | at most 3% per rail | 1.52% on VDD (10.6 mV), 2.05% on VSS (14.4 mV) | 1.51%, 2.18% | sign-off ir |
-| Power | | 93.62 mW in the workload at TT: macros 62.89 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, clock network 4.16 mW (1,116 clock buffers 3.89, no dummy loads, 482 clock gates 0.26), flip-flops 2.28 mW, other logic 1.87 mW, hold buffers 0.02 mW | 95.56 mW: macros 62.89 and 22.40 mW, clock network 6.10 mW (1,953 clock buffers 5.76, 596 dummy loads 0.25, 220 clock gates 0.09), flip-flops 2.28 mW, other logic 1.84 mW, hold buffers 0.05 mW | sign-off power, split by `scripts/power_split` |
+| Static IR drop | at most 3% per rail | 1.50% on VDD (10.5 mV), 2.04% on VSS (14.3 mV) | 1.52%, 2.05% | sign-off ir |
+| Power | | 94.88 mW in the workload at TT: macros 62.89 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, **clock network 4.90 mW (1,312 clock buffers 4.54, no dummy loads, 582 clock gates 0.36), above the own bound of 4.5 mW**, flip-flops 2.47 mW, other logic 2.19 mW, hold buffers 0.03 mW | 93.62 mW: macros 62.89 and 22.40 mW, clock network 4.16 mW, flip-flops 2.28 mW, other logic 1.87 mW, hold buffers 0.02 mW | sign-off power, split by `scripts/power_split` |
 | Comparison with the RTL | | every register and macro input equal | the same | sign-off rtl |
 
 ## Status
 
-Release 1.1 is the current release; main holds no flow change beyond it.
-Its record (`runs/release-1-1.rst`) has the before-and-after table of
-release 1.0 against 1.1 (power by group, clock buffers by kind, dummy loads,
-hold cells by stage, insertion, skew at both corners, setup and hold, cells,
-wire length and routing time). The skew target was met at its third attempt
-(the eighth pass's 60.1 and 62.1 ps, the ninth pass's 75.0 and 74.8 ps,
-`runs/pass-8.rst` and `runs/pass-9.rst`), and the clock network's power at
-its second measured attempt (the ninth pass's 5.11 mW).
-
 Closed: the full-size RTL with all 20 macros; the testbench and reference
 model (twelve runs, all passing); the two protocol models; the constraints for
-the four modes; the flow from synthesis to GDS with scan, a clock tree built
-from the plan, global routing without overflow and with detoured clock nets
-mended, detailed routing to convergence, an ECO stage on the routed database
-and the hand-off views; the new outline from 52% utilization; the fixes of
-review rows D2, D6, D7, D8, D9, D10 and D11 and C1, C2, C6, C8 and C9;
-coverage and mutants in CI; the project's own checks, each seen to fail on a
-planted fault; sign-off of both releases by one uninterrupted `make signoff`
-from an empty build folder and `signoff run --release` on its build; the pin
-order (`doc/pins.rst`) and the test note (`doc/test.rst`) from the release
-1.1 run's final database.
+the four modes, with shift timing the registers behind clock gates; the flow
+from synthesis to GDS with scan, a clock tree built from the plan, global
+routing without overflow and with detoured clock nets mended, detailed
+routing to convergence, an ECO stage on the routed database and the hand-off
+views; the fixes of review rows D2, D6, D7, D8, D9, D10 and D11, C1, C2, C6,
+C8 and C9, and L1 to L6; coverage and mutants in CI; the project's own
+checks, each seen to fail on a planted fault; the pin order (`doc/pins.rst`)
+and the test note (`doc/test.rst`) from the eleventh pass's final database.
 
-Open at release 1.1: nothing in `signoff/pending`. These weaknesses stand.
-The register skew at SS is 59.7 ps against the bound of 60 ps, 0.3 ps
-inside, and the ECO stage's swaps stopped 4.7 ps short of their own aim of
-55 ps; only the routed extraction shows the skew, so a change that moves a
-clock wire can take it past the bound (review row C5). The global route
-stage's second route is a whole one, so it moves other wires too. The
-detailed router's last count can miss a marker that its own checker finds,
-as on the sixth pass, and no flow stage checks for that. The place stage
-leaves a constant net with the name of a port, which the ECO stage renames.
-`doc/design_review.rst` lists the open weaknesses, among them the cell
-count, far above the planned 50,000.
+Open on the eleventh pass, each listed in `signoff/pending` with its figure:
+sign-off's hold in shift mode at FF (-4.2 ps, five scan inputs), and the
+own checks of clock skew (90.1 ps at SS), clock network power (4.90 mW) and
+final utilization (57.1%). Each is the first attempt on the four-lane RTL;
+`runs/pass-11.rst` gives the causes and the next attempts.
 
-Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic. The
-two control survivors are slot-table mutants that only leave a slot
-completing instead of free, which no port can see (review row D12). The third
-holds the completion queue's clock-gate enable at 1, which an induction proof
-finds equal to the design. The own check `make idle-clocks` catches it.
+These weaknesses stand. Review rows L7 to L9 and L12 (`doc/design_review.rst`)
+are cases that the repaired RTL still misses: with four lanes, three or four
+completions taken in two cycles whose first successors share a counter bank
+launch the last in cycle 11 or 12 (L7), two pairs of one priority park a
+first successor that launches in cycle 15 (L8), a walk with k successors
+holds its lane for at least 4 + k cycles, so four lanes retire at most
+4 / (4 + k) completions a cycle (L9), and a closed loop whose enqueues name
+predecessors launches 0.518 tasks a cycle with a quarter of them naming one
+and 0.294 with half (L12). The interface states the wake-up limit for a
+completion with no other completion taken in the cycle before or after, and
+the closed-loop launch rate holds for enqueues without predecessors. The
+global route stage's second route is a whole one, so it moves other wires
+too. The detailed router's last count can miss a marker that its own
+checker finds, as on the sixth pass, and no flow stage checks for that. The
+place stage leaves a constant net with the name of a port, which the ECO
+stage renames. `doc/design_review.rst` lists the open weaknesses, among them
+the cell count, far above the planned 50,000.
+
+Mutants: 30 of 30 caught over all modules and 18 of 20 in control logic.
+The two control survivors are slot-table mutants that only leave a slot
+completing instead of free, which no port can see (review row D12), and one
+more control mutant was proved equal to the design.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off, the
