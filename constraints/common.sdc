@@ -104,6 +104,15 @@ if {$constraint_mode in {func capture bist}} {
   set_false_path -to $scan_outputs
 }
 
+# Hold margin at the data inputs in the flow
+# Each budget is measured from the register whose clock arrives nearest the mean when the SDC is read, and the tree
+# changes after the flow's last hold repair before routing: the ECO stage's clock swaps on the routed tree moved
+# that register's clock 9.5 ps earlier at FF on the eleventh pass. The flow therefore repairs the inputs' hold as if
+# their data came 10 ps sooner. The sign-off modes keep a minimum input delay of 0.
+if {$constraint_mode eq "flow"} {
+  set_input_delay {*}$outside -min -10 [concat $west_inputs $east_inputs $scan_inputs]
+}
+
 # South edge, test straps
 # The flow leaves scan_en and bist_mode free and times them from the clock edge, so that their fanout is buffered.
 if {$constraint_mode eq "flow"} {

@@ -69,9 +69,11 @@ proc mean_arrival {registers} {
 # Delay clock gates whose registers are clocked early
 # The tree builder treats each clock gate as a sink of its own and balances the gates,
 # not the registers below them, so a gate with a short branch clocks its registers early.
-# A buffer at the gate's clock pin moves its whole branch later by about one buffer delay.
-# A buffer that leaves the branch further from the target than before is taken out again,
-# since a gate with a large branch can move by twice the buffer's own delay.
+# A buffer below the gate, driving all of the gate's loads, moves its whole branch later by
+# about one buffer delay. Below the gate it switches only while the gate is enabled: at the
+# gate's clock pin it switched every cycle, and on the eleventh pass those 307 buffers took
+# 0.73 of the clock network's 4.90 mW in the workload. A buffer that leaves the branch
+# further from the target than before is taken out again.
 proc balance_clock_gates {target tolerance max_rounds buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -97,12 +99,14 @@ proc balance_clock_gates {target tolerance max_rounds buffer} {
       if {$arrival >= $target - $tolerance} {
         continue
       }
-      set pin [get_pins $gate/CLK]
-      set box [[$block findInst $gate] getBBox]
-      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+      set net [[[$block findInst $gate] findITerm GCLK] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      lassign [pins_centroid $loads] x y
+      insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_delay_$serial -net_name clock_delay_net_$serial
-      set inserted [[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst]
+      set inserted [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
       lappend delayed [list $gate $inserted $arrival]
       incr serial
       incr added
@@ -122,11 +126,15 @@ proc balance_clock_gates {target tolerance max_rounds buffer} {
       }
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm Y] getNet]
-      set clock_pin [[$block findInst $gate] findITerm CLK]
-      $clock_pin disconnect
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm $loads {
+        $iterm disconnect
+      }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
-      $clock_pin connect $input
+      foreach iterm $loads {
+        $iterm connect $input
+      }
       lappend done $gate
       incr undone
       incr added -1

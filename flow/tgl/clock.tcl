@@ -38,10 +38,11 @@ puts "clock: $copies gate copies, [llength $gates] clock gates"
 
 # Build each gate's branch
 # A gate drives up to 16 registers within 25 um itself, and larger groups through
-# one level of leaf buffers, each driving 16 registers within 25 um.
+# one level of leaf buffers, each driving 16 registers within 25 um. The leaf buffers are
+# BUFx8, as on the free tree, to save clock power and area.
 set depths {}
 foreach gate $gates {
-  dict incr depths [build_gate_branch $gate {16 25} {16 25} {8 50} BUFx12_ASAP7_75t_L]
+  dict incr depths [build_gate_branch $gate {16 25} {16 25} {8 50} BUFx8_ASAP7_75t_L]
 }
 puts "clock: gate branches by depth [lsort -stride 2 -integer -index 0 $depths]"
 detailed_placement

@@ -80,6 +80,13 @@ if {![count_misses routed]} {
 # before hold, since hold swaps slow the data and check setup against its margin.
 # Slew swaps speed up the drivers of loads over 300 ps, 20 ps inside sign-off's limit.
 set skew_swaps [swap_clock_vt_for_skew $eco_skew_target $eco_setup_margin $eco_hold_margin 55.0 200 $script]
+
+# Take the port budgets from the swapped tree
+# The SDC measures each port's budget from the register whose clock arrives nearest the mean when it is read.
+# The clock swaps move the mean, and sign-off reads the SDC on the final tree, so the budgets are taken
+# again before the data swaps are judged.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set setup_swaps [swap_vt_for_setup $eco_setup_margin $eco_hold_margin $slvt_max_pct 4 $script]
 set hold_swaps [swap_vt_for_hold $eco_hold_margin $eco_setup_margin 6 $script]
 set slew_swaps [swap_vt_for_slew 300.0 $script]

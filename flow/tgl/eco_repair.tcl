@@ -9,8 +9,11 @@ foreach corner {slow fast} {
 }
 
 # Apply the threshold-voltage swaps
-# The wires stay as they were extracted, so the extraction still holds.
+# The wires stay as they were extracted, so the extraction still holds. The SDC is read again so that
+# the port budgets follow the swapped tree, as in the ECO session.
 source $::env(BUILD)/eco_swaps.tcl
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
