@@ -771,52 +771,6 @@ proc clone_clock_gate {gate count diameter} {
   return $added
 }
 
-# Give the far loads of a detoured clock net a driver of their own
-# The global router can detour a clock net that spans tens of microns: on the ninth pass a
-# BUFx16f's net to 16 leaf buffers over 60 um reached its far leaves through 55 ps of wire
-# on the global route's parasitics, against 24 ps on the eighth pass's route of the same
-# tree, and those leaves' registers were clocked about 37 ps late on the extracted layout.
-# For each buffer-driven clock net, the loads that the wire reaches more than `limit` ps
-# after the driver move to a copy of the driver at their centre, fed from the driver's
-# own input net, so that they skip the detour. Returns the number of copies.
-proc split_detoured_clock_nets {root limit} {
-  set block [ord::get_db_block]
-  set copies 0
-  foreach net [clock_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set source [pin_arrival $driver]
-    set loads {}
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-        if {[pin_arrival $iterm] - $source > $limit} {
-          lappend far $iterm
-        }
-      }
-    }
-    if {![llength $far] || [llength $far] == [llength $loads]} {
-      continue
-    }
-    set inst [$driver getInst]
-    set parent [[$inst findITerm A] getNet]
-    lassign [pins_centroid $far] x y
-    set copy [add_clock_buffer [[$inst getMaster] getName] clock_detour_$copies $x $y]
-    [$copy findITerm A] connect $parent
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect [[$copy findITerm Y] getNet]
-    }
-    puts [format "clock: %d loads of %s reached over %.1f ps of wire, moved to %s" \
-      [llength $far] [$net getName] $limit [$copy getName]]
-    incr copies
-  }
-  return $copies
-}
-
 # Earliest and latest late arrival over a list of clock pins, with the pins
 proc arrival_extremes {iterms} {
   set first 1
