@@ -75,43 +75,17 @@ write_guide_usage $::env(BUILD)/guide_usage.txt 10.0 {M2 M3 M4 M5 M6 M7}
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Check that an axis-parallel segment keeps clear of every macro and its keep-out
-proc clear_of_macros {x1 y1 x2 y2 macros} {
-  set left [expr {min($x1, $x2)}]
-  set right [expr {max($x1, $x2)}]
-  set bottom [expr {min($y1, $y2)}]
-  set top [expr {max($y1, $y2)}]
-  foreach box $macros {
-    lassign $box xmin ymin xmax ymax
-    if {$right > $xmin && $left < $xmax && $top > $ymin && $bottom < $ymax} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Give the far loads of a detoured clock net a branch of their own
-# The clock stage balances the tree on placement estimates that do not see the macros, and
-# the global router takes a clock net whose loads lie in two channels round the macros
-# between them: on the eleventh pass a level-3 net reached leaf buffers across two pool
-# macros through 61 to 66 ps of wire, and a copy of the driver fed from that same net did
-# not help. The far loads (over `limit` ps of wire from the driver) move to a copy of the
-# driver, fed by copies of its ancestors from the nearest ancestor net whose driver reaches
-# them by an L-shaped path clear of the macros. The copies stand along that path, so the
-# branch keeps the depth and the buffers of the tree. Returns the number of branches.
-proc branch_detoured_clock_loads {root limit} {
+# Move the far loads of a detoured clock net to a copy of its driver
+# The global router can detour a clock net that spans tens of microns: on the ninth pass a
+# BUFx16f's net to 16 leaf buffers over 60 um reached its far leaves through 55 ps of wire
+# on the global route's parasitics, against 24 ps on the eighth pass's route of the same
+# tree, and those leaves' registers were clocked about 37 ps late on the extracted layout.
+# For each buffer-driven clock net, the loads that the wire reaches more than `limit` ps
+# after the driver move to a copy of the driver at their centre, fed from the driver's
+# own input net, so that they skip the detour. Returns the number of copies.
+proc split_detoured_clock_nets {root limit} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set keepout [expr {round(1.0 * $dbu)}]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
-    }
-  }
-  set branches 0
+  set copies 0
   foreach net [clock_nets $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -131,71 +105,31 @@ proc branch_detoured_clock_loads {root limit} {
     if {![llength $far] || [llength $far] == [llength $loads]} {
       continue
     }
-    lassign [pins_centroid $far] far_x far_y
-
-    # Find the nearest ancestor that reaches the far loads clear of the macros
-    set chain [list [$driver getInst]]
-    set feed {}
-    while {1} {
-      set input [[lindex $chain end] findITerm A]
-      set upper [[$input getNet] getFirstOutput]
-      if {$upper eq "NULL" || ![regexp {^BUF} [[[$upper getInst] getMaster] getName]]} {
-        break
-      }
-      lassign [[$upper getInst] getLocation] x y
-      if {[clear_of_macros $x $y $far_x $y $macros] && [clear_of_macros $far_x $y $far_x $far_y $macros]} {
-        set feed [list [$input getNet] $x $y $far_x $y]
-        break
-      }
-      if {[clear_of_macros $x $y $x $far_y $macros] && [clear_of_macros $x $far_y $far_x $far_y $macros]} {
-        set feed [list [$input getNet] $x $y $x $far_y]
-        break
-      }
-      lappend chain [$upper getInst]
-    }
-    if {$feed eq {}} {
-      puts "clock: [llength $far] far loads of [$net getName] have no ancestor clear of the macros"
-      continue
-    }
-    lassign $feed feed_net x0 y0 corner_x corner_y
-
-    # Place one copy per level along the path, the last at the far loads
-    set first [expr {abs($corner_x - $x0) + abs($corner_y - $y0)}]
-    set length [expr {$first + abs($far_x - $corner_x) + abs($far_y - $corner_y)}]
-    set count [llength $chain]
-    set upstream $feed_net
-    for {set level [expr {$count - 1}]} {$level >= 0} {incr level -1} {
-      set along [expr {double($count - $level) / $count * $length}]
-      if {$along <= $first} {
-        set fraction [expr {$first > 0 ? $along / $first : 1.0}]
-        set x [expr {round($x0 + ($corner_x - $x0) * $fraction)}]
-        set y [expr {round($y0 + ($corner_y - $y0) * $fraction)}]
-      } else {
-        set rest [expr {$length - $first}]
-        set fraction [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
-        set x [expr {round($corner_x + ($far_x - $corner_x) * $fraction)}]
-        set y [expr {round($corner_y + ($far_y - $corner_y) * $fraction)}]
-      }
-      set original [lindex $chain $level]
-      set copy [add_clock_buffer [[$original getMaster] getName] clock_branch_${branches}_$level $x $y]
-      [$copy findITerm A] connect $upstream
-      set upstream [[$copy findITerm Y] getNet]
-    }
+    set inst [$driver getInst]
+    set parent [[$inst findITerm A] getNet]
+    lassign [pins_centroid $far] x y
+    set copy [add_clock_buffer [[$inst getMaster] getName] clock_detour_$copies $x $y]
+    [$copy findITerm A] connect $parent
     foreach iterm $far {
       $iterm disconnect
-      $iterm connect $upstream
+      $iterm connect [[$copy findITerm Y] getNet]
     }
-    puts [format "clock: %d loads of %s reached over %.1f ps of wire, moved to a branch of %d buffers from %s" \
-      [llength $far] [$net getName] $limit $count [$feed_net getName]]
-    incr branches
+    puts [format "clock: %d loads of %s reached over %.1f ps of wire, moved to %s" \
+      [llength $far] [$net getName] $limit [$copy getName]]
+    incr copies
   }
-  return $branches
+  return $copies
 }
 
+# Give the far loads of a detoured clock net a driver of their own
+# The routed skew follows the few clock nets that the global router detours: on the
+# ninth pass two nets reached eleven leaf buffers through up to 57 ps of wire on these
+# parasitics, and the extracted skew was 88.9 ps. On the eighth pass's extracted layout
+# every clock wire stayed under 26 ps, so 35 ps marks a detour.
 set registers [register_clock_pins]
 puts [format "route: clock skew %.1f ps at SS on the global route" [lindex [clock_skew_extremes $registers [macro_clock_pins]] 0]]
-set detours [branch_detoured_clock_loads [[[ord::get_db_block] findBTerm clk] getNet] 35.0]
-puts "route: $detours clock branches for detoured loads"
+set detours [split_detoured_clock_nets [[[ord::get_db_block] findBTerm clk] getNet] 35.0]
+puts "route: $detours clock drivers copied for detoured loads"
 detailed_placement
 
 # Route again and repair in a session of its own
