@@ -1091,7 +1091,7 @@ and ECO stages correct it on the wires (steps 9 and 10).
    design"). On the placement of this plan the 220 gates of the RTL become
    482.
 3. A gate drives up to 16 registers within 25 um itself (233 gates). A larger
-   group gets one level of ``BUFx12`` leaf buffers, each driving 16 registers
+   group gets one level of ``BUFx8`` leaf buffers, each driving 16 registers
    within 25 um (249 gates), and the gate stands at the centre of its leaf
    buffers.
 4. The builder then builds the free tree only, over the free registers in
@@ -1110,8 +1110,11 @@ and ECO stages correct it on the wires (steps 9 and 10).
 6. A net whose sink slew is over 55 ps at SS is split into compact groups,
    each behind a ``BUFx12`` of its own.
 7. The target is the mean arrival of every register. A gate whose registers
-   arrive more than 10 ps early gets a ``BUFx4`` at its clock pin, and a macro
-   pin a ``BUFx12``. A macro buffer more than 20 ps late moves to a tree net
+   arrive more than 10 ps early gets a ``BUFx4`` below it, driving all of the
+   gate's loads, and a macro pin a ``BUFx12``. Below the gate the buffer
+   switches only while the gate is enabled. At the gate's clock pin, where
+   they stood up to the eleventh pass, 307 such buffers took 0.73 of the
+   clock network's 4.90 mW in the workload (run record "Eleventh pass"). A macro buffer more than 20 ps late moves to a tree net
    within 40 um that arrives earlier, and a leaf more than 20 ps early gets a
    ``BUFx4``. A delay buffer or a move that leaves its pins further from the
    target is taken back.
@@ -1195,6 +1198,14 @@ Hold is repaired only where the clock is propagated: after the tree, with a
 10 ps margin at the fast corner, and again after global routing on the routed
 wires. The place stage repairs none, since an ideal clock shows none of the
 tree's skew. Each stage's log gives the hold cells that it adds.
+
+The data inputs' hold is repaired as if their data came 10 ps before the
+budget. Each port budget is measured from the register whose clock arrives
+nearest the mean when the SDC is read, and the ECO stage's clock swaps move
+that register after the last repair that can add cells. On the eleventh pass
+they moved it 9.5 ps earlier at FF, and five scan inputs missed hold in shift
+at sign-off by up to 4.2 ps. The ECO stage reads the SDC again after its
+clock swaps, so that it judges the budgets as sign-off does.
 
 Most hold misses before repair are shift paths, from one flop's ``QN`` to the
 next flop's ``SI`` with no logic between, and paths into the macros, which
