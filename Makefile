@@ -108,7 +108,7 @@ eco: route
 	  -- openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/tgl/eco.tcl
 
 final: eco
-	@$(STAGE) final $(BUILD)/logs/final.log -i $(BUILD)/eco.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/finish.tcl \
+	@$(STAGE) final $(BUILD)/logs/final.log -i $(BUILD)/eco.odb $(foreach f,$(SDC_FILES),-i $(f)) -i flow/tgl/finish.tcl -i flow/lib/eco.tcl \
 	  $(foreach f,$(FLOW_LIB),-i $(f)) -o $(BUILD)/final.odb -o $(BUILD)/final.def -o $(BUILD)/final.v \
 	  $(SETTINGS) -- $(OPENROAD) flow/tgl/finish.tcl
 

@@ -5,6 +5,7 @@ source flow/lib/eco.tcl
 source flow/lib/clock.tcl
 load_stage route
 set_propagated_clock [all_clocks]
+time_inputs_at_budget
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Rename nets that share a name with an instance, or with a port that they do not reach
@@ -87,6 +88,7 @@ set skew_swaps [swap_clock_vt_for_skew $eco_skew_target $eco_setup_margin $eco_h
 # again before the data swaps are judged.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+time_inputs_at_budget
 set setup_swaps [swap_vt_for_setup $eco_setup_margin $eco_hold_margin $slvt_max_pct 4 $script]
 set hold_swaps [swap_vt_for_hold $eco_hold_margin $eco_setup_margin 6 $script]
 set slew_swaps [swap_vt_for_slew 300.0 $script]

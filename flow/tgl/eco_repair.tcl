@@ -1,8 +1,10 @@
 # Kurnool-TGL ECO repair on the routed database
 
 source flow/tgl/setup.tcl
+source flow/lib/eco.tcl
 load_stage eco_routed
 set_propagated_clock [all_clocks]
+time_inputs_at_budget
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/eco_start.spef
@@ -14,6 +16,7 @@ foreach corner {slow fast} {
 source $::env(BUILD)/eco_swaps.tcl
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+time_inputs_at_budget
 set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

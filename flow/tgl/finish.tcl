@@ -1,8 +1,10 @@
 # Kurnool-TGL finishing
 
 source flow/tgl/setup.tcl
+source flow/lib/eco.tcl
 load_stage eco
 set_propagated_clock [all_clocks]
+time_inputs_at_budget
 
 # Fill every row, decaps first
 set fill_cells {}
