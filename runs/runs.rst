@@ -369,3 +369,23 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, eight iterations); 0 at sign-off
      - 24,434
      - pass-11.rst
+   * - clock branch trial on the eleventh pass's and the twelfth pass's clock stage databases: far clock loads fed by a branch round the macros
+     - d319492, flow of a00ab62 with a probe session
+     - global route, branches, global route again (skew 102.8 to 136.2 ps and 105.0 to 133.5 ps); not taken into the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-branch-trial.rst
+   * - pass 12, gate delay buffers below the gates, BUFx8 gate leaves, a 10 ps input hold margin before routing: make cts, groute and route, then make signoff twice, in one clone with an empty build folder
+     - d319492, flow of 15cfb6d
+     - sign-off: SIGNOFF PASS; own checks pass but the clock check (skew 70.5 ps at SS, 54.7 ps at FF); clock network 4.28 mW, final utilization 57.0%
+     - +27.7 (sign-off, SS)
+     - 0.0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (router, six iterations); 0 at sign-off
+     - 24,389
+     - pass-12.rst
