@@ -288,10 +288,18 @@ pool pipeline model are the Murphi models run by ``make model``.
        90.1 and 89.1 ps at SS, with the pool's new hold registers latest: a
        free-tree net that crosses the pool macros routes about 70 ps slower
        than the estimate that the clock stage balances (run record "Eleventh
-       pass, the layout of the four-lane RTL"). The row is open, and the miss
-       is listed in ``signoff/pending``.
+       pass, the layout of the four-lane RTL"). A branch round the macros
+       from an ancestor net raised the skew at global route and stayed out
+       of the flow (run record "Clock branches round the pool macros"). On
+       the twelfth pass the global route read 105.0 ps and 92.9 ps after two
+       copied drivers, the routed layout 86.4 ps, and the swaps stopped at
+       70.5 ps at SS (54.7 ps at FF), the pool's hold registers still latest
+       behind a level-4 net that crosses two pool macros (run record
+       "Twelfth pass"). The row is open, and the miss is listed in
+       ``signoff/pending``.
      - ``make check-clock`` on the extracted layout of the ninth pass (fails),
-       the tenth pass (passes) and the eleventh pass (fails)
+       the tenth pass (passes), the eleventh pass (fails) and the twelfth
+       pass (fails at SS)
    * - C6
      - A chain reorder as first written connected each chain's first scan
        input straight to its ``scan_in`` port and removed the port buffer,
@@ -564,9 +572,12 @@ pool pipeline model are the Murphi models run by ``make model``.
        no shift check.
      - high
      - Fixed in the constraints. Shift holds ``scan_en`` on the scan
-       flip-flops' SE pins alone. On the eleventh pass sign-off times every
-       shift path, and hold at FF misses by 4.2 ps on five scan inputs
-       (listed in ``signoff/pending``).
+       flip-flops' SE pins alone, and sign-off times every shift path. The
+       flow repairs the data inputs' hold with 10 ps in hand, since the port
+       budgets' reference register moves with the ECO stage's clock swaps. On
+       the eleventh pass, without that margin, hold in shift at FF missed by
+       4.2 ps on five scan inputs. On the twelfth pass shift hold is +5.3 ps
+       at FF, +12.3 ps at TT and +19.2 ps at SS.
      - sign-off timing in shift mode
    * - L7
      - Four lanes: a pair in cycle 0 and a third completion in cycle 1 whose

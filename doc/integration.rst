@@ -129,8 +129,8 @@ The port budgets are measured from the mean arrival of the clock at the
 block's registers, not from the ``clk`` pin. The block's own tree takes the
 insertion delay of the ``clk`` arcs in the model, so your tree must deliver
 ``clk`` earlier by that delay than it clocks the dispatcher's and the shader
-network's port registers. The models of the eleventh pass give 278 to
-405 ps at the slow corner and 168 to 275 ps at the fast corner (the
+network's port registers. The models of the twelfth pass give 278 to
+374 ps at the slow corner and 167 to 241 ps at the fast corner (the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``func``
 models; release 1.1's gave 272 to 358 ps and 163 to 226 ps).
 
@@ -274,15 +274,16 @@ figure below does not hold.
    * - source points
      - 164 for VDD and 140 for VSS, from 8 VDD and 7 VSS bumps
    * - static IR drop, VDD
-     - 1.50% (10.5 mV), sign-off of the eleventh pass
+     - 1.69% (11.8 mV), sign-off of the twelfth pass
    * - static IR drop, VSS
-     - 2.04% (14.3 mV), the same run
+     - 2.03% (14.2 mV), the same run
 
 Known limits
 ------------
 
-The eleventh pass, the layout of the current RTL, is not signed off: its
-open items are in the README and in ``signoff/pending``. These limits stand
+The twelfth pass, the layout of the current RTL, is signed off (SIGNOFF
+PASS). One of the project's own checks still fails, and the README and
+``signoff/pending`` give it. These limits stand
 at hand-off and are listed, with their figures, in
 "Kurnool-TGL design review".
 
@@ -308,13 +309,12 @@ at hand-off and are listed, with their figures, in
      - Every timing figure through a macro is an estimate.
    * - Open sign-off items
      - The README gives the sign-off verdict of the closing run and every
-       item still open, with its figure. On the eleventh pass hold in
-       shift mode at the fast corner misses by 4.2 ps on five scan inputs,
-       and the project's own clock check reads 90.1 ps of register skew at
-       the slow corner against its own bound of 60 ps.
+       item still open, with its figure. On the twelfth pass the
+       project's own clock check reads 70.5 ps of register skew at the slow
+       corner against its own bound of 60 ps (54.7 ps at the fast corner).
    * - Hold margin
      - The ECO stage aims at 5 ps of hold slack at the fast corner inside
-       the block. On the eleventh pass func, capture and bist keep +4.9 ps
-       at FF, and shift misses as above. Time the block's
+       the block. On the twelfth pass every mode keeps +5.3 ps at FF.
+       Time the block's
        ports flat at the top, since a top's own clock tree and wires can
        take a few picoseconds of that margin.

@@ -1114,9 +1114,11 @@ and ECO stages correct it on the wires (steps 9 and 10).
    gate's loads, and a macro pin a ``BUFx12``. Below the gate the buffer
    switches only while the gate is enabled. At the gate's clock pin, where
    they stood up to the eleventh pass, 307 such buffers took 0.73 of the
-   clock network's 4.90 mW in the workload (run record "Eleventh pass"). A macro buffer more than 20 ps late moves to a tree net
-   within 40 um that arrives earlier, and a leaf more than 20 ps early gets a
-   ``BUFx4``. A delay buffer or a move that leaves its pins further from the
+   clock network's 4.90 mW in the workload (run record "Eleventh pass"),
+   and on the twelfth pass, with the buffers below the gates and ``BUFx8``
+   gate leaves, the clock network took 4.28 mW (run record "Twelfth pass").
+   A macro buffer more than 20 ps late moves to a tree net within 40 um that
+   arrives earlier, and a leaf more than 20 ps early gets a ``BUFx4``. A delay buffer or a move that leaves its pins further from the
    target is taken back.
 8. Each scan chain is reordered by the tree's leaf nets (see "Scan").
 9. On the global route, the global route stage (``flow/tgl/global_route.tcl``)
