@@ -8,23 +8,21 @@ dispatcher once its last predecessor has completed. It is built flat in ASAP7
 at 800 MHz with 20 SRAM macros. The specification is `doc/plan.rst`, and the
 ports, packets and registers are in `doc/interface.rst`.
 
-![Routed layout of the eleventh pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/pass-11-routed.png)
+![Routed layout of the twelfth pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/pass-12-routed.png)
 
 Main holds the RTL of commit d319492, which mends the launch-rate, refill
 and wake-up cases of review rows L1 to L5 (four walker lanes, the completion
 intake's pauses, a hold per pool bank, the refill's counter-read priority,
 the first-successor marks and the queue take, and the refill scanner), and
 shift-mode constraints that time the registers behind clock gates (row L6).
-Its layout is the eleventh pass (`runs/pass-11.rst`), from a fresh clone of
-commit eaf0076 with an empty build folder, its sign-off run again on the
-same build from commit 885ff13. The sign-off command ended with SIGNOFF
-FAIL: 27 checks passed, six were not applicable, and one failed, hold in shift mode at FF (-4.2 ps on five
-scan inputs). Three of the project's own checks fail too: the clock skew
-(90.1 ps at SS against the plan's 60 ps), the clock network's power
-(4.90 mW against release 1.1's 4.5 mW) and the final utilization (57.1%
-against 52% +/- 5). So main is not signed off and no release is declared
-on it. Each miss is listed in `signoff/pending` with its figure and cause;
-the command has not been run with that list.
+Its layout is the twelfth pass (`runs/pass-12.rst`), built in a fresh clone
+with an empty build folder and signed off there from commit 40e9255, which
+found every stage up to date. The sign-off command ended with SIGNOFF PASS:
+28 checks passed and six were not applicable. One of the project's own
+checks fails: the clock skew, 70.5 ps between registers at SS against the
+plan's 60 ps (54.7 ps at FF passes). It is listed in `signoff/pending` with
+its figure and cause. `signoff run --release` was not run, since it allows
+no open item, so no release is declared on main.
 
 Release 1.1 (its run `runs/release-1-1.rst`, from commit a4c829a, RTL of
 commit 00e23cf) still builds from that commit. Its RTL has two walker lanes
@@ -37,7 +35,7 @@ with later changes that each name their reason.
 
 ## Targets and measured results
 
-Every eleventh-pass figure comes from that run (`runs/pass-11.rst`): the
+Every twelfth-pass figure comes from that run (`runs/pass-12.rst`): the
 sign-off command's run that wrote `runs/signoff.csv`, and the project's own
 checks of the same build. The bench figures come from the sign-off
 command's bench check on the RTL of commit d319492. Every release 1.1
@@ -47,10 +45,10 @@ come from the cases of `runs/launch-cases.rst`. The memory macros have only
 typical views, so every slack through a macro and the power figures are
 estimates.
 
-| Target | Specification | Eleventh pass (main) | Release 1.1 | Source |
+| Target | Specification | Twelfth pass (main) | Release 1.1 | Source |
 |---|---|---|---|---|
-| Clock, setup | 800 MHz, SS 0.63 V 100 C | +15.4 ps at SS in func, capture and bist; +850 ps in shift | +18.4 ps; +861 ps in shift | sign-off slack |
-| Clock, hold | every mode at SS, TT and FF | func, capture and bist: +4.9 ps worst (FF), +10.9 ps at TT; shift, with the registers behind clock gates timed: +5.5 ps at SS, +0.3 ps at TT, **-4.2 ps at FF (missed, five scan inputs)** | +5.8 ps (FF), +12.9 ps at TT; shift left the registers behind clock gates without a check | sign-off slack |
+| Clock, setup | 800 MHz, SS 0.63 V 100 C | +27.7 ps at SS in func and capture; +853 ps in shift | +18.4 ps; +861 ps in shift | sign-off slack |
+| Clock, hold | every mode at SS, TT and FF | func, capture and bist: +5.3 ps worst (FF), +12.6 ps at TT; shift, with the registers behind clock gates timed: +5.3 ps at FF, +12.3 ps at TT, +19.2 ps at SS | +5.8 ps (FF), +12.9 ps at TT; shift left the registers behind clock gates without a check | sign-off slack |
 | Launch rate | one per cycle | 100% in a closed loop (an enqueue without predecessors in every cycle, each task completed a few cycles after its launch) | 50.3% in the same loop | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | 100% | bench `+test=workload` |
 | Wake-up latency | 10 cycles | 10, also for two completions whose first successors share a counter bank (rows L7 and L8 list cases that reach 11, 12 and 15) | 10 in the bench, 16 in that case | bench `+test=latency` |
@@ -58,21 +56,21 @@ estimates.
 | March session on the final netlist | passes | passes, with 20 of 20 planted bad bits reported with their macro index | the same | `make bist-sweep-netlist` |
 | Mutants caught | 85% of all, 70% in control | 100% (30 of 30) and 90% (18 of 20) | 96.7% and 90% | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% (written exclusions; the completion intake's two-pop arms are counted) | 100% and 100% | sign-off coverage |
-| Cells | about 50,000 placed | 82,306 synthesized, 84,493 standard cells at the end | 73,787, 75,368 | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
+| Cells | about 50,000 placed | 82,306 synthesized, 84,418 standard cells at the end | 73,787, 75,368 | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
 | Scan | 16 chains within 2% | 689 to 690 flip-flops, 0.15% apart | 655 to 656, 0.15% | `make check-chains` |
-| SLVT share | at most 25% | 9.8% | 6.7% | `make check-cells` |
-| Utilization (own check: 52% +/- 5 at the end) | 52% at the start | 57.6% of the core by cells, taps and macros, **57.1% by the floorplan check (missed)** | 54.8% | `make check-cells`, `make check-floorplan-final` |
+| SLVT share | at most 25% | 9.84% | 6.7% | `make check-cells` |
+| Utilization (own check: 52% +/- 5 at the end) | 52% at the start | 57.4% of the core by cells, taps and macros, 57.0% by the floorplan check | 54.8% | `make check-cells`, `make check-floorplan-final` |
 | Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | the same | sign-off figures |
-| Clock edges | sharp (sign-off's 60 ps at TT) | 45.0 ps at TT | 38.0 ps | sign-off clocks |
-| Port register skew | sign-off's bound | 25.6 ps at SS (bound 62.5 ps) | 23.1 ps | sign-off clocks |
-| Clock skew (own bound: 60 ps, the plan's "Clocking" section) | | **90.1 ps between registers at SS, 89.1 ps from macro pins to registers; 81.3 and 81.1 ps at FF (missed)** | 59.7 and 59.6 ps at SS; 47.0 and 44.2 ps at FF | `make check-clock` |
-| Clock insertion (own bound: mean at most 350 ps at SS) | | mean 336.0 ps at SS, latest 399.2 ps | 326.7 ps, 359.7 ps | `make check-clock` |
-| Hold cells | | 2,332 in the final netlist (980 on scan inputs) | 1,971 (888 on scan inputs) | `make clock-census` |
-| Slew and capacitance | 320 ps at every pin | 284 ps worst (FF), no pin over | 271 ps | sign-off electrical |
+| Clock edges | sharp (sign-off's 60 ps at TT) | 48.0 ps at TT | 38.0 ps | sign-off clocks |
+| Port register skew | sign-off's bound | 25.1 ps at SS (bound 62.5 ps) | 23.1 ps | sign-off clocks |
+| Clock skew (own bound: 60 ps, the plan's "Clocking" section) | | **70.5 ps between registers at SS, 64.2 ps from macro pins to registers (missed)**; 54.7 and 53.4 ps at FF | 59.7 and 59.6 ps at SS; 47.0 and 44.2 ps at FF | `make check-clock` |
+| Clock insertion (own bound: mean at most 350 ps at SS) | | mean 335.4 ps at SS, latest 375.7 ps | 326.7 ps, 359.7 ps | `make check-clock` |
+| Hold cells | | 2,499 in the final netlist (996 on scan inputs) | 1,971 (888 on scan inputs) | `make clock-census` |
+| Slew and capacitance | 320 ps at every pin | 300 ps worst (FF), no pin over | 271 ps | sign-off electrical |
 | Routing | clean | 0 opens, 0 shorts, 0 rule violations | the same | sign-off routing |
 | DRC and LVS | clean | pass (no rule beyond those that stock blocks break) | the same | sign-off drc, lvs |
-| Static IR drop | at most 3% per rail | 1.50% on VDD (10.5 mV), 2.04% on VSS (14.3 mV) | 1.52%, 2.05% | sign-off ir |
-| Power | | 94.88 mW in the workload at TT: macros 62.89 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, **clock network 4.90 mW (1,312 clock buffers 4.54, no dummy loads, 582 clock gates 0.36), above the own bound of 4.5 mW**, flip-flops 2.47 mW, other logic 2.19 mW, hold buffers 0.03 mW | 93.62 mW: macros 62.89 and 22.40 mW, clock network 4.16 mW, flip-flops 2.28 mW, other logic 1.87 mW, hold buffers 0.02 mW | sign-off power, split by `scripts/power_split` |
+| Static IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV), 2.03% on VSS (14.2 mV) | 1.52%, 2.05% | sign-off ir |
+| Power | | 94.23 mW in the workload at TT: macros 62.89 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, clock network 4.28 mW (1,294 clock buffers 3.97, no dummy loads, 582 clock gates 0.31; own bound 4.5 mW), flip-flops 2.47 mW, other logic 2.16 mW, hold buffers 0.03 mW | 93.62 mW: macros 62.89 and 22.40 mW, clock network 4.16 mW, flip-flops 2.28 mW, other logic 1.87 mW, hold buffers 0.02 mW | sign-off power, split by `scripts/power_split` |
 | Comparison with the RTL | | every register and macro input equal | the same | sign-off rtl |
 
 ## Status
@@ -86,13 +84,14 @@ routing to convergence, an ECO stage on the routed database and the hand-off
 views; the fixes of review rows D2, D6, D7, D8, D9, D10 and D11, C1, C2, C6,
 C8 and C9, and L1 to L6; coverage and mutants in CI; the project's own
 checks, each seen to fail on a planted fault; the pin order (`doc/pins.rst`)
-and the test note (`doc/test.rst`) from the eleventh pass's final database.
+and the test note (`doc/test.rst`) from the twelfth pass's final database.
 
-Open on the eleventh pass, each listed in `signoff/pending` with its figure:
-sign-off's hold in shift mode at FF (-4.2 ps, five scan inputs), and the
-own checks of clock skew (90.1 ps at SS), clock network power (4.90 mW) and
-final utilization (57.1%). Each is the first attempt on the four-lane RTL;
-`runs/pass-11.rst` gives the causes and the next attempts.
+Open on the twelfth pass, listed in `signoff/pending` with its figure: the
+own check of register skew, 70.5 ps at SS against 60 ps. The pool's hold
+registers arrive latest behind a level-4 clock net that crosses two pool
+macros. The global route stage's driver copies and the ECO stage's swaps
+are in the flow, and a branch round the macros, tried at global route,
+raised the skew (`runs/clock-branch-trial.rst`).
 
 These weaknesses stand. Review rows L7 to L9 and L12 (`doc/design_review.rst`)
 are cases that the repaired RTL still misses: with four lanes, three or four
