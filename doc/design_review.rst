@@ -289,8 +289,9 @@ pool pipeline model are the Murphi models run by ``make model``.
        free-tree net that crosses the pool macros routes about 70 ps slower
        than the estimate that the clock stage balances (run record "Eleventh
        pass, the layout of the four-lane RTL"). A branch round the macros
-       from an ancestor net raised the skew at global route and stayed out
-       of the flow (run record "Clock branches round the pool macros"). On
+       from an ancestor net, and the late leaf buffers taken back up to
+       ``BUFx16f``, raised the skew at global route and stayed out of the
+       flow (run record "Clock skew trials at global route"). On
        the twelfth pass the global route read 105.0 ps and 92.9 ps after two
        copied drivers, the routed layout 86.4 ps, and the swaps stopped at
        70.5 ps at SS (54.7 ps at FF), the pool's hold registers still latest

@@ -1,11 +1,11 @@
-Clock branches round the pool macros
-====================================
+Clock skew trials at global route
+=================================
 
 On the eleventh pass the register skew at SS was 97.7 ps after the global
 route stage's driver copies and 90.1 ps after the ECO stage's swaps, against
 the plan's bound of 60 ps (run record "Eleventh pass"). This record covers the
-reading of that pass's final tree and one trial fix at global route, run on
-2026-12-28. The trial did not go into the flow.
+reading of that pass's final tree and two trial fixes at global route, run on
+2026-12-28. Neither went into the flow.
 
 Reading
 -------
@@ -34,8 +34,8 @@ leaves but is fed from that same net, so 61 to 66 ps of wire remain ahead of
 it. A second group, the task table's memory-test capture registers at x = 210
 to 250 um, arrived between 360 and 385 ps.
 
-Trial
------
+Branches round the macros
+-------------------------
 
 The global route stage's copy was replaced by a branch: the far loads moved
 to copies of their driver and of its ancestors, fed from the nearest ancestor
@@ -73,9 +73,36 @@ a long wire to a level-1 or level-2 net, and they were never balanced against
 the rest of the tree, so the trial was dropped before detailed routing. The
 global route stage copies drivers as before (commit 6c63d8e).
 
+Late leaf buffers upsized
+-------------------------
+
+The twelfth pass's layout (run record "Twelfth pass") kept the pool's hold
+registers latest at SS, behind ``clkbuf_leaf_58_clk``, a ``BUFx8`` that took
+52 ps, and behind 33 ps of wire from its level-4 driver across two pool
+macros. The clock stage takes the free tree's leaf buffers down to ``BUFx8``
+for power, so the trial took back up to ``BUFx16f`` every free-tree leaf
+buffer whose registers, through gates and gate branches, arrived more than
+20 ps after the mean on the global route's parasitics. Two probe sessions read
+the twelfth pass's clock stage database, routed globally, copied the
+detoured drivers as the flow does, and routed again, one with the upsizing
+and one without::
+
+   trial: 5 late leaf buffers upsized
+   trial: skew 97.9 ps after the copies and upsizing, u_bist_table.g_compare\[3\].captured\[70\] at 423.9, u_task_table.g_bank\[0\].u_ram.g_macro.u_macro at 326.0
+   trial: skew 92.1 ps after the copies alone, u_bist_table.g_compare\[3\].captured\[70\] at 418.5, u_task_table.g_bank\[0\].u_ram.g_macro.u_macro at 326.5
+
+The five leaves' registers moved earlier, but the larger buffers' input
+load slowed their parent nets, and a task-table memory-test capture register
+on a sibling branch, already the latest, arrived 5.4 ps later. The skew rose
+by 5.8 ps, so the trial stayed out of the flow. ``clkbuf_leaf_58_clk`` was
+not among the five, since on the global route's parasitics its registers'
+mean lay within 20 ps of the mean of all.
+
 Not done
 --------
 
-The latest pins after the branches were not traced further, and the second
-global route ran in the same session as the first, not in a session of its
-own as in the flow.
+The latest pins after the branches were not traced further. In every trial
+the second global route ran in the same session as the first, not in a
+session of its own as in the flow, so its skew after the copies (92.1 ps)
+differs from the flow's (92.9 ps). The probe scripts lived outside the
+repository and are not kept.

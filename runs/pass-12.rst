@@ -164,8 +164,9 @@ pool write-head register on the port registers' tree
 (``u_tracker.u_pool.write_head[34]`` at 305.2 ps). The ECO stage's swaps took
 the skew from 86.4 to 70.5 ps and then found no swap on either pin's four
 drivers that narrowed it within the setup, hold and slew floors. The branch
-trial (run record "Clock branches round the pool macros") raised the skew at
-global route, so it is not in the flow. The miss stays in
+trial and a trial that took the late leaf buffers back up to ``BUFx16f``
+(run record "Clock skew trials at global route") raised the skew at global
+route, so neither is in the flow. The miss stays in
 ``signoff/pending``.
 
 Not done

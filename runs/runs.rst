@@ -369,9 +369,9 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, eight iterations); 0 at sign-off
      - 24,434
      - pass-11.rst
-   * - clock branch trial on the eleventh pass's and the twelfth pass's clock stage databases: far clock loads fed by a branch round the macros
+   * - clock skew trials on the eleventh pass's and the twelfth pass's clock stage databases: far clock loads fed by a branch round the macros, then late leaf buffers upsized
      - d319492, flow of a00ab62 with a probe session
-     - global route, branches, global route again (skew 102.8 to 136.2 ps and 105.0 to 133.5 ps); not taken into the flow
+     - global route, branches or upsizing, global route again (branches: skew 102.8 to 136.2 ps and 105.0 to 133.5 ps; upsizing: 97.9 ps against 92.1 ps with the copies alone); not taken into the flow
      -
      -
      -

@@ -90,8 +90,9 @@ Open on the twelfth pass, listed in `signoff/pending` with its figure: the
 own check of register skew, 70.5 ps at SS against 60 ps. The pool's hold
 registers arrive latest behind a level-4 clock net that crosses two pool
 macros. The global route stage's driver copies and the ECO stage's swaps
-are in the flow, and a branch round the macros, tried at global route,
-raised the skew (`runs/clock-branch-trial.rst`).
+are in the flow. Two further fixes, judged at global route, raised the
+skew and stayed out: a branch round the macros from an ancestor net, and the
+late leaf buffers taken back up to `BUFx16f` (`runs/clock-branch-trial.rst`).
 
 These weaknesses stand. Review rows L7 to L9 and L12 (`doc/design_review.rst`)
 are cases that the repaired RTL still misses: with four lanes, three or four
