@@ -125,7 +125,8 @@ global placement, against the 20 minutes aimed at; it took 51 minutes on the
 landing before that change, when global placement took about 22 minutes, 13
 of them in the placer's rebuffering of those buffers on one core
 (`runs/placement-time.rst`). Later landings took from 1,330 s to 1,665 s
-(22 to 28 minutes), so the time also varies with the CI machine's load.
+(22 to 28 minutes), so the time also varies with the CI machine's load. On commit 53ae782, `.ci/run` with an empty `HOME`
+passed in 16 minutes on the machine that built the twelfth pass.
 
 ## Tools
 
