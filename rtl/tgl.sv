@@ -79,6 +79,7 @@ module tgl
   // tracker to launch
   logic [BANKS-1:0] ready_valid;
   logic [BANKS-1:0] ready_first;
+  logic [BANKS-1:0][STAMP_BITS-1:0] ready_stamp;
   logic [BANKS-1:0][SLOT_BITS-1:0] ready_slot;
   logic [BANKS-1:0][1:0] ready_priority;
   logic [BANKS-1:0][9:0] ready_wgs;
@@ -230,6 +231,7 @@ module tgl
     .slot_free_slot(slot_free_slot),
     .ready_valid(ready_valid),
     .ready_first(ready_first),
+    .ready_stamp(ready_stamp),
     .ready_slot(ready_slot),
     .ready_priority(ready_priority),
     .ready_wgs(ready_wgs),
@@ -259,6 +261,7 @@ module tgl
     .bist_mode(bist_mode),
     .ready_valid(ready_valid),
     .ready_first(ready_first),
+    .ready_stamp(ready_stamp),
     .ready_slot(ready_slot),
     .ready_priority(ready_priority),
     .ready_wgs(ready_wgs),

@@ -24,7 +24,8 @@ module tgl_completion
   output logic [LANES-1:0] lane_fresh,
   output logic [LANES-1:0] lane_start,
   output logic lane_start_possible,
-  output logic [LANES-1:0][9:0] lane_slot
+  output logic [LANES-1:0][9:0] lane_slot,
+  output logic [LANES-1:0][STAMP_BITS-1:0] lane_stamp
 );
 
   localparam int DEPTH = COMPLETION_QUEUE_DEPTH;
@@ -33,8 +34,11 @@ module tgl_completion
   logic [1:0] valid_q;
   logic any_valid_q;
   logic [1:0][9:0] task_q;
+  logic [STAMP_BITS-1:0] take_count;
+  logic [STAMP_BITS-1:0] take_stamp;
   logic [DEPTH-1:0][9:0] queue;
   logic [DEPTH-1:0] queue_accepted;
+  logic [DEPTH-1:0][STAMP_BITS-1:0] queue_stamp;
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS:0] count;
 
@@ -49,6 +53,18 @@ module tgl_completion
 
   always_ff @(posedge clk) begin
     task_q <= comp_task;
+    take_stamp <= take_count;
+  end
+
+  // Count cycles for the take stamps
+  // The count is registered beside the slots at the pins, so both completions of a pair carry the stamp of their
+  // take cycle and a completion that waits in the queue keeps it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_count <= '0;
+    end else begin
+      take_count <= take_count + 1'b1;
+    end
   end
 
   // Decode each slot into group and entry lines
@@ -119,6 +135,8 @@ module tgl_completion
   wire start_second = (popped == 2'd2) ? queue_accepted[POINTER_BITS'(head + 1'b1)] : second_accepted;
   wire fresh_first = popped == 2'd0;
   wire fresh_second = popped != 2'd2;
+  wire [STAMP_BITS-1:0] stamp_first = (popped != 2'd0) ? queue_stamp[head] : take_stamp;
+  wire [STAMP_BITS-1:0] stamp_second = (popped == 2'd2) ? queue_stamp[POINTER_BITS'(head + 1'b1)] : take_stamp;
 
   // Load each assigned lane and start it when its completion is accepted
   always_comb begin
@@ -129,6 +147,7 @@ module tgl_completion
       lane_start[lane] = 1'b0;
       lane_fresh[lane] = fresh_first;
       lane_slot[lane] = candidate_first;
+      lane_stamp[lane] = stamp_first;
       if (lane_idle[lane] && (rank == 3'd0) && (assigned != 2'd0)) begin
         lane_load[lane] = 1'b1;
         lane_start[lane] = start_first;
@@ -138,6 +157,7 @@ module tgl_completion
         lane_start[lane] = start_second;
         lane_fresh[lane] = fresh_second;
         lane_slot[lane] = candidate_second;
+        lane_stamp[lane] = stamp_second;
       end
       rank = rank + {2'd0, lane_idle[lane]};
     end
@@ -203,10 +223,12 @@ module tgl_completion
     if (push_first) begin
       queue[tail] <= push_first_slot;
       queue_accepted[tail] <= push_first_accepted;
+      queue_stamp[tail] <= take_stamp;
     end
     if (push_second) begin
       queue[POINTER_BITS'(tail + 1'b1)] <= task_q[1];
       queue_accepted[POINTER_BITS'(tail + 1'b1)] <= accept_valid[1];
+      queue_stamp[POINTER_BITS'(tail + 1'b1)] <= take_stamp;
     end
   end
 

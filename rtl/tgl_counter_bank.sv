@@ -8,8 +8,10 @@ module tgl_counter_bank
   input bist_mode,
   input counter_request_t request,
   input request_first,
+  input [STAMP_BITS-1:0] request_stamp,
   output logic ready_valid,
   output logic ready_first,
+  output logic [STAMP_BITS-1:0] ready_stamp,
   output logic [9:0] ready_slot,
   output logic [1:0] ready_priority,
   output logic [9:0] ready_wgs,
@@ -23,6 +25,7 @@ module tgl_counter_bank
 
   counter_request_t operation;
   logic operation_first;
+  logic [STAMP_BITS-1:0] operation_stamp;
   logic bypass;
   logic [63:0] last_word;
   logic [63:0] read_word;
@@ -48,6 +51,11 @@ module tgl_counter_bank
       operation_first <= read_enable && request_first;
       bypass <= read_enable && write_enable && (write_address == read_address);
     end
+  end
+
+  // Carry the first successor's stamp
+  always_ff @(posedge clk) begin
+    operation_stamp <= request_stamp;
   end
 
   // Keep the word written last cycle, because the macro returns the old word for it
@@ -104,6 +112,7 @@ module tgl_counter_bank
 
   always_ff @(posedge clk) begin
     ready_slot <= operation.slot;
+    ready_stamp <= operation_stamp;
     ready_priority <= field[5:4];
     ready_wgs <= field[15:6];
     refill_slot <= operation.slot;

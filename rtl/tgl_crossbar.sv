@@ -9,6 +9,7 @@ module tgl_crossbar
   input [LANES-1:0] issue_valid,
   input [LANES-1:0][9:0] issue_slot,
   input [LANES-1:0] issue_first,
+  input [LANES-1:0][STAMP_BITS-1:0] issue_stamp,
   output logic [LANES-1:0] issue_grant,
   input [BANKS-1:0] dependency_valid,
   input counter_request_t [BANKS-1:0] dependency_request,
@@ -17,7 +18,8 @@ module tgl_crossbar
   input [9:0] refill_slot,
   output refill_ready,
   output counter_request_t [BANKS-1:0] bank_request,
-  output logic [BANKS-1:0] bank_first
+  output logic [BANKS-1:0] bank_first,
+  output logic [BANKS-1:0][STAMP_BITS-1:0] bank_stamp
 );
 
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
@@ -48,6 +50,20 @@ module tgl_crossbar
     return grant;
   endfunction
 
+  // Compare the take stamps of every lane pair
+  // Stamps wrap, so a lane is behind another only while its stamp lies one to three counts after the other's.
+  logic [LANES-1:0][LANES-1:0] behind;
+
+  always_comb begin
+    logic [STAMP_BITS-1:0] difference;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        difference = issue_stamp[lane] - issue_stamp[other];
+        behind[lane][other] = (other != lane) && (difference != '0) && !difference[STAMP_BITS-1];
+      end
+    end
+  end
+
   // Arbitrate each bank: first successors, a refill that has waited, dependency, other successors, refill
   // A refill read that lost a cycle goes ahead of everything but first successors. Otherwise a walk that
   // decrements the bank in every cycle would leave the ready bitmap no way out.
@@ -55,17 +71,28 @@ module tgl_crossbar
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [LANES-1:0] first_request;
+    logic [LANES-1:0] first_oldest;
+    logic [LANES-1:0] first_choice;
     logic [LANES-1:0] other_request;
     logic [LANES-1:0] grant;
     logic [LANE_BITS-1:0] index;
     logic dependency_taken;
     logic refill_taken;
     counter_request_t request;
+    logic [STAMP_BITS-1:0] stamp;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       assign first_request[lane] = issue_valid[lane] && issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
       assign other_request[lane] = issue_valid[lane] && !issue_first[lane] && (issue_slot[lane][1:0] == 2'(bank));
     end
+
+    // Keep the first successors with no older one beside them
+    // Stamps of completions that waited in the completion queue can wrap into a loop with no oldest lane, and the
+    // round robin then takes every first successor to avoid a bank with no grant.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_oldest
+      assign first_oldest[lane] = first_request[lane] && ((first_request & behind[lane]) == '0);
+    end
+    assign first_choice = (first_oldest != '0) ? first_oldest : first_request;
 
     wire refill_here = refill_pending && (refill_held[1:0] == 2'(bank));
 
@@ -75,7 +102,7 @@ module tgl_crossbar
       refill_taken = 1'b0;
       request = '0;
       if (first_request != '0) begin
-        grant = pick(first_request, pointer[bank]);
+        grant = pick(first_choice, pointer[bank]);
       end else if (refill_here && refill_waited) begin
         refill_taken = 1'b1;
         request.kind = COUNTER_READ;
@@ -91,9 +118,11 @@ module tgl_crossbar
         request.slot = refill_held;
       end
       index = '0;
+      stamp = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (grant[lane]) begin
           index = LANE_BITS'(lane);
+          stamp = issue_stamp[lane];
           request.kind = COUNTER_SUBTRACT;
           request.slot = issue_slot[lane];
           request.amount = 4'd1;
@@ -108,6 +137,7 @@ module tgl_crossbar
     assign bank_request[bank] = request;
     assign refill_hit[bank] = refill_taken;
     assign bank_first[bank] = first_request != '0;
+    assign bank_stamp[bank] = stamp;
   end
 
   assign refill_grant = refill_hit != '0;

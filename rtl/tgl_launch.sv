@@ -11,6 +11,7 @@ module tgl_launch
   // ready tasks from the tracker
   input  logic [BANKS-1:0] ready_valid,
   input  logic [BANKS-1:0] ready_first,
+  input  logic [BANKS-1:0][STAMP_BITS-1:0] ready_stamp,
   input  logic [BANKS-1:0][SLOT_BITS-1:0] ready_slot,
   input  logic [BANKS-1:0][1:0] ready_priority,
   input  logic [BANKS-1:0][9:0] ready_wgs,
@@ -87,6 +88,7 @@ module tgl_launch
       .age(age),
       .ready_valid(ready_valid),
       .ready_first(ready_first),
+      .ready_stamp(ready_stamp),
       .ready_slot(ready_slot),
       .ready_priority(ready_priority),
       .ready_wgs(ready_wgs),

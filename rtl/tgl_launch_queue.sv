@@ -14,6 +14,7 @@ module tgl_launch_queue
   // ready tasks from the counter banks
   input  logic [BANKS-1:0] ready_valid,
   input  logic [BANKS-1:0] ready_first,
+  input  logic [BANKS-1:0][STAMP_BITS-1:0] ready_stamp,
   input  logic [BANKS-1:0][SLOT_BITS-1:0] ready_slot,
   input  logic [BANKS-1:0][1:0] ready_priority,
   input  logic [BANKS-1:0][9:0] ready_wgs,
@@ -40,11 +41,20 @@ module tgl_launch_queue
 );
 
   localparam int SOURCES = BANKS + 1;
-  localparam int RANKS = 2 * BANKS + 1;
+  localparam int RANKS = BANKS + 3;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   logic [SOURCES-1:0] source_valid;
   queue_entry_t [SOURCES-1:0] source_entry;
+  logic [BANKS-1:0] marked;
+  logic [BANKS-1:0][BANKS-1:0] ahead;
+  logic [BANKS-1:0] marked_none_ahead;
+  logic [BANKS-1:0] marked_one_ahead;
+  logic [BANKS-1:0] marked_lowest;
+  logic [BANKS-1:0] marked_rest;
+  logic [BANKS-1:0] marked_next;
+  logic [BANKS-1:0] marked_first;
+  logic [BANKS-1:0] marked_second;
   logic [RANKS-1:0] rank_valid;
   logic [RANKS-1:0] rank_first_hot;
   logic [RANKS-1:0] rank_second_hot;
@@ -98,13 +108,50 @@ module tgl_launch_queue
     assign source_entry[i+1] = {ready_slot[i], ready_wgs[i], age};
   end
 
-  // Rank the arrivals: first successors of walks, then the refill, then the other banks
+  // Order the marked first successors by take stamp, ties in bank order
   // A walk's first successor must never be parked, because it carries the wake-up latency.
-  for (genvar i = 0; i < BANKS; i++) begin : g_rank
-    assign rank_valid[i] = source_valid[i+1] && ready_first[i];
-    assign rank_valid[BANKS+1+i] = source_valid[i+1] && !ready_first[i];
+  assign marked = source_valid[BANKS:1] & ready_first;
+
+  // Compare the stamps of every bank pair
+  // Stamps wrap, so a stamp is later than another only while it lies one to three counts after it.
+  always_comb begin
+    logic [STAMP_BITS-1:0] difference;
+    logic later;
+    for (int i = 0; i < BANKS; i++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        difference = (j < i) ? ready_stamp[j] - ready_stamp[i] : ready_stamp[i] - ready_stamp[j];
+        later = (j != i) && (difference != '0) && !difference[STAMP_BITS-1];
+        ahead[i][j] = (j < i) ? !later : later;
+      end
+    end
   end
-  assign rank_valid[BANKS] = source_valid[0];
+
+  // Pick the marked arrivals with none and with one marked arrival ahead
+  // A wrapped stamp can close a loop in which every marked arrival has another one ahead of it. The bank order
+  // then decides, so that each pick stays one-hot. The ranks count the marked arrivals alone, which keeps the
+  // stamps off the rank chain.
+  always_comb begin
+    logic [BANKS-1:0] preceding;
+    for (int i = 0; i < BANKS; i++) begin
+      preceding = marked & ahead[i];
+      marked_none_ahead[i] = marked[i] && (preceding == '0);
+      marked_one_ahead[i] = marked[i] && (preceding != '0) && ((preceding & (preceding - BANKS'(1))) == '0);
+    end
+  end
+
+  assign marked_lowest = marked & (~marked + BANKS'(1));
+  assign marked_first = (marked_none_ahead != '0) ? marked_none_ahead : marked_lowest;
+  assign marked_rest = marked & ~marked_first;
+  assign marked_next = marked_rest & (~marked_rest + BANKS'(1));
+  assign marked_second = (marked_none_ahead != '0 && marked_one_ahead != '0) ? marked_one_ahead : marked_next;
+
+  // Rank the arrivals: two marked first successors, then the refill, then the other banks
+  assign rank_valid[0] = marked != '0;
+  assign rank_valid[1] = (marked & (marked - BANKS'(1))) != '0;
+  assign rank_valid[2] = source_valid[0];
+  for (genvar i = 0; i < BANKS; i++) begin : g_rank
+    assign rank_valid[3+i] = source_valid[i+1] && !ready_first[i];
+  end
 
   // Pick the first two arrivals by rank
   always_comb begin
@@ -119,8 +166,10 @@ module tgl_launch_queue
     end
   end
 
-  assign first_hot = {rank_first_hot[RANKS-1:BANKS+1] | rank_first_hot[BANKS-1:0], rank_first_hot[BANKS]};
-  assign second_hot = {rank_second_hot[RANKS-1:BANKS+1] | rank_second_hot[BANKS-1:0], rank_second_hot[BANKS]};
+  assign first_hot = {rank_first_hot[RANKS-1:3] | (rank_first_hot[0] ? marked_first : '0) | (rank_first_hot[1] ? marked_second : '0),
+                       rank_first_hot[2]};
+  assign second_hot = {rank_second_hot[RANKS-1:3] | (rank_second_hot[0] ? marked_first : '0) | (rank_second_hot[1] ? marked_second : '0),
+                        rank_second_hot[2]};
 
   always_comb begin
     first_entry = '0;

@@ -101,6 +101,7 @@ package tgl_pkg;
   localparam int COMPLETION_QUEUE_DEPTH = 8;
   localparam int SET_QUEUE_DEPTH = 2;
   localparam int GUARD_QUEUE_DEPTH = 8;
+  localparam int STAMP_BITS = 3;
 
   // Counter bank operation
   typedef enum logic [1:0] {

@@ -24,6 +24,7 @@ module tgl_tracker
   output [LANES-1:0][9:0] slot_free_slot,
   output [3:0] ready_valid,
   output [3:0] ready_first,
+  output [3:0][STAMP_BITS-1:0] ready_stamp,
   output [3:0][9:0] ready_slot,
   output [3:0][1:0] ready_priority,
   output [3:0][9:0] ready_wgs,
@@ -89,6 +90,7 @@ module tgl_tracker
   logic [LANES-1:0] lane_start;
   logic lane_start_possible;
   logic [LANES-1:0][9:0] lane_slot;
+  logic [LANES-1:0][STAMP_BITS-1:0] lane_stamp;
 
   tgl_completion u_completion (
     .clk(clk),
@@ -112,7 +114,8 @@ module tgl_tracker
     .lane_fresh(lane_fresh),
     .lane_start(lane_start),
     .lane_start_possible(lane_start_possible),
-    .lane_slot(lane_slot)
+    .lane_slot(lane_slot),
+    .lane_stamp(lane_stamp)
   );
 
   // Dependency unit
@@ -216,6 +219,7 @@ module tgl_tracker
   logic [LANES-1:0] issue_valid;
   logic [LANES-1:0][9:0] issue_slot;
   logic [LANES-1:0] issue_first;
+  logic [LANES-1:0][STAMP_BITS-1:0] issue_stamp;
   logic [LANES-1:0] issue_grant;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -228,6 +232,7 @@ module tgl_tracker
       .start_possible(lane_start_possible),
       .start_fresh(lane_fresh[lane]),
       .start_slot(lane_slot[lane]),
+      .start_stamp(lane_stamp[lane]),
       .idle(lane_idle[lane]),
       .read_valid(read_valid[lane]),
       .read_head(read_head[lane]),
@@ -247,6 +252,7 @@ module tgl_tracker
       .issue_valid(issue_valid[lane]),
       .issue_slot(issue_slot[lane]),
       .issue_first(issue_first[lane]),
+      .issue_stamp(issue_stamp[lane]),
       .issue_grant(issue_grant[lane]),
       .free_request(free_request[lane]),
       .free_grant(free_grant[lane]),
@@ -280,6 +286,7 @@ module tgl_tracker
   // Crossbar to the counter banks
   counter_request_t [BANKS-1:0] bank_request;
   logic [BANKS-1:0] bank_first;
+  logic [BANKS-1:0][STAMP_BITS-1:0] bank_stamp;
 
   tgl_crossbar u_crossbar (
     .clk(clk),
@@ -288,6 +295,7 @@ module tgl_tracker
     .issue_valid(issue_valid),
     .issue_slot(issue_slot),
     .issue_first(issue_first),
+    .issue_stamp(issue_stamp),
     .issue_grant(issue_grant),
     .dependency_valid(dependency_valid),
     .dependency_request(dependency_request),
@@ -296,7 +304,8 @@ module tgl_tracker
     .refill_slot(refill_slot),
     .refill_ready(refill_ready),
     .bank_request(bank_request),
-    .bank_first(bank_first)
+    .bank_first(bank_first),
+    .bank_stamp(bank_stamp)
   );
 
   // Counter banks
@@ -312,8 +321,10 @@ module tgl_tracker
       .bist_mode(bist_mode),
       .request(bank_request[bank]),
       .request_first(bank_first[bank]),
+      .request_stamp(bank_stamp[bank]),
       .ready_valid(ready_valid[bank]),
       .ready_first(ready_first[bank]),
+      .ready_stamp(ready_stamp[bank]),
       .ready_slot(ready_slot[bank]),
       .ready_priority(ready_priority[bank]),
       .ready_wgs(ready_wgs[bank]),

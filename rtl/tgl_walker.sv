@@ -9,6 +9,7 @@ module tgl_walker (
   input start_possible,
   input start_fresh,
   input [9:0] start_slot,
+  input [2:0] start_stamp,
   output idle,
   output read_valid,
   output read_head,
@@ -28,6 +29,7 @@ module tgl_walker (
   output issue_valid,
   output [9:0] issue_slot,
   output issue_first,
+  output [2:0] issue_stamp,
   input issue_grant,
   output free_request,
   input free_grant,
@@ -56,6 +58,7 @@ module tgl_walker (
 
   // Walk data
   logic [9:0] slot;
+  logic [2:0] stamp;
   logic [9:0] fetch_address;
   logic [3:0][9:0] current_ids;
   logic [3:0][9:0] next_ids;
@@ -64,6 +67,8 @@ module tgl_walker (
   logic [9:0] chain_last;
   logic [9:0] issue_slot_q;
   logic [9:0] skid_slot;
+  logic [2:0] issue_stamp_q;
+  logic [2:0] skid_stamp;
   logic [9:0] issue_next;
 
   // Split the arriving entry
@@ -206,6 +211,7 @@ module tgl_walker (
   always_ff @(posedge clk_walk) begin
     if (start_load) begin
       slot <= start_slot;
+      stamp <= start_stamp;
       fetch_address <= start_slot;
     end else if (response_valid && response_link_valid) begin
       fetch_address <= response_link;
@@ -234,11 +240,15 @@ module tgl_walker (
 
     if (pop && skid_valid) begin
       issue_slot_q <= skid_slot;
+      issue_stamp_q <= skid_stamp;
       skid_slot <= issue_next;
+      skid_stamp <= stamp;
     end else if (pop || !issue_valid_q) begin
       issue_slot_q <= issue_next;
+      issue_stamp_q <= stamp;
     end else if (!skid_valid) begin
       skid_slot <= issue_next;
+      skid_stamp <= stamp;
     end
   end
 
@@ -266,6 +276,7 @@ module tgl_walker (
   assign issue_valid = issue_valid_q;
   assign issue_slot = issue_slot_q;
   assign issue_first = issue_first_q;
+  assign issue_stamp = issue_stamp_q;
   assign free_slot = slot;
 
 endmodule
