@@ -147,6 +147,27 @@ module tgl_tb;
     $error("bench check failed");
   endfunction
 
+  // Figures for sign-off, each printed once in its run
+  int figure_count[string];
+
+  function automatic void figure(string name, string value);
+    $display("FIGURE %s %s", name, value);
+    if (figure_count.exists(name)) figure_count[name]++;
+    else figure_count[name] = 1;
+  endfunction
+
+  function automatic void check_figures();
+    string expected[$];
+    case (test_name)
+      "workload": expected = '{"decrement_rate_pct", "activity_end_ns", "launch_rate_pct"};
+      "latency": expected = '{"wake_latency_cycles"};
+      "bist", "bist_bad": expected = '{"bist_cycles"};
+      default: ;
+    endcase
+    foreach (expected[i]) if (!figure_count.exists(expected[i])) fail($sformatf("FIGURE %s not printed", expected[i]));
+    foreach (figure_count[name]) if (figure_count[name] != 1) fail($sformatf("FIGURE %s printed %0d times", name, figure_count[name]));
+  endfunction
+
   function automatic int random_range(int low, int high);
     if (high <= low) return low;
     return low + int'($urandom % (high - low + 1));
@@ -632,6 +653,9 @@ module tgl_tb;
     longint first;
     longint last;
     int repeats;
+    real rates[3];
+    real lowest[$];
+    string misses[$];
     start_block();
     credit_delay_min = 4;
     credit_delay_max = 4;
@@ -700,7 +724,7 @@ module tgl_tb;
     $display("[%0d] 64 successors launched from cycle %0d to %0d after completion in cycle %0d, %0d same-bank neighbours",
              cycle, first, last, root.completion_cycle, repeats);
     // Decrements per lane per cycle: one lane walks the list, and every decrement that zeroes a count leaves as one launch
-    $display("FIGURE decrement_rate_pct %0.1f", 100.0 * (successors.size() - 1) / real'(last - first));
+    figure("decrement_rate_pct", $sformatf("%0.1f", 100.0 * (successors.size() - 1) / real'(last - first)));
 
     // Mixed traffic for activity
     $display("[%0d] workload: mixed traffic", cycle);
@@ -712,21 +736,34 @@ module tgl_tb;
     drain();
 
     // Mark the end of the activity that sign-off takes for power
-    $display("FIGURE activity_end_ns %0d", longint'($realtime));
+    figure("activity_end_ns", $sformatf("%0d", longint'($realtime)));
     cycle_limit = 120000;
-    closed_loop(2500, 4000);
+    closed_loop(2500, 4000, 0, rates[0], misses);
     completion_retirement(600);
+
+    // Closed loops with predecessors, judged with the plain loop after the figure
+    chain_loop(64, 15, rates[1], misses);
+    closed_loop(2000, 6000, 4, rates[2], misses);
+    lowest = rates.min();
+    figure("launch_rate_pct", $sformatf("%0.1f", lowest[0]));
+    foreach (misses[i]) fail(misses[i]);
   endtask
 
   // Closed loop: an enqueue offered in every cycle, each task completed 1 to 8 cycles after its launch
   // The rate is taken after the warm-up, once a design that retires completions too slowly has filled its table.
-  task automatic closed_loop(int warm_cycles, int window_cycles);
+  // With named_every set, every such enqueue names the most recently launched task whose completion has not
+  // been offered yet, and names none when no task is in that state.
+  task automatic closed_loop(int warm_cycles, int window_cycles, int named_every, output real rate, ref string misses[$]);
     int base = 0;
     int launched;
     int no_slot = 0;
+    int enqueues = 0;
+    int ready_low = 0;
     longint start = 0;
     tgl_packet stream[$];
-    $display("[%0d] workload: closed loop, %0d cycles of warm-up and %0d measured", cycle, warm_cycles, window_cycles);
+    string kind = named_every > 0 ? $sformatf("closed loop, one enqueue in %0d naming a running task", named_every)
+                                  : "closed loop";
+    $display("[%0d] workload: %s, %0d cycles of warm-up and %0d measured", cycle, kind, warm_cycles, window_cycles);
     hold_all = 0;
     credit_delay_min = 0;
     credit_delay_max = 0;
@@ -740,8 +777,18 @@ module tgl_tb;
         start = cycle;
         stream.delete();
       end
-      while (send_queue.size() < 2) stream.push_back(enqueue_plain());
+      while (send_queue.size() < 2) begin
+        if (named_every > 0 && enqueues % named_every == named_every - 1) begin
+          int names[$];
+          if (running.size() > 0) names.push_back(running[running.size() - 1].launch_slot);
+          stream.push_back(enqueue(names));
+        end else begin
+          stream.push_back(enqueue_plain());
+        end
+        enqueues++;
+      end
       step();
+      if (c >= warm_cycles && enq_ready !== 1'b1) ready_low++;
       if (c % 2000 == 1999)
         $display("[%0d] closed loop: %0d launched, %0d completed, %0d tasks live", cycle, model.launches,
                  model.accepted_completions, model.launches - model.accepted_completions);
@@ -749,11 +796,67 @@ module tgl_tb;
     launched = model.launches - base;
     wait_replies();
     foreach (stream[i]) if (stream[i].status == ST_NO_SLOT) no_slot++;
-    $display("[%0d] closed loop: %0d launches in %0d cycles from cycle %0d, %0d enqueues answered NO_SLOT", cycle, launched,
-             window_cycles, start + 1, no_slot);
-    $display("FIGURE launch_rate_pct %0.1f", 100.0 * launched / real'(window_cycles));
+    rate = 100.0 * launched / real'(window_cycles);
+    $display("[%0d] %s: %0d launches in %0d cycles from cycle %0d, %0d enqueues answered NO_SLOT, enq_ready low in %0d cycles",
+             cycle, kind, launched, window_cycles, start + 1, no_slot, ready_low);
+    $display("[%0d] %s: launch rate %0.1f%%", cycle, kind, rate);
     if (launched < window_cycles)
-      fail($sformatf("closed loop launched %0d tasks in %0d cycles, below one per cycle", launched, window_cycles));
+      misses.push_back($sformatf("%s launched %0d tasks in %0d cycles, below one per cycle", kind, launched, window_cycles));
+    pair_pct = 50;
+    lane1_pct = 0;
+    drain();
+  endtask
+
+  // Chains enqueued with launches off, then launched with each credit returned at once
+  // Every chain's last tasks become ready well after the others, so the rate is taken over all launches but one
+  // per chain, which must leave in consecutive cycles.
+  task automatic chain_loop(int chains, int length, output real rate, ref string misses[$]);
+    tgl_packet tasks[$];
+    tgl_packet previous[$];
+    longint launches[$];
+    int measured = chains * (length - 1);
+    $display("[%0d] workload: %0d chains of %0d tasks, launched in a closed loop", cycle, chains, length);
+    hold_all = 0;
+    set_launch_enable(0);
+
+    // Enqueue one position of every chain at a time, each task naming the one before it
+    for (int position = 0; position < length; position++) begin
+      for (int c = 0; c < chains; c++) begin
+        int names[$];
+        if (position > 0) names.push_back(previous[c].slot);
+        if (position == 0) previous.push_back(enqueue(names));
+        else previous[c] = enqueue(names);
+        tasks.push_back(previous[c]);
+      end
+      wait_replies();
+    end
+    foreach (tasks[i])
+      if (tasks[i].status != ST_OK) begin
+        fail($sformatf("chain task %0d answered status %0d", i, tasks[i].status));
+        return;
+      end
+    $display("[%0d] %0d chained tasks enqueued", cycle, tasks.size());
+
+    // Launch with the dispatcher of the closed loop
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    exec_delay_min = 0;
+    exec_delay_max = 7;
+    pair_pct = 100;
+    lane1_pct = 50;
+    void'(register_write(REG_CONTROL, 1));
+    foreach (tasks[i]) wait_launched(tasks[i], 20000);
+    foreach (tasks[i]) launches.push_back(tasks[i].launch_cycle);
+    launches.sort();
+    rate = 100.0 * measured / real'(launches[measured - 1] - launches[0] + 1);
+    $display("[%0d] chains: %0d launches in %0d cycles from cycle %0d (%0.1f%%), the first %0d in %0d cycles", cycle,
+             tasks.size(), launches[tasks.size() - 1] - launches[0] + 1, launches[0],
+             100.0 * tasks.size() / real'(launches[tasks.size() - 1] - launches[0] + 1), measured,
+             launches[measured - 1] - launches[0] + 1);
+    $display("[%0d] chains: launch rate %0.1f%%", cycle, rate);
+    if (launches[measured - 1] - launches[0] + 1 > measured)
+      misses.push_back($sformatf("chains: the first %0d launches took %0d cycles, below one per cycle", measured,
+                                 launches[measured - 1] - launches[0] + 1));
     pair_pct = 50;
     lane1_pct = 0;
     drain();
@@ -978,6 +1081,172 @@ module tgl_tb;
     end
     release_held();
     step(100);
+  endtask
+
+  // Fill every free slot with a held task
+  // A slot freed afterwards is then the only one that an enqueue can take, so a case can place a task in it.
+  task automatic fill_table();
+    tgl_packet filled[$];
+    int count;
+    hold_all = 1;
+    model.settle();
+    count = model.free_slots_low();
+    $display("[%0d] filling the %0d free slots with held tasks", cycle, count);
+    for (int i = 0; i < count; i++) filled.push_back(enqueue_plain(3));
+    wait_replies();
+    foreach (filled[i]) wait_launched(filled[i], 20000);
+    model.settle();
+    if (model.free_slots_low() != 0) fail($sformatf("%0d slots still free after filling the table", model.free_slots_low()));
+  endtask
+
+  // Complete the held tasks on the given slots and wait until the slots are free
+  task automatic clear_slots(int slots[$]);
+    tgl_packet tasks[$];
+    foreach (slots[i]) begin
+      if (model.launched_on[slots[i]] == null) begin
+        fail($sformatf("slot %0d holds no launched task to clear", slots[i]));
+        return;
+      end
+      tasks.push_back(model.launched_on[slots[i]]);
+    end
+    for (int i = 0; i < tasks.size(); i += 2) complete(tasks[i], i + 1 < tasks.size() ? tasks[i + 1] : null);
+    foreach (tasks[i]) for (int waited = 0; waited < 200 && !tasks[i].completed; waited++) step();
+    wait_walks_done();
+    model.settle();
+  endtask
+
+  // Complete a pair of heads and a third head one cycle later, each with one successor of one priority
+  // The table must be full, so that each successor takes a slot of targets. With exact set, the slots are
+  // freed one at a time and successor i takes targets[i].
+  task automatic wake_trio(int heads[3], int targets[3], int level, bit exact, output int latency[3], output string layout);
+    tgl_packet roots[3];
+    tgl_packet successors[3];
+    tgl_packet refill[$];
+    int names[$];
+    int slots[$];
+    foreach (heads[i]) begin
+      roots[i] = model.launched_on[heads[i]];
+      if (roots[i] == null) begin
+        fail($sformatf("head slot %0d holds no launched task", heads[i]));
+        return;
+      end
+    end
+
+    // Place the successors
+    if (!exact) begin
+      foreach (targets[i]) slots.push_back(targets[i]);
+      clear_slots(slots);
+    end
+    foreach (targets[i]) begin
+      if (exact) begin
+        slots.delete();
+        slots.push_back(targets[i]);
+        clear_slots(slots);
+      end
+      names.delete();
+      names.push_back(heads[i]);
+      successors[i] = enqueue(names, level);
+      wait_replies();
+    end
+    foreach (successors[i]) begin
+      bit placed = 0;
+      foreach (targets[t]) if (successors[i].slot == targets[t] && (!exact || t == i)) placed = 1;
+      if (successors[i].status != ST_OK || !placed)
+        fail($sformatf("successor of slot %0d answered status %0d in slot %0d, outside the freed slots", heads[i],
+                       successors[i].status, successors[i].slot));
+    end
+    step(40);
+    if (model.credits != CREDITS) $display("[%0d] note: %0d credits held before the completions", cycle, model.credits);
+
+    // Take the pair, then the third head in the next cycle
+    complete(roots[0], roots[1]);
+    complete(roots[2]);
+    foreach (successors[i]) wait_launched(successors[i], 200);
+    if (roots[1].completion_cycle != roots[0].completion_cycle || roots[2].completion_cycle != roots[0].completion_cycle + 1)
+      $display("[%0d] note: completions taken in cycles %0d, %0d and %0d", cycle, roots[0].completion_cycle,
+               roots[1].completion_cycle, roots[2].completion_cycle);
+    layout = "";
+    foreach (roots[i]) begin
+      latency[i] = successors[i].launch_cycle - roots[i].completion_cycle;
+      if (i > 0) layout = {layout, ", "};
+      layout = {layout, $sformatf("%0d@%0d -> %0d/%0d@%0d", heads[i],
+                                  roots[i].completion_cycle - roots[0].completion_cycle, successors[i].slot,
+                                  successors[i].slot % BANKS, successors[i].launch_cycle - roots[0].completion_cycle)};
+    end
+
+    // Refill the heads' slots
+    wait_walks_done();
+    model.settle();
+    foreach (roots[i]) refill.push_back(enqueue_plain(3));
+    wait_replies();
+    foreach (refill[i]) wait_launched(refill[i], 200);
+  endtask
+
+  // Whether a burst of completions stays inside the stated limit
+  // At most n + 1 completions in any n consecutive cycles, and at most LANES in any 8 cycles, so that each
+  // completion of a one-successor list finds an idle lane and none waits in the completion queue.
+  function automatic bit burst_inside(longint takes[$], int sizes[$]);
+    int per_cycle[];
+    int span = int'(takes[takes.size() - 1] - takes[0]) + 1;
+    per_cycle = new[span];
+    foreach (per_cycle[i]) per_cycle[i] = 0;
+    foreach (takes[i]) per_cycle[takes[i] - takes[0]] += sizes[i];
+    for (int first = 0; first < span; first++) begin
+      int sum = 0;
+      for (int n = 1; first + n <= span; n++) begin
+        sum += per_cycle[first + n - 1];
+        if (sum > n + 1 || (n <= 8 && sum > LANES)) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Plan a burst of completions as beats of one or two, each at a cycle offset
+  function automatic void plan_burst(int total, ref longint offsets[$], ref int sizes[$]);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      longint offset = 0;
+      int left = total;
+      offsets.delete();
+      sizes.delete();
+      while (left > 0) begin
+        int size = (left >= 2 && chance(50)) ? 2 : 1;
+        offsets.push_back(offset);
+        sizes.push_back(size);
+        left -= size;
+        offset += chance(50) ? 1 : random_range(2, 8);
+      end
+      if (burst_inside(offsets, sizes)) return;
+    end
+
+    // Fall back to single completions 8 cycles apart
+    offsets.delete();
+    sizes.delete();
+    for (int i = 0; i < total; i++) begin
+      offsets.push_back(8 * i);
+      sizes.push_back(1);
+    end
+  endfunction
+
+  // Offer beats at their planned offsets, each run of consecutive beats queued at once
+  // A beat queued right after a take is offered from the next cycle and taken the cycle after, 2 cycles after that take.
+  task automatic drive_burst(tgl_packet roots[$], longint offsets[$], int sizes[$]);
+    int index = 0;
+    int beat = 0;
+    while (beat < offsets.size()) begin
+      tgl_packet last;
+      int run_end = beat;
+      forever begin
+        last = roots[index + sizes[run_end] - 1];
+        complete(roots[index], sizes[run_end] == 2 ? last : null);
+        index += sizes[run_end];
+        if (run_end + 1 >= offsets.size() || offsets[run_end + 1] != offsets[run_end] + 1) break;
+        run_end++;
+      end
+      for (int waited = 0; waited < 200 && !last.completed; waited++) step();
+      if (run_end + 1 < offsets.size())
+        while (cycle < last.completion_cycle + offsets[run_end + 1] - offsets[run_end] - 2) step();
+      beat = run_end + 1;
+    end
   endtask
 
   // Wake-up latency of the first successor, for one completion and for a pair in one cycle
@@ -1486,7 +1755,188 @@ module tgl_tb;
     end else begin
       $display("[%0d] latency: a pair behind two other walks needs more than two lanes, skipped with LANES = %0d", cycle, LANES);
     end
-    $display("FIGURE wake_latency_cycles %0d", worst);
+    // Three completions in two cycles whose first successors share a counter bank, on a full table
+    // The pair's heads lie in different pool banks, and the third completion is taken in the next cycle.
+    begin
+      int heads[3];
+      int targets[3];
+      int latency[3];
+      int late = 0;
+      int case_worst = 0;
+      string layout;
+      finish_tasks();
+      fill_table();
+      for (int round = 0; round < 62; round++) begin
+        int trio_worst = 0;
+
+        // Take two fixed layouts, then random slots
+        if (round == 0) begin
+          heads = '{8, 9, 13};
+          targets = '{21, 5, 1};
+        end else if (round == 1) begin
+          heads = '{8, 9, 10};
+          targets = '{6, 22, 5};
+        end else begin
+          int bank = random_range(0, BANKS - 1);
+          heads[0] = random_range(0, SLOTS - 1);
+          do heads[1] = random_range(0, SLOTS - 1); while (heads[1] % BANKS == heads[0] % BANKS);
+          do heads[2] = random_range(0, SLOTS - 1); while (heads[2] == heads[0] || heads[2] == heads[1]);
+          foreach (targets[i]) begin
+            bit taken;
+            do begin
+              targets[i] = BANKS * random_range(0, SLOTS / BANKS - 1) + bank;
+              taken = 0;
+              foreach (heads[h]) if (heads[h] == targets[i]) taken = 1;
+              for (int j = 0; j < i; j++) if (targets[j] == targets[i]) taken = 1;
+            end while (taken);
+          end
+        end
+        if (round == 2) $display("[%0d] latency: 60 rounds of a pair and a third completion, first successors in one counter bank", cycle);
+        wake_trio(heads, targets, round < 2 ? 1 : random_range(0, PRIORITIES - 1), round < 2, latency, layout);
+        foreach (latency[i]) if (latency[i] > trio_worst) trio_worst = latency[i];
+        if (round < 2)
+          $display("[%0d] pair and a third completion one cycle later, head@take -> successor/bank@launch: %s, latencies %0d %0d %0d",
+                   cycle, layout, latency[0], latency[1], latency[2]);
+        if (trio_worst > 10) begin
+          if (round < 2)
+            misses.push_back($sformatf("wake-up latency %0d cycles for a pair and a third completion in the next cycle, %s, above 10",
+                                       trio_worst, layout));
+          else begin
+            late++;
+            if (late <= 3) $display("[%0d] round %0d, head@take -> successor/bank@launch: %s", cycle, round - 2, layout);
+          end
+        end
+        if (round >= 2 && trio_worst > case_worst) case_worst = trio_worst;
+        if (trio_worst > worst) worst = trio_worst;
+      end
+      $display("[%0d] %0d of 60 rounds with a first successor later than cycle 10, worst %0d", cycle, late, case_worst);
+      if (late > 0)
+        misses.push_back($sformatf("%0d of 60 rounds of a pair and a third completion had a first successor later than cycle 10, worst %0d",
+                                   late, case_worst));
+      finish_tasks();
+    end
+
+    // Random bursts of completions inside the stated limit, each with one successor in a random counter bank
+    // Each completion is timed from its own take. A burst whose takes leave the limit, because comp_ready
+    // was low, is reported and not judged.
+    begin
+      int late = 0;
+      int case_worst = 0;
+      int bursts = 0;
+      int judged = 0;
+      $display("[%0d] latency: random bursts of completions, at most n + 1 in n cycles", cycle);
+      hold_all = 1;
+      for (int batch = 0; batch < 4; batch++) begin
+        tgl_packet roots[$];
+        tgl_packet successors[$];
+        longint offsets[$];
+        int sizes[$];
+        int burst_beats[$];
+        int burst_levels[$];
+        int root_levels[$];
+        int order[$];
+        int planned = 0;
+        int index = 0;
+        int beat = 0;
+
+        // Plan the bursts and start their roots
+        while (planned < 40) begin
+          longint burst_offsets[$];
+          int burst_sizes[$];
+          int total = random_range(3, 6);
+          if (total > 40 - planned) total = 40 - planned;
+          plan_burst(total, burst_offsets, burst_sizes);
+          burst_beats.push_back(burst_offsets.size());
+          burst_levels.push_back(random_range(0, PRIORITIES - 1));
+          foreach (burst_offsets[i]) begin
+            offsets.push_back(burst_offsets[i]);
+            sizes.push_back(burst_sizes[i]);
+          end
+          planned += total;
+        end
+        for (int i = 0; i < planned; i++) roots.push_back(enqueue_plain(0));
+        wait_replies();
+        foreach (roots[i]) wait_launched(roots[i]);
+        foreach (burst_beats[b]) begin
+          int count = 0;
+          for (int i = beat; i < beat + burst_beats[b]; i++) count += sizes[i];
+          for (int i = 0; i < count; i++) root_levels.push_back(burst_levels[b]);
+          beat += burst_beats[b];
+        end
+
+        // Enqueue the successors in random order, since the allocator's bank rotation would spread one burst over the banks
+        foreach (roots[i]) begin
+          order.push_back(i);
+          successors.push_back(null);
+        end
+        order.shuffle();
+        foreach (order[i]) begin
+          int names[$];
+          names.push_back(roots[order[i]].slot);
+          successors[order[i]] = enqueue(names, root_levels[order[i]]);
+        end
+        wait_replies();
+        step(40);
+        wait_walks_done();
+
+        // Drive each burst and time every successor from its own completion
+        index = 0;
+        beat = 0;
+        foreach (burst_beats[b]) begin
+          tgl_packet burst_roots[$];
+          longint burst_offsets[$];
+          longint takes[$];
+          int burst_sizes[$];
+          int count = 0;
+          int burst_worst = 0;
+          string layout = "";
+          for (int i = beat; i < beat + burst_beats[b]; i++) begin
+            burst_offsets.push_back(offsets[i]);
+            burst_sizes.push_back(sizes[i]);
+            count += sizes[i];
+          end
+          for (int i = 0; i < count; i++) burst_roots.push_back(roots[index + i]);
+          drive_burst(burst_roots, burst_offsets, burst_sizes);
+          for (int i = 0; i < count; i++) wait_launched(successors[index + i], 200);
+          count = 0;
+          foreach (burst_sizes[i]) begin
+            takes.push_back(burst_roots[count].completion_cycle);
+            count += burst_sizes[i];
+          end
+          for (int i = 0; i < count; i++) begin
+            int latency = successors[index + i].launch_cycle - burst_roots[i].completion_cycle;
+            if (latency > burst_worst) burst_worst = latency;
+            layout = {layout, $sformatf(" %0d@%0d->%0d/%0d@%0d", burst_roots[i].slot, burst_roots[i].completion_cycle - takes[0],
+                                        successors[index + i].slot, successors[index + i].slot % BANKS,
+                                        successors[index + i].launch_cycle - takes[0])};
+          end
+          bursts++;
+          if (!burst_inside(takes, burst_sizes)) begin
+            $display("[%0d] note: burst taken outside the limit, not judged:%s", cycle, layout);
+          end else begin
+            judged++;
+            if (burst_worst > case_worst) case_worst = burst_worst;
+            if (burst_worst > worst) worst = burst_worst;
+            if (burst_worst > 10) begin
+              late++;
+              if (late <= 3) $display("[%0d] burst %0d, priority %0d, head@take->successor/bank@launch:%s", cycle, bursts - 1,
+                                      burst_levels[b], layout);
+            end
+          end
+          index += count;
+          beat += burst_beats[b];
+          step(20);
+        end
+        release_held();
+        wait_walks_done();
+      end
+      $display("[%0d] %0d bursts, %0d judged, %0d with a successor later than cycle 10 after its own completion, worst %0d",
+               cycle, bursts, judged, late, case_worst);
+      if (late > 0)
+        misses.push_back($sformatf("%0d of %0d bursts inside the limit had a successor later than cycle 10 after its own completion, worst %0d",
+                                   late, judged, case_worst));
+    end
+    figure("wake_latency_cycles", $sformatf("%0d", worst));
     foreach (misses[i]) fail(misses[i]);
     drain();
   endtask
@@ -2599,7 +3049,7 @@ module tgl_tb;
       return;
     end
     $display("[%0d] bist_done after %0d cycles: fail %b, macro %0d", cycle, bist_done_cycle - reset_rise, bist_fail, bist_fail_macro);
-    if (number == 0) $display("FIGURE bist_cycles %0d", bist_done_cycle - reset_rise);
+    if (number == 0) figure("bist_cycles", $sformatf("%0d", bist_done_cycle - reset_rise));
     if (expect_macro >= 0) begin
       if (bist_fail !== 1'b1 || bist_fail_macro !== 5'(expect_macro))
         fail($sformatf("memory test reports fail %b macro %0d, expected fail 1 macro %0d", bist_fail, bist_fail_macro, expect_macro));
@@ -2666,6 +3116,7 @@ module tgl_tb;
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     step(2);
+    check_figures();
     $display("[%0d] run %s finished: %0d packets answered, %0d launches", cycle, test_name, model.packet_count, model.launches);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
