@@ -47,7 +47,8 @@ module tgl
   logic [MAX_PREDS-1:0][SLOT_BITS-1:0] task_pred;
   logic [1:0] task_priority;
   logic [9:0] task_wgs;
-  logic appends_busy;
+  logic [CHECK_QUEUE_DEPTH:0][MAX_PREDS-1:0] unchecked_valid;
+  logic [CHECK_QUEUE_DEPTH:0][MAX_PREDS-1:0][SLOT_BITS-1:0] unchecked_name;
   logic init_done;
   logic [SLOT_BITS:0] pool_available;
   logic [LANES-1:0] slot_free_valid;
@@ -139,7 +140,8 @@ module tgl
     .enq_ready(enq_ready),
     .enq_data(enq_data),
     .init_done(init_done),
-    .appends_busy(appends_busy),
+    .unchecked_valid(unchecked_valid),
+    .unchecked_name(unchecked_name),
     .pool_available(pool_available),
     .task_valid(task_valid),
     .task_ready(task_ready),
@@ -223,7 +225,8 @@ module tgl
     .task_pred(task_pred),
     .task_priority(task_priority),
     .task_wgs(task_wgs),
-    .appends_busy(appends_busy),
+    .unchecked_valid(unchecked_valid),
+    .unchecked_name(unchecked_name),
     .desc_done_valid(desc_done_valid),
     .desc_done_slot(desc_done_slot),
     .slot_free_valid(slot_free_valid),

@@ -13,10 +13,9 @@ module tgl_allocator
   output logic [SLOT_BITS-1:0] slot,
   output logic [SLOT_BITS:0] free_slots,
 
-  // names of the enqueue whose appends are outstanding
-  input  logic names_active,
-  input  logic [3:0] names_count,
-  input  logic [MAX_PREDS-1:0][SLOT_BITS-1:0] names,
+  // names not yet checked by their enqueue
+  input  logic [NAME_SETS-1:0][MAX_PREDS-1:0] names_valid,
+  input  logic [NAME_SETS-1:0][MAX_PREDS-1:0][SLOT_BITS-1:0] names,
 
   // slots freed at walk end
   input  logic [LANES-1:0] free_valid,
@@ -58,7 +57,7 @@ module tgl_allocator
     logic [FREE_POINTER_BITS-1:0] read_pointer;
     logic [FREE_QUEUE_DEPTH-1:0][7:0] queue;
     logic queue_clock;
-    logic [MAX_PREDS-1:0] name_hit;
+    logic [NAME_SETS-1:0][MAX_PREDS-1:0] name_hit;
 
     // Find a nonempty word
     for (genvar w = 0; w < WORDS; w++) begin : g_any
@@ -153,13 +152,15 @@ module tgl_allocator
       end
     end
 
-    // Hold back a slot that the outstanding enqueue names
-    for (genvar i = 0; i < MAX_PREDS; i++) begin : g_name
-      assign name_hit[i] = (32'(i) < 32'(names_count)) && (names[i] == {head_row[b], 2'(b)});
+    // Hold back a slot that an enqueue names before checking it
+    for (genvar set = 0; set < NAME_SETS; set++) begin : g_set
+      for (genvar i = 0; i < MAX_PREDS; i++) begin : g_name
+        assign name_hit[set][i] = names_valid[set][i] && (names[set][i] == {head_row[b], 2'(b)});
+      end
     end
 
     assign head_row[b] = queue[read_pointer];
-    assign head_ready[b] = (count != '0) && !(names_active && (|name_hit));
+    assign head_ready[b] = (count != '0) && (name_hit == '0);
   end
 
   // Pick banks in rotation

@@ -15,7 +15,8 @@ module tgl_dependency
   input [7:0][9:0] task_pred,
   input [1:0] task_priority,
   input [9:0] task_wgs,
-  output appends_busy,
+  output logic [CHECK_QUEUE_DEPTH:0][MAX_PREDS-1:0] unchecked_valid,
+  output logic [CHECK_QUEUE_DEPTH:0][MAX_PREDS-1:0][9:0] unchecked_name,
   input [3:0] desc_done_valid,
   input [3:0][9:0] desc_done_slot,
   output [1:0][9:0] probe_slot,
@@ -36,27 +37,59 @@ module tgl_dependency
   input [BANKS-1:0] counter_grant
 );
 
-  typedef enum logic [2:0] {
+  localparam int QUEUE_POINTER_BITS = $clog2(CHECK_QUEUE_DEPTH);
+
+  typedef enum logic [1:0] {
     ENGINE_IDLE,
     ENGINE_SETTING,
-    ENGINE_APPENDING,
-    ENGINE_DRAINING,
-    ENGINE_FINISHING
+    ENGINE_APPENDING
   } engine_state_t;
 
+  wire accept = task_valid && task_ready;
+  wire accept_engine = accept && (task_npred != 4'd0);
+  wire accept_plain = accept && (task_npred == 4'd0);
+
+  // Match a finished descriptor write against a slot
+  function automatic logic described_now(input logic [9:0] slot);
+    described_now = desc_done_valid[slot[1:0]] && (desc_done_slot[slot[1:0]][9:2] == slot[9:2]);
+  endfunction
+
+  // Check queue
+  logic [CHECK_QUEUE_DEPTH-1:0] queued;
+  logic [CHECK_QUEUE_DEPTH-1:0] queued_described;
+  logic [CHECK_QUEUE_DEPTH-1:0][9:0] queued_slot;
+  logic [CHECK_QUEUE_DEPTH-1:0][3:0] queued_npred;
+  logic [CHECK_QUEUE_DEPTH-1:0][1:0] queued_priority;
+  logic [CHECK_QUEUE_DEPTH-1:0][9:0] queued_wgs;
+  logic [CHECK_QUEUE_DEPTH-1:0][7:0][9:0] queued_preds;
+  logic [CHECK_QUEUE_DEPTH-1:0] queued_absorb;
+  logic [QUEUE_POINTER_BITS-1:0] queue_write;
+  logic [QUEUE_POINTER_BITS-1:0] queue_read;
+
+  wire queue_head = queued[queue_read];
+  wire queue_full = queued[queue_write];
+
+  // Engine
   engine_state_t state;
   logic [9:0] engine_slot;
-  logic [3:0] engine_npred;
   logic [1:0] engine_priority;
   logic [9:0] engine_wgs;
   logic [7:0][9:0] preds;
   logic [3:0] remaining;
   logic [3:0] owed;
-  logic drain_second;
+  logic advance;
 
-  wire accept = task_valid && task_ready;
-  wire accept_engine = accept && (task_npred != 4'd0);
-  wire accept_plain = accept && (task_npred == 4'd0);
+  wire setting = state == ENGINE_SETTING;
+  wire appending = state == ENGINE_APPENDING;
+  wire last_append = remaining == 4'd1;
+
+  // Finish pipeline of two drain stages and the subtract stage
+  logic [1:0] draining;
+  logic [1:0][9:0] drain_slot;
+  logic [1:0][3:0] drain_owed;
+  logic finishing;
+  logic [9:0] finish_slot;
+  logic [3:0] finish_owed;
 
   // Predecessor state, read a cycle ahead and corrected by last cycle's slot table writes
   logic [1:0] active_q;
@@ -69,7 +102,6 @@ module tgl_dependency
   logic [1:0][9:0] accept_slot_q;
   logic free_q;
   logic [9:0] free_slot_q;
-  logic advance;
 
   assign probe_slot = {preds[1], preds[0]};
 
@@ -113,90 +145,114 @@ module tgl_dependency
     end
   end
 
+  // Hold the last append while the finish pipeline is full, so the engine never has to drop a granted task
+  wire finish_room = !(draining[0] && draining[1] && finishing);
+  wire may_append = appending && (!last_append || finish_room);
+
   // A predecessor that is free, completing or the task itself is already satisfied
-  wire appending = state == ENGINE_APPENDING;
   wire already_done = !predecessor_active || (preds[0] == engine_slot);
-  assign append_valid = appending && !already_done;
+  assign append_valid = may_append && !already_done;
   assign append_slot = preds[0];
   assign append_task = engine_slot;
-  assign advance = appending && (already_done || append_grant);
-  assign append_satisfied = appending && already_done;
+  assign advance = may_append && (already_done || append_grant);
+  assign append_satisfied = may_append && already_done;
 
-  // Engine counter operations: set at allocation, subtract the satisfied ones and a held guard at the end
-  wire engine_request = (state == ENGINE_SETTING) || ((state == ENGINE_FINISHING) && (owed != 4'd0));
-  wire engine_granted = engine_request && counter_grant[engine_slot[1:0]];
-  wire finishing_now = (state == ENGINE_FINISHING) && ((owed == 4'd0) || engine_granted);
+  wire handoff = advance && last_append;
+  wire engine_free = (state == ENGINE_IDLE) || handoff;
+  wire engine_load = engine_free && (queue_head || accept_engine);
+  wire take_queued = engine_free && queue_head;
+  wire queue_push = accept_engine && !(engine_free && !queue_head);
 
-  counter_request_t engine_operation;
-  always_comb begin
-    engine_operation = '0;
-    engine_operation.slot = engine_slot;
-    if (state == ENGINE_SETTING) begin
-      engine_operation.kind = COUNTER_SET;
-      engine_operation.amount = engine_npred + 4'd1;
-      engine_operation.task_priority = engine_priority;
-      engine_operation.wgs = engine_wgs;
-    end else begin
-      engine_operation.kind = COUNTER_SUBTRACT;
-      engine_operation.amount = owed;
-    end
+  // Put the finishing subtract ahead of the engine's set
+  wire finish_request = finishing && (finish_owed != 4'd0);
+  wire set_blocked = finish_request && (finish_slot[1:0] == engine_slot[1:0]);
+  wire set_granted = setting && !set_blocked && counter_grant[engine_slot[1:0]];
+  wire finish_leave = finishing && ((finish_owed == 4'd0) || counter_grant[finish_slot[1:0]]);
+
+  // Absorb the descriptor write of a task with predecessors until its subtract is issued
+  wire engine_absorb = (state != ENGINE_IDLE) && described_now(engine_slot);
+  wire [1:0] drain_absorb = {draining[1] && described_now(drain_slot[1]), draining[0] && described_now(drain_slot[0])};
+  wire finish_absorb = finishing && !finish_leave && described_now(finish_slot);
+
+  for (genvar entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin : g_absorb
+    assign queued_absorb[entry] = queued[entry] && described_now(queued_slot[entry]);
   end
 
-  // Descriptor writes for the engine's task wait for its appends
   logic [BANKS-1:0] absorb;
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      absorb[bank] = desc_done_valid[bank] && (state != ENGINE_IDLE) && !finishing_now && (desc_done_slot[bank] == engine_slot);
+      absorb[bank] = (engine_absorb && (engine_slot[1:0] == 2'(bank)))
+                     || (finish_absorb && (finish_slot[1:0] == 2'(bank)));
+      for (int stage = 0; stage < 2; stage++) begin
+        absorb[bank] = absorb[bank] || (drain_absorb[stage] && (drain_slot[stage][1:0] == 2'(bank)));
+      end
+      for (int entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin
+        absorb[bank] = absorb[bank] || (queued_absorb[entry] && (queued_slot[entry][1:0] == 2'(bank)));
+      end
     end
   end
 
+  // Move the check queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued <= '0;
+      queued_described <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      for (int entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin
+        if (queue_push && (queue_write == QUEUE_POINTER_BITS'(entry))) begin
+          queued[entry] <= 1'b1;
+          queued_described[entry] <= 1'b0;
+        end else begin
+          if (take_queued && (queue_read == QUEUE_POINTER_BITS'(entry))) begin
+            queued[entry] <= 1'b0;
+          end
+          queued_described[entry] <= queued_described[entry] || queued_absorb[entry];
+        end
+      end
+      queue_write <= queue_write + QUEUE_POINTER_BITS'(queue_push);
+      queue_read <= queue_read + QUEUE_POINTER_BITS'(take_queued);
+    end
+  end
+
+  wire clk_queue;
+
+  tgl_clock_gate u_cg_queue (
+    .clk(clk),
+    .enable(queue_push),
+    .test_enable(scan_en),
+    .gated_clock(clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
+    queued_slot[queue_write] <= task_slot;
+    queued_npred[queue_write] <= task_npred;
+    queued_priority[queue_write] <= task_priority;
+    queued_wgs[queue_write] <= task_wgs;
+    queued_preds[queue_write] <= task_pred;
+  end
+
+  // Step the engine
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= ENGINE_IDLE;
       remaining <= 4'd0;
       owed <= 4'd0;
-      drain_second <= 1'b0;
+    end else if (engine_load) begin
+      state <= ENGINE_SETTING;
+      remaining <= take_queued ? queued_npred[queue_read] : task_npred;
+      owed <= {3'd0, take_queued && (queued_described[queue_read] || queued_absorb[queue_read])};
     end else begin
-      case (state)
-        ENGINE_IDLE: begin
-          if (accept_engine) begin
-            state <= ENGINE_SETTING;
-            remaining <= task_npred;
-          end
-        end
-        ENGINE_SETTING: begin
-          if (engine_granted) begin
-            state <= ENGINE_APPENDING;
-          end
-        end
-        ENGINE_APPENDING: begin
-          if (advance) begin
-            remaining <= remaining - 4'd1;
-            if (remaining == 4'd1) begin
-              state <= ENGINE_DRAINING;
-              drain_second <= 1'b0;
-            end
-          end
-        end
-        ENGINE_DRAINING: begin
-          drain_second <= 1'b1;
-          if (drain_second) begin
-            state <= ENGINE_FINISHING;
-          end
-        end
-        default: begin
-          if (finishing_now) begin
-            state <= ENGINE_IDLE;
-          end
-        end
-      endcase
-
-      // Count satisfied predecessors and a descriptor write that arrived during the appends
-      if (accept_engine) begin
-        owed <= 4'd0;
-      end else begin
-        owed <= owed + {3'd0, append_satisfied} + {3'd0, absorb != '0};
+      if (handoff) begin
+        state <= ENGINE_IDLE;
+      end else if (set_granted) begin
+        state <= ENGINE_APPENDING;
       end
+      if (advance) begin
+        remaining <= remaining - 4'd1;
+      end
+      owed <= owed + {3'd0, append_satisfied} + {3'd0, engine_absorb};
     end
   end
 
@@ -205,20 +261,79 @@ module tgl_dependency
 
   tgl_clock_gate u_cg_engine (
     .clk(clk),
-    .enable(accept_engine | advance),
+    .enable(engine_load | advance),
     .test_enable(scan_en),
     .gated_clock(clk_engine)
   );
 
   always_ff @(posedge clk_engine) begin
-    if (accept_engine) begin
+    if (engine_load && take_queued) begin
+      engine_slot <= queued_slot[queue_read];
+      engine_priority <= queued_priority[queue_read];
+      engine_wgs <= queued_wgs[queue_read];
+      preds <= queued_preds[queue_read];
+    end else if (engine_load) begin
       engine_slot <= task_slot;
-      engine_npred <= task_npred;
       engine_priority <= task_priority;
       engine_wgs <= task_wgs;
       preds <= task_pred;
     end else begin
       preds <= {10'd0, preds[7:1]};
+    end
+  end
+
+  // Step the finish pipeline, closing gaps ahead of a waiting subtract
+  wire finish_open = !finishing || finish_leave;
+  wire second_open = !draining[1] || finish_open;
+  wire first_open = !draining[0] || second_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      draining <= 2'b00;
+      finishing <= 1'b0;
+    end else begin
+      if (first_open) begin
+        draining[0] <= handoff;
+      end
+      if (second_open) begin
+        draining[1] <= draining[0];
+      end
+      if (finish_open) begin
+        finishing <= draining[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      drain_slot[0] <= engine_slot;
+      drain_owed[0] <= owed + {3'd0, append_satisfied} + {3'd0, engine_absorb};
+    end else if (draining[0]) begin
+      drain_owed[0] <= drain_owed[0] + {3'd0, drain_absorb[0]};
+    end
+    if (second_open && draining[0]) begin
+      drain_slot[1] <= drain_slot[0];
+      drain_owed[1] <= drain_owed[0] + {3'd0, drain_absorb[0]};
+    end else if (draining[1]) begin
+      drain_owed[1] <= drain_owed[1] + {3'd0, drain_absorb[1]};
+    end
+    if (finish_open && draining[1]) begin
+      finish_slot <= drain_slot[1];
+      finish_owed <= drain_owed[1] + {3'd0, drain_absorb[1]};
+    end else if (finishing) begin
+      finish_owed <= finish_owed + {3'd0, finish_absorb};
+    end
+  end
+
+  // Names not yet checked, for the allocator
+  always_comb begin
+    for (int name = 0; name < MAX_PREDS; name++) begin
+      unchecked_valid[0][name] = (state != ENGINE_IDLE) && (4'(name) < remaining);
+      unchecked_name[0][name] = preds[name];
+      for (int entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin
+        unchecked_valid[entry + 1][name] = queued[entry] && (4'(name) < queued_npred[entry]);
+        unchecked_name[entry + 1][name] = queued_preds[entry][name];
+      end
     end
   end
 
@@ -233,7 +348,8 @@ module tgl_dependency
     logic guard_valid;
     logic [7:0] guard_row;
     logic [$clog2(GUARD_QUEUE_DEPTH):0] credits;
-    logic engine_here;
+    logic finish_here;
+    logic setting_here;
     logic set_pop;
     logic guard_pop;
     wire ours = task_slot[1:0] == 2'(bank);
@@ -266,15 +382,25 @@ module tgl_dependency
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Choose the engine, then counter sets, then guard removals
+    // Choose the finishing subtract, the engine's set, counter sets, then guard removals
+    // The subtract goes first because its task is older and holds the pipeline that the engine hands off to.
     always_comb begin
-      engine_here = engine_request && (engine_slot[1:0] == 2'(bank));
-      counter_valid[bank] = engine_here || set_valid || guard_valid;
+      finish_here = finish_request && (finish_slot[1:0] == 2'(bank));
+      setting_here = setting && (engine_slot[1:0] == 2'(bank));
+      counter_valid[bank] = finish_here || setting_here || set_valid || guard_valid;
       counter_request[bank] = '0;
       set_pop = 1'b0;
       guard_pop = 1'b0;
-      if (engine_here) begin
-        counter_request[bank] = engine_operation;
+      if (finish_here) begin
+        counter_request[bank].kind = COUNTER_SUBTRACT;
+        counter_request[bank].slot = finish_slot;
+        counter_request[bank].amount = finish_owed;
+      end else if (setting_here) begin
+        counter_request[bank].kind = COUNTER_SET;
+        counter_request[bank].slot = engine_slot;
+        counter_request[bank].amount = remaining + 4'd1;
+        counter_request[bank].task_priority = engine_priority;
+        counter_request[bank].wgs = engine_wgs;
       end else if (set_valid) begin
         counter_request[bank].kind = COUNTER_SET;
         counter_request[bank].slot = {set_data[7:0], 2'(bank)};
@@ -304,7 +430,8 @@ module tgl_dependency
     assign credit_empty[bank] = credits == '0;
   end
 
-  assign task_ready = init_done && !bist_mode && (set_full == '0) && (credit_empty == '0);
-  assign appends_busy = state != ENGINE_IDLE;
+  // A task with predecessors also needs a place in the check queue
+  assign task_ready = init_done && !bist_mode && (set_full == '0) && (credit_empty == '0)
+                      && ((task_npred == 4'd0) || !queue_full);
 
 endmodule

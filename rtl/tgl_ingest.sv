@@ -17,7 +17,8 @@ module tgl_ingest
 
   // tracker
   input  logic init_done,
-  input  logic appends_busy,
+  input  logic [CHECK_QUEUE_DEPTH:0][MAX_PREDS-1:0] unchecked_valid,
+  input  logic [CHECK_QUEUE_DEPTH:0][MAX_PREDS-1:0][SLOT_BITS-1:0] unchecked_name,
   input  logic [SLOT_BITS:0] pool_available,
   output logic task_valid,
   input  logic task_ready,
@@ -62,11 +63,11 @@ module tgl_ingest
   logic is_register;
   logic bad_npred;
   logic has_pred;
-  logic wait_names;
   logic wait_slot;
   logic stall;
   logic allocate;
   logic [3:0] status;
+  logic [SLOT_BITS:0] pool_needed;
 
   logic entry_valid;
   logic entry_has_pred;
@@ -80,7 +81,8 @@ module tgl_ingest
   logic [3:0] names_count;
   logic [MAX_PREDS-1:0][SLOT_BITS-1:0] names;
   logic names_clock;
-  logic names_active;
+  logic [NAME_SETS-1:0][MAX_PREDS-1:0] names_valid;
+  logic [NAME_SETS-1:0][MAX_PREDS-1:0][SLOT_BITS-1:0] names_held;
 
   logic slot_available;
   logic [SLOT_BITS-1:0] free_slot;
@@ -134,11 +136,12 @@ module tgl_ingest
   assign is_register = main_packet.opcode == OP_WRITE || main_packet.opcode == OP_READ;
   assign bad_npred = main_packet.npred > 4'(MAX_PREDS);
   assign has_pred = main_packet.npred != 4'd0;
-  assign names_active = (entry_valid && entry_has_pred) || appends_busy;
+
+  // Count the handoff register's reservation, which the tracker takes only when the task is handed off
+  assign pool_needed = (SLOT_BITS+1)'(main_packet.npred) + (SLOT_BITS+1)'(entry_valid && entry_has_pred ? names_count : 4'd0);
 
   always_comb begin
     status = ST_OK;
-    wait_names = 1'b0;
     wait_slot = 1'b0;
     allocate = 1'b0;
     if (!is_enqueue && !is_register) begin
@@ -148,9 +151,7 @@ module tgl_ingest
         status = ST_BAD_NPRED;
       end else if (free_slots == '0) begin
         status = ST_NO_SLOT;
-      end else if (has_pred && names_active) begin
-        wait_names = 1'b1;
-      end else if ((SLOT_BITS+1)'(main_packet.npred) > pool_available) begin
+      end else if (pool_needed > pool_available) begin
         status = ST_NO_POOL;
       end else if (!slot_available) begin
         wait_slot = 1'b1;
@@ -162,7 +163,7 @@ module tgl_ingest
 
   // Advance when the reply has room and the handoff register frees
   assign entry_free = !entry_valid || entry_fire;
-  assign stall = wait_names || wait_slot;
+  assign stall = wait_slot;
   assign advance = main_valid && request_ready && entry_free && !stall;
 
   assign request_valid = advance;
@@ -182,9 +183,8 @@ module tgl_ingest
     .available(slot_available),
     .slot(free_slot),
     .free_slots(free_slots),
-    .names_active(names_active),
-    .names_count(names_count),
-    .names(names),
+    .names_valid(names_valid),
+    .names(names_held),
     .free_valid(slot_free_valid),
     .free_slot(slot_free_slot)
   );
@@ -221,6 +221,16 @@ module tgl_ingest
       names_count <= main_packet.npred;
       names <= main_packet.pred;
     end
+  end
+
+  // Collect the names still to be checked, the handoff register's first
+  always_comb begin
+    for (int i = 0; i < MAX_PREDS; i++) begin
+      names_valid[0][i] = entry_valid && entry_has_pred && (4'(i) < names_count);
+      names_held[0][i] = names[i];
+    end
+    names_valid[NAME_SETS-1:1] = unchecked_valid;
+    names_held[NAME_SETS-1:1] = unchecked_name;
   end
 
   always_ff @(posedge clk) begin

@@ -101,6 +101,8 @@ package tgl_pkg;
   localparam int COMPLETION_QUEUE_DEPTH = 8;
   localparam int SET_QUEUE_DEPTH = 2;
   localparam int GUARD_QUEUE_DEPTH = 8;
+  localparam int CHECK_QUEUE_DEPTH = 2;
+  localparam int NAME_SETS = CHECK_QUEUE_DEPTH + 2;
 
   // Counter bank operation
   typedef enum logic [1:0] {

@@ -411,9 +411,12 @@ package tgl_ref_model;
           named.appends_maybe++;
         end
       end
+      // Keep the enqueues that may still append
+      // The handoff register, the check queue and the engine hold up to CHECK_QUEUE_DEPTH + 2 of them, and the
+      // reservations of the one before are counted back a cycle after its last append.
       if (p.npred > 0) begin
-        unsettled.delete();
         unsettled.push_back(p);
+        if (unsettled.size() > CHECK_QUEUE_DEPTH + 3) void'(unsettled.pop_front());
       end
       slot_instance[slot] = p;
 

@@ -2146,7 +2146,9 @@ module tgl_tb;
     wait_replies();
     appends = 0;
     foreach (successors[i]) if (successors[i].status == ST_OK) appends += 8;
-    step(50);
+
+    // Let the last enqueues finish their appends, eight to one bank at one per 3 cycles for each
+    step(50 + 24 * (CHECK_QUEUE_DEPTH + 1));
     model.settle();
     read_value(REG_FREE_POOL, pool);
     $display("[%0d] %0d appends to one task, FREE_POOL %0d", cycle, appends, pool);
