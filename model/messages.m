@@ -7,7 +7,8 @@ const
 
   -- protocol rules that the fault runs turn off
   RESERVE_AT_ENQUEUE: true;
-  STALE_NAME_SATISFIED: true;
+  CHECKS_IN_ORDER: true;
+  MARGIN_ALL_NAMES: true;
   LANE_PAIR_RULE: true;
   GUARD_WAITS_FOR_DESCRIPTOR: true;
 
@@ -21,7 +22,7 @@ type
   pending_t: 0..2;
 
   phase_t: enum { Free, Waiting, Launched, Completing };
-  check_t: enum { Unchecked, Stale, Granted, Checked };
+  check_t: enum { Unchecked, Granted, Checked };
   walk_t: enum { Start, Chain, Finish };
 
   -- one task ID per entry, so a head fills at its first append
@@ -62,6 +63,9 @@ var
 
   -- real predecessor links not yet read by a walk, by successor and predecessor
   waits: array [slot_t] of array [slot_t] of pending_t;
+
+  -- ahead[s][t]: t had unchecked predecessors when s was allocated
+  ahead: array [slot_t] of array [slot_t] of boolean;
 
   -- decrements between a walk and the counter bank
   in_flight: array [slot_t] of count_t;
@@ -147,7 +151,7 @@ begin
     total := 1 + slots[task].satisfied;
   endif;
   for i: pred_index_t do
-    if i < slots[task].npred & (slots[task].check[i] = Unchecked | slots[task].check[i] = Stale) then
+    if i < slots[task].npred & slots[task].check[i] = Unchecked then
       total := total + 1;
     endif;
   endfor;
@@ -164,6 +168,22 @@ begin
     slots[s].phase = Waiting &
     exists i: pred_index_t do
       i < slots[s].npred & slots[s].check[i] = Granted & slots[s].pred[i] = target
+    end
+  end;
+end;
+
+function unchecked(t: slot_t): boolean;
+begin
+  return slots[t].phase = Waiting &
+    exists i: pred_index_t do i < slots[t].npred & slots[t].check[i] = Unchecked end;
+end;
+
+function named_unchecked(target: slot_t): boolean;
+begin
+  return exists t: slot_t do
+    slots[t].phase = Waiting &
+    exists i: pred_index_t do
+      i < slots[t].npred & slots[t].check[i] = Unchecked & slots[t].pred[i] = target
     end
   end;
 end;
@@ -216,6 +236,7 @@ begin
     clear_head(s);
     for p: slot_t do
       waits[s][p] := 0;
+      ahead[s][p] := false;
     endfor;
     in_flight[s] := 0;
   endfor;
@@ -245,27 +266,16 @@ ruleset npred: npred_t; first: slot_t; second: slot_t; s: slot_t do
     slots[s].phase = Free &
     (npred >= 2 | second = first) &
     (npred >= 1 | first = s) &
-    (!RESERVE_AT_ENQUEUE | npred <= available)
+    (!RESERVE_AT_ENQUEUE | npred <= available) &
+    (!MARGIN_ALL_NAMES | !named_unchecked(s))
   ==>
   begin
+    for t: slot_t do
+      ahead[t][s] := false;
+      ahead[s][t] := t != s & unchecked(t);
+    endfor;
     assert slots[s].head.full = false & slots[s].head.linked = false "allocated slot has a stale list";
     assert in_flight[s] = 0 & forall p: slot_t do waits[s][p] = 0 end "allocated slot has stale decrements";
-
-    -- Unchecked names of this slot meant its previous task, which has
-    -- completed. They pass as satisfied, because the new task can wait on the
-    -- naming task.
-    if STALE_NAME_SATISFIED then
-      for n: slot_t do
-        if slots[n].phase = Waiting then
-          for i: pred_index_t do
-            if i < slots[n].npred & slots[n].check[i] = Unchecked & slots[n].pred[i] = s then
-              slots[n].check[i] := Stale;
-              undefine slots[n].pred[i];
-            endif;
-          endfor;
-        endif;
-      endfor;
-    endif;
 
     slots[s].phase := Waiting;
     slots[s].count := 1 + npred;
@@ -308,19 +318,15 @@ ruleset s: slot_t; i: pred_index_t do
   rule "append granted"
     slots[s].phase = Waiting &
     i < slots[s].npred &
-    (slots[s].check[i] = Stale |
-     slots[s].check[i] = Unchecked & !head_busy(slots[s].pred[i]))
+    slots[s].check[i] = Unchecked &
+    !head_busy(slots[s].pred[i]) &
+    (!CHECKS_IN_ORDER | forall t: slot_t do !ahead[s][t] | !unchecked(t) end)
   ==>
   var
     p: slot_t;
-    passed: boolean;
   begin
-    passed := slots[s].check[i] = Stale;
-    if !passed then
-      p := slots[s].pred[i];
-      passed := p = s | slots[p].phase = Free | slots[p].phase = Completing;
-    endif;
-    if passed then
+    p := slots[s].pred[i];
+    if p = s | slots[p].phase = Free | slots[p].phase = Completing then
       slots[s].check[i] := Checked;
       undefine slots[s].pred[i];
       slots[s].satisfied := slots[s].satisfied + 1;
@@ -575,12 +581,12 @@ cover "walk starts with a full chain"
 cover "append waits on the interlock for a completing head"
   exists s: slot_t do slots[s].phase = Completing & slots[s].walk = Start & head_busy(s) end;
 
+cover "task waits twice on one predecessor"
+  exists s: slot_t do slots[s].phase = Waiting & exists p: slot_t do waits[s][p] = 2 end end;
+
 cover "two enqueues with checks outstanding"
   exists s: slot_t do exists n: slot_t do
     s != n & slots[s].phase = Waiting & slots[n].phase = Waiting &
     exists i: pred_index_t do i < slots[s].npred & slots[s].check[i] != Checked end &
     exists j: pred_index_t do j < slots[n].npred & slots[n].check[j] != Checked end
   end end;
-
-cover "task waits twice on one predecessor"
-  exists s: slot_t do slots[s].phase = Waiting & exists p: slot_t do waits[s][p] = 2 end end;

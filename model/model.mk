@@ -8,7 +8,7 @@ MODEL_TIMEOUT := 300
 
 # Rules switched off by the fault runs, as model:switch
 MODEL_FAULTS := messages:RESERVE_AT_ENQUEUE \
-                messages:STALE_NAME_SATISFIED \
+                messages:MARGIN_ALL_NAMES \
                 messages:LANE_PAIR_RULE \
                 messages:GUARD_WAITS_FOR_DESCRIPTOR \
                 pool_pipeline:APPEND_INTERLOCK \
