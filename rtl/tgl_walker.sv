@@ -37,7 +37,6 @@ module tgl_walker (
 
   // Walk control
   logic busy;
-  logic head_done;
   logic fetch_pending;
   logic fetch_head;
   logic fresh;
@@ -46,8 +45,7 @@ module tgl_walker (
   logic [2:0] current_left;
   logic next_valid;
   logic [10:0] chain_count;
-  logic clear_pending;
-  logic return_done;
+  logic head_clear;
   logic first_pending;
   logic issue_valid_q;
   logic issue_first_q;
@@ -65,6 +63,15 @@ module tgl_walker (
   logic [9:0] issue_slot_q;
   logic [9:0] skid_slot;
   logic [9:0] issue_next;
+
+  // Retire register
+  logic retire_valid;
+  logic retire_clear;
+  logic retire_return;
+  logic [9:0] retire_slot;
+  logic [9:0] retire_first;
+  logic [9:0] retire_last;
+  logic [10:0] retire_count;
 
   // Split the arriving entry
   wire [3:0][9:0] response_ids = response_data[39:0];
@@ -84,15 +91,29 @@ module tgl_walker (
   wire response_to_current = response_valid && !from_response && (left_after == 3'd0) && !(next_valid && !from_next);
   wire response_to_next = response_valid && !from_response && !response_to_current && (response_count != 3'd0);
 
-  wire walk_done = busy && head_done && !fetch_pending && !outstanding && (current_left == 3'd0) && !next_valid && !issue_valid_q && !skid_valid;
-  assign free_request = walk_done && !clear_pending && ((chain_count == 11'd0) || return_done);
+  // Form the entry state after this cycle
+  wire [2:0] current_next = response_to_current ? response_count : (from_response ? response_count - 3'd1 : left_after);
+  wire next_valid_next = response_to_next || (next_valid && !from_next);
+
+  // End the walk when no entry is left to read and every successor has reached the crossbar register
+  // The end follows this cycle's next state, so a head with at most one successor and no link ends the walk in the
+  // cycle it arrives, and the successors left in the crossbar register drain under the next walk. The walk waits for
+  // an empty retire register, which is tested as a register to keep this cycle's grants off the busy bit.
+  wire head_arrives = response_valid && outstanding_head;
+  wire entry_arrives = response_valid && !outstanding_head;
+  wire entries_done = response_valid ? !response_link_valid : (!fetch_pending && !outstanding);
+  wire walk_end = busy && !retire_valid && entries_done && (current_next == 3'd0) && !next_valid_next;
+  wire [10:0] chain_count_next = entry_arrives ? chain_count + 11'd1 : chain_count;
+  wire head_clear_next = head_arrives ? ((response_count != 3'd0) || response_link_valid) : head_clear;
+
+  // Free the slot after its head clear and chain return
+  assign free_request = retire_valid && !retire_clear && !retire_return;
   wire finish = free_request && free_grant;
 
   // Control registers
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
-      head_done <= 1'b0;
       fetch_pending <= 1'b0;
       fetch_head <= 1'b0;
       fresh <= 1'b0;
@@ -101,13 +122,15 @@ module tgl_walker (
       current_left <= 3'd0;
       next_valid <= 1'b0;
       chain_count <= 11'd0;
-      clear_pending <= 1'b0;
-      return_done <= 1'b0;
+      head_clear <= 1'b0;
       first_pending <= 1'b0;
       issue_valid_q <= 1'b0;
       issue_first_q <= 1'b0;
       skid_valid <= 1'b0;
       skid_first <= 1'b0;
+      retire_valid <= 1'b0;
+      retire_clear <= 1'b0;
+      retire_return <= 1'b0;
       free_valid <= 1'b0;
     end else begin
       free_valid <= finish;
@@ -116,18 +139,15 @@ module tgl_walker (
       // An idle lane's walk state is loaded whenever a completion is assigned to it, and the late
       // slot-table check only sets busy. The other registers loaded here are read only while busy.
       if (start_load) begin
-        head_done <= 1'b0;
         fetch_pending <= 1'b1;
         fetch_head <= 1'b1;
         fresh <= start_fresh;
         chain_count <= 11'd0;
-        clear_pending <= 1'b0;
-        return_done <= 1'b0;
         first_pending <= 1'b1;
       end
       if (start_valid) begin
         busy <= 1'b1;
-      end else if (finish) begin
+      end else if (walk_end) begin
         busy <= 1'b0;
       end
 
@@ -141,27 +161,13 @@ module tgl_walker (
         outstanding <= 1'b0;
         fetch_pending <= response_link_valid;
         fetch_head <= 1'b0;
-        if (outstanding_head) begin
-          head_done <= 1'b1;
-          clear_pending <= (response_count != 3'd0) || response_link_valid;
-        end else begin
-          chain_count <= chain_count + 11'd1;
-        end
+        head_clear <= head_clear_next;
+        chain_count <= chain_count_next;
       end
 
       // Advance through the entries
-      if (response_to_current) begin
-        current_left <= response_count;
-      end else if (from_response) begin
-        current_left <= response_count - 3'd1;
-      end else begin
-        current_left <= left_after;
-      end
-      if (response_to_next) begin
-        next_valid <= 1'b1;
-      end else if (from_next) begin
-        next_valid <= 1'b0;
-      end
+      current_left <= current_next;
+      next_valid <= next_valid_next;
 
       // Load the crossbar register and its second place
       if (pop && skid_valid) begin
@@ -182,23 +188,34 @@ module tgl_walker (
 
       // Release the head and the chain
       if (clear_valid && clear_grant) begin
-        clear_pending <= 1'b0;
+        retire_clear <= 1'b0;
       end
       if (return_valid && return_grant) begin
-        return_done <= 1'b1;
+        retire_return <= 1'b0;
+      end
+      if (finish) begin
+        retire_valid <= 1'b0;
+      end
+
+      // Hand the ended walk to the retire register
+      if (walk_end) begin
+        retire_valid <= 1'b1;
+        retire_clear <= head_clear_next;
+        retire_return <= chain_count_next != 11'd0;
       end
     end
   end
 
   // Data registers are clocked only while the lane is in use
   // The gate opens whenever a start is possible, a superset of the lane's load, so that the enable stays off the
-  // assignment path. An idle lane's registers hold under their own conditions, except the crossbar register, which is
-  // not read while issue_valid is low.
+  // assignment path. It also stays open while the crossbar register holds a successor, because a lane can end its
+  // walk and go idle before its last successors leave. An idle lane's other registers hold under their own
+  // conditions, and the crossbar register is not read while issue_valid is low.
   wire clk_walk;
 
   tgl_clock_gate u_cg_walk (
     .clk(clk),
-    .enable(busy | start_possible),
+    .enable(busy | start_possible | issue_valid_q),
     .test_enable(scan_en),
     .gated_clock(clk_walk)
   );
@@ -240,6 +257,14 @@ module tgl_walker (
     end else if (!skid_valid) begin
       skid_slot <= issue_next;
     end
+
+    // Keep what the retire register returns
+    if (walk_end) begin
+      retire_slot <= slot;
+      retire_first <= chain_first;
+      retire_last <= entry_arrives ? fetch_address : chain_last;
+      retire_count <= chain_count_next;
+    end
   end
 
   always_comb begin
@@ -257,15 +282,15 @@ module tgl_walker (
   assign read_head = fetch_head;
   assign read_fresh = fresh;
   assign read_address = fetch_address;
-  assign clear_valid = clear_pending;
-  assign clear_slot = slot;
-  assign return_valid = walk_done && (chain_count != 11'd0) && !return_done;
-  assign return_first = chain_first;
-  assign return_last = chain_last;
-  assign return_count = chain_count;
+  assign clear_valid = retire_clear;
+  assign clear_slot = retire_slot;
+  assign return_valid = retire_return;
+  assign return_first = retire_first;
+  assign return_last = retire_last;
+  assign return_count = retire_count;
   assign issue_valid = issue_valid_q;
   assign issue_slot = issue_slot_q;
   assign issue_first = issue_first_q;
-  assign free_slot = slot;
+  assign free_slot = retire_slot;
 
 endmodule
