@@ -13,6 +13,9 @@ module tgl_allocator
   output logic [SLOT_BITS-1:0] slot,
   output logic [SLOT_BITS:0] free_slots,
 
+  // task-table banks whose write buffer has room
+  input  logic [BANKS-1:0] bank_open,
+
   // names not yet checked by their enqueue
   input  logic [NAME_SETS-1:0][MAX_PREDS-1:0] names_valid,
   input  logic [NAME_SETS-1:0][MAX_PREDS-1:0][SLOT_BITS-1:0] names,
@@ -160,7 +163,8 @@ module tgl_allocator
     end
 
     assign head_row[b] = queue[read_pointer];
-    assign head_ready[b] = (count != '0) && (name_hit == '0);
+    // Skip a bank whose descriptor write would wait behind launch reads
+    assign head_ready[b] = (count != '0) && (name_hit == '0) && bank_open[b];
   end
 
   // Pick banks in rotation

@@ -25,8 +25,8 @@ module tgl_dependency
   input [9:0] launch_slot,
   input [1:0] accept_valid,
   input [1:0][9:0] accept_slot,
-  input free_valid,
-  input [9:0] free_slot,
+  input [1:0] free_valid,
+  input [1:0][9:0] free_slot,
   output append_valid,
   output [9:0] append_slot,
   output [9:0] append_task,
@@ -100,8 +100,8 @@ module tgl_dependency
   logic [9:0] launch_slot_q;
   logic [1:0] accept_q;
   logic [1:0][9:0] accept_slot_q;
-  logic free_q;
-  logic [9:0] free_slot_q;
+  logic [1:0] free_q;
+  logic [1:0][9:0] free_slot_q;
 
   assign probe_slot = {preds[1], preds[0]};
 
@@ -111,7 +111,7 @@ module tgl_dependency
       allocate_q <= 1'b0;
       launch_q <= 1'b0;
       accept_q <= 2'b00;
-      free_q <= 1'b0;
+      free_q <= 2'b00;
     end else begin
       advanced_q <= advance;
       allocate_q <= accept;
@@ -139,9 +139,9 @@ module tgl_dependency
       if (accept_q[port] && (accept_slot_q[port] == preds[0])) begin
         predecessor_active = 1'b0;
       end
-    end
-    if (free_q && (free_slot_q == preds[0])) begin
-      predecessor_active = 1'b0;
+      if (free_q[port] && (free_slot_q[port] == preds[0])) begin
+        predecessor_active = 1'b0;
+      end
     end
   end
 
@@ -431,7 +431,8 @@ module tgl_dependency
   end
 
   // A task with predecessors also needs a place in the check queue
-  assign task_ready = init_done && !bist_mode && (set_full == '0) && (credit_empty == '0)
+  // Only the task's own bank counts, so a busy bank never holds a task bound for another
+  assign task_ready = init_done && !bist_mode && !set_full[task_slot[1:0]] && !credit_empty[task_slot[1:0]]
                       && ((task_npred == 4'd0) || !queue_full);
 
 endmodule

@@ -183,6 +183,7 @@ module tgl_ingest
     .available(slot_available),
     .slot(free_slot),
     .free_slots(free_slots),
+    .bank_open(table_ready),
     .names_valid(names_valid),
     .names(names_held),
     .free_valid(slot_free_valid),

@@ -11,8 +11,8 @@ module tgl_slot_table
   input launch_valid,
   input [9:0] launch_slot,
   input [1:0] complete_valid,
-  input free_valid,
-  input [9:0] free_slot,
+  input [1:0] free_valid,
+  input [1:0][9:0] free_slot,
   input [1:0][31:0] check_group,
   input [1:0][31:0] check_entry,
   output logic [1:0] check_launched,
@@ -22,11 +22,12 @@ module tgl_slot_table
 
   localparam int GROUPS = 32;
   localparam int GROUP_SIZE = 32;
-  localparam int PORTS = 5;
+  localparam int PORTS = 6;
   localparam int ALLOCATE = 0;
   localparam int LAUNCH = 1;
   localparam int COMPLETE = 2;
   localparam int FREE = 4;
+  localparam int FREE_SECOND = 5;
 
   logic [SLOTS-1:0] launched;
   logic [SLOTS-1:0] active;
@@ -73,7 +74,7 @@ module tgl_slot_table
   // One clock gate per group of 32 slots
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     wire touched = reset || group_line[ALLOCATE][group] || group_line[LAUNCH][group] || group_line[COMPLETE][group]
-                   || group_line[COMPLETE + 1][group] || group_line[FREE][group];
+                   || group_line[COMPLETE + 1][group] || group_line[FREE][group] || group_line[FREE_SECOND][group];
     wire clk_group;
 
     tgl_clock_gate u_cg_group (
@@ -91,7 +92,8 @@ module tgl_slot_table
       wire launch = group_line[LAUNCH][group] && entry_line[LAUNCH][entry];
       wire completed = ((group_line[COMPLETE][group] && entry_line[COMPLETE][entry])
                         || (group_line[COMPLETE + 1][group] && entry_line[COMPLETE + 1][entry])) && (value == SLOT_LAUNCHED);
-      wire freed = group_line[FREE][group] && entry_line[FREE][entry];
+      wire freed = (group_line[FREE][group] && entry_line[FREE][entry])
+                   || (group_line[FREE_SECOND][group] && entry_line[FREE_SECOND][entry]);
 
       always_ff @(posedge clk_group) begin
         if (reset) begin

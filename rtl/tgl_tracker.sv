@@ -60,8 +60,8 @@ module tgl_tracker
   logic [LANES-1:0] free_grant;
   logic [LANES-1:0] free_valid;
   logic [LANES-1:0][9:0] free_slot;
-  logic free_any;
-  logic [9:0] free_chosen;
+  logic [1:0] free_any;
+  logic [1:0][9:0] free_chosen;
 
   wire task_accept = task_valid && task_ready;
 
@@ -263,21 +263,26 @@ module tgl_tracker
     );
   end
 
-  // Free one slot per cycle, lowest lane first
+  // Free two slots per cycle, lowest lanes first
+  // Completions are retired at up to one per cycle, so a single free port would run with no room to catch up
+  // after a burst, and the lanes would wait on it.
   always_comb begin
-    logic found;
-    found = 1'b0;
+    logic [1:0] granted;
+    logic [1:0] freed;
+    granted = '0;
+    freed = '0;
     free_grant = '0;
-    free_any = 1'b0;
+    free_any = '0;
     free_chosen = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!found && free_request[lane]) begin
+      if ((granted != 2'd2) && free_request[lane]) begin
         free_grant[lane] = 1'b1;
-        found = 1'b1;
+        granted = granted + 2'd1;
       end
-      if (free_valid[lane]) begin
-        free_any = 1'b1;
-        free_chosen = free_slot[lane];
+      if (free_valid[lane] && (freed != 2'd2)) begin
+        free_any[freed[0]] = 1'b1;
+        free_chosen[freed[0]] = free_slot[lane];
+        freed = freed + 2'd1;
       end
     end
   end

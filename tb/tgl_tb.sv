@@ -135,6 +135,10 @@ module tgl_tb;
   localparam int EXEMPT_GATES = 2 * PRIORITIES + 1;
   localparam int IDLE_SETTLE = 16;
   localparam int IDLE_CYCLES = 64;
+
+  // Cycles after its take, and after its predecessors' completions, by which a task must be launchable in a closed loop:
+  // the 10-cycle wake-up limit, the enqueue path of a task without predecessors and a few cycles of queueing
+  localparam int LAUNCHABLE_CYCLES = 20;
   bit idle_window = 1'b0;
   int idle_wrappers = 0;
   longint idle_samples = 0;
@@ -759,8 +763,12 @@ module tgl_tb;
     int no_slot = 0;
     int enqueues = 0;
     int ready_low = 0;
+    int gaps = 0;
+    int held_back = 0;
+    int last_launches;
     longint start = 0;
     tgl_packet stream[$];
+    tgl_packet live[$];
     string kind = named_every > 0 ? $sformatf("closed loop, one enqueue in %0d naming a running task", named_every)
                                   : "closed loop";
     $display("[%0d] workload: %s, %0d cycles of warm-up and %0d measured", cycle, kind, warm_cycles, window_cycles);
@@ -778,17 +786,43 @@ module tgl_tb;
         stream.delete();
       end
       while (send_queue.size() < 2) begin
+        tgl_packet packet;
         if (named_every > 0 && enqueues % named_every == named_every - 1) begin
           int names[$];
           if (running.size() > 0) names.push_back(running[running.size() - 1].launch_slot);
-          stream.push_back(enqueue(names));
+          packet = enqueue(names);
         end else begin
-          stream.push_back(enqueue_plain());
+          packet = enqueue_plain();
         end
+        stream.push_back(packet);
+        live.push_back(packet);
         enqueues++;
       end
+      last_launches = model.launches;
       step();
       if (c >= warm_cycles && enq_ready !== 1'b1) ready_low++;
+
+      // Judge a cycle without a launch
+      // With predecessors, a cycle can pass in which no taken task is ready yet. Such a gap is the workload's, unless
+      // some task had been taken, and its predecessors' completions taken, at least LAUNCHABLE_CYCLES before it.
+      if (c >= warm_cycles && model.launches == last_launches) begin
+        tgl_packet overdue = null;
+        foreach (live[i]) begin
+          tgl_packet task_packet = live[i];
+          bit due = task_packet.taken && !task_packet.launched && task_packet.status == ST_OK
+                    && task_packet.take_cycle <= cycle - LAUNCHABLE_CYCLES;
+          foreach (task_packet.waits_on[j])
+            if (!task_packet.waits_on[j].completed || task_packet.waits_on[j].completion_cycle > cycle - LAUNCHABLE_CYCLES)
+              due = 0;
+          if (due && overdue == null) overdue = task_packet;
+        end
+        if (overdue == null) gaps++;
+        else held_back++;
+        if (overdue != null && held_back == 1)
+          $display("[%0d] %s: no launch while task %0d (slot %0d), taken in cycle %0d, was launchable", cycle, kind,
+                   overdue.seq, overdue.slot, overdue.take_cycle);
+      end
+      while (live.size() > 0 && (live[0].launched || (live[0].replied && live[0].status != ST_OK))) void'(live.pop_front());
       if (c % 2000 == 1999)
         $display("[%0d] closed loop: %0d launched, %0d completed, %0d tasks live", cycle, model.launches,
                  model.accepted_completions, model.launches - model.accepted_completions);
@@ -800,8 +834,18 @@ module tgl_tb;
     $display("[%0d] %s: %0d launches in %0d cycles from cycle %0d, %0d enqueues answered NO_SLOT, enq_ready low in %0d cycles",
              cycle, kind, launched, window_cycles, start + 1, no_slot, ready_low);
     $display("[%0d] %s: launch rate %0.1f%%", cycle, kind, rate);
-    if (launched < window_cycles)
-      misses.push_back($sformatf("%s launched %0d tasks in %0d cycles, below one per cycle", kind, launched, window_cycles));
+    if (named_every == 0) begin
+      if (launched < window_cycles)
+        misses.push_back($sformatf("%s launched %0d tasks in %0d cycles, below one per cycle", kind, launched, window_cycles));
+    end else begin
+      // Tasks with predecessors can leave cycles with nothing ready, so one per cycle here means that the port took
+      // an enqueue in every cycle and that every cycle without a launch had no launchable task
+      $display("[%0d] %s: %0d cycles without a launch and without a launchable task, %0d with one", cycle, kind, gaps,
+               held_back);
+      if (ready_low != 0 || no_slot != 0 || held_back != 0 || launched + gaps < window_cycles)
+        misses.push_back($sformatf("%s launched %0d tasks in %0d cycles, with enq_ready low in %0d cycles and %0d cycles without a launch while a task was launchable",
+                                   kind, launched, window_cycles, ready_low, held_back));
+    end
     pair_pct = 50;
     lane1_pct = 0;
     drain();
