@@ -34,8 +34,9 @@ testbench's macro models, and from its shift-mode constraints. All six are
 fixed. Rows L7 to L12 come from a review of the plan as changed for them (four
 lanes, the completion intake's pauses, the pool's head port, the queue take and
 the refill), which worked cases through the plan and confirmed each on the RTL
-with directed cases on a copy of the testbench that is not kept. L10 and L11
-are fixed in the interface, and the others are open.
+with directed cases on a copy of the testbench that is not kept. L7 (its
+first case), L9 and L12 are fixed in the RTL with cases in the testbench, L10
+and L11 in the interface, and L8 lies outside the statement of the limit.
 
 This table is the project's record of the results.
 
@@ -587,17 +588,22 @@ pool pipeline model are the Murphi models run by ``make model``.
        cycles 0 and 1 with all four first successors in one counter bank
        launch the last in cycle 12.
      - high
-     - Open. The interface states the limit only for a completion with no
-       other completion taken in the cycle before or after. Granting first
-       successors by take cycle would mend the first case, not the second.
-     - none in the repository
+     - Fixed for the first case. Each completion carries a take stamp, and
+       first successors meet at the counter bank and in the queue oldest
+       first, so the three launch in cycles 9, 10 and 11, each by cycle 10
+       of its own take. The interface and the plan state the limit for no
+       more than n + 1 completions in any n consecutive cycles, which leaves
+       the second case (two pairs) outside it.
+     - ``+test=latency`` (two fixed cases, 60 random rounds, random bursts
+       inside the rule)
    * - L8
      - Four lanes: two pairs of one priority in cycles 0 and 1, in four
        counter banks. The queue holds two tasks when the second pair's first
        successors arrive and takes one, and the other launches from the
        bitmap in cycle 15.
      - medium
-     - Open, under the same statement of the limit as L7.
+     - Outside the statement of the limit (two pairs in consecutive cycles
+       are n + 2 completions in 2 cycles). Not changed.
      - none in the repository
    * - L9
      - A walk with k successors holds its lane for at least 4 + k cycles, so
@@ -606,9 +612,14 @@ pool pipeline model are the Murphi models run by ``make model``.
        completions offered two a cycle. A closed loop whose tasks name
        predecessors cannot launch one task per cycle.
      - high
-     - Open. The plan states the bound. Requesting the free with the last
-       decrement and reloading a lane in its free cycle would give 3 + k.
-     - none in the repository
+     - Fixed. A walk ends once its last successor is in the crossbar register,
+       and a retire register per lane clears the head, returns the chain and
+       frees the slot, at up to two frees per cycle. A walk of at most one
+       successor holds its lane 3 cycles. 64 chains of 15 tasks launch their
+       first 896 tasks in 896 cycles (1,268 cycles for all 960 before). Two
+       lanes still retire at most 2/3 completions per cycle (71.2% in the
+       closed loop), so the plan offers only four.
+     - ``+test=workload`` (chains)
    * - L10
      - The interface gave the 10 cycles without the plan's free lane. With
        four lanes busy on long walks, a completion waits in the completion
@@ -630,8 +641,15 @@ pool pipeline model are the Murphi models run by ``make model``.
        them, because ingest holds one enqueue with predecessors at a time
        (plan, "One outstanding enqueue").
      - medium
-     - Open. Not traced further.
-     - none in the repository
+     - Fixed. Ingest takes enqueues with predecessors in every cycle. A check
+       queue of two tasks feeds the dependency engine, which checks one task
+       after another, the subtract moves to a finish pipeline, and the
+       allocator keeps a slot with an unchecked name (the message model
+       deadlocks without that margin) and skips a task-table bank whose
+       write buffer is full. With one enqueue in four naming a running task,
+       6,000 launches in 6,000 cycles and ``enq_ready`` high throughout. Half
+       of the enqueues naming one was not measured again.
+     - ``+test=workload`` (named loop)
 
 Weaknesses without a failing case
 ---------------------------------

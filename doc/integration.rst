@@ -281,9 +281,9 @@ figure below does not hold.
 Known limits
 ------------
 
-The twelfth pass, the layout of the current RTL, is signed off (SIGNOFF
-PASS). One of the project's own checks still fails, and the README and
-``signoff/pending`` give it. These limits stand
+The thirteenth pass, the layout of the current RTL, is signed off (SIGNOFF
+PASS). Two of the project's own checks still fail, and the README and
+``signoff/pending`` give them. These limits stand
 at hand-off and are listed, with their figures, in
 "Kurnool-TGL design review".
 
@@ -298,6 +298,11 @@ at hand-off and are listed, with their figures, in
        slots share ``slot[1:0]``, and while an append's head write waits for
        the pool. The wake-up latency counts from the take, so seen from the
        first offer of a completion, a pause adds its cycles to the 10.
+   * - Wake-up limit (L7, L8)
+     - The 10 cycles hold while no more than n + 1 completions are taken in
+       any n consecutive cycles, with the queues empty and no completion
+       waiting. Two pairs in consecutive cycles can take a first successor
+       to cycle 12, or to cycle 15 through the ready bitmap.
    * - Launch activity can hold the enqueue port (D1)
      - While launches keep a task-table bank busy and its write buffer is
        full, ``enq_ready`` stays low. The hold ends at the latest when the
@@ -309,12 +314,13 @@ at hand-off and are listed, with their figures, in
      - Every timing figure through a macro is an estimate.
    * - Open sign-off items
      - The README gives the sign-off verdict of the closing run and every
-       item still open, with its figure. On the twelfth pass the
-       project's own clock check reads 70.5 ps of register skew at the slow
-       corner against its own bound of 60 ps (54.7 ps at the fast corner).
+       item still open, with its figure. On the thirteenth pass the final
+       utilization reads 58.2% against the own bound of 52% +/- 5, and the
+       four-state reset check did not run (Icarus cannot compile the new
+       dependency and launch-queue code).
    * - Hold margin
      - The ECO stage aims at 5 ps of hold slack at the fast corner inside
-       the block. On the twelfth pass every mode keeps +5.3 ps at FF.
+       the block. On the thirteenth pass every mode keeps +5.3 ps at FF.
        Time the block's
        ports flat at the top, since a top's own clock tree and wires can
        take a few picoseconds of that margin.

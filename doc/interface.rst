@@ -423,8 +423,8 @@ keeps these rules.
 
 The block can launch one task per cycle while it has credits. With every
 queue empty, credits held, ``launch_enable`` set, no completion waiting in the
-completion queue and no other completion taken in the cycle before or after
-(the other completion of the same cycle aside), a completion raises
+completion queue and no more than n + 1 completions taken in any n consecutive
+cycles, a completion raises
 ``launch_valid`` for its first successor in walk order, if it makes that one
 ready, by cycle 10 (the taking cycle is cycle 0). The walk order within a
 list is free. While nothing else uses the walk's pool and counter banks and

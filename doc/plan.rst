@@ -82,12 +82,11 @@ completion intake, the walker lanes and the counter banks. ``tgl_launch``
 contains the launch queues, the ready bitmap, the refill scanner and the
 arbiter.
 
-``LANES`` can be set between 2 and 4 in the package and is set to 4. A walk
-holds its lane for at least 4 cycles, even for an empty list, so two lanes
-retire at most one completion every two cycles, and a closed loop of launches
-and completions then runs at half the launch rate (review row L1). Four lanes
-retire one completion per cycle when the lists are empty, and a walk with k
-successors holds its lane for at least 4 + k cycles (review row L9).
+``LANES`` is a package parameter and is set to 4, the only value that the
+plan offers. A walk of at most one successor holds its lane for 3 cycles, so
+four lanes retire up to 4/3 completions per cycle, and two lanes at most 2/3,
+which is below the one launch per cycle that a closed loop needs (71.2% in the
+closed loop of ``+test=workload`` with two lanes, review rows L1 and L9).
 Synthesis gives 82,306 cells with four lanes on the eleventh pass, and gave
 82,328 with four and 74,791 with two at the choice of ``LANES`` (run record
 "Synthesis cell count and the choice of LANES"), so the count lies far above
@@ -220,8 +219,10 @@ queue of four entries, which never stalls while ``stat_ready`` is high.
 
 Launch activity can delay enqueue acceptance in one way only. The task table
 has a write buffer of one descriptor per bank, and a launch read wins the
-bank's port over the buffered write. While launches keep a bank busy and its
-buffer is full, the next enqueue to that bank waits in ingest. Every launch
+bank's port over the buffered write. The allocator skips a bank whose buffer
+is full, so an enqueue waits in ingest only while every bank with a found slot
+has a full buffer, or when the one allocated a cycle earlier went to the same
+bank. Every launch
 takes a credit, so the wait ends at the latest when the dispatcher stops
 returning credits, and it cannot deadlock the GPU (row D1 of "Kurnool-TGL
 design review"). The task table reports a descriptor as written
@@ -233,7 +234,8 @@ the first to find the first 16-bit word with a free bit and the second to find
 its lowest free bit, so the lowest free row of a bank is found first. Each bank
 keeps a queue of four found slots. Allocation rotates over the banks, starting
 from the bank after the last one allocated and skipping a bank whose queue is
-empty or blocked, so consecutive descriptors go to different task-table banks.
+empty or blocked or whose task-table write buffer is full, so consecutive
+descriptors go to different task-table banks.
 An enqueue without predecessors can be taken every cycle.
 
 At allocation the dependency unit writes the counter with 1 + ``npred``. The
@@ -243,7 +245,8 @@ through a set queue of depth 2 in its counter bank. A task with predecessors
 gets its count of 1 + ``npred`` before its first append.
 
 Each predecessor is checked at the moment its append is granted by the pool
-controller of the predecessor's head. A predecessor that is waiting or
+controller of the predecessor's head, one task after another in the order of
+allocation (section Checks of enqueues with predecessors). A predecessor that is waiting or
 launched gets the append, and its walk will later decrement the new task. A
 predecessor that is free or completing, or that is the new task's own slot,
 counts as satisfied. It is passed without a pool access, and its reservation
@@ -256,21 +259,32 @@ its write buffer. A count therefore reaches zero exactly once, after every
 decrement that it waits for, and the launch reads the new descriptor. A task
 without predecessors becomes ready when its descriptor is in the macro.
 
-One outstanding enqueue
-~~~~~~~~~~~~~~~~~~~~~~~
+Checks of enqueues with predecessors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At most one enqueue has appends outstanding. An enqueue with predecessors
-waits in decode while another enqueue with predecessors is in the handoff
-register to the dependency unit or still has appends outstanding
-(``appends_busy``). This wait depends on the pool controllers alone. When an
-append finds a predecessor's slot held by a new task, that task was allocated
-before the enqueue that names it and had finished its own checks by then. It
-cannot wait on the naming task, so a stale name costs a spurious wait and
-never forms a cycle.
+Ingest takes an enqueue with predecessors in any cycle, as it takes one
+without. The dependency unit holds up to two such tasks in a check queue in
+front of its engine, and the handoff register waits only while that queue is
+full. The engine takes one task at a time in the order of allocation. It sets
+the count in one cycle and then makes one check a cycle, at best, and it goes
+from its last append grant straight to the next task's set. Each finished task
+passes into a pipeline of two drain stages and a subtract stage, so the
+subtract is issued two cycles after the last grant while the engine checks the
+next task. The subtract goes to its counter bank ahead of the engine's set,
+which goes ahead of the set queue and the guard queue. A descriptor write that
+completes while its task waits in the check queue, is in the engine or is in
+the finish pipeline is counted in that task's subtract, never sent to the guard
+queue. ``NO_POOL`` is judged with the reservation of the task in the handoff
+register counted too, because the pool takes it only at the handoff.
 
-The allocator also skips a bank's next found slot while it equals one of the
-outstanding enqueue's names. The message model shows that freedom from
-deadlock does not need this rule, and it is kept as a margin.
+The allocator skips a bank's next found slot while it equals a name not yet
+checked, in the handoff register, in the check queue or in the engine. Without
+this margin a stale name could form a cycle: a task names a slot whose task
+then completes, the slot is allocated to a later task that names the first,
+and the first task's check then finds the slot waiting. With it, an unchecked
+name never finds a task allocated after its enqueue, so a task waits only on
+tasks allocated before it and the waits never form a cycle. The message model
+deadlocks without the margin (section Decisions from the protocol models).
 
 Pool entries are reserved when the enqueue is taken, and the pool controllers
 keep their read-modify-writes in order. Both rules are given in section
@@ -358,11 +372,24 @@ A lane reads the head entry and then each overflow entry in link order. It
 asks for the next entry as soon as the current one arrives, so the four
 successors of an entry cover the read latency and the lane decrements once a
 cycle. A head with a single successor does not cover it, so one cycle without
-a decrement follows that successor. The lane clears the head as soon as it has
-read it. At the end of the walk it returns the chain of overflow entries to
-the free list with one write
-to its last entry, and the slot is freed only after both. Slots are freed at
-one per cycle, the lowest lane first.
+a decrement follows that successor. Each completion carries a 3-bit take stamp,
+the count of a free-running counter in its take cycle, which both completions
+of a pair share and a queued completion keeps. The walk's first successor
+carries it to the counter bank and the launch queue.
+
+A walk ends as soon as no entry read is pending or outstanding and its last
+successor is in the lane's crossbar register or its second place. A head of at
+most one successor and no link therefore ends the walk in the cycle in which
+the head arrives (cycle 3), and the lane can be assigned again in the next
+cycle, so such a walk holds its lane for 3 cycles. The successors left in the
+crossbar register go to the counter banks while the next walk reads its head.
+At the walk end the lane moves the slot, the head's clear and the chain of
+overflow entries into its retire register. That register clears the head,
+returns the chain to the free list with one write to its last entry, and frees
+the slot only after both. A walk cannot end while its lane's retire register
+is occupied. Slots are freed at up to two per cycle, the lowest lanes first,
+so the frees keep up with one completion per cycle and catch up after a
+burst.
 
 Each counter bank is a read-modify-write pipeline. The counter loop runs in
 one cycle from the macro's read data to its write inputs and contains the
@@ -381,9 +408,9 @@ bitmap, so the loop never stalls between read and write.
    * - Port
      - Priority, highest first
    * - counter bank
-     - first successor of a walk (round robin over the lanes), a refill read
-       that has waited a cycle, dependency operations, other successors (round
-       robin), a new refill read
+     - first successor of a walk (the oldest take stamp, then round robin over
+       the lanes), a refill read that has waited a cycle, dependency
+       operations, other successors (round robin), a new refill read
 
 Launch queues and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,8 +418,11 @@ Launch queues and refill
 A counter bank never waits on a launch queue. Each queue is two head
 registers in front of its 32-entry macro, so it holds 34 tasks. The counter
 banks mark a ready task that is a walk's first successor. A queue ranks the
-tasks offered to it in one cycle: marked first successors in bank order, then
-the refill response, then the other ready tasks in bank order. A queue whose
+tasks offered to it in one cycle: marked first successors by take stamp, the
+oldest first and equal stamps in bank order, then the refill response, then
+the other ready tasks in bank order. A stamp is older than another when the
+other lies one to three counts after it, so the order holds for completions
+taken up to three cycles apart. A queue whose
 macro is empty and that holds at most one task takes up to two, the higher
 ranked ahead, any other queue that is not full takes the highest ranked one,
 and a full queue takes none. A ready task that its queue cannot take in that
@@ -485,13 +515,17 @@ the cycle after a pair in one pool bank, so each is in its cycle 2, or cycle 3
 for the second of a pair. A completion offered in that cycle is taken a cycle
 later and counts from its own take. The limit assumes every queue empty, a
 credit held, ``launch_enable`` set, no completion waiting in the completion
-queue, and no other completion taken in the cycle before or after, apart from
-the two of one cycle. With four lanes, completions in consecutive cycles miss
-it: three in two cycles whose first successors share a counter bank are
-decremented one a cycle in lane order, so one launches in cycle 11, two pairs
-in one counter bank reach cycle 12, and two pairs of one priority in
-consecutive cycles can park a first successor in the ready bitmap until
-cycle 15 (review rows L7 and L8). An append in its read-modify-write
+queue, and no more than n + 1 completions taken in any n consecutive cycles.
+Within that rule a first successor is late by at most one cycle, at its
+counter bank or at its queue, and first successors that meet there go in the
+order of their take stamps, so each is launched by cycle 10 of its own take.
+A pair and a third completion in the next cycle whose first successors share a
+counter bank launch in cycles 9, 10 and 11, the last being cycle 10 of the
+third completion. Two pairs in consecutive cycles lie outside the rule, and
+can reach cycle 12, or park a first successor in the ready bitmap until
+cycle 15 (review rows L7 and L8). ``+test=latency`` runs the two cases of
+review row L7, 60 rounds of the same shape with random slots and random bursts
+inside the rule, and measures at most 10 cycles. An append in its read-modify-write
 on the completed task's head costs the first successor nothing, because the
 lane takes the head from the append, and appends to other heads of the bank
 cost it at most one cycle. ``+test=latency`` takes the completion at offsets
@@ -505,12 +539,14 @@ heads share its pool bank, and measures 9 and 10 cycles (review rows D11 and
 L5).
 
 The block sustains one launch per cycle, and one decrement per lane per cycle
-when successors spread over the counter banks. A walk holds its lane for at
-least 4 cycles, even for an empty list, so four lanes retire at most one
-completion per cycle, which is what a closed loop of one launch per cycle
-needs when no task has a predecessor. A list of k successors holds its lane
-for at least 4 + k cycles, so four lanes retire at most 4 / (4 + k)
-completions per cycle, 0.8 with one successor a list (review row L9).
+when successors spread over the counter banks. A walk of at most one successor
+holds its lane for 3 cycles, so four lanes retire up to 4/3 completions per
+cycle, and slots are freed at up to two per cycle. Enqueues with predecessors
+no longer hold the port, and the allocator steers around a task-table bank
+whose write buffer is full. ``+test=workload`` measures one launch per cycle
+in three closed loops: enqueues without predecessors, 64 chains of 15 tasks
+(the first 896 launches in 896 cycles), and one enqueue in four naming a
+running task (review rows L9 and L12).
 
 Reset and initialization
 ------------------------
@@ -745,6 +781,12 @@ D10 then brought it to 73,787 cells (10,481 flip-flops) and 9,227 um2, or
 9,991 um2 with scan, which at 52% would ask for a core 2.1% above the
 outline's. The outline stays as fixed at the freeze, so placement starts at
 53.1%.
+
+The repairs of review rows L7, L9 and L12 came from failing bench cases: the
+take stamps, the lanes' retire registers with two slot frees per cycle, the
+check queue with its finish pipeline and allocation margin, and the
+allocator's skip of a bank with a full write buffer. They bring synthesis to
+88,176 cells (11,558 flip-flops, 223 clock gates) on the thirteenth pass.
 
 Size as built
 ~~~~~~~~~~~~~
@@ -1296,7 +1338,12 @@ Writing the models settled these further rules, which the RTL keeps:
 * A reservation is counted against the free list from which the append takes
   its overflow entry.
 * An append request that is still waiting for its grant when its head's walk
-  ends is checked against the slot's next task.
+  ends finds the slot free and counts as satisfied, because the allocation
+  margin keeps a slot with an unchecked name from being allocated again.
+* Checks are made one task after another in the order of allocation, and no
+  slot is allocated while an unchecked name equals it. The message model
+  takes enqueues with predecessors at any time under these two rules, and
+  deadlocks without the margin.
 * The completion intake changes a slot to completing one cycle before a lane
   requests its head.
 * A walk's decrements may still be on their way to the counter banks when its

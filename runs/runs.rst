@@ -389,3 +389,13 @@ total, and DRC is the detailed router's violation count.
      - 0 (router, six iterations); 0 at sign-off
      - 24,389
      - pass-12.rst
+   * - pass 13, RTL repairs of review rows L7, L9 and L12 with the twelfth pass's flow: one make signoff in a fresh clone with an empty build folder
+     - 76a68b4
+     - sign-off: SIGNOFF PASS; own checks pass but the final utilization (58.2%) and the four-state check (Icarus cannot compile the new code); register skew 57.6 ps at SS
+     - +15.8 (sign-off, SS)
+     - 0.0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (router); 0 at sign-off
+     - 12,119 (cells, sign-off figure)
+     - pass-13.rst

@@ -1227,8 +1227,7 @@ module tgl_tb;
   endtask
 
   // Whether a burst of completions stays inside the stated limit
-  // At most n + 1 completions in any n consecutive cycles, and at most LANES in any 8 cycles, so that each
-  // completion of a one-successor list finds an idle lane and none waits in the completion queue.
+  // At most n + 1 completions in any n consecutive cycles
   function automatic bit burst_inside(longint takes[$], int sizes[$]);
     int per_cycle[];
     int span = int'(takes[takes.size() - 1] - takes[0]) + 1;
@@ -1239,7 +1238,7 @@ module tgl_tb;
       int sum = 0;
       for (int n = 1; first + n <= span; n++) begin
         sum += per_cycle[first + n - 1];
-        if (sum > n + 1 || (n <= 8 && sum > LANES)) return 0;
+        if (sum > n + 1) return 0;
       end
     end
     return 1;
