@@ -657,7 +657,8 @@ module tgl_tb;
     longint first;
     longint last;
     int repeats;
-    real rates[3];
+    real rates[4];
+    real every_named_rate;
     real lowest[$];
     string misses[$];
     start_block();
@@ -742,12 +743,17 @@ module tgl_tb;
     // Mark the end of the activity that sign-off takes for power
     figure("activity_end_ns", $sformatf("%0d", longint'($realtime)));
     cycle_limit = 120000;
-    closed_loop(2500, 4000, 0, rates[0], misses);
+    closed_loop(2500, 4000, 0, 1, rates[0], misses);
     completion_retirement(600);
 
     // Closed loops with predecessors, judged with the plain loop after the figure
     chain_loop(64, 15, rates[1], misses);
-    closed_loop(2000, 6000, 4, rates[2], misses);
+    closed_loop(2000, 6000, 4, 1, rates[2], misses);
+    closed_loop(2000, 6000, 2, 1, rates[3], misses);
+
+    // Measure a loop in which every enqueue names a running task
+    // One launch per cycle is not required here, so the loop is reported but neither judged nor in the figure.
+    closed_loop(2000, 6000, 1, 0, every_named_rate, misses);
     lowest = rates.min();
     figure("launch_rate_pct", $sformatf("%0.1f", lowest[0]));
     foreach (misses[i]) fail(misses[i]);
@@ -756,8 +762,9 @@ module tgl_tb;
   // Closed loop: an enqueue offered in every cycle, each task completed 1 to 8 cycles after its launch
   // The rate is taken after the warm-up, once a design that retires completions too slowly has filled its table.
   // With named_every set, every such enqueue names the most recently launched task whose completion has not
-  // been offered yet, and names none when no task is in that state.
-  task automatic closed_loop(int warm_cycles, int window_cycles, int named_every, output real rate, ref string misses[$]);
+  // been offered yet, and names none when no task is in that state. Without judged, the loop is only reported.
+  task automatic closed_loop(int warm_cycles, int window_cycles, int named_every, bit judged, output real rate,
+                             ref string misses[$]);
     int base = 0;
     int launched;
     int no_slot = 0;
@@ -769,8 +776,9 @@ module tgl_tb;
     longint start = 0;
     tgl_packet stream[$];
     tgl_packet live[$];
-    string kind = named_every > 0 ? $sformatf("closed loop, one enqueue in %0d naming a running task", named_every)
-                                  : "closed loop";
+    string kind = named_every == 1 ? "closed loop, every enqueue naming a running task"
+                : named_every > 1 ? $sformatf("closed loop, one enqueue in %0d naming a running task", named_every)
+                : "closed loop";
     $display("[%0d] workload: %s, %0d cycles of warm-up and %0d measured", cycle, kind, warm_cycles, window_cycles);
     hold_all = 0;
     credit_delay_min = 0;
@@ -834,7 +842,10 @@ module tgl_tb;
     $display("[%0d] %s: %0d launches in %0d cycles from cycle %0d, %0d enqueues answered NO_SLOT, enq_ready low in %0d cycles",
              cycle, kind, launched, window_cycles, start + 1, no_slot, ready_low);
     $display("[%0d] %s: launch rate %0.1f%%", cycle, kind, rate);
-    if (named_every == 0) begin
+    if (!judged) begin
+      $display("[%0d] %s: %0d cycles without a launch and without a launchable task, %0d with one, not judged", cycle,
+               kind, gaps, held_back);
+    end else if (named_every == 0) begin
       if (launched < window_cycles)
         misses.push_back($sformatf("%s launched %0d tasks in %0d cycles, below one per cycle", kind, launched, window_cycles));
     end else begin
