@@ -54,13 +54,10 @@ module tgl_crossbar
   // Stamps wrap, so a lane is behind another only while its stamp lies one to three counts after the other's.
   logic [LANES-1:0][LANES-1:0] behind;
 
-  always_comb begin
-    logic [STAMP_BITS-1:0] difference;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        difference = issue_stamp[lane] - issue_stamp[other];
-        behind[lane][other] = (other != lane) && (difference != '0) && !difference[STAMP_BITS-1];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_behind
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      wire [STAMP_BITS-1:0] difference = issue_stamp[lane] - issue_stamp[other];
+      assign behind[lane][other] = (other != lane) && (difference != '0) && !difference[STAMP_BITS-1];
     end
   end
 

@@ -51,7 +51,12 @@ module tgl_dependency
 
   // Match a finished descriptor write against a slot
   function automatic logic described_now(input logic [9:0] slot);
-    described_now = desc_done_valid[slot[1:0]] && (desc_done_slot[slot[1:0]][9:2] == slot[9:2]);
+    case (slot[1:0])
+      2'd0: described_now = desc_done_valid[0] && (desc_done_slot[0][9:2] == slot[9:2]);
+      2'd1: described_now = desc_done_valid[1] && (desc_done_slot[1][9:2] == slot[9:2]);
+      2'd2: described_now = desc_done_valid[2] && (desc_done_slot[2][9:2] == slot[9:2]);
+      default: described_now = desc_done_valid[3] && (desc_done_slot[3][9:2] == slot[9:2]);
+    endcase
   endfunction
 
   // Check queue
@@ -62,12 +67,27 @@ module tgl_dependency
   logic [CHECK_QUEUE_DEPTH-1:0][1:0] queued_priority;
   logic [CHECK_QUEUE_DEPTH-1:0][9:0] queued_wgs;
   logic [CHECK_QUEUE_DEPTH-1:0][7:0][9:0] queued_preds;
+  logic [CHECK_QUEUE_DEPTH-1:0] queued_set;
   logic [CHECK_QUEUE_DEPTH-1:0] queued_absorb;
+  logic [CHECK_QUEUE_DEPTH-1:0][BANKS-1:0] queued_absorb_bank;
   logic [QUEUE_POINTER_BITS-1:0] queue_write;
   logic [QUEUE_POINTER_BITS-1:0] queue_read;
 
+  // Step a queue pointer, wrapping at the depth
+  function automatic logic [QUEUE_POINTER_BITS-1:0] next_place(input logic [QUEUE_POINTER_BITS-1:0] place);
+    if (place == QUEUE_POINTER_BITS'(CHECK_QUEUE_DEPTH - 1)) begin
+      next_place = '0;
+    end else begin
+      next_place = place + QUEUE_POINTER_BITS'(1);
+    end
+  endfunction
+
   wire queue_head = queued[queue_read];
   wire queue_full = queued[queue_write];
+  wire [9:0] head_slot = queued_slot[queue_read];
+  wire [3:0] head_npred = queued_npred[queue_read];
+  wire [7:0][9:0] head_preds = queued_preds[queue_read];
+  wire head_setting = queue_head && !queued_set[queue_read];
 
   // Engine
   engine_state_t state;
@@ -78,6 +98,7 @@ module tgl_dependency
   logic [3:0] remaining;
   logic [3:0] owed;
   logic advance;
+  logic engine_load;
 
   wire setting = state == ENGINE_SETTING;
   wire appending = state == ENGINE_APPENDING;
@@ -103,7 +124,10 @@ module tgl_dependency
   logic [1:0] free_q;
   logic [1:0][9:0] free_slot_q;
 
-  assign probe_slot = {preds[1], preds[0]};
+  // Probe the queue head's first name in the cycle before the engine can take it
+  // A head whose count is already set goes straight to its checks, so its first probe cannot wait for a set cycle.
+  wire probe_head = (state == ENGINE_IDLE) || (appending && last_append);
+  assign probe_slot = {probe_head ? head_preds[0] : preds[1], preds[0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -113,7 +137,7 @@ module tgl_dependency
       accept_q <= 2'b00;
       free_q <= 2'b00;
     end else begin
-      advanced_q <= advance;
+      advanced_q <= advance || engine_load;
       allocate_q <= accept;
       launch_q <= launch_valid;
       accept_q <= accept_valid;
@@ -158,15 +182,23 @@ module tgl_dependency
   assign append_satisfied = may_append && already_done;
 
   wire handoff = advance && last_append;
+
+  // Take a task into a full check queue when the engine takes the head without a pool grant
+  // The pool grant comes late in the cycle, so only a last name that is already satisfied frees a place early.
+  wire head_leaving = appending && last_append && finish_room && already_done;
   wire engine_free = (state == ENGINE_IDLE) || handoff;
-  wire engine_load = engine_free && (queue_head || accept_engine);
+  assign engine_load = engine_free && (queue_head || accept_engine);
   wire take_queued = engine_free && queue_head;
   wire queue_push = accept_engine && !(engine_free && !queue_head);
 
-  // Put the finishing subtract ahead of the engine's set
+  // Put the finishing subtract ahead of the engine's set, and both ahead of the queue head's set
   wire finish_request = finishing && (finish_owed != 4'd0);
   wire set_blocked = finish_request && (finish_slot[1:0] == engine_slot[1:0]);
   wire set_granted = setting && !set_blocked && counter_grant[engine_slot[1:0]];
+  wire head_blocked = (finish_request && (finish_slot[1:0] == head_slot[1:0]))
+                      || (setting && (engine_slot[1:0] == head_slot[1:0]));
+  wire head_set_granted = head_setting && !head_blocked && counter_grant[head_slot[1:0]];
+  wire head_counted = queued_set[queue_read] || head_set_granted;
   wire finish_leave = finishing && ((finish_owed == 4'd0) || counter_grant[finish_slot[1:0]]);
 
   // Absorb the descriptor write of a task with predecessors until its subtract is issued
@@ -176,19 +208,17 @@ module tgl_dependency
 
   for (genvar entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin : g_absorb
     assign queued_absorb[entry] = queued[entry] && described_now(queued_slot[entry]);
+    assign queued_absorb_bank[entry] = queued_absorb[entry] ? (BANKS'(1) << queued_slot[entry][1:0]) : '0;
   end
 
   logic [BANKS-1:0] absorb;
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      absorb[bank] = (engine_absorb && (engine_slot[1:0] == 2'(bank)))
-                     || (finish_absorb && (finish_slot[1:0] == 2'(bank)));
-      for (int stage = 0; stage < 2; stage++) begin
-        absorb[bank] = absorb[bank] || (drain_absorb[stage] && (drain_slot[stage][1:0] == 2'(bank)));
-      end
-      for (int entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin
-        absorb[bank] = absorb[bank] || (queued_absorb[entry] && (queued_slot[entry][1:0] == 2'(bank)));
-      end
+    absorb = engine_absorb ? (BANKS'(1) << engine_slot[1:0]) : '0;
+    absorb = absorb | (finish_absorb ? (BANKS'(1) << finish_slot[1:0]) : '0);
+    absorb = absorb | (drain_absorb[0] ? (BANKS'(1) << drain_slot[0][1:0]) : '0);
+    absorb = absorb | (drain_absorb[1] ? (BANKS'(1) << drain_slot[1][1:0]) : '0);
+    for (int entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin
+      absorb = absorb | queued_absorb_bank[entry];
     end
   end
 
@@ -197,6 +227,7 @@ module tgl_dependency
     if (reset) begin
       queued <= '0;
       queued_described <= '0;
+      queued_set <= '0;
       queue_write <= '0;
       queue_read <= '0;
     end else begin
@@ -204,15 +235,23 @@ module tgl_dependency
         if (queue_push && (queue_write == QUEUE_POINTER_BITS'(entry))) begin
           queued[entry] <= 1'b1;
           queued_described[entry] <= 1'b0;
+          queued_set[entry] <= 1'b0;
         end else begin
           if (take_queued && (queue_read == QUEUE_POINTER_BITS'(entry))) begin
             queued[entry] <= 1'b0;
           end
+          if (head_set_granted && (queue_read == QUEUE_POINTER_BITS'(entry))) begin
+            queued_set[entry] <= 1'b1;
+          end
           queued_described[entry] <= queued_described[entry] || queued_absorb[entry];
         end
       end
-      queue_write <= queue_write + QUEUE_POINTER_BITS'(queue_push);
-      queue_read <= queue_read + QUEUE_POINTER_BITS'(take_queued);
+      if (queue_push) begin
+        queue_write <= next_place(queue_write);
+      end
+      if (take_queued) begin
+        queue_read <= next_place(queue_read);
+      end
     end
   end
 
@@ -240,8 +279,12 @@ module tgl_dependency
       remaining <= 4'd0;
       owed <= 4'd0;
     end else if (engine_load) begin
-      state <= ENGINE_SETTING;
-      remaining <= take_queued ? queued_npred[queue_read] : task_npred;
+      if (take_queued && head_counted) begin
+        state <= ENGINE_APPENDING;
+      end else begin
+        state <= ENGINE_SETTING;
+      end
+      remaining <= take_queued ? head_npred : task_npred;
       owed <= {3'd0, take_queued && (queued_described[queue_read] || queued_absorb[queue_read])};
     end else begin
       if (handoff) begin
@@ -268,10 +311,10 @@ module tgl_dependency
 
   always_ff @(posedge clk_engine) begin
     if (engine_load && take_queued) begin
-      engine_slot <= queued_slot[queue_read];
+      engine_slot <= head_slot;
       engine_priority <= queued_priority[queue_read];
       engine_wgs <= queued_wgs[queue_read];
-      preds <= queued_preds[queue_read];
+      preds <= head_preds;
     end else if (engine_load) begin
       engine_slot <= task_slot;
       engine_priority <= task_priority;
@@ -326,14 +369,12 @@ module tgl_dependency
   end
 
   // Names not yet checked, for the allocator
-  always_comb begin
-    for (int name = 0; name < MAX_PREDS; name++) begin
-      unchecked_valid[0][name] = (state != ENGINE_IDLE) && (4'(name) < remaining);
-      unchecked_name[0][name] = preds[name];
-      for (int entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin
-        unchecked_valid[entry + 1][name] = queued[entry] && (4'(name) < queued_npred[entry]);
-        unchecked_name[entry + 1][name] = queued_preds[entry][name];
-      end
+  for (genvar name = 0; name < MAX_PREDS; name++) begin : g_unchecked
+    assign unchecked_valid[0][name] = (state != ENGINE_IDLE) && (4'(name) < remaining);
+    assign unchecked_name[0][name] = preds[name];
+    for (genvar entry = 0; entry < CHECK_QUEUE_DEPTH; entry++) begin : g_entry
+      assign unchecked_valid[entry + 1][name] = queued[entry] && (4'(name) < queued_npred[entry]);
+      assign unchecked_name[entry + 1][name] = queued_preds[entry][name];
     end
   end
 
@@ -350,6 +391,7 @@ module tgl_dependency
     logic [$clog2(GUARD_QUEUE_DEPTH):0] credits;
     logic finish_here;
     logic setting_here;
+    logic head_here;
     logic set_pop;
     logic guard_pop;
     wire ours = task_slot[1:0] == 2'(bank);
@@ -382,12 +424,13 @@ module tgl_dependency
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Choose the finishing subtract, the engine's set, counter sets, then guard removals
+    // Choose the finishing subtract, the engine's set, the queue head's set, counter sets, then guard removals
     // The subtract goes first because its task is older and holds the pipeline that the engine hands off to.
     always_comb begin
       finish_here = finish_request && (finish_slot[1:0] == 2'(bank));
       setting_here = setting && (engine_slot[1:0] == 2'(bank));
-      counter_valid[bank] = finish_here || setting_here || set_valid || guard_valid;
+      head_here = head_setting && (head_slot[1:0] == 2'(bank));
+      counter_valid[bank] = finish_here || setting_here || head_here || set_valid || guard_valid;
       counter_request[bank] = '0;
       set_pop = 1'b0;
       guard_pop = 1'b0;
@@ -401,6 +444,12 @@ module tgl_dependency
         counter_request[bank].amount = remaining + 4'd1;
         counter_request[bank].task_priority = engine_priority;
         counter_request[bank].wgs = engine_wgs;
+      end else if (head_here) begin
+        counter_request[bank].kind = COUNTER_SET;
+        counter_request[bank].slot = head_slot;
+        counter_request[bank].amount = head_npred + 4'd1;
+        counter_request[bank].task_priority = queued_priority[queue_read];
+        counter_request[bank].wgs = queued_wgs[queue_read];
       end else if (set_valid) begin
         counter_request[bank].kind = COUNTER_SET;
         counter_request[bank].slot = {set_data[7:0], 2'(bank)};
@@ -433,6 +482,6 @@ module tgl_dependency
   // A task with predecessors also needs a place in the check queue
   // Only the task's own bank counts, so a busy bank never holds a task bound for another
   assign task_ready = init_done && !bist_mode && !set_full[task_slot[1:0]] && !credit_empty[task_slot[1:0]]
-                      && ((task_npred == 4'd0) || !queue_full);
+                      && ((task_npred == 4'd0) || !queue_full || head_leaving);
 
 endmodule

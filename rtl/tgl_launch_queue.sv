@@ -114,15 +114,11 @@ module tgl_launch_queue
 
   // Compare the stamps of every bank pair
   // Stamps wrap, so a stamp is later than another only while it lies one to three counts after it.
-  always_comb begin
-    logic [STAMP_BITS-1:0] difference;
-    logic later;
-    for (int i = 0; i < BANKS; i++) begin
-      for (int j = 0; j < BANKS; j++) begin
-        difference = (j < i) ? ready_stamp[j] - ready_stamp[i] : ready_stamp[i] - ready_stamp[j];
-        later = (j != i) && (difference != '0) && !difference[STAMP_BITS-1];
-        ahead[i][j] = (j < i) ? !later : later;
-      end
+  for (genvar i = 0; i < BANKS; i++) begin : g_ahead
+    for (genvar j = 0; j < BANKS; j++) begin : g_pair
+      wire [STAMP_BITS-1:0] difference = (j < i) ? ready_stamp[j] - ready_stamp[i] : ready_stamp[i] - ready_stamp[j];
+      wire later = (j != i) && (difference != '0) && !difference[STAMP_BITS-1];
+      assign ahead[i][j] = (j < i) ? !later : later;
     end
   end
 

@@ -102,7 +102,7 @@ package tgl_pkg;
   localparam int SET_QUEUE_DEPTH = 2;
   localparam int GUARD_QUEUE_DEPTH = 8;
   localparam int STAMP_BITS = 3;
-  localparam int CHECK_QUEUE_DEPTH = 2;
+  localparam int CHECK_QUEUE_DEPTH = 3;
   localparam int NAME_SETS = CHECK_QUEUE_DEPTH + 2;
 
   // Counter bank operation
