@@ -642,13 +642,17 @@ pool pipeline model are the Murphi models run by ``make model``.
        (plan, "One outstanding enqueue").
      - medium
      - Fixed. Ingest takes enqueues with predecessors in every cycle. A check
-       queue of two tasks feeds the dependency engine, which checks one task
-       after another, the subtract moves to a finish pipeline, and the
-       allocator keeps a slot with an unchecked name (the message model
-       deadlocks without that margin) and skips a task-table bank whose
-       write buffer is full. With one enqueue in four naming a running task,
-       6,000 launches in 6,000 cycles and ``enq_ready`` high throughout. Half
-       of the enqueues naming one was not measured again.
+       queue of three tasks feeds the dependency engine, which checks one
+       task after another, the queue head's count is set while the engine
+       checks the task before it, the subtract moves to a finish pipeline,
+       and the allocator keeps a slot with an unchecked name (the message
+       model deadlocks without that margin) and skips a task-table bank whose
+       write buffer is full. With one enqueue in four or one in two naming a
+       running task, 5,999 launches in 6,000 cycles each, the one cycle
+       without a launch having no launchable task, and ``enq_ready`` high
+       throughout (seed 1). With every enqueue naming one, 4,520 launches in
+       6,000 cycles (75.3%), since the engine makes one check a cycle at
+       best.
      - ``+test=workload`` (named loop)
 
 Weaknesses without a failing case

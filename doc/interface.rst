@@ -274,6 +274,12 @@ on its slot's counter bank, so while every free slot lies in one bank, at most
 one is taken every 2 cycles, and ``enq_ready`` can fall for a few cycles when
 that bank's guard subtracts fall behind (review row V2).
 
+An enqueue with predecessors is taken in the same way while the dependency
+unit keeps up with the names. It checks one name a cycle at best and holds up
+to three tasks waiting for their checks, and an append waits while lane reads
+take the predecessor's pool bank. When the names arrive faster than that,
+``enq_ready`` falls until the check queue has room.
+
 Launch activity can hold the enqueue port in one case. A descriptor waits in
 a write buffer of one entry per task-table bank while launches from that bank
 take the bank's port. While the buffer is full, the next enqueue to that bank

@@ -263,15 +263,22 @@ Checks of enqueues with predecessors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Ingest takes an enqueue with predecessors in any cycle, as it takes one
-without. The dependency unit holds up to two such tasks in a check queue in
+without. The dependency unit holds up to three such tasks in a check queue in
 front of its engine, and the handoff register waits only while that queue is
-full. The engine takes one task at a time in the order of allocation. It sets
-the count in one cycle and then makes one check a cycle, at best, and it goes
-from its last append grant straight to the next task's set. Each finished task
+full, except in a cycle in which the engine takes the queue head on a last
+name that is already satisfied, since that frees a place without waiting for a
+pool grant. The engine takes one task at a time in the order of allocation and makes
+one check a cycle, at best. The count of the task at the head of the check
+queue is set while the engine checks the task before it, so a task taken from
+the queue starts its checks at once, and the engine goes from its last append
+grant straight to the next task's first check. Only a task that reaches an
+idle engine with the queue empty spends a cycle on its set in the engine. The
+engine probes the head's first name in the slot table in the cycle before it
+can take the head. Each finished task
 passes into a pipeline of two drain stages and a subtract stage, so the
 subtract is issued two cycles after the last grant while the engine checks the
-next task. The subtract goes to its counter bank ahead of the engine's set,
-which goes ahead of the set queue and the guard queue. A descriptor write that
+next task. At its counter bank the subtract goes ahead of the engine's set,
+which goes ahead of the queue head's set, the set queue and the guard queue. A descriptor write that
 completes while its task waits in the check queue, is in the engine or is in
 the finish pipeline is counted in that task's subtract, never sent to the guard
 queue. ``NO_POOL`` is judged with the reservation of the task in the handoff
@@ -544,9 +551,12 @@ holds its lane for 3 cycles, so four lanes retire up to 4/3 completions per
 cycle, and slots are freed at up to two per cycle. Enqueues with predecessors
 no longer hold the port, and the allocator steers around a task-table bank
 whose write buffer is full. ``+test=workload`` measures one launch per cycle
-in three closed loops: enqueues without predecessors, 64 chains of 15 tasks
-(the first 896 launches in 896 cycles), and one enqueue in four naming a
-running task (review rows L9 and L12).
+in four closed loops: enqueues without predecessors, 64 chains of 15 tasks
+(the first 896 launches in 896 cycles), and one enqueue in four and one in
+two naming a running task (review rows L9 and L12). The dependency engine
+makes one check a cycle at best, and its appends wait for the pool banks'
+lane reads, so a loop in which every enqueue names a running task holds the
+port. The workload run measures that loop without judging it.
 
 Reset and initialization
 ------------------------
