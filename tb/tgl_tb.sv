@@ -1809,7 +1809,7 @@ module tgl_tb;
     end else begin
       $display("[%0d] latency: a pair behind two other walks needs more than two lanes, skipped with LANES = %0d", cycle, LANES);
     end
-    // Three completions in two cycles whose first successors share a counter bank, on a full table
+    // Three completions in two cycles with first successors in one or two counter banks, on a full table
     // The pair's heads lie in different pool banks, and the third completion is taken in the next cycle.
     begin
       int heads[3];
@@ -1818,18 +1818,43 @@ module tgl_tb;
       int late = 0;
       int case_worst = 0;
       string layout;
+      int pair_banks[$];
+      int third_banks[$];
+      int levels[$];
+      int fixed;
+      int level;
+
+      // List the bank pairs at every priority
+      // The pair in counter bank 2 with the third successor in bank 1 at priority 1 stays the second round.
+      pair_banks.push_back(2);
+      third_banks.push_back(1);
+      levels.push_back(1);
+      for (int priority_level = 0; priority_level < PRIORITIES; priority_level++)
+        for (int pair_bank = 0; pair_bank < BANKS; pair_bank++)
+          for (int third_bank = 0; third_bank < BANKS; third_bank++)
+            if (third_bank != pair_bank && !(priority_level == 1 && pair_bank == 2 && third_bank == 1)) begin
+              pair_banks.push_back(pair_bank);
+              third_banks.push_back(third_bank);
+              levels.push_back(priority_level);
+            end
+      fixed = 1 + pair_banks.size();
+
       finish_tasks();
       fill_table();
-      for (int round = 0; round < 62; round++) begin
+      for (int round = 0; round < fixed + 60; round++) begin
         int trio_worst = 0;
 
-        // Take two fixed layouts, then random slots
+        // Take the fixed layouts, then random slots
+        // The pair's second successor waits a cycle at its counter bank and meets the third completion's
+        // successor in the queue, where the older stamp must go first to keep both within 10 cycles.
         if (round == 0) begin
           heads = '{8, 9, 13};
           targets = '{21, 5, 1};
-        end else if (round == 1) begin
+          level = 1;
+        end else if (round < fixed) begin
           heads = '{8, 9, 10};
-          targets = '{6, 22, 5};
+          targets = '{4 + pair_banks[round - 1], 20 + pair_banks[round - 1], 4 + third_banks[round - 1]};
+          level = levels[round - 1];
         end else begin
           int bank = random_range(0, BANKS - 1);
           heads[0] = random_range(0, SLOTS - 1);
@@ -1844,23 +1869,25 @@ module tgl_tb;
               for (int j = 0; j < i; j++) if (targets[j] == targets[i]) taken = 1;
             end while (taken);
           end
+          level = random_range(0, PRIORITIES - 1);
         end
-        if (round == 2) $display("[%0d] latency: 60 rounds of a pair and a third completion, first successors in one counter bank", cycle);
-        wake_trio(heads, targets, round < 2 ? 1 : random_range(0, PRIORITIES - 1), round < 2, latency, layout);
+        if (round == 2) $display("[%0d] latency: pair and third completion in every ordered pair of counter banks at every priority", cycle);
+        if (round == fixed) $display("[%0d] latency: 60 rounds of a pair and a third completion, first successors in one counter bank", cycle);
+        wake_trio(heads, targets, level, round < fixed, latency, layout);
         foreach (latency[i]) if (latency[i] > trio_worst) trio_worst = latency[i];
-        if (round < 2)
-          $display("[%0d] pair and a third completion one cycle later, head@take -> successor/bank@launch: %s, latencies %0d %0d %0d",
-                   cycle, layout, latency[0], latency[1], latency[2]);
+        if (round < fixed)
+          $display("[%0d] pair and a third completion one cycle later at priority %0d, head@take -> successor/bank@launch: %s, latencies %0d %0d %0d",
+                   cycle, level, layout, latency[0], latency[1], latency[2]);
         if (trio_worst > 10) begin
-          if (round < 2)
-            misses.push_back($sformatf("wake-up latency %0d cycles for a pair and a third completion in the next cycle, %s, above 10",
-                                       trio_worst, layout));
+          if (round < fixed)
+            misses.push_back($sformatf("wake-up latency %0d cycles for a pair and a third completion in the next cycle at priority %0d, %s, above 10",
+                                       trio_worst, level, layout));
           else begin
             late++;
-            if (late <= 3) $display("[%0d] round %0d, head@take -> successor/bank@launch: %s", cycle, round - 2, layout);
+            if (late <= 3) $display("[%0d] round %0d, head@take -> successor/bank@launch: %s", cycle, round - fixed, layout);
           end
         end
-        if (round >= 2 && trio_worst > case_worst) case_worst = trio_worst;
+        if (round >= fixed && trio_worst > case_worst) case_worst = trio_worst;
         if (trio_worst > worst) worst = trio_worst;
       end
       $display("[%0d] %0d of 60 rounds with a first successor later than cycle 10, worst %0d", cycle, late, case_worst);
