@@ -594,8 +594,9 @@ pool pipeline model are the Murphi models run by ``make model``.
        of its own take. The interface and the plan state the limit for no
        more than n + 1 completions in any n consecutive cycles, which leaves
        the second case (two pairs) outside it.
-     - ``+test=latency`` (two fixed cases, 60 random rounds, random bursts
-       inside the rule)
+     - ``+test=latency`` (the one-bank case, the pair and third completion
+       in every ordered pair of counter banks at each priority, 60 random
+       rounds, random bursts inside the rule)
    * - L8
      - Four lanes: two pairs of one priority in cycles 0 and 1, in four
        counter banks. The queue holds two tasks when the second pair's first

@@ -530,9 +530,12 @@ A pair and a third completion in the next cycle whose first successors share a
 counter bank launch in cycles 9, 10 and 11, the last being cycle 10 of the
 third completion. Two pairs in consecutive cycles lie outside the rule, and
 can reach cycle 12, or park a first successor in the ready bitmap until
-cycle 15 (review rows L7 and L8). ``+test=latency`` runs the two cases of
-review row L7, 60 rounds of the same shape with random slots and random bursts
-inside the rule, and measures at most 10 cycles. An append in its read-modify-write
+cycle 15 (review rows L7 and L8). ``+test=latency`` runs the case of review
+row L7 with every successor in one counter bank, the pair and third completion
+with the pair's successors in one bank and the third's in another for every
+ordered pair of banks at each of the four priorities (48 layouts), 60 rounds
+of the one-bank shape with random slots and random bursts inside the rule, and
+measures at most 10 cycles. An append in its read-modify-write
 on the completed task's head costs the first successor nothing, because the
 lane takes the head from the append, and appends to other heads of the bank
 cost it at most one cycle. ``+test=latency`` takes the completion at offsets
