@@ -399,3 +399,23 @@ total, and DRC is the detailed router's violation count.
      - 0 (router); 0 at sign-off
      - 12,119 (cells, sign-off figure)
      - pass-13.rst
+   * - placement trial, timing-driven repair made virtual (fourteenth pass's floorplan)
+     - 45e12c3
+     - placement; dropped (58.7% against 57.9%)
+     - -945.8
+     - -2,972,322
+     - -11.1
+     -
+     -
+     - 24,939 (stage report)
+     - pass-14.rst
+   * - pass 14, the check-queue repair of review row L12 and the four-state check's compile, with the thirteenth pass's flow: one make signoff in a fresh clone with an empty build folder
+     - 45e12c3
+     - sign-off: SIGNOFF PASS; own checks pass but the clock skew (81.3 ps at SS), the final utilization (58.9%) and the power split (clock network 4.51 mW, 96.04 mW in all)
+     - +13.6 (sign-off, SS)
+     - 0.0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 (router); 0 at sign-off
+     - 12,445 (cells, sign-off figure)
+     - pass-14.rst
