@@ -281,8 +281,9 @@ figure below does not hold.
 Known limits
 ------------
 
-The thirteenth pass, the layout of the current RTL, is signed off (SIGNOFF
-PASS). Two of the project's own checks still fail, and the README and
+The fourteenth pass, the layout of the current RTL, has SIGNOFF PASS from
+the sign-off command. Three of the project's own checks still fail, so it is
+not signed off, and the README and
 ``signoff/pending`` give them. These limits stand
 at hand-off and are listed, with their figures, in
 "Kurnool-TGL design review".
@@ -303,6 +304,10 @@ at hand-off and are listed, with their figures, in
        any n consecutive cycles, with the queues empty and no completion
        waiting. Two pairs in consecutive cycles can take a first successor
        to cycle 12, or to cycle 15 through the ready bitmap.
+   * - Names faster than one check a cycle (L12)
+     - The dependency unit checks one name a cycle at best. When every
+       enqueue names a running task, ``enq_ready`` falls in about a quarter
+       of the cycles (75.3% launches in the bench's loop).
    * - Launch activity can hold the enqueue port (D1)
      - While launches keep a task-table bank busy and its write buffer is
        full, ``enq_ready`` stays low. The hold ends at the latest when the
@@ -314,13 +319,14 @@ at hand-off and are listed, with their figures, in
      - Every timing figure through a macro is an estimate.
    * - Open sign-off items
      - The README gives the sign-off verdict of the closing run and every
-       item still open, with its figure. On the thirteenth pass the final
-       utilization reads 58.2% against the own bound of 52% +/- 5, and the
-       four-state reset check did not run (Icarus cannot compile the new
-       dependency and launch-queue code).
+       item still open, with its figure. On the fourteenth pass the clock
+       skew reads 81.3 ps between registers at SS against the own bound of
+       60 ps, the final utilization 58.9% against 52% +/- 5, and the clock
+       network power 4.51 mW against 4.5 mW.
    * - Hold margin
      - The ECO stage aims at 5 ps of hold slack at the fast corner inside
-       the block. On the thirteenth pass every mode keeps +5.3 ps at FF.
+       the block. On the fourteenth pass every mode keeps +3.6 ps at FF, below
+       that aim.
        Time the block's
        ports flat at the top, since a top's own clock tree and wires can
        take a few picoseconds of that margin.

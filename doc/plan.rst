@@ -799,7 +799,8 @@ The repairs of review rows L7, L9 and L12 came from failing bench cases: the
 take stamps, the lanes' retire registers with two slot frees per cycle, the
 check queue with its finish pipeline and allocation margin, and the
 allocator's skip of a bank with a full write buffer. They bring synthesis to
-88,176 cells (11,558 flip-flops, 223 clock gates) on the thirteenth pass.
+89,852 cells (11,671 flip-flops, 223 clock gates) on the fourteenth pass,
+which also has the check queue of three.
 
 Size as built
 ~~~~~~~~~~~~~

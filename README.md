@@ -8,23 +8,25 @@ dispatcher once its last predecessor has completed. It is built flat in ASAP7
 at 800 MHz with 20 SRAM macros. The specification is `doc/plan.rst`, and the
 ports, packets and registers are in `doc/interface.rst`.
 
-![Routed layout of the thirteenth pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/pass-13-routed.png)
+![Routed layout of the fourteenth pass: macros, channels and the wires of M3 to M7, drawn by flow/route_picture.py](runs/pictures/pass-14-routed.png)
 
-Main holds the RTL of commit 76a68b4, which mends the wake-up order and the
+Main holds the RTL of commit 45e12c3, which mends the wake-up order and the
 launch rate with predecessors of review rows L7, L9 and L12: take stamps that
 order first successors at the counter banks and in the queues, a retire
-register per walker lane with two slot frees per cycle, a check queue in front
-of the dependency engine with an allocation margin for unchecked names, and an
-allocator that steers round a task-table bank whose write buffer is full. Its
-layout is the thirteenth pass (`runs/pass-13.rst`), built by one
+register per walker lane with two slot frees per cycle, a check queue of three
+in front of the dependency engine whose head has its count set while the
+engine checks the task before it, an allocation margin for unchecked names,
+and an allocator that steers round a task-table bank whose write buffer is
+full. Its layout is the fourteenth pass (`runs/pass-14.rst`), built by one
 `make signoff` in a fresh clone with an empty build folder. The sign-off
 command ended with SIGNOFF PASS: 28 checks passed and six were not
-applicable. Two of the project's own checks fail and are listed in
-`signoff/pending`: the final utilization, 58.2% of the core against the own
-bound of 52% +/- 5, and the four-state reset check, which Icarus Verilog
-cannot compile on the new dependency and launch-queue code. The clock skew
-check passes (57.6 ps at SS). `signoff run --release` was not run, since it
-allows no open item, so no release is declared on main.
+applicable. The four-state reset check passes again. Three of the project's
+own checks fail and are listed in `signoff/pending`, so the design is not
+signed off: the clock skew (81.3 ps between registers at SS against the own
+bound of 60 ps), the final utilization (58.9% of the core against 52% +/- 5)
+and the power split (clock network 4.51 mW against 4.5 mW, 96.04 mW in all).
+`signoff run --release` was not run, since it allows no open item, so no
+release is declared on main.
 
 Release 1.1 (its run `runs/release-1-1.rst`, from commit a4c829a, RTL of
 commit 00e23cf) still builds from that commit. Its RTL has two walker lanes
@@ -37,42 +39,43 @@ with later changes that each name their reason.
 
 ## Targets and measured results
 
-Every thirteenth-pass figure comes from that run (`runs/pass-13.rst`): the
+Every fourteenth-pass figure comes from that run (`runs/pass-14.rst`): the
 sign-off command's run that wrote `runs/signoff.csv`, and the project's own
 checks of the same build. The bench figures come from the sign-off
-command's bench check on the RTL and testbench of commit 76a68b4. Every release 1.1
+command's bench check on the RTL of commit 45e12c3 with the testbench of
+commit dd14d07. Every release 1.1
 figure comes from the release 1.1 run (commit a4c829a, RTL of commit
 00e23cf), except its closed-loop launch rate and its wake-up case, which
 come from the cases of `runs/launch-cases.rst`. The memory macros have only
 typical views, so every slack through a macro and the power figures are
 estimates.
 
-| Target | Specification | Thirteenth pass (main) | Release 1.1 | Source |
+| Target | Specification | Fourteenth pass (main) | Release 1.1 | Source |
 |---|---|---|---|---|
-| Clock, setup | 800 MHz, SS 0.63 V 100 C | +15.8 ps at SS in func, capture and bist; +866 ps in shift | +18.4 ps; +861 ps in shift | sign-off slack |
-| Clock, hold | every mode at SS, TT and FF | +5.3 ps worst (FF) in every mode, shift included, +13.0 ps at TT, +23.9 ps at SS | +5.8 ps (FF), +12.9 ps at TT; shift left the registers behind clock gates without a check | sign-off slack |
-| Launch rate | one per cycle | 100% in three closed loops: an enqueue without predecessors in every cycle (4,000 in 4,000 cycles), 64 chains of 15 tasks (the first 896 launches in 896 cycles) and one enqueue in four naming a running task (6,000 in 6,000 cycles, `enq_ready` high throughout); `launch_rate_pct` is the lowest of the three | 50.3% in the same loop | bench `+test=workload` |
+| Clock, setup | 800 MHz, SS 0.63 V 100 C | +13.6 ps at SS in func, capture and bist; +853 ps in shift | +18.4 ps; +861 ps in shift | sign-off slack |
+| Clock, hold | every mode at SS, TT and FF | +3.6 ps worst (FF) in every mode, shift included, +10.3 ps at TT, +16.7 ps at SS | +5.8 ps (FF), +12.9 ps at TT; shift left the registers behind clock gates without a check | sign-off slack |
+| Launch rate | one per cycle | 100% in four judged closed loops: an enqueue without predecessors in every cycle (4,000 in 4,000 cycles), 64 chains of 15 tasks (the first 896 launches in 896 cycles), one enqueue in four and one in two naming a running task (5,999 launches in 6,000 cycles each, the other cycle with no launchable task, `enq_ready` high throughout); `launch_rate_pct` is the lowest of the four. With every enqueue naming a running task, 4,520 in 6,000 cycles (75.3%, measured, not judged) | 50.3% in the plain loop | bench `+test=workload` |
 | Decrement rate | one per lane per cycle | 100% | 100% | bench `+test=workload` |
-| Wake-up latency | 10 cycles | 10 with no more than n + 1 completions taken in any n cycles, including a pair and a third completion whose first successors share a counter bank (row L8's two pairs lie outside that rule) | 10 in the bench, 16 in that case | bench `+test=latency` |
+| Wake-up latency | 10 cycles | 10 with no more than n + 1 completions taken in any n cycles, including a pair and a third completion for every ordered pair of counter banks at each priority (row L8's two pairs lie outside that rule) | 10 in the bench, 16 in that case | bench `+test=latency` |
 | Memory test session | under 20,000 cycles | 5,141 | 5,141 | bench `+test=bist` |
 | March session on the final netlist | passes | passes, with 20 of 20 planted bad bits reported with their macro index | the same | `make bist-sweep-netlist` |
-| Mutants caught | 85% of all, 70% in control | 96.7% (29 of 30) and 95% (19 of 20) | 96.7% and 90% | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (written exclusions) | 100% and 100% | sign-off coverage |
-| Cells | about 50,000 placed | 88,176 synthesized, 88,892 standard cells at the end | 73,787, 75,368 | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
-| Scan | 16 chains within 2% | 722 to 723 flip-flops, 0.14% apart | 655 to 656, 0.15% | `make check-chains` |
-| SLVT share | at most 25% | 9.24% | 6.7% | `make check-cells` |
-| Utilization (own check: 52% +/- 5 at the end) | 52% at the start | **58.7% of the core by cells, taps and macros, 58.2% by the floorplan check (missed)** | 54.8% | `make check-cells`, `make check-floorplan-final` |
+| Mutants caught | 85% of all, 70% in control | 96.7% (29 of 30; the survivor is equal to the design, see below) and 100% (20 of 20) | 96.7% and 90% | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (written exclusions) | 100% and 100% | sign-off coverage |
+| Cells | about 50,000 placed | 89,852 synthesized, 91,435 standard cells at the end | 73,787, 75,368 | sign-off size, `make check-cells`, `doc/plan.rst` "Size as built" |
+| Scan | 16 chains within 2% | 729 to 730 flip-flops, 0.14% apart | 655 to 656, 0.15% | `make check-chains` |
+| SLVT share | at most 25% | 10.55% | 6.7% | `make check-cells` |
+| Utilization (own check: 52% +/- 5 at the end) | 52% at the start | **59.4% of the core by cells, taps and macros, 58.9% by the floorplan check (missed)** | 54.8% | `make check-cells`, `make check-floorplan-final` |
 | Outline | 1.6:1, long side east-west | 266.4 x 166.5 um (44,356 um2) | the same | sign-off figures |
-| Clock edges | sharp (sign-off's 60 ps at TT) | 37.8 ps at TT | 38.0 ps | sign-off clocks |
-| Port register skew | sign-off's bound | 26.5 ps at SS (bound 62.5 ps) | 23.1 ps | sign-off clocks |
-| Clock skew (own bound: 60 ps, the plan's "Clocking" section) | | 57.6 ps between registers at SS, 49.8 ps from macro pins to registers; 45.6 and 41.3 ps at FF | 59.7 and 59.6 ps at SS; 47.0 and 44.2 ps at FF | `make check-clock` |
-| Clock insertion (own bound: mean at most 350 ps at SS) | | mean 321.9 ps at SS, latest 347.9 ps | 326.7 ps, 359.7 ps | `make check-clock` |
-| Hold cells | | 2,344 in the final netlist | 1,971 (888 on scan inputs) | `scripts/power_split` |
+| Clock edges | sharp (sign-off's 60 ps at TT) | 47.1 ps at TT | 38.0 ps | sign-off clocks |
+| Port register skew | sign-off's bound | 31.2 ps at SS (bound 62.5 ps) | 23.1 ps | sign-off clocks |
+| Clock skew (own bound: 60 ps, the plan's "Clocking" section) | | **81.3 ps between registers at SS, 76.3 ps from macro pins to registers; 65.8 and 61.7 ps at FF (missed)** | 59.7 and 59.6 ps at SS; 47.0 and 44.2 ps at FF | `make check-clock` |
+| Clock insertion (own bound: mean at most 350 ps at SS) | | mean 337.9 ps at SS, latest 386.8 ps | 326.7 ps, 359.7 ps | `make check-clock` |
+| Hold cells | | 2,367 in the final netlist | 1,971 (888 on scan inputs) | `scripts/power_split` |
 | Slew and capacitance | 320 ps at every pin | no pin over (sign-off electrical, 25 of 25 items) | 271 ps | sign-off electrical |
 | Routing | clean | 0 opens, 0 shorts, 0 rule violations | the same | sign-off routing |
 | DRC and LVS | clean | pass (no rule beyond those that stock blocks break) | the same | sign-off drc, lvs |
-| Static IR drop | at most 3% per rail | 2.11% worst rail (14.8 mV) | 1.52%, 2.05% | sign-off ir |
-| Power | | 95.33 mW in the workload at TT: macros 62.92 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, clock network 4.29 mW (1,188 clock buffers 3.94, 573 clock gates 0.35; own bound 4.5 mW), flip-flops 2.92 mW, other logic 2.76 mW, hold buffers 0.04 mW | 93.62 mW: macros 62.89 and 22.40 mW, clock network 4.16 mW, flip-flops 2.28 mW, other logic 1.87 mW, hold buffers 0.02 mW | sign-off power, split by `scripts/power_split` |
+| Static IR drop | at most 3% per rail | 2.22% worst rail (15.5 mV) | 1.52%, 2.05% | sign-off ir |
+| Power | | 96.04 mW in the workload at TT: macros 62.93 mW by their Liberty and 22.40 mW that sign-off adds as the specification's macro power, **clock network 4.51 mW (1,289 clock buffers 4.16, 576 clock gates 0.35; own bound 4.5 mW, missed)**, flip-flops 2.96 mW, other logic 3.21 mW, hold buffers 0.03 mW | 93.62 mW: macros 62.89 and 22.40 mW, clock network 4.16 mW, flip-flops 2.28 mW, other logic 1.87 mW, hold buffers 0.02 mW | sign-off power, split by `scripts/power_split` |
 | Comparison with the RTL | | every register and macro input equal | the same | sign-off rtl |
 
 ## Status
@@ -86,43 +89,49 @@ routing to convergence, an ECO stage on the routed database and the hand-off
 views; the fixes of review rows D2, D6, D7, D8, D9, D10 and D11, C1, C2, C6,
 C8 and C9, L1 to L6, L7 (its first case), L9 and L12; coverage and mutants in CI; the project's own
 checks, each seen to fail on a planted fault; the pin order (`doc/pins.rst`)
-and the test note (`doc/test.rst`) from the thirteenth pass's final database.
+and the test note (`doc/test.rst`) from the fourteenth pass's final database.
 
-Open on the thirteenth pass, listed in `signoff/pending` with its figure and
-cause: the final utilization of the own floorplan check, 58.2% of the core
-against 52% +/- 5, because the repairs of rows L7, L9 and L12 raised
-synthesis from 82,306 to 88,176 cells inside the specification's outline; and
-the four-state reset check (`make xcheck`), which did not run because Icarus
-Verilog 13.0 cannot compile the dependency unit's variable array indices and
-the launch queue's stamp compare. The clock skew target of the twelfth pass
-is met on this layout (57.6 ps at SS).
+Open on the fourteenth pass, listed in `signoff/pending` with its figure and
+cause. The clock skew is 81.3 ps between registers at SS against the own
+bound of 60 ps, because the check queue's registers sit early on their own
+clock gate and the ECO stage's threshold swaps stopped at 80.1 ps within the
+setup and hold floors (the thirteenth pass met it at 57.6 ps). The final
+utilization of the own floorplan check is 58.9% of the core against 52% +/- 5,
+because the repairs of rows L7, L9 and L12 raised synthesis from 82,306 to
+89,852 cells inside the specification's outline. A trial that made the
+placer's timing-driven repair virtual gave 58.7% at placement against 57.9%
+and was dropped. The power split's clock network is 4.51 mW against 4.5 mW,
+and the whole 96.04 mW against 95.56 mW.
 
 These weaknesses stand. Review row L8, two pairs of one priority in
 consecutive cycles, lies outside the wake-up limit as the interface now
 states it (no more than n + 1 completions in any n consecutive cycles) and
 can still park a first successor until cycle 15. Two lanes retire at most
-2/3 completions a cycle, so the plan offers only four. The named closed loop
-of `+test=workload` counts a cycle without a launch as the workload's when no
+2/3 completions a cycle, so the plan offers only four. The named closed loops
+of `+test=workload` count a cycle without a launch as the workload's when no
 task had been launchable for 20 cycles, since with predecessors a cycle can
-pass with nothing ready. A stamp more than three cycles old (a completion
-that waited in the completion queue) can be ordered wrongly, which costs
-order only. A new walk's first successor can wait behind the previous walk's
-last successor in the lane's crossbar register. Enqueues with half of them
-naming a predecessor were not measured again. The global route stage's
-second route is a whole one, so it moves other wires too. The detailed
-router's last count can miss a marker that its own checker finds, as on the
-sixth pass, and no flow stage checks for that. The place stage leaves a
-constant net with the name of a port, which the ECO stage renames.
-`doc/design_review.rst` lists the open weaknesses, among them the cell count,
-far above the planned 50,000.
+pass with nothing ready. On seed 5 (not the sign-off seed) the loop with one
+enqueue in two named misses once: a task parked in the ready bitmap was read
+back twice, and a cycle passed without a launch while it was launchable. With
+every enqueue naming a running task the block launches 75.3% of cycles,
+because the dependency engine makes one check a cycle at best. A stamp more
+than three cycles old (a completion that waited in the completion queue) can
+be ordered wrongly, which costs order only. A new walk's first successor can
+wait behind the previous walk's last successor in the lane's crossbar
+register. The global route stage's second route is a whole one, so it moves
+other wires too. The detailed router's last count can miss a marker that its
+own checker finds, as on the sixth pass, and no flow stage checks for that.
+The place stage leaves a constant net with the name of a port, which the ECO
+stage renames. `doc/design_review.rst` lists the open weaknesses, among them
+the cell count, far above the planned 50,000.
 
-Mutants: 29 of 30 caught over all modules and 19 of 20 in control logic, one
-more control mutant proved equal to the design. Two survivors have no better
-test yet: bit 0 of a walker lane's second-place take stamp stuck at 1 (an
-order error only when a first successor waits in the second place behind
-another walk's successor), and the dependency unit's finish pipeline seen
-as never full in its last stage (the engine then hands on a task with all
-three finish stages full, which no bench run reaches).
+Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic, one
+more control mutant proved equal to the design by the sign-off command. The
+survivor, bit 0 of a walker lane's second-place take stamp stuck at 1 in the
+branch that keeps its value, cannot change an output. The second place is
+empty whenever that branch is taken, its stamp is read only while it is full,
+and each branch that fills it also writes the stamp. This rests on reading
+the code, not on a proof run.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off, the
