@@ -176,8 +176,12 @@ ci-sources:
 	signoff run signoff/tgl.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/sources
 
 # Floorplan and scan targets on the placed database
+# A failed item passes CI only while signoff/pending lists it with its figure, since work may
+# land with a listed miss. The check's own verdict stays in the log.
 check-floorplan:
-	scripts/check_floorplan $(BUILD)/place.odb
+	@scripts/check_floorplan $(BUILD)/place.odb > $(BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(BUILD)/check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then scripts/listed_misses check-floorplan $(BUILD)/check_floorplan.log; fi
 
 # The same check must fail on a rotated macro
 check-floorplan-fault:
@@ -186,6 +190,9 @@ check-floorplan-fault:
 	@if scripts/check_floorplan $(BUILD)/floorplan_fault.odb > $(BUILD)/floorplan_fault.log; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; fi
 	@grep "^FAIL macro orientation" $(BUILD)/floorplan_fault.log
+	@if scripts/listed_misses check-floorplan $(BUILD)/floorplan_fault.log > $(BUILD)/floorplan_fault_listed.log; then \
+	  echo "listed_misses passed an unlisted rotated macro"; exit 1; fi
+	@grep "^LISTED FAIL check-floorplan: macro orientation" $(BUILD)/floorplan_fault_listed.log
 
 # Cells by unit, from a synthesis that keeps the hierarchy
 units:

@@ -96,7 +96,8 @@ cause. The clock skew is 81.3 ps between registers at SS against the own
 bound of 60 ps, because the check queue's registers sit early on their own
 clock gate and the ECO stage's threshold swaps stopped at 80.1 ps within the
 setup and hold floors (the thirteenth pass met it at 57.6 ps). The final
-utilization of the own floorplan check is 58.9% of the core against 52% +/- 5,
+utilization of the own floorplan check is 58.9% of the core against 52% +/- 5
+(57.4% on the placed database, which CI checks),
 because the repairs of rows L7, L9 and L12 raised synthesis from 82,306 to
 89,852 cells inside the specification's outline. A trial that made the
 placer's timing-driven repair virtual gave 58.7% at placement against 57.9%
@@ -135,7 +136,12 @@ the code, not on a proof run.
 
 CI runs `make ci`: the sign-off source checks (lock, design, bench, mutants,
 coverage) beside the flow through placement, then the early sign-off, the
-floorplan check and the power split's fault case. CI took 1,299 s (21.7 minutes) on the landing of commit
+floorplan check and the power split's fault case. The floorplan check on the
+placed database fails on its utilization item (57.4% against 52% +/- 5 on the
+fourteenth pass), and CI passes that failure only because `signoff/pending`
+lists it (`scripts/listed_misses`, seen to fail on the unlisted rotated macro
+of the fault case). Any other failed item, or the same item without its row,
+fails CI. CI took 1,299 s (21.7 minutes) on the landing of commit
 5f0eeab, the first whose place stage removes the synthesis buffers ahead of
 global placement, against the 20 minutes aimed at; it took 51 minutes on the
 landing before that change, when global placement took about 22 minutes, 13
